@@ -1,0 +1,92 @@
+{
+  "top": "psr_hash",
+  "files": [
+    "rtl/psr_hash.sv",
+    "rtl/psr_hash_bank.sv",
+    "rtl/psr_hash_check.sv",
+    "rtl/psr_hash_crc.sv",
+    "rtl/psr_hash_frame.sv",
+    "rtl/psr_hash_input.sv",
+    "rtl/psr_hash_position.sv",
+    "rtl/psr_hash_store.sv",
+    "rtl/psr_hash_stream.sv",
+    "rtl/psr_sram.sv",
+    "rtl/psr_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "psr_top_tb",
+    "files": [
+      "rtl/psr_lane.sv",
+      "rtl/psr_lane_arbiter.sv",
+      "rtl/psr_lane_banks.sv",
+      "rtl/psr_lane_candidates.sv",
+      "rtl/psr_lane_codes.sv",
+      "rtl/psr_lane_commit.sv",
+      "rtl/psr_lane_decoder.sv",
+      "rtl/psr_lane_fifo.sv",
+      "rtl/psr_lane_index.sv",
+      "rtl/psr_lane_input.sv",
+      "rtl/psr_lane_store.sv",
+      "rtl/psr_lane_sums.sv",
+      "rtl/psr_lane_third.sv",
+      "rtl/psr_reset_sync.sv",
+      "rtl/psr_sync.sv",
+      "rtl/psr_top.sv",
+      "rtl/psr_top_composer.sv",
+      "rtl/psr_top_pin_stage.sv",
+      "rtl/psr_top_read_port.sv",
+      "rtl/psr_top_ring_node.sv",
+      "rtl/psr_top_status.sv",
+      "tb/psr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=collisions",
+      "+test=resets +seed=1",
+      "+test=ring",
+      "+test=malformed",
+      "+test=credits"
+    ],
+    "instance": "dut.u_hash"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/psr_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/psr_hash/config.mk",
+    "sdc": [
+      "constraints/psr_hash_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,450 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of psr_top, and the
+ports between its partitions. Everything here is exact enough to verify
+from. The frame geometry, the block code and the algorithms are in the
+Specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - clk
+     - in
+     - Core clock, 943 ps. It may stop between updates.
+   * - rst_n
+     - in
+     - Core reset, active low, asserted asynchronously and released
+       through a two-stage synchronizer on clk.
+   * - ring_clk
+     - in
+     - Ring clock, 20 ns, asynchronous to clk.
+   * - ring_rst_n
+     - in
+     - Ring reset, active low, synchronized to ring_clk in the same way.
+   * - test_mode
+     - in
+     - High in every test mode. It bypasses both reset synchronizers and
+       holds the test input of every clock gate high.
+   * - scan_en
+     - in
+     - Scan shift enable, high in shift mode.
+   * - scan_in[21:0], scan_out[21:0]
+     - in, out
+     - One pair for each scan chain (see Scan chains).
+
+Every control register has a synchronous reset from its domain's
+synchronized reset. The two reset synchronizers are the only registers with
+an asynchronous reset. Data registers that are always written before they
+are read (skid buffer entries, pixel and code stores, FIFO entries) have no
+reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - rst_n
+     - 16 cycles of a running clk
+     - Two synchronizer stages, one reset register in each partition, and
+       the pin stage and skid buffers that must be empty before ready rises.
+   * - ring_rst_n
+     - 4 cycles of a running ring_clk
+     - Two synchronizer stages and the ring node's response pipeline.
+
+A reset may start in any cycle and the two resets may overlap in any way.
+Neither reset needs the other clock to run.
+
+Render streams
+--------------
+
+There are four render streams, k = 0 to 3. Renderer k sends only tiles whose
+index is k mod 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - renderK_valid
+     - in
+     - Beat valid.
+   * - renderK_ready
+     - out
+     - Beat accepted when valid and ready are both high. Ready is
+       registered and low while the core is in reset.
+   * - renderK_data[95:0]
+     - in
+     - Four pixels. Pixel p is data[24p+23:24p] with red in the top byte,
+       then green, then blue.
+   * - renderK_tile[10:0]
+     - in
+     - Tile index, 45 ty + tx. It must be the same on every beat of a tile.
+   * - renderK_last
+     - in
+     - High on the last beat of a tile, which must be its sixteenth.
+
+Beat b of a tile carries tile row b / 2, columns 4 (b mod 2) to
+4 (b mod 2) + 3. A tile is the run of beats from the beat after a last beat
+(or the first beat after reset) up to and including the next last beat. A
+stream moves one beat per cycle when valid stays high.
+
+The hash partition checks every tile. A tile is well formed when all of
+these hold, and malformed otherwise:
+
+* it has exactly 16 beats,
+* every beat carries the tile index of its first beat,
+* the index is k mod 4 on stream k and below 2,025,
+* the index is the first one on the stream since reset, or equals k, or
+  equals the previous tile's index plus 4.
+
+A malformed tile is neither hashed nor committed. It counts in the error
+count, reports unchanged and leaves the stream's frame state as if its index
+had been received. A tile of more than 16 beats is ended only by its last
+beat.
+
+Frames
+------
+
+A stream's frame ends with the tile of its highest index (2,024, 2,021,
+2,022 and 2,023 for streams 0 to 3), or just before a tile whose index is k
+when the stream has already sent a tile in the frame. The first tile of the
+next frame on each stream waits at the hash partition's input (renderK_ready
+falls once the pin stage is full) until all four streams have ended the
+current frame and every decision of it is made. The frame then closes:
+status_done pulses for one cycle, and the status ports change to the closed
+frame's values in the same cycle.
+
+A frame is forced when the force request is pending at the frame's first
+tile decision. Taking the request clears it. The request is set by rst_n,
+and in the ECO revision also by CTRL.force_changed. In a forced frame every
+well-formed tile reports changed and rewrites its hash and its block codes.
+Note that a request set after the frame's first decision applies to the next
+frame.
+
+Scanout stream
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - dsi_valid
+     - out
+     - Beat valid. There is no ready.
+   * - dsi_data[95:0]
+     - out
+     - Four pixels of one block row, in the render beat's format.
+   * - dsi_sol
+     - out
+     - High on the first beat of every line.
+   * - dsi_sof
+     - out
+     - High on the first beat of line 0.
+   * - dsi_credit
+     - in
+     - High for one cycle for each line that the transmitter has drained.
+       Every cycle in which it is high returns one credit.
+
+A line has 90 beats, two for each of its 45 tile columns, west to east. For
+line y and tile column tx, the tile is i = 45 (y / 8) + tx. The two beats are
+row y mod 4 of blocks 2h and 2h + 1 of tile i, where h = (y mod 8) / 4.
+Lines run from 0 to 359 and then start again at 0.
+
+One credit stands for one free line of 90 beats in the transmitter's line
+buffer. The composer starts a line only while it holds a credit, and spends
+the credit at the line's first beat. Within a line dsi_valid may fall for a
+few cycles when a lane is slow to answer. The credit count is loaded from
+DSI_DEPTH during core reset and when CTRL.display_on rises, and never
+exceeds 15.
+
+The composer starts lines only while CTRL.display_on is 1. When display_on
+falls, the line in flight is completed and the composer waits at line 0.
+When it rises, scanout starts at line 0 with dsi_sof.
+
+The transmitter's line buffer must be reset by rst_n as well (see the
+integration notes). Software must let the transmitter drain for at least
+one line time after display_on falls before it sets display_on again.
+
+Status ports
+------------
+
+Every status output is driven from a register on clk and holds the values
+of the last closed frame. All are zero after core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - status_done
+     - One-cycle pulse when a frame closes.
+   * - status_forced
+     - The closed frame was forced.
+   * - status_x_min[5:0], status_x_max[5:0]
+     - Lowest and highest tile column (tx) of a changed tile.
+   * - status_y_min[5:0], status_y_max[5:0]
+     - Lowest and highest tile row (ty) of a changed tile.
+   * - status_changed[11:0]
+     - Number of changed well-formed tiles.
+   * - status_errors[7:0]
+     - Number of malformed tiles, saturating at 255.
+
+With no changed tile in the frame the four rectangle fields are zero.
+
+Register ring
+-------------
+
+The ring node runs on ring_clk. Every register lives in the ring domain, so
+an access completes in a fixed number of ring cycles whether clk runs or not
+and whether the core is in reset or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ring_rx_valid
+     - in
+     - Packet valid.
+   * - ring_rx_data[15:0]
+     - in
+     - Packet.
+   * - ring_tx_valid
+     - out
+     - Response valid, one cycle for each access.
+   * - ring_tx_data[15:0]
+     - out
+     - Response.
+
+An access starts with a command packet: bit 15 is 1 for a write and 0 for a
+read, bits 14 to 8 are zero and bits 7 to 0 hold the address. A write is
+followed by exactly one data packet, which is the next packet that arrives.
+Packets may arrive in consecutive cycles. When the last packet of an access
+is in ring cycle c, ring_tx_valid is high in cycle c + 2 for one cycle with
+the register's value (for a write, the value after the write). A command packet
+whose bits 14 to 8 are not zero is ignored and gets no response, and the
+packet after it is taken as a command. While ring_rst_n is low, packets are
+ignored and ring_tx_valid is low.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Description
+   * - 0x00
+     - ID
+     - [15:0]
+     - 0x5053
+     - read
+     - Block identifier.
+   * - 0x01
+     - CTRL
+     - [0] display_on
+     - 0
+     - read, write
+     - Scanout runs while set. Bit 15 is reserved for force_changed in the
+       ECO revision. Other bits are reserved.
+   * - 0x02
+     - DSI_DEPTH
+     - [3:0]
+     - 4
+     - read, write
+     - Line-buffer depth of the transmitter in lines. Change it only
+       while display_on is 0.
+   * - 0x03
+     - FRAMES
+     - [15:0]
+     - 0
+     - read
+     - Frames closed since core reset, wrapping.
+   * - 0x04
+     - DIRTY_X
+     - [13:8] x_max, [5:0] x_min
+     - 0
+     - read
+     - Copy of the status rectangle.
+   * - 0x05
+     - DIRTY_Y
+     - [13:8] y_max, [5:0] y_min
+     - 0
+     - read
+     - Copy of the status rectangle.
+   * - 0x06
+     - CHANGED
+     - [11:0]
+     - 0
+     - read
+     - Copy of status_changed.
+   * - 0x07
+     - ERRORS
+     - [7:0] errors, [15] forced
+     - 0
+     - read
+     - Copy of status_errors and status_forced.
+
+Reserved bits and unused addresses read as zero, and writes to them are
+ignored. Read-only registers ignore writes and answer with their value.
+
+The status registers (0x03 to 0x07) are copied from the core through a
+four-phase request and acknowledge handshake that the ring node runs
+continuously. While clk runs, a change of the core's status shows in these
+registers within 20 ring cycles, and all five change in the same ring cycle. While clk is stopped or the
+core is in reset, the registers keep their last copy. After ring_rst_n alone
+they read zero until the first copy, which shows the core's current values.
+
+CTRL.display_on and DSI_DEPTH reach the core through two-stage
+synchronizers as levels. A core reset alone leaves them unchanged.
+
+Order of events that can meet
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A commit and a scanout read on one lane bank in one cycle
+     - The commit wins. A scanout read that has lost two grants in a row
+       wins the next one. A read of a word in the cycle of its commit
+       returns the old word, a later read the new one. Whether a line shows
+       a tile before or after its commit is free.
+   * - Several updates of one hash word within a few cycles
+     - Every update lands. The merge takes each word from the latest write
+       of that word, so no update is lost, in any order or spacing.
+   * - First tile of the next frame before the current frame closes
+     - Held at the hash partition's input until the frame closes.
+   * - Ring access during core reset or with clk stopped
+     - Completes normally. Control writes act when the core runs again.
+   * - Ring reset during a status copy
+     - The copy is dropped and restarted after the reset.
+   * - Core reset during a status copy
+     - The ring node waits for the acknowledge to fall and copies again.
+   * - dsi_credit in the cycle a line starts
+     - Both count, so the credit count is unchanged.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+   * - 0 to 3
+     - u_lane0
+   * - 4 to 7
+     - u_lane1
+   * - 8 to 11
+     - u_hash
+   * - 12 to 15
+     - u_lane2
+   * - 16 to 19
+     - u_lane3
+   * - 20
+     - top, clk domain
+   * - 21
+     - top, ring_clk domain
+
+In shift mode test_mode and scan_en are high and the tester drives clk and
+ring_clk at 100 MHz. The chains are stitched after placement, so the RTL
+ties scan_out low.
+
+Partition ports
+---------------
+
+Both partitions have these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - clk
+     - in
+     - Core clock.
+   * - rst_n
+     - in
+     - Synchronized core reset, registered again inside the partition.
+   * - test_mode, scan_en
+     - in
+     - Test controls.
+   * - scan_in[3:0], scan_out[3:0]
+     - in, out
+     - The partition's scan chains.
+   * - spare_in[3:0]
+     - in
+     - Spare inputs for late changes, tied low at the top.
+
+psr_lane
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - in_valid, in_ready
+     - in, out
+     - Render beat handshake from the top's pin stage.
+   * - in_data[95:0], in_last
+     - in
+     - Render beat and its last flag.
+   * - dec_valid
+     - in
+     - Decision for the oldest undecided tile, one cycle.
+   * - dec_changed, dec_ok
+     - in
+     - Commit the tile when both are high.
+   * - dec_tile[8:0]
+     - in
+     - Lane tile number t = index / 4.
+   * - rd_valid, rd_ready
+     - in, out
+     - Scanout read request handshake.
+   * - rd_tile[8:0], rd_half, rd_row[1:0]
+     - in
+     - Lane tile t, half h and block row.
+   * - rd_data_valid, rd_data[95:0]
+     - out
+     - Two beats for each request, in consecutive cycles, in request order.
+
+psr_hash
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - sK_valid, sK_ready
+     - in, out
+     - Render beat handshake of stream K from the top's pin stage.
+   * - sK_data[95:0], sK_tile[10:0], sK_last
+     - in
+     - Render beat, tile index and last flag.
+   * - decK_valid, decK_changed, decK_ok, decK_tile[8:0]
+     - out
+     - Decision to lane K, registered.
+   * - st_done, st_forced, st_x_min[5:0], st_x_max[5:0],
+       st_y_min[5:0], st_y_max[5:0], st_changed[11:0], st_errors[7:0]
+     - out
+     - Status of the last closed frame, registered.

@@ -1,0 +1,213 @@
+Caruaru-PSR specification
+=========================
+
+Caruaru-PSR keeps the compressed frame of a 360x360 AMOLED panel while the
+display engine and DRAM sleep. Four tile renderers of the always-on
+compositor send 8x8 RGB888 tiles. The hash partition computes a CRC-32 of
+every tile, compares it with the stored one and tells the tile's lane
+whether it changed. Each lane encodes its tiles into 64-bit block codes,
+writes the codes of changed tiles into its four SRAM banks, and decodes
+block rows for scanout. The top composes the scanout stream to the DSI
+transmitter and holds the register ring. The ports and registers are given
+in Interface.
+
+The block runs in ASAP7 at 943 ps (1.06 GHz) on clk, with a 50 MHz register
+ring on ring_clk. A full frame of 2,025 tiles takes 8,112 cycles on the
+busiest stream while scanout runs at one beat per cycle.
+
+Frame geometry
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tiles
+     - 45 x 45 = 2,025, index i = 45 ty + tx
+   * - Lane of a tile
+     - i mod 4, which is also (ty + tx) mod 4 because 45 mod 4 = 1
+   * - Lane tile number
+     - t = i / 4 (0 to 506 on lane 0, 0 to 505 on lanes 1 to 3)
+   * - Beats per tile
+     - 16; beat b is tile row b / 2, columns 4 (b mod 2) to 4 (b mod 2) + 3
+   * - Blocks per tile
+     - Four 4x4 blocks, 0 top left, 1 top right, 2 bottom left, 3 bottom
+       right. Blocks 0 and 1 are complete after beats 6 and 7, blocks 2 and
+       3 after beats 14 and 15.
+   * - Pixel n of a block
+     - Raster order, n = 4 row + column
+   * - Scanout
+     - 360 lines of 90 beats, 32,400 beats a frame
+
+Encoder
+-------
+
+Each block is coded as one 64-bit word: endpoint e0 in RGB565 at [63:48],
+endpoint e1 at [47:32], and the 2-bit index of pixel n at [2n+1:2n].
+
+Every lane forms CANDIDATES endpoint pairs (hi, lo) per block, each channel
+8 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - hi
+     - lo
+   * - 0, bounding box
+     - per-channel maximum
+     - per-channel minimum
+   * - 1, luma extremes
+     - the pixel of largest R + 2G + B, lowest n on a tie
+     - the pixel of smallest R + 2G + B, lowest n on a tie
+   * - 2, inset box
+     - max - (max - min) / 16 per channel
+     - min + (max - min) / 16 per channel
+
+All divisions in this document round down. A pair becomes e0 = quantize(hi)
+and e1 = quantize(lo), with R5 = R / 8, G6 = G / 4 and B5 = B / 8. The
+palette is built from the expanded endpoints, where a 5-bit value v expands
+to 8 v + v / 4 and a 6-bit value to 4 v + v / 16. For each channel, with
+a from e0 and b from e1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Color
+   * - 0
+     - a
+   * - 1
+     - b
+   * - 2
+     - (2a + b + 1) / 3
+   * - 3
+     - (a + 2b + 1) / 3
+
+The distance of a pixel to a palette color is the sum of the absolute
+differences of its three channels. Each pixel takes the index of the nearest
+color, the lowest index on a tie. A candidate's error is the sum of its
+sixteen smallest distances. The candidate with the smallest error is coded,
+the lowest candidate number on a tie.
+
+CANDIDATES is a parameter of psr_lane in the range 1 to 3, set by its
+default. It changes the lane's size, never its throughput. The chosen value
+and the cell counts that decided it are in the runs table.
+
+Scanout decodes a code with the same palette. An output pixel is the
+palette color of its index in RGB888.
+
+Hash store and decisions
+------------------------
+
+The CRC is the standard reflected CRC-32 (polynomial 0x04C11DB7, initial
+value and final XOR 0xFFFFFFFF) over the tile's 192 bytes. The bytes are
+taken in beat order, and within a beat from data[7:0] to data[95:88].
+
+Hash word w = i / 4 holds the CRC of tile i in slot i mod 4 at bits
+[32s+31:32s]. Word w lies in bank w mod 2 at address w / 2, so the 507
+words fit in two banks of 256. A tile's slot is only ever written by its
+own stream.
+
+At a tile's first beat the hash partition reads the stored word. When the
+CRC is final it compares the tile's slot, registers the decision at the
+partition output, and queues an update when the tile is changed and well
+formed. The decision is changed when the frame is forced or the CRC differs
+from the stored one.
+
+An update is a read-modify-write, because the SRAM has no bit mask. The read
+data is registered at the SRAM pins. The merge stage merges every queued
+update of the word into the registered word in one cycle and writes it
+back. A read of a word waits while an earlier read of the same word is on
+its way to its merge, and every update of that word that is queued by the
+merge joins it. So a read never overlaps a write of the same word, and no
+bypass from later stages is needed. Updates of one word from different
+tiles may come in any order and spacing (for example tiles 40, 49 and 42,
+whose words are 10, 12 and 10) and none is lost.
+
+Each bank serves the merge write first, then an update read, then a compare
+read. Compare reads are taken in turn among the streams, and one read
+serves every stream that waits on the same word. A tile whose stored slot
+has not been read by its decision is reported changed, which is safe
+because it only rewrites the same hash and codes.
+
+Every decision goes to the tile's lane with the lane tile number t and a
+well-formed flag. The frame's accumulators count every changed well-formed
+tile, extend the dirty rectangle to its column and row, and count every
+malformed tile.
+
+Lane banks
+----------
+
+A lane keeps two words of 128 bits for each lane tile. Word 2t + h holds
+block 2h at [63:0] and block 2h + 1 at [127:64], and lies in bank
+{t[0], h} at address t / 2. Lane 0's tile 506 lands at address 253.
+
+Codes wait in the commit queue until the tile's decision arrives. Both words
+of a changed, well-formed tile are written. Other tiles are dropped.
+
+Each bank has one port. A commit wins a conflict with a scanout read, except
+that a read that has lost two grants in a row wins. The condition comes from
+one signal, scanout_first, so that it can be changed late.
+
+A scanout read names t, h and a block row. The lane reads word 2t + h and
+returns two beats, the row of block 2h and then the row of block 2h + 1.
+
+Decision latency
+----------------
+
+A tile's decision reaches its lane within eight cycles of the tile's last
+beat at the pins. Five registers lie on the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+   * - 1
+     - top pin register
+   * - 2
+     - hash input register
+   * - 3
+     - CRC register holding the final CRC
+   * - 4
+     - decision register at the hash output
+   * - 5
+     - lane input register
+
+The three spare cycles cover the fork at the pin stage and the partition
+boundaries. An assertion in psr_top checks the bound on every tile.
+
+Reset and force
+---------------
+
+Control registers have a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one, and data registers that are written before they
+are read have none. Each partition registers the synchronized reset once at
+its pin.
+
+A core reset alone empties every pipeline and queue, drops the tile in
+flight on every stream, returns every stream to its first tile and sets the
+force request. The hash store and the banks keep their contents, but
+neither can be trusted (a reset can fall between a tile's hash update and
+the commit of its second word), so the first frame after a core reset is
+forced. The credit count is loaded from DSI_DEPTH and the composer restarts
+at line 0 with dsi_sof once display_on is set. The ring domain is not
+touched.
+
+A ring reset alone returns CTRL and DSI_DEPTH to their reset values, which
+stops scanout after the line in flight, and clears the status copies until
+the next copy. The core is not touched.
+
+Clocks and test
+---------------
+
+Clock gates (ICGx*_ASAP7_75t_R behind psr_clock_gate) gate the tile store,
+the index stage, the commit queue, the scanout decoder, the CRC engines and
+the composer. Their test input is held high by test_mode. Synchronizers use
+psr_sync and SRAMs psr_sram.
+
+The top delivers each partition's clock pin about 200 ps early, which is
+the partition's own insertion delay, so interface registers on both sides
+see the same edge. Each partition keeps 6 ps of hold margin for flat timing.

@@ -1,0 +1,515 @@
+"""Caruaru-PSR reference model"""
+
+import zlib
+
+TILES = 2025
+COLUMNS = 45
+LANES = 4
+BEATS = 16
+LINES = 360
+LINE_BEATS = 90
+HIGHEST = (2024, 2021, 2022, 2023)
+ERRORS_MAX = 255
+
+RING_ID = 0x5053
+DEPTH_RESET = 4
+
+
+# Geometry
+
+def tile_position(index):
+    return index % COLUMNS, index // COLUMNS
+
+
+def lane_of(index):
+    return index % LANES
+
+
+def lane_tile(index):
+    return index // LANES
+
+
+def hash_location(index):
+    """Hash word, bank, address and slot of a tile."""
+    word = index // 4
+    return word, word % 2, word // 2, index % 4
+
+
+def lane_location(tile, half):
+    """Lane word, bank and address of half h of lane tile t."""
+    return 2 * tile + half, 2 * (tile & 1) + half, tile // 2
+
+
+# Pixels and beats
+
+def pack_pixel(rgb):
+    red, green, blue = rgb
+    return (red << 16) | (green << 8) | blue
+
+
+def unpack_pixel(value):
+    return (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF
+
+
+def pack_beat(pixels):
+    value = 0
+    for p, rgb in enumerate(pixels):
+        value |= pack_pixel(rgb) << (24 * p)
+    return value
+
+
+def unpack_beat(value):
+    return [unpack_pixel((value >> (24 * p)) & 0xFFFFFF) for p in range(4)]
+
+
+def tile_to_beats(picture):
+    """Split an 8x8 picture (rows of RGB tuples) into 16 beats."""
+    beats = []
+    for b in range(BEATS):
+        row = b // 2
+        column = 4 * (b % 2)
+        beats.append(pack_beat(picture[row][column:column + 4]))
+    return beats
+
+
+def beats_to_tile(beats):
+    picture = [[None] * 8 for _ in range(8)]
+    for b, value in enumerate(beats):
+        row = b // 2
+        column = 4 * (b % 2)
+        for p, rgb in enumerate(unpack_beat(value)):
+            picture[row][column + p] = rgb
+    return picture
+
+
+def block_pixels(picture, block):
+    """Pixels of block 0 to 3 in raster order n = 4 row + column."""
+    top = 4 * (block // 2)
+    left = 4 * (block % 2)
+    return [picture[top + n // 4][left + n % 4] for n in range(16)]
+
+
+# CRC
+
+def tile_crc(beats):
+    data = bytearray()
+    for value in beats:
+        data += value.to_bytes(12, "little")
+    return zlib.crc32(bytes(data)) & 0xFFFFFFFF
+
+
+def crc32_bitwise(data):
+    """Reflected CRC-32 written out bit by bit, to cross-check zlib."""
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            if crc & 1:
+                crc = (crc >> 1) ^ 0xEDB88320
+            else:
+                crc >>= 1
+    return crc ^ 0xFFFFFFFF
+
+
+# Encoder
+
+def quantize(rgb):
+    red, green, blue = rgb
+    return ((red // 8) << 11) | ((green // 4) << 5) | (blue // 8)
+
+
+def expand(code):
+    red = (code >> 11) & 0x1F
+    green = (code >> 5) & 0x3F
+    blue = code & 0x1F
+    return 8 * red + red // 4, 4 * green + green // 16, 8 * blue + blue // 4
+
+
+def palette(e0, e1):
+    a = expand(e0)
+    b = expand(e1)
+    third = tuple((2 * a[c] + b[c] + 1) // 3 for c in range(3))
+    two_thirds = tuple((a[c] + 2 * b[c] + 1) // 3 for c in range(3))
+    return [a, b, third, two_thirds]
+
+
+def distance(pixel, color):
+    return sum(abs(pixel[c] - color[c]) for c in range(3))
+
+
+def luma(rgb):
+    return rgb[0] + 2 * rgb[1] + rgb[2]
+
+
+def candidate_pairs(pixels, candidates):
+    """Endpoint pairs (hi, lo) of candidates 0 to candidates - 1."""
+    high = tuple(max(p[c] for p in pixels) for c in range(3))
+    low = tuple(min(p[c] for p in pixels) for c in range(3))
+    pairs = [(high, low)]
+    if candidates >= 2:
+        lumas = [luma(p) for p in pixels]
+        brightest = lumas.index(max(lumas))
+        darkest = lumas.index(min(lumas))
+        pairs.append((pixels[brightest], pixels[darkest]))
+    if candidates >= 3:
+        inset = [(high[c] - low[c]) // 16 for c in range(3)]
+        pairs.append((tuple(high[c] - inset[c] for c in range(3)),
+                      tuple(low[c] + inset[c] for c in range(3))))
+    return pairs
+
+
+def index_block(pixels, e0, e1):
+    """Indices and total error of one endpoint pair."""
+    colors = palette(e0, e1)
+    indices = []
+    error = 0
+    for pixel in pixels:
+        distances = [distance(pixel, color) for color in colors]
+        best = distances.index(min(distances))
+        indices.append(best)
+        error += distances[best]
+    return indices, error
+
+
+def encode_block(pixels, candidates, detail=False):
+    if not 1 <= candidates <= 3:
+        raise ValueError("candidates must be 1 to 3")
+    best = None
+    for number, (high, low) in enumerate(candidate_pairs(pixels, candidates)):
+        e0 = quantize(high)
+        e1 = quantize(low)
+        indices, error = index_block(pixels, e0, e1)
+        if best is None or error < best[0]:
+            best = (error, number, e0, e1, indices)
+    error, number, e0, e1, indices = best
+    code = (e0 << 48) | (e1 << 32)
+    for n, index in enumerate(indices):
+        code |= index << (2 * n)
+    if detail:
+        return code, number, error
+    return code
+
+
+def decode_block(code):
+    colors = palette((code >> 48) & 0xFFFF, (code >> 32) & 0xFFFF)
+    return [colors[(code >> (2 * n)) & 3] for n in range(16)]
+
+
+def decode_row(code, row):
+    """Scanout beat of one block row."""
+    pixels = decode_block(code)
+    return pack_beat(pixels[4 * row:4 * row + 4])
+
+
+def encode_tile(beats, candidates):
+    picture = beats_to_tile(beats)
+    return [encode_block(block_pixels(picture, block), candidates) for block in range(4)]
+
+
+def lane_words(codes):
+    """The two 128-bit lane words of a tile, half 0 then half 1."""
+    return [codes[2 * h] | (codes[2 * h + 1] << 64) for h in range(2)]
+
+
+# Scanout
+
+def scanout_line(line, codes_of_tile):
+    """The 90 beats of one line, each (data, sol, sof).
+
+    codes_of_tile(i) gives the four block codes shown for tile i.
+    """
+    ty = line // 8
+    half = (line % 8) // 4
+    row = line % 4
+    beats = []
+    for tx in range(COLUMNS):
+        codes = codes_of_tile(COLUMNS * ty + tx)
+        for part in range(2):
+            first = tx == 0 and part == 0
+            beats.append((decode_row(codes[2 * half + part], row), first, first and line == 0))
+    return beats
+
+
+def scanout_source(line, beat):
+    """Tile, block and block row of one scanout beat."""
+    ty = line // 8
+    half = (line % 8) // 4
+    return COLUMNS * ty + beat // 2, 2 * half + beat % 2, line % 4
+
+
+# Core
+
+class Tile:
+    """One tile as the hash partition sees it: beats of (data, index)."""
+
+    def __init__(self, stream, beats):
+        self.stream = stream
+        self.beats = beats
+        self.index = beats[0][1]
+
+    def well_formed(self, previous, first):
+        k = self.stream
+        if len(self.beats) != BEATS:
+            return False
+        if any(index != self.index for _, index in self.beats):
+            return False
+        if self.index % LANES != k or self.index >= TILES:
+            return False
+        return first or self.index == k or self.index == previous + 4
+
+    def data(self):
+        return [data for data, _ in self.beats]
+
+
+class Status:
+    FIELDS = ("forced", "x_min", "x_max", "y_min", "y_max", "changed", "errors")
+
+    def __init__(self, forced=0, x_min=0, x_max=0, y_min=0, y_max=0, changed=0, errors=0):
+        self.forced = forced
+        self.x_min = x_min
+        self.x_max = x_max
+        self.y_min = y_min
+        self.y_max = y_max
+        self.changed = changed
+        self.errors = errors
+
+    def as_tuple(self):
+        return tuple(getattr(self, name) for name in self.FIELDS)
+
+    def __eq__(self, other):
+        return self.as_tuple() == other.as_tuple()
+
+    def __repr__(self):
+        return "Status(" + ", ".join(f"{n}={v}" for n, v in zip(self.FIELDS, self.as_tuple())) + ")"
+
+
+class Frame:
+    def __init__(self):
+        self.forced = None
+        self.changed = 0
+        self.errors = 0
+        self.columns = []
+        self.rows = []
+        self.tiles = []
+        self.waiting = []
+
+    def status(self):
+        if self.changed:
+            return Status(int(self.forced), min(self.columns), max(self.columns),
+                          min(self.rows), max(self.rows), self.changed, self.errors)
+        return Status(int(self.forced), 0, 0, 0, 0, 0, self.errors)
+
+
+class Unpredictable(Exception):
+    pass
+
+
+class Core:
+    """Tile-level model of the core: checks, barrier, hash store, decisions and banks.
+
+    The hash store and the banks hold None where their content is not known,
+    as at power-up and for tiles that a reset may have caught in flight.
+    """
+
+    def __init__(self, candidates=2):
+        self.candidates = candidates
+        self.store = [None] * TILES
+        self.shown = [None] * TILES
+        self.closed = []
+        self.counts = []
+        self.frames = {}
+        self.last_frame = None
+        self.reset()
+
+    def reset(self, keep_open=False, keep_last=True):
+        """Core reset.
+
+        Tiles of frames still open are taken as unknown unless keep_open
+        says that they were decided and committed long before the reset,
+        and the last closed frame's tiles unless keep_last says the same.
+        """
+        uncertain = []
+        if not keep_open:
+            uncertain += [index for frame in self.frames.values() for index in frame.tiles]
+        if not keep_last and self.last_frame is not None:
+            uncertain += self.last_frame.tiles
+        for index in uncertain:
+            if 0 <= index < TILES:
+                self.store[index] = None
+                self.shown[index] = None
+        self.force = True
+        self.partial = [[] for _ in range(LANES)]
+        self.previous = [None] * LANES
+        self.first = [True] * LANES
+        self.in_frame = [False] * LANES
+        self.stream_frame = [0] * LANES
+        self.frames = {}
+        self.next_close = 0
+        self.frame_count = 0
+        self.last_frame = None
+        self.status = Status()
+
+    def force_request(self):
+        self.force = True
+
+    def beat(self, stream, data, index, last, picture=None):
+        """One accepted render beat. Returns the status of frames it closed."""
+        self.partial[stream].append((data, index))
+        if not last:
+            return []
+        tile = Tile(stream, self.partial[stream])
+        self.partial[stream] = []
+        return self.tile(tile, picture)
+
+    def send(self, stream, beats, picture=None):
+        """A run of (data, index, last) beats. Returns the status of frames it closed."""
+        closed = []
+        for data, index, last in beats:
+            closed += self.beat(stream, data, index, last, picture)
+        return closed
+
+    def tile(self, tile, picture=None):
+        k = tile.stream
+        ok = tile.well_formed(self.previous[k], self.first[k])
+        index = tile.index
+
+        # Place the tile in its stream frame
+        if self.in_frame[k] and index == k:
+            self.stream_frame[k] += 1
+            self.in_frame[k] = False
+        number = self.stream_frame[k]
+        self.in_frame[k] = True
+        self.first[k] = False
+        self.previous[k] = index
+        if index == HIGHEST[k]:
+            self.stream_frame[k] += 1
+            self.in_frame[k] = False
+
+        # Decide now, or hold at the barrier until the frame starts
+        frame = self.frames.setdefault(number, Frame())
+        frame.tiles.append(index)
+        if number == self.next_close:
+            self._start(frame)
+            self._decide(frame, tile, ok, picture)
+        else:
+            frame.waiting.append((tile, ok, picture))
+        return self._close()
+
+    def _start(self, frame):
+        if frame.forced is None:
+            frame.forced = self.force
+            self.force = False
+
+    def _decide(self, frame, tile, ok, picture):
+        index = tile.index
+        if not ok:
+            frame.errors = min(frame.errors + 1, ERRORS_MAX)
+            return
+        crc = tile_crc(tile.data())
+        if frame.forced:
+            changed = True
+        elif self.store[index] is None:
+            raise Unpredictable(f"tile {index} decided against an unknown hash")
+        else:
+            changed = self.store[index] != crc
+        if changed:
+            self.store[index] = crc
+            self.shown[index] = picture if picture is not None else tuple(tile.data())
+            tx, ty = tile_position(index)
+            frame.changed += 1
+            frame.columns.append(tx)
+            frame.rows.append(ty)
+        elif self.shown[index] is None:
+            raise Unpredictable(f"tile {index} unchanged with unknown codes")
+
+    def _close(self):
+        closed = []
+        while all(self.stream_frame[k] > self.next_close for k in range(LANES)):
+            frame = self.frames.pop(self.next_close)
+            self.next_close += 1
+            self.frame_count = (self.frame_count + 1) & 0xFFFF
+            self.status = frame.status()
+            self.last_frame = frame
+            self.closed.append(self.status)
+            self.counts.append(self.frame_count)
+            closed.append(self.status)
+
+            # Release the tiles held at the barrier
+            following = self.frames.get(self.next_close)
+            if following is not None:
+                self._start(following)
+                for tile, ok, picture in following.waiting:
+                    self._decide(following, tile, ok, picture)
+                following.waiting = []
+        return closed
+
+
+# Register ring
+
+class Ring:
+    """Ring node at ring-cycle level.
+
+    Call cycle() once per ring cycle with the packet of that cycle. It
+    returns the response seen in the same cycle (None or the 16-bit value).
+    """
+
+    def __init__(self):
+        self.core_status = (0, Status())
+        self.reset()
+
+    def reset(self):
+        self.ctrl = 0
+        self.depth = DEPTH_RESET
+        self.copy = (0, Status())
+        self.pending_write = None
+        self.pipeline = [None, None]
+
+    def update_copy(self, frames=None, status=None):
+        """Take the core's current status into the copy registers."""
+        if frames is not None:
+            self.core_status = (frames, status)
+        self.copy = self.core_status
+
+    def read(self, address):
+        frames, status = self.copy
+        if address == 0x00:
+            return RING_ID
+        if address == 0x01:
+            return self.ctrl
+        if address == 0x02:
+            return self.depth
+        if address == 0x03:
+            return frames & 0xFFFF
+        if address == 0x04:
+            return (status.x_max << 8) | status.x_min
+        if address == 0x05:
+            return (status.y_max << 8) | status.y_min
+        if address == 0x06:
+            return status.changed
+        if address == 0x07:
+            return (status.forced << 15) | status.errors
+        return 0
+
+    def write(self, address, value):
+        if address == 0x01:
+            self.ctrl = value & 0x0001
+        elif address == 0x02:
+            self.depth = value & 0x000F
+
+    def cycle(self, packet=None):
+        response = self.pipeline.pop(0)
+        result = None
+        if packet is not None:
+            if self.pending_write is not None:
+                address = self.pending_write
+                self.pending_write = None
+                self.write(address, packet)
+                result = self.read(address)
+            elif packet & 0x7F00:
+                result = None
+            elif packet & 0x8000:
+                self.pending_write = packet & 0xFF
+            else:
+                result = self.read(packet & 0xFF)
+        self.pipeline.append(result)
+        return response

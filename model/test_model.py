@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Reference model self-test"""
+
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import psr_model as m
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, got, expected):
+    if got == expected:
+        results["passed"] += 1
+        print(f"pass  {name}")
+    else:
+        results["failed"] += 1
+        print(f"FAIL  {name}: got {got!r}, expected {expected!r}")
+
+
+def random_beats(rng):
+    return [rng.getrandbits(96) for _ in range(m.BEATS)]
+
+
+def whole_tile(beats, index):
+    return [(value, index, b == m.BEATS - 1) for b, value in enumerate(beats)]
+
+
+def test_crc(rng):
+    check("crc check value", m.crc32_bitwise(b"123456789"), 0xCBF43926)
+    beats = random_beats(rng)
+    data = b"".join(value.to_bytes(12, "little") for value in beats)
+    check("tile crc against zlib", m.tile_crc(beats), zlib.crc32(data))
+    check("tile crc against bitwise crc", m.tile_crc(beats), m.crc32_bitwise(data))
+
+    # Byte 0 of a tile is data[7:0] of beat 0
+    single = [0x31] + [0] * 15
+    expected = zlib.crc32(bytes([0x31]) + bytes(191))
+    check("tile crc byte order", m.tile_crc(single), expected)
+
+
+def test_palette():
+    check("expand 5-bit 31", m.expand(0xFFFF), (255, 255, 255))
+    check("expand 5-bit 1, 6-bit 1", m.expand((1 << 11) | (1 << 5) | 1), (8, 4, 8))
+    check("expand 5-bit 16, 6-bit 32", m.expand((16 << 11) | (32 << 5) | 16), (132, 130, 132))
+    check("quantize", m.quantize((255, 130, 7)), (31 << 11) | (32 << 5) | 0)
+    colors = m.palette(0xFFFF, 0x0000)
+    check("palette thirds of white and black", colors, [(255, 255, 255), (0, 0, 0), (170, 170, 170), (85, 85, 85)])
+    colors = m.palette(1 << 11, 0)
+    check("palette rounding up", colors[2][0], 5)
+    check("palette rounding down", colors[3][0], 3)
+
+
+def test_encoder():
+    flat = [(200, 100, 50)] * 16
+    code = m.encode_block(flat, 2)
+    check("flat block endpoints equal", (code >> 48) & 0xFFFF, (code >> 32) & 0xFFFF)
+    check("flat block indices zero", code & 0xFFFFFFFF, 0)
+
+    pair = [(255, 255, 255) if n % 2 else (0, 0, 0) for n in range(16)]
+    code = m.encode_block(pair, 1)
+    decoded = m.decode_block(code)
+    check("two-color block decodes exactly", decoded, pair)
+    check("two-color block index pattern", code & 0xFFFFFFFF, 0x11111111)
+
+    # Luma extremes beat the bounding box when the colors are far from its corners
+    skew = [(255, 0, 0)] * 8 + [(0, 255, 0)] * 8
+    box = m.encode_block(skew, 1, detail=True)
+    luma = m.encode_block(skew, 2, detail=True)
+    check("luma pair wins on a red and green block", luma[1], 1)
+    check("luma pair has the lower error", luma[2] < box[2], True)
+
+    # Ties go to the lowest index and the lowest candidate
+    check("tie takes the lowest index", m.index_block([(128, 128, 128)], 0xFFFF, 0xFFFF)[0], [0])
+    same = m.encode_block([(8, 8, 8)] * 15 + [(16, 16, 16)], 3, detail=True)
+    check("equal errors take candidate 0", same[1], 0)
+
+    # The luma extremes take the lowest pixel number on a tie
+    pixels = [(10, 10, 10)] * 16
+    pixels[3] = (40, 0, 40)
+    pixels[9] = (0, 40, 0)
+    check("brightest pixel lowest n", m.candidate_pairs(pixels, 2)[1][0], (40, 0, 40))
+
+    inset = m.candidate_pairs([(0, 0, 0), (255, 100, 31)] + [(0, 0, 0)] * 14, 3)[2]
+    check("inset box", inset, ((240, 94, 30), (15, 6, 1)))
+
+
+def test_mapping():
+    check("lane 0 tile 506 address", m.lane_location(506, 0)[2], 253)
+    check("lane 0 tile 506 banks", (m.lane_location(506, 0)[1], m.lane_location(506, 1)[1]), (0, 1))
+    check("lane tile 7 half 1 bank", m.lane_location(7, 1), (15, 3, 3))
+    check("hash words of tiles 40, 49, 42", [m.hash_location(i)[0] for i in (40, 49, 42)], [10, 12, 10])
+    check("hash tile 42 bank, address, slot", m.hash_location(42)[1:], (0, 5, 2))
+    check("hash last word", m.hash_location(2024), (506, 0, 253, 0))
+    check("lane of tile (ty + tx) mod 4", all(m.lane_of(i) == sum(m.tile_position(i)) % 4 for i in range(m.TILES)), True)
+
+
+def test_scanout(rng):
+    codes = {i: [rng.getrandbits(64) for _ in range(4)] for i in range(m.TILES)}
+    line = m.scanout_line(0, lambda i: codes[i])
+    check("line 0 length", len(line), m.LINE_BEATS)
+    check("line 0 sol and sof", (line[0][1], line[0][2], line[1][1]), (True, True, False))
+    line = m.scanout_line(13, lambda i: codes[i])
+    check("line 13 no sof", (line[0][1], line[0][2]), (True, False))
+    check("line 13 beat 3 is tile 46 block 3 row 1", line[3][0], m.decode_row(codes[46][3], 1))
+    check("scanout source", m.scanout_source(13, 3), (46, 3, 1))
+
+    beats = random_beats(rng)
+    tile = m.beats_to_tile(beats)
+    check("beats round trip", m.tile_to_beats(tile), beats)
+    check("block 1 pixel 4 is row 1 column 4", m.block_pixels(tile, 1)[4], tile[1][4])
+
+
+def test_core(rng):
+    library = [random_beats(rng) for _ in range(4)]
+    core = m.Core()
+
+    # Forced first frame of one tile per stream, closed by the next frame's first tiles
+    for k in range(4):
+        check(f"no close before stream {k} ends", core.send(k, whole_tile(library[0], k)), [])
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[0], k))
+    check("frame closes on the fourth wrap", len(closed), 1)
+    check("forced frame status", closed[0], m.Status(1, 0, 3, 0, 0, 4, 0))
+
+    # Unchanged tiles, then one changed tile
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[1] if k == 2 else library[0], k))
+    check("unchanged frame", closed[0], m.Status(0, 0, 0, 0, 0, 0, 0))
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[1] if k == 2 else library[0], k))
+    check("one changed tile", closed[0], m.Status(0, 2, 2, 0, 0, 1, 0))
+
+    # Malformed tiles count and leave the hash alone
+    closed = core.send(1, whole_tile(library[2], 13))
+    closed += core.send(1, whole_tile(library[2], 17)[:14] + [(0, 17, True)])
+    for k in (0, 2, 3):
+        closed += core.send(k, whole_tile(library[1] if k == 2 else library[0], k))
+    closed += core.send(1, whole_tile(library[0], 1))
+    check("malformed count", (closed[0].errors, closed[0].changed), (2, 0))
+    check("malformed tile keeps its hash", core.store[17], None)
+
+    # A reset forces the next frame
+    core.reset(keep_open=True)
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[3], 40 + k if k == 0 else k))
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[3], k))
+    check("first frame after reset is forced", (closed[0].forced, closed[0].changed), (1, 4))
+
+    # Frame ends at the highest index without a following tile
+    core = m.Core()
+    closed = []
+    for k in range(4):
+        for index in range(k, m.TILES, 4):
+            closed += core.send(k, whole_tile(library[index % 4], index))
+    check("full frame closes on its own", (len(closed), closed[-1].changed), (1, 2025))
+    check("frame count", core.frame_count, 1)
+
+    # Errors saturate
+    core = m.Core()
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[0], k))
+    for n in range(300):
+        closed += core.send(0, [(0, 4, True)])
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[0], k))
+    check("errors saturate at 255", closed[0].errors, 255)
+
+
+def test_ring():
+    ring = m.Ring()
+    responses = [ring.cycle(packet) for packet in (0x0000, None, None, None)]
+    check("read ID at c + 2", responses, [None, None, 0x5053, None])
+    responses = [ring.cycle(packet) for packet in (0x8001, 0xFFFF, None, None, None)]
+    check("write CTRL answers at c + 2 of the data packet", responses, [None, None, None, 0x0001, None])
+    responses = [ring.cycle(packet) for packet in (0x8102, 0x0002, None, None, None)]
+    check("bad command ignored, next packet is a command", responses, [None, None, None, 0x0004, None])
+    responses = [ring.cycle(packet) for packet in (0x8000, 0x1234, 0x0003, None, None)]
+    check("read-only register ignores a write", responses, [None, None, None, 0x5053, 0x0000])
+    ring.update_copy(5, m.Status(1, 2, 3, 4, 5, 6, 7))
+    check("status registers", [ring.read(a) for a in range(3, 8)], [5, 0x0302, 0x0504, 6, 0x8007])
+    ring.reset()
+    check("ring reset clears CTRL and the copies", (ring.read(1), ring.read(2), ring.read(6)), (0, 4, 0))
+
+
+def main():
+    rng = random.Random(7)
+    test_crc(rng)
+    test_palette()
+    test_encoder()
+    test_mapping()
+    test_scanout(rng)
+    test_core(rng)
+    test_ring()
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    return 1 if results["failed"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

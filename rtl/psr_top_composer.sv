@@ -1,0 +1,219 @@
+// Scanout composer
+
+module psr_top_composer (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_mode,
+
+    input  logic             display_on,
+    input  logic [3:0]       depth,
+
+    output logic             dsi_valid,
+    output logic [95:0]      dsi_data,
+    output logic             dsi_sol,
+    output logic             dsi_sof,
+    input  logic             dsi_credit,
+
+    output logic [3:0]       rd_valid,
+    input  logic [3:0]       rd_ready,
+    output logic [3:0][8:0]  rd_tile,
+    output logic [3:0]       rd_half,
+    output logic [3:0][1:0]  rd_row,
+    input  logic [3:0]       rd_data_valid,
+    input  logic [3:0][95:0] rd_data
+);
+
+    logic              credit_return;
+    logic              display_last;
+    logic              display_rise;
+    logic              restart;
+    logic [3:0]        credits;
+    logic              spend;
+
+    logic              line_active;
+    logic [10:0]       band_base;
+    logic [2:0]        band_line;
+    logic [10:0]       tile;
+    logic [5:0]        column;
+    logic              line_zero;
+    logic              line_start;
+    logic              last_column;
+    logic [3:0]        issue;
+    logic [3:0]        issue_ready;
+
+    logic [3:0]        answer_valid;
+    logic [3:0][95:0]  answer_data;
+    logic [3:0]        answer_pop;
+    logic [5:0]        emit_column;
+    logic              emit_second;
+    logic [1:0]        emit_lane;
+    logic              emit_first;
+    logic [1:0]        current_lane;
+    logic              emit;
+
+    // Register the credit pin
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credit_return <= 1'b0;
+        end else begin
+            credit_return <= dsi_credit;
+        end
+    end
+
+    // Detect display_on rising
+    // The last value resets high, so a display already on after reset
+    // keeps the credits loaded in reset.
+    assign display_rise = display_on && !display_last;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            display_last <= 1'b1;
+        end else begin
+            display_last <= display_on;
+        end
+    end
+
+    // Count line credits
+    always_ff @(posedge clk) begin
+        if (!rst_n || display_rise) begin
+            credits <= depth;
+        end else if (credit_return && !spend && (credits != 4'd15)) begin
+            credits <= credits + 4'd1;
+        end else if (spend && !credit_return && (credits != 4'd0)) begin
+            credits <= credits - 4'd1;
+        end
+    end
+
+    // Walk lines and tile columns
+    assign line_zero = (band_base == 11'd0) && (band_line == 3'd0);
+    assign last_column = column == 6'd44;
+    assign line_start = !line_active && display_on && !display_rise && !restart && (credits != 4'd0);
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_issue
+        assign issue[lane] = line_active && (tile[1:0] == 2'(lane)) && issue_ready[lane];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            line_active <= 1'b0;
+            restart <= 1'b0;
+            band_base <= '0;
+            band_line <= '0;
+            tile <= '0;
+            column <= '0;
+        end else if (!line_active) begin
+            if (!display_on || restart) begin
+                restart <= 1'b0;
+                band_base <= '0;
+                band_line <= '0;
+                tile <= '0;
+            end
+            if (line_start) begin
+                line_active <= 1'b1;
+            end
+        end else begin
+            if (display_rise) begin
+                restart <= 1'b1;
+            end
+            if (issue != 4'b0000) begin
+                if (!last_column) begin
+                    tile <= tile + 11'd1;
+                    column <= column + 6'd1;
+                end else if (band_line != 3'd7) begin
+                    line_active <= 1'b0;
+                    band_line <= band_line + 3'd1;
+                    tile <= band_base;
+                    column <= '0;
+                end else if (band_base != 11'd1980) begin
+                    line_active <= 1'b0;
+                    band_line <= '0;
+                    band_base <= band_base + 11'd45;
+                    tile <= band_base + 11'd45;
+                    column <= '0;
+                end else begin
+                    line_active <= 1'b0;
+                    band_line <= '0;
+                    band_base <= '0;
+                    tile <= '0;
+                    column <= '0;
+                end
+            end
+        end
+    end
+
+    // Serve each lane
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        psr_top_read_port u_port (
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .test_mode     (test_mode),
+            .issue         (issue[lane]),
+            .issue_tile    (tile[10:2]),
+            .issue_half    (band_line[2]),
+            .issue_row     (band_line[1:0]),
+            .issue_ready   (issue_ready[lane]),
+            .rd_valid      (rd_valid[lane]),
+            .rd_ready      (rd_ready[lane]),
+            .rd_tile       (rd_tile[lane]),
+            .rd_half       (rd_half[lane]),
+            .rd_row        (rd_row[lane]),
+            .rd_data_valid (rd_data_valid[lane]),
+            .rd_data       (rd_data[lane]),
+            .answer_valid  (answer_valid[lane]),
+            .answer_data   (answer_data[lane]),
+            .answer_pop    (answer_pop[lane])
+        );
+    end
+
+    // Take the first lane of a line from the walk
+    // The walk runs at most 16 columns ahead, so when the first answer of a
+    // line is queued the walk is still in that line and its band gives the lane.
+    assign emit_first = (emit_column == 6'd0) && !emit_second;
+    assign current_lane = emit_first ? band_base[1:0] : emit_lane;
+    assign emit = answer_valid[current_lane];
+    assign spend = emit && emit_first;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_pop
+        assign answer_pop[lane] = emit && (current_lane == 2'(lane));
+    end
+
+    // Emit beats in column order
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            emit_column <= '0;
+            emit_second <= 1'b0;
+            emit_lane <= '0;
+        end else if (emit) begin
+            if (!emit_second) begin
+                emit_second <= 1'b1;
+                emit_lane <= current_lane;
+            end else begin
+                emit_second <= 1'b0;
+                emit_lane <= current_lane + 2'd1;
+                if (emit_column == 6'd44) begin
+                    emit_column <= '0;
+                end else begin
+                    emit_column <= emit_column + 6'd1;
+                end
+            end
+        end
+    end
+
+    // Register the scanout pins
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dsi_valid <= 1'b0;
+            dsi_sol <= 1'b0;
+            dsi_sof <= 1'b0;
+            dsi_data <= '0;
+        end else begin
+            dsi_valid <= emit;
+            dsi_sol <= spend;
+            dsi_sof <= spend && line_zero;
+            if (emit) begin
+                dsi_data <= answer_data[current_lane];
+            end
+        end
+    end
+
+endmodule

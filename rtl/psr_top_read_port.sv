@@ -1,0 +1,123 @@
+// Scanout read port of one lane
+
+module psr_top_read_port (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    input  logic        issue,
+    input  logic [8:0]  issue_tile,
+    input  logic        issue_half,
+    input  logic [1:0]  issue_row,
+    output logic        issue_ready,
+
+    output logic        rd_valid,
+    input  logic        rd_ready,
+    output logic [8:0]  rd_tile,
+    output logic        rd_half,
+    output logic [1:0]  rd_row,
+    input  logic        rd_data_valid,
+    input  logic [95:0] rd_data,
+
+    output logic        answer_valid,
+    output logic [95:0] answer_data,
+    input  logic        answer_pop
+);
+
+    logic        offered;
+    logic        ready_seen;
+    logic        request_free;
+    logic [3:0]  reserved;
+    logic [3:0]  write_pointer;
+    logic [3:0]  read_pointer;
+    logic [7:0]  entry_enable;
+    logic [7:0]  entry_clk;
+    logic [95:0] entry_data [8];
+
+    // Offer each request for one cycle and retry until taken
+    // The lane's ready comes back a cycle late across the channel, so the
+    // request drops for a cycle after every offer to avoid a second transfer.
+    assign request_free = !rd_valid && (!offered || ready_seen);
+
+    // Reserve both answer beats before asking
+    assign issue_ready = request_free && (reserved <= 4'd6);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rd_valid <= 1'b0;
+            offered <= 1'b0;
+            ready_seen <= 1'b0;
+        end else begin
+            rd_valid <= issue || (offered && !ready_seen);
+            offered <= rd_valid;
+            ready_seen <= rd_ready;
+        end
+    end
+
+    // Hold the request until it is taken
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rd_tile <= '0;
+            rd_half <= 1'b0;
+            rd_row <= '0;
+        end else if (issue) begin
+            rd_tile <= issue_tile;
+            rd_half <= issue_half;
+            rd_row <= issue_row;
+        end
+    end
+
+    // Count beats reserved in the answer queue
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reserved <= '0;
+        end else if (issue && !answer_pop) begin
+            reserved <= reserved + 4'd2;
+        end else if (issue && answer_pop) begin
+            reserved <= reserved + 4'd1;
+        end else if (answer_pop) begin
+            reserved <= reserved - 4'd1;
+        end
+    end
+
+    // Advance the queue pointers
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+            read_pointer <= '0;
+        end else begin
+            if (rd_data_valid) begin
+                write_pointer <= write_pointer + 4'd1;
+            end
+            if (answer_pop) begin
+                read_pointer <= read_pointer + 4'd1;
+            end
+        end
+    end
+
+    // Land answers straight in the queue, each entry gated by its own write
+    // The gates stay open in reset, so every entry loads the lane's cleared
+    // answer register there instead of having a reset term on each bit.
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+        assign entry_enable[entry] = !rst_n || (rd_data_valid && (write_pointer[2:0] == 3'(entry)));
+
+        psr_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (entry_enable[entry]),
+            .test_en (test_mode),
+            .gclk    (entry_clk[entry])
+        );
+
+        logic [95:0] stored;
+
+        always_ff @(posedge entry_clk[entry]) begin
+            stored <= rd_data;
+        end
+
+        assign entry_data[entry] = stored;
+    end
+
+    assign answer_valid = write_pointer != read_pointer;
+    assign answer_data = entry_data[read_pointer[2:0]];
+
+endmodule

@@ -1,0 +1,29 @@
+include = "signoff/psr_lane.limits.toml"
+design = "designs/psr_lane.json"
+
+[files]
+synth = "build/psr_lane/results/asap7/psr_lane/base/1_synth.v"
+odb = "build/psr_lane/results/asap7/psr_lane/base/6_final.odb"
+gds = "build/psr_lane/results/asap7/psr_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psr_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psr_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs reserved for late functional changes"
