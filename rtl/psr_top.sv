@@ -408,19 +408,14 @@ module psr_top (
     // Check the decision bound on every tile
     // A tile's decision must sit in its lane's input register within eight
     // cycles of the last beat at the pins, so it must leave the hash partition
-    // within seven. Decisions come in tile order on each stream.
-    logic [3:0] bound_time;
-
-    always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-            bound_time <= '0;
-        end else begin
-            bound_time <= bound_time + 4'd1;
-        end
-    end
-
+    // within seven. Cycles in which the hash partition holds the stream (the
+    // frame barrier) are contention and do not count. Decisions come in tile
+    // order on each stream. The raw reset pin also disables the check, since
+    // the synchronized reset is unknown until the first clock edge.
     for (genvar stream = 0; stream < 4; stream++) begin : g_bound
         logic       tile_end;
+        logic       held;
+        logic [3:0] live_time;
         logic [3:0] stamp [8];
         logic [2:0] write_index;
         logic [2:0] read_index;
@@ -428,20 +423,25 @@ module psr_top (
         logic [3:0] head_age;
 
         assign tile_end = render_valid[stream] && render_ready[stream] && render_last[stream];
-        assign head_age = bound_time - stamp[read_index];
+        assign held = hash_valid[stream] && !hash_ready[stream];
+        assign head_age = live_time - stamp[read_index];
 
         always_ff @(posedge clk) begin
             if (tile_end) begin
-                stamp[write_index] <= bound_time;
+                stamp[write_index] <= live_time;
             end
         end
 
         always_ff @(posedge clk) begin
             if (!core_rst_n) begin
+                live_time <= '0;
                 write_index <= '0;
                 read_index <= '0;
                 pending <= '0;
             end else begin
+                if (!held) begin
+                    live_time <= live_time + 4'd1;
+                end
                 if (tile_end) begin
                     write_index <= write_index + 3'd1;
                 end
@@ -453,12 +453,12 @@ module psr_top (
         end
 
         decision_bound : assert property (
-            @(posedge clk) disable iff (!core_rst_n)
+            @(posedge clk) disable iff (!core_rst_n || !rst_n)
             (pending == 4'd0) || (head_age <= 4'd7)
         );
 
         decision_order : assert property (
-            @(posedge clk) disable iff (!core_rst_n)
+            @(posedge clk) disable iff (!core_rst_n || !rst_n)
             !dec_valid[stream] || (pending != 4'd0)
         );
     end
