@@ -18,10 +18,10 @@ sdc = ["constraints/psr_hash_shift.sdc"]
 name = "fakeram_256x128"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched after placement"
+reason = "scan flops and chains are stitched after placement, and functional runs hold the test inputs low"
 
 [[allow]]
 what = "unread_input"

@@ -31,7 +31,11 @@ gds = "build/psr_hash/6_final.gds"
 lib = { slow = "build/psr_hash/views/psr_hash_slow.lib", fast = "build/psr_hash/views/psr_hash_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched after placement"
+reason = "scan flops and chains are stitched after placement, and functional runs hold the test inputs low"
+
+[[fault]]
+patch = "tests/faults/decision_bound.patch"
+fails = "bench"
