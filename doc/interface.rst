@@ -60,7 +60,11 @@ reset.
      - Two synchronizer stages and the ring node's response pipeline.
 
 A reset may start in any cycle and the two resets may overlap in any way.
-Neither reset needs the other clock to run.
+Neither reset needs the other clock to run. After rst_n rises, renderK_ready
+rises at the third rising edge of clk, so the first beat is accepted at the
+fourth. After ring_rst_n rises, the first packet that is taken is the one
+sampled at the third rising edge of ring_clk, and packets at the first two
+edges are ignored.
 
 Render streams
 --------------

@@ -6,12 +6,15 @@ import copy
 import os
 import random
 import sys
+import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import psr_model as m
 
 PICTURES = 256
+PARTNERS = 8
+COLLISION_BYTE = 160
 UNKNOWN = 0xFFF
 STREAM_SPAN = 2048
 MAP_SPAN = 2048
@@ -41,6 +44,8 @@ MEASURE = 0x13
 SCAN_IDLE = 0x14
 WAIT_LINES = 0x15
 RING_IDLE = 0x16
+COPY_RESET = 0x17
+STATUS_POLL = 0x18
 
 READ_EXACT = 0
 READ_ZERO_OR = 1
@@ -131,11 +136,54 @@ def make_picture(rng, kind):
     return grid
 
 
+def solve_bits(columns, target):
+    """Bits x with the XOR of columns[i] over the set bits i equal to target, over GF(2)."""
+    basis = []
+    for number, column in enumerate(columns):
+        vector, combination = column, 1 << number
+        for base_vector, base_combination in basis:
+            if vector ^ base_vector < vector:
+                vector ^= base_vector
+                combination ^= base_combination
+        if vector:
+            basis.append((vector, combination))
+            basis.sort(reverse=True)
+    result = 0
+    for base_vector, base_combination in basis:
+        if target ^ base_vector < target:
+            target ^= base_vector
+            result ^= base_combination
+    if target:
+        raise ValueError("no solution")
+    return result
+
+
+def crc_partner(beats, rng):
+    """Another picture with the same CRC-32, made by changing a few bytes and solving four others."""
+    data = bytearray(b"".join(value.to_bytes(12, "little") for value in beats))
+    target = zlib.crc32(bytes(data))
+    for position in rng.sample(range(96), 6):
+        data[position] ^= rng.randrange(1, 256)
+
+    # CRC-32 is affine in the message, so the four bytes follow from a linear system
+    data[COLLISION_BYTE:COLLISION_BYTE + 4] = bytes(4)
+    start = zlib.crc32(bytes(data))
+    columns = []
+    for bit in range(32):
+        probe = bytearray(data)
+        probe[COLLISION_BYTE + bit // 8] ^= 1 << (bit % 8)
+        columns.append(zlib.crc32(bytes(probe)) ^ start)
+    data[COLLISION_BYTE:COLLISION_BYTE + 4] = solve_bits(columns, target ^ start).to_bytes(4, "little")
+    if zlib.crc32(bytes(data)) != target:
+        raise ValueError("CRC partner does not match")
+    return [int.from_bytes(data[12 * b:12 * b + 12], "little") for b in range(m.BEATS)]
+
+
 def make_library():
     rng = random.Random(SEED)
     pictures = []
     seen = set()
-    while len(pictures) < PICTURES:
+    while len(pictures) < PICTURES - PARTNERS:
         grid = make_picture(rng, len(pictures) % 13)
         beats = m.tile_to_beats(grid)
         crc = m.tile_crc(beats)
@@ -143,7 +191,20 @@ def make_library():
             continue
         seen.add(crc)
         pictures.append(beats)
+
+    # End the library with pictures whose CRC equals that of pictures 0, 1, ...
+    for number in range(PARTNERS):
+        pictures.append(crc_partner(pictures[number], rng))
     return pictures
+
+
+def partner_of(picture):
+    """The picture with the same CRC-32, if it has one."""
+    if picture < PARTNERS:
+        return PICTURES - PARTNERS + picture
+    if picture >= PICTURES - PARTNERS:
+        return picture - (PICTURES - PARTNERS)
+    return None
 
 
 # Run builder
@@ -167,11 +228,11 @@ class Run:
     # Stream operations
 
     def op(self, k, index, picture, first=0, length=16, last=True,
-           alt_index=None, alt_from=None, wait=0, delay=0):
+           alt_index=None, alt_from=None, wait=0, delay=0, pauses=0, pause=0):
         self.pending[k].append(dict(index=index, picture=picture, first=first, length=length,
                                     last=last, alt_index=index if alt_index is None else alt_index,
                                     alt_from=0xFF if alt_from is None else alt_from,
-                                    wait=wait, delay=delay))
+                                    wait=wait, delay=delay, pauses=pauses, pause=pause))
 
     def tiles(self, k, indices, pictures, wait=0, delay=0):
         for n, index in enumerate(indices):
@@ -306,8 +367,8 @@ class Run:
     def display(self, on):
         self.write(0x01, 1 if on else 0)
 
-    def scan(self, first, last, toggle=True):
-        self.emit(SCAN, len(self.maps), (first, 8), (last, 17), (1 if toggle else 0, 26))
+    def scan(self, first, last, toggle=True, from_first=False):
+        self.emit(SCAN, len(self.maps), (first, 8), (last, 17), (int(toggle), 26), (int(from_first), 27))
         self.maps.append([UNKNOWN if value is None else value for value in self.core.shown])
 
     def dsi(self, period, jitter=0, align=False):
@@ -321,6 +382,17 @@ class Run:
 
     def wait_lines(self, lines, timeout=40000):
         self.emit(WAIT_LINES, lines, (timeout, 16))
+
+    def copy_reset(self, ring_edges, clk_edges, length=16):
+        """Core reset a set number of ring and clk edges after the ring copies the last close.
+
+        The status poll that follows accepts the status before the reset
+        and the cleared one, each read whole.
+        """
+        before = (self.core.frame_count, self.core.status.changed)
+        self.emit(COPY_RESET, before[0], (ring_edges, 16), (clk_edges, 24), (length, 32))
+        self.after_core_reset(False)
+        self.emit(STATUS_POLL, before[0], (before[1], 16), (0, 28), (0, 44))
 
     def ring_script(self, packets):
         """Play packets (None for an idle cycle) against the ring model."""
@@ -357,7 +429,7 @@ class Run:
                     raise ValueError(f"{name}: stream {k} has too many operations")
                 out.write(f"@{k * STREAM_SPAN:x}\n")
                 for op in self.streams[k] + [None]:
-                    out.write(f"{stream_word(op):024x}\n")
+                    out.write(f"{stream_word(op):032x}\n")
 
         with open(os.path.join(folder, f"{name}_status.hex"), "w") as out:
             out.write(header + "\n")
@@ -390,6 +462,8 @@ def stream_word(op):
     word |= op["phase"] << 64
     word |= op["wait"] << 72
     word |= op["delay"] << 80
+    word |= op["pauses"] << 96
+    word |= op["pause"] << 112
     return word
 
 
@@ -434,7 +508,7 @@ def random_pictures(rng, limit=m.TILES, avoid=None):
     result = {}
     for index in range(limit):
         choice = rng.randrange(PICTURES)
-        while avoid is not None and avoid.get(index) == choice:
+        while avoid is not None and avoid.get(index) in (choice, partner_of(choice)):
             choice = rng.randrange(PICTURES)
         result[index] = choice
     return result
@@ -478,6 +552,8 @@ def run_frames(run, rng):
     run.settle()
     run.scan(0, 15)
     run.read_status()
+    pause_checks(run, rng)
+    rectangle_checks(run, rng)
     run.end()
 
 
@@ -526,6 +602,7 @@ def run_collisions(run, rng):
     run.settle()
     run.scan(0, 31)
     run.read_status()
+    crc_checks(run, rng, sixth, limit)
     run.end()
 
 
@@ -629,6 +706,7 @@ def run_resets(run, rng):
         run.copy_status()
         run.read(0x06, READ_POLL)
         run.read_status()
+    restart_checks(run, rng)
     run.end()
 
 
@@ -776,6 +854,17 @@ def run_malformed(run, rng):
     run.phase()
     run.settle()
     run.read_status()
+
+    # Change the index inside a tile, then go on from the tile's first index
+    for k in range(m.LANES):
+        start = k + 4 * rng.randrange(2, 10)
+        run.op(k, start, base[start], alt_index=start + 4 * rng.randrange(1, 4), alt_from=rng.randrange(1, 16))
+        run.tiles(k, [start + 4, start + 8], other)
+    opener(run, base)
+    run.phase()
+    run.settle()
+    run.scan(0, 15)
+    run.read_status()
     run.end()
 
 
@@ -820,6 +909,148 @@ def run_credits(run, rng):
     run.display(False)
     run.scan_idle(600)
     run.end()
+
+
+def restart_checks(run, rng):
+    limit = 90
+    base = random_pictures(rng, limit)
+    other = random_pictures(rng, limit, avoid=base)
+
+    # Write a known frame
+    whole(run, limit, base)
+    opener(run, other)
+    run.phase()
+    run.settle()
+
+    # Start every stream mid-frame after a core reset
+    run.core_reset()
+    for k in range(m.LANES):
+        run.tiles(k, indices_of(k, 40 + k, limit), other)
+    opener(run, other)
+    run.phase()
+    run.settle()
+    run.read_status()
+
+    # Keep scanout running through a core reset and check the lines after it
+    run.display(True)
+    run.idle(500)
+    run.core_reset()
+    run.scan(0, 15, toggle=False, from_first=True)
+    run.display(False)
+    run.scan_idle(300)
+
+    # Cut the status copy by a core reset at every phase of its handshake
+    flip = [base, other]
+    for ring_edges in range(1, 7):
+        for clk_edges in range(4):
+            opener(run, flip[clk_edges % 2])
+            opener(run, flip[1 - clk_edges % 2])
+            run.phase()
+            run.copy_reset(ring_edges, clk_edges)
+            run.read(0x03, READ_POLL)
+            run.read_status()
+
+
+def pause_checks(run, rng):
+    limit = 180
+    first = random_pictures(rng, limit)
+    second = dict(first)
+    for index in rng.sample(range(limit), 60):
+        second[index] = (first[index] + 1 + rng.randrange(PICTURES - 1)) % PICTURES
+
+    # Drop valid inside tiles, before random beats and for random lengths
+    def paused(pictures, start):
+        for k in range(m.LANES):
+            for index in indices_of(k, k + start, limit):
+                run.op(k, index, pictures[index], delay=rng.choice((0, 0, 3, 9)),
+                       pauses=rng.getrandbits(16) & 0xFFFE, pause=rng.choice((1, 1, 2, 3, 5, 8, 13)))
+
+    paused(first, 0)
+    opener(run, second)
+    run.phase()
+    run.settle()
+    paused(second, 4)
+    opener(run, first)
+    run.phase()
+    run.settle()
+    run.scan(0, 31)
+    run.read_status()
+
+    # Pause before every beat
+    for k in range(m.LANES):
+        for index in indices_of(k, k + 4, limit):
+            run.op(k, index, first[index], pauses=0xFFFE, pause=rng.choice((1, 2, 4)))
+    opener(run, second)
+    run.phase()
+    run.settle()
+    run.scan(0, 31)
+    run.read_status()
+
+
+def crc_checks(run, rng, pictures, limit):
+    # Show pictures that have CRC partners, then send the partners, which must report unchanged
+    tiles = rng.sample(range(limit), 48)
+    first = dict(pictures)
+    for index in tiles:
+        first[index] = rng.choice([p for p in range(PARTNERS) if p != pictures[index] and partner_of(p) != pictures[index]])
+    second = dict(first)
+    for index in tiles:
+        second[index] = partner_of(first[index])
+    for frame in (first, second, first):
+        for k in range(m.LANES):
+            run.tiles(k, indices_of(k, k + 4, limit), frame)
+        opener(run, frame)
+    run.phase()
+    run.settle()
+    run.scan(0, 31)
+    run.read_status()
+
+
+def rectangle_checks(run, rng):
+    """Frames with a few changed tiles anywhere in the picture.
+
+    Each stream jumps to a random index, which is a malformed tile, and then
+    sends the tile after it, changed or not. The openers, held at the barrier,
+    are sometimes two-beat malformed tiles and often repeat their picture.
+    Every fifth frame ends at the highest indices, so that its openers come
+    after the close and are not held.
+    """
+    def current(index):
+        return run.core.shown[index]
+
+    def other_than(picture):
+        choice = rng.randrange(PICTURES)
+        while choice in (picture, partner_of(picture)):
+            choice = rng.randrange(PICTURES)
+        return choice
+
+    for frame in range(40):
+        final = frame % 5 == 4
+        after_final = frame % 5 == 0 and frame > 0
+        for k in range(m.LANES):
+            if final:
+                jump = m.HIGHEST[k] - 4
+            else:
+                jump = k + 4 * rng.randrange(2, (m.TILES - 5 - k) // 4)
+            run.op(k, jump, current(jump))
+            following = jump + 4
+            picture = current(following)
+            if rng.random() < 0.4:
+                picture = other_than(picture)
+            run.op(k, following, picture, delay=rng.choice((0, 0, 1, 2, 5, 17, 40)))
+
+            chance = rng.random()
+            if final:
+                run.op(k, k, other_than(current(k)), delay=150)
+            elif after_final or chance >= 0.5:
+                run.op(k, k, current(k))
+            elif chance < 0.2:
+                run.op(k, k, current(k), length=2)
+            else:
+                run.op(k, k, rng.randrange(PICTURES))
+        run.phase()
+    run.settle()
+    run.read_status()
 
 
 RUNS = (
