@@ -1103,7 +1103,7 @@ def library_report(pictures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--candidates", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--candidates", type=int, default=1, choices=(1, 2, 3))
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     args = parser.parse_args()
 

@@ -1,7 +1,7 @@
 // Lane partition
 
 module psr_lane #(
-    parameter int CANDIDATES = 2
+    parameter int CANDIDATES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
