@@ -1,8 +1,8 @@
-include = "signoff/psr_lane.limits.toml"
+include = ["signoff/psr_lane.limits.toml", "signoff/psr_lane.power.toml"]
 design = "designs/psr_lane.json"
 
 [files]
-synth = "build/psr_lane/results/asap7/psr_lane/base/1_synth.v"
+synth = "build/psr_lane/results/asap7/psr_lane/base/1_2_yosys.v"
 odb = "build/psr_lane/results/asap7/psr_lane/base/6_final.odb"
 gds = "build/psr_lane/results/asap7/psr_lane/base/6_final.gds"
 
@@ -19,7 +19,7 @@ name = "fakeram_256x128"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement, and functional runs hold the test inputs low"
 
@@ -27,3 +27,26 @@ reason = "scan flops and chains are stitched after placement, and functional run
 what = "unread_input"
 names = ["spare_in"]
 reason = "spare inputs reserved for late functional changes"
+
+# Partition port budgets: every port is registered next to its pin on both
+# sides, so 500 ps covers the top register's clock-to-output and up to about
+# 400 um of buffered top wire, and the partition keeps the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.03, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[rebuilt]]
+committed = "signoff/psr_lane.power.toml"
+built = "build/psr_lane/results/asap7/psr_lane/base/power_sources.toml"

@@ -1,0 +1,7 @@
+# psr_lane implementation constraints
+
+# Functional constraints with the test controls left free. Shift paths are
+# then timed at the functional clock, so the flow repairs their hold too.
+source $::env(PSR_ROOT)/constraints/psr_lane_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+    local name="$1"
+    shift
+    echo "=== ${name}"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ${name}: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Require a verdict line from a sign-off run
+verdict() {
+    local log
+    log=$(mktemp)
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local last
+    last=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+    rm -f "$log"
+    [ "$status" -eq 0 ] || return 1
+    case "$last" in
+        "SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*|"SIGNOFF PASS"*) return 0 ;;
+        *) echo "unexpected verdict: ${last:-none}"; return 1 ;;
+    esac
+}
+
+step "model self-test" python3 model/test_model.py
+step "vectors rebuilt" make check-cases
+
+for level in psr_top psr_lane psr_hash; do
+    step "${level} lock, design, bench" verdict run "signoff/${level}.toml" --only lock,design,bench --out "build/ci/${level}-bench"
+done
+
+for level in psr_top psr_lane psr_hash; do
+    step "${level} mutants" verdict run "signoff/${level}.toml" --only mutants --out "build/ci/${level}-mutants"
+done
+
+step "psr_lane flow through global placement" make place-psr_lane-ci
+step "psr_lane floorplan and scan targets" make check-floorplan-psr_lane
+
+for level in psr_top psr_lane psr_hash; do
+    step "${level} early" make "early-${level}"
+done
+
+echo
+if [ "$failed" -gt 0 ]; then
+    printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
