@@ -211,3 +211,85 @@ psr_sync and SRAMs psr_sram.
 The top delivers each partition's clock pin about 200 ps early, which is
 the partition's own insertion delay, so interface registers on both sides
 see the same edge. Each partition keeps 6 ps of hold margin for flat timing.
+
+Floorplan
+---------
+
+The five partitions stand in one row under the top's north edge, in the
+order u_lane0, u_lane1, u_hash, u_lane2, u_lane3, with a channel of about
+12 um on every side. The north channel holds the render pin stage, the
+south channel carries the scanout links to the composer below the hash
+partition, and the ring node sits in the west channel beside the ring pins.
+Over the partitions the top routes only on M7, which runs vertically, so
+every horizontal top-level net must fit in a channel.
+
+The outlines come from the first synthesis and placement, at the
+utilization of the requirements. A partition's utilization is its
+standard-cell area after placement (taps included, fill excluded) over its
+core less the SRAM footprints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cell area
+     - SRAM area
+     - Utilization
+     - Die
+   * - psr_lane
+     - 3,104 um2
+     - 5,618 um2
+     - 47.9% (target 48%)
+     - 71.712 x 176.04 um
+   * - psr_hash
+     - 2,354 um2
+     - 2,809 um2
+     - 45.7% (target 46%)
+     - 47.952 x 176.04 um
+   * - psr_top
+     - 
+     - 
+     - 
+     - 406.2 x 199.8 um
+
+The height of 176.04 um is two SRAMs (168 um) with their keep-outs and the
+core margins. The top's width is four lanes, the hash partition and six
+channels of 11.9 um, and its height one partition and two channels, which
+gives an aspect ratio of 2.03. The channel target is kept just below 12 um
+because the partitions snap to the routing grid.
+
+In a lane the four SRAMs stand in two columns of two, flush with the west
+and east core edges. The west column is mirrored (MY) so that the pin edges
+of both columns face the logic column between them. No SRAM is rotated.
+Banks 0 and 2 are in the west column and banks 1 and 3 in the east one. The
+render and decision pins are on the north edge and the scanout port is on
+the south edge, with the clock, reset, test, scan and spare pins, because
+the SRAM columns cover both side edges. The hash partition stacks its two
+SRAMs in its west column (MY). Its render pins use the north edge and the
+upper parts of both side edges, since 440 pins do not fit on 48 um.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails and straps
+     - Share of the 3% static drop
+   * - partitions
+     - M1 and M2 rails, M5 straps at 4.32 um, M6 straps at 8.64 um, power
+       pins on M6
+     - 1.0%
+   * - top
+     - M7 straps over the partitions, M8 and M9 mesh
+     - 2.0%
+
+The top's M7 straps cross each partition in ceil(width / 40) VDD straps,
+each centred in an equal slice of the partition, with VSS 1.92 um east of
+it. That gives VDD at x = 17.92 and 53.76 um in a lane and 11.968 and
+35.968 um in the hash partition, the same in every copy. Each partition's
+sign-off is fed at the crossings of those straps with its own M6 straps, so
+the drop along M6 between the top's straps is counted at the partition
+level. The top is fed at M9 points on a 40 um grid. Each SRAM is taken as
+1.2 mW.

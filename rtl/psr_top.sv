@@ -333,17 +333,45 @@ module psr_top (
         .q   ({depth, display_on})
     );
 
+    // Register the scanout port again at the pins
+    // The composer sits in the south channel and the DSI pins at the east end
+    // of the north edge, about 300 um of channel wire away, so both
+    // directions get a register at each end.
+    logic        composer_valid;
+    logic [95:0] composer_data;
+    logic        composer_sol;
+    logic        composer_sof;
+    logic        credit_pin;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            dsi_valid <= 1'b0;
+            dsi_sol <= 1'b0;
+            dsi_sof <= 1'b0;
+            credit_pin <= 1'b0;
+        end else begin
+            dsi_valid <= composer_valid;
+            dsi_sol <= composer_sol;
+            dsi_sof <= composer_sof;
+            credit_pin <= dsi_credit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        dsi_data <= composer_data;
+    end
+
     psr_top_composer u_composer (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .test_mode     (test_mode),
         .display_on    (display_on),
         .depth         (depth),
-        .dsi_valid     (dsi_valid),
-        .dsi_data      (dsi_data),
-        .dsi_sol       (dsi_sol),
-        .dsi_sof       (dsi_sof),
-        .dsi_credit    (dsi_credit),
+        .dsi_valid     (composer_valid),
+        .dsi_data      (composer_data),
+        .dsi_sol       (composer_sol),
+        .dsi_sof       (composer_sof),
+        .dsi_credit    (credit_pin),
         .rd_valid      (rd_valid),
         .rd_ready      (rd_ready),
         .rd_tile       (rd_tile),

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/psr_top/1_synth.v"
-odb = "build/psr_top/6_final.odb"
-gds = "build/psr_top/6_final.gds"
+synth = "build/psr_top/results/asap7/psr_top/base/1_2_yosys.v"
+odb = "build/psr_top/results/asap7/psr_top/base/6_final.odb"
+gds = "build/psr_top/results/asap7/psr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,20 +21,41 @@ name = "fakeram_256x128"
 [[macro]]
 name = "psr_lane"
 lef = "build/psr_lane/views/psr_lane.lef"
-gds = "build/psr_lane/6_final.gds"
-lib = { slow = "build/psr_lane/views/psr_lane_slow.lib", fast = "build/psr_lane/views/psr_lane_fast.lib" }
+gds = "build/psr_lane/results/asap7/psr_lane/base/6_final.gds"
+lib = { SS = "build/psr_lane/views/psr_lane_slow.lib", TT = "build/psr_lane/views/psr_lane_typical.lib", FF = "build/psr_lane/views/psr_lane_fast.lib" }
 
 [[macro]]
 name = "psr_hash"
 lef = "build/psr_hash/views/psr_hash.lef"
-gds = "build/psr_hash/6_final.gds"
-lib = { slow = "build/psr_hash/views/psr_hash_slow.lib", fast = "build/psr_hash/views/psr_hash_fast.lib" }
+gds = "build/psr_hash/results/asap7/psr_hash/base/6_final.gds"
+lib = { SS = "build/psr_hash/views/psr_hash_slow.lib", TT = "build/psr_hash/views/psr_hash_typical.lib", FF = "build/psr_hash/views/psr_hash_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out[20]", "scan_out[21]"]
 stage = "layout"
-reason = "scan flops and chains are stitched after placement, and functional runs hold the test inputs low"
+reason = "the top's own chains are stitched after placement, and functional runs hold the test inputs low"
+
+# Scan pins in functional mode carry no data, so they get a token budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+
+# The tester's shift budget, a third of the 10 ns period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# Every port is driven by a compositor or transmitter repeater of this size
+# and loads about 4 fF of pin and stub.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[fault]]
 patch = "tests/faults/decision_bound.patch"

@@ -1,0 +1,86 @@
+# psr_top power grid
+
+# Connect supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+
+# Standard cell rails
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+
+# Find the partitions from west to east
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend partitions [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+}
+set partitions [lsort -real -index 0 $partitions]
+
+# M7 straps over the partitions
+# Straps alternate VDD and VSS at most 12 um apart, symmetric about the middle
+# of each partition with VDD in the middle, so a mirrored lane sees the same
+# offsets. Each net gets at least two straps over every partition, and every
+# partition M6 strap is crossed by each net at most 24 um apart.
+set strap_width 0.544
+set straps {}
+foreach partition $partitions {
+    lassign $partition left right
+    set middle [expr {($left + $right) / 2.0}]
+    set half [expr {($right - $left) / 2.0 - 4.0}]
+    set reach [expr {max(2, int(floor($half / 12.0)))}]
+    set gap [expr {min(12.0, $half / $reach)}]
+    for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
+        lappend straps [list [expr {$middle + $step * $gap}] [expr {$step % 2 == 0 ? "VDD" : "VSS"}]]
+    }
+}
+
+# M7 straps in the vertical channels
+# Each channel gets one pair for its own cells, 3 um either side of its middle.
+set edges [list $core_left {*}[concat {*}$partitions] [expr {double([$core xMax]) / $dbu}]]
+foreach {left right} $edges {
+    set middle [expr {($left + $right) / 2.0}]
+    lappend straps [list [expr {$middle - 3.0}] VDD] [list [expr {$middle + 3.0}] VSS]
+}
+
+foreach strap $straps {
+    lassign $strap centre net
+    add_pdn_stripe -grid {top} -layer {M7} -width $strap_width -nets $net \
+        -offset [expr {$centre - $core_left}] -pitch $die_width -number_of_straps 1
+}
+
+# M8 and M9 mesh
+# Each net has a strap every 40 um on both layers, VDD at 10 um and VSS at
+# 30 um from the die origin, so the feed points on M9 form a 40 um grid per
+# net. Offsets count from the core.
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {18.4} -pitch {40.0} \
+    -offset [expr {10.0 - $core_bottom}] -starts_with POWER
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {18.4} -pitch {40.0} \
+    -offset [expr {10.0 - $core_left}] -starts_with POWER
+
+# Vias
+# The V6 cuts of a plain array stand too close for the kit's rules, as do the
+# V8 cuts, so both get an explicit cut pitch.
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid {top} -layers {M7 M8}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch 0.114
+
+# Partition supply pins
+# The partitions bring VDD and VSS out as M6 straps, joined here to the M7
+# straps that cross them.
+define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {psr_lane psr_hash} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid {partitions} -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,93 @@
+# psr_top make targets
+
+TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_MK_ROOT := $(abspath $(TOP_MK_DIR)/../..)
+TOP_WORK ?= $(TOP_MK_ROOT)/build/psr_top
+TOP_THREADS ?= 4
+TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/psr_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/psr_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/psr_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+LANE_VIEWS ?= $(TOP_MK_ROOT)/build/psr_lane/views
+HASH_VIEWS ?= $(TOP_MK_ROOT)/build/psr_hash/views
+TOP_OPENROAD ?= openroad
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, and scan flops are swapped in after synthesis.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
+	-f $(TOP_FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk \
+	WORK_HOME=$(abspath $(TOP_WORK)) \
+	NUM_CORES=$(TOP_THREADS) \
+	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	HASH_VIEWS=$(abspath $(HASH_VIEWS)) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# Stage inputs
+# A stage runs again when the content of one of its inputs changes. Each
+# stamp holds a checksum of the stage's files and settings, and is rewritten
+# only when that checksum differs.
+TOP_SYNTH_INPUTS = $(TOP_MK_ROOT)/rtl/psr_top.sv $(sort $(wildcard $(TOP_MK_ROOT)/rtl/psr_top_*.sv)) \
+	$(TOP_MK_ROOT)/rtl/psr_reset_sync.sv $(TOP_MK_ROOT)/rtl/psr_sync.sv $(TOP_MK_ROOT)/rtl/psr_clock_gate.sv \
+	$(TOP_MK_ROOT)/constraints/psr_top_func.sdc $(TOP_MK_DIR)/flow.sdc $(TOP_MK_DIR)/config.mk \
+	$(LANE_VIEWS)/psr_lane_slow.lib $(HASH_VIEWS)/psr_hash_slow.lib
+TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TOP_MK_DIR)/pins/psr_top.pins \
+	$(TOP_MK_DIR)/pdn.tcl $(TOP_MK_DIR)/power_sources.tcl $(TOP_MK_DIR)/scan_swap.tcl \
+	$(LANE_VIEWS)/psr_lane.lef $(HASH_VIEWS)/psr_hash.lef \
+	$(LANE_VIEWS)/psr_lane_fast.lib $(HASH_VIEWS)/psr_hash_fast.lib
+TOP_PLACE_INPUTS = $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
+TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
+
+define top_stamp
+$(TOP_STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(TOP_STAMPS)
+	@for file in $(2); do test -f $$$$file || { echo "psr_top: $(1) input $$$$file is missing"; exit 1; }; done
+	@{ echo "$(TOP_DONT_USE)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "psr_top: $(1) inputs changed"; fi
+endef
+
+$(eval $(call top_stamp,synth,$(TOP_SYNTH_INPUTS)))
+$(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
+$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
+$(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
+
+.PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top clean-psr_top
+FORCE:
+
+synth-psr_top: $(TOP_STAMPS)/synth.done
+floorplan-psr_top: $(TOP_STAMPS)/floorplan.done
+place-psr_top: $(TOP_STAMPS)/place.done
+grt-psr_top: $(TOP_STAMPS)/grt.done
+
+# Synthesis
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
+	$(TOP_ORFS) synth
+	touch $@
+
+# Floorplan, pins and power grid
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.sum
+	$(TOP_ORFS) do-floorplan
+	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/2_floorplan.odb
+	touch $@
+
+# Placement with timing repair
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
+	$(TOP_ORFS) do-place
+	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/3_place.png \
+		TOP_PICTURE_PIXELS=1600 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
+	touch $@
+
+# First global route and channel report
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/grt.sum
+	$(TOP_ORFS) do-psr_top_grt
+	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/5_1_grt.odb \
+		--out $(TOP_REPORTS)/channels.txt
+	touch $@
+
+clean-psr_top:
+	rm -rf $(TOP_WORK)
