@@ -333,6 +333,15 @@ module psr_top (
         .q   ({depth, display_on})
     );
 
+    // Register the core reset again for the composer
+    // The composer fills the south channel far from the reset synchronizer,
+    // so its reset gets a register of its own near its loads.
+    logic        composer_rst_n;
+
+    always_ff @(posedge clk) begin
+        composer_rst_n <= core_rst_n;
+    end
+
     // Register the scanout port again at the pins
     // The composer sits in the south channel and the DSI pins at the east end
     // of the north edge, about 300 um of channel wire away, so both
@@ -344,7 +353,7 @@ module psr_top (
     logic        credit_pin;
 
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
+        if (!composer_rst_n) begin
             dsi_valid <= 1'b0;
             dsi_sol <= 1'b0;
             dsi_sof <= 1'b0;
@@ -363,7 +372,7 @@ module psr_top (
 
     psr_top_composer u_composer (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (composer_rst_n),
         .test_mode     (test_mode),
         .display_on    (display_on),
         .depth         (depth),

@@ -168,7 +168,6 @@ module psr_top_composer (
     // Take the first lane of a line from the walk
     // The walk runs at most 16 columns ahead, so when the first answer of a
     // line is queued the walk is still in that line and its band gives the lane.
-    assign emit_first = (emit_column == 6'd0) && !emit_second;
     assign current_lane = emit_first ? band_base[1:0] : emit_lane;
     assign emit = answer_valid[current_lane];
     assign spend = emit && emit_first;
@@ -178,20 +177,25 @@ module psr_top_composer (
     end
 
     // Emit beats in column order
+    // emit_first marks the first beat of a line. It is kept as a register so
+    // that the lane select comes straight from flops.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             emit_column <= '0;
             emit_second <= 1'b0;
+            emit_first <= 1'b1;
             emit_lane <= '0;
         end else if (emit) begin
             if (!emit_second) begin
                 emit_second <= 1'b1;
+                emit_first <= 1'b0;
                 emit_lane <= current_lane;
             end else begin
                 emit_second <= 1'b0;
                 emit_lane <= current_lane + 2'd1;
                 if (emit_column == 6'd44) begin
                     emit_column <= '0;
+                    emit_first <= 1'b1;
                 end else begin
                     emit_column <= emit_column + 6'd1;
                 end
@@ -199,21 +203,22 @@ module psr_top_composer (
         end
     end
 
-    // Register the scanout pins
+    // Register the scanout beat
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             dsi_valid <= 1'b0;
             dsi_sol <= 1'b0;
             dsi_sof <= 1'b0;
-            dsi_data <= '0;
         end else begin
             dsi_valid <= emit;
             dsi_sol <= spend;
             dsi_sof <= spend && line_zero;
-            if (emit) begin
-                dsi_data <= answer_data[current_lane];
-            end
         end
+    end
+
+    // Data follows the selected answer, and dsi_valid qualifies it
+    always_ff @(posedge clk) begin
+        dsi_data <= answer_data[current_lane];
     end
 
 endmodule

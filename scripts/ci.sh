@@ -53,7 +53,12 @@ done
 step "psr_lane flow through global placement" make place-psr_lane-ci
 step "psr_lane floorplan and scan targets" make check-floorplan-psr_lane
 
-for level in psr_top psr_lane psr_hash; do
+step "psr_hash placement" make place-psr_hash
+step "psr_hash floorplan and scan targets" make check-floorplan-psr_hash
+step "floorplan check fails on a bad pin file" make test-check
+step "partition views" make views-psr_lane views-psr_hash
+
+for level in psr_lane psr_hash psr_top; do
     step "${level} early" make "early-${level}"
 done
 

@@ -78,8 +78,8 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.s
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/3_place.png \
-		TOP_PICTURE_PIXELS=1600 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_MK_ROOT)/runs/psr_top_place.png \
+		TOP_PICTURE_PIXELS=900 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
 	touch $@
 
 # First global route and channel report
@@ -91,3 +91,9 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/grt.sum
 
 clean-psr_top:
 	rm -rf $(TOP_WORK)
+
+# Early sign-off of the top's constraints on its netlist, which CI does not
+# place. The partitions' placed views give the arcs at their pins.
+.PHONY: early-psr_top
+early-psr_top: synth-psr_top
+	signoff run signoff/psr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_MK_ROOT)/build/ci/psr_top-early
