@@ -36,6 +36,9 @@ export VERILOG_FILES = $(TOP_ROOT)/rtl/psr_top.sv \
 export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
 export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/psr_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
+# The kit's adder map builds counters as ripple chains of half adders (the
+# 16-bit FRAMES count took 800 ps), so ABC maps the adders instead.
+export ADDER_MAP_FILE =
 
 # Floorplan
 # The die follows from the partition outlines. The floorplan script places

@@ -79,7 +79,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_MK_ROOT)/runs/psr_top_place.png \
-		TOP_PICTURE_PIXELS=900 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
+		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
 	touch $@
 
 # First global route and channel report
