@@ -73,6 +73,7 @@ of the south channel, 1010 ps through nine buffers::
    u_core_reset.stage2 -> ... -> u_composer.g_lane[1].u_port.read_pointer[1]   -131.8 ps
 
 The composer now takes the reset through a register of its own (run 3).
+Runs 2 and 3 were made on the way to one commit, which holds both changes.
 Its worst path is a 16-bit FRAMES counter mapped as a chain of 16 half
 adders (-61.4 ps), which run 4 addresses.
 

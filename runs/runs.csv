@@ -1,0 +1,9 @@
+run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,utilization_pct,record
+lane-place-c2,e4fda71,psr_lane,detailed placement,14.9,0,-1.5,,,4318,47.8,partition_placement.rst
+lane-place,e4fda71,psr_lane,detailed placement,38.8,0,-1.3,,,3104,47.9,partition_placement.rst
+hash-place,e4fda71,psr_hash,detailed placement,40.4,0,4.0,,,2354,45.7,partition_placement.rst
+top-1,e087136,psr_top,global route,-181.4,-174800,6.0,0,,,,top_placement.rst
+top-2,9c8f7e9,psr_top,global route,-131.8,-13074,4.9,0,,,,top_placement.rst
+top-3,9c8f7e9,psr_top,global route,-61.4,-754,9.8,0,,,,top_placement.rst
+top-4,51e8f4b,psr_top,detailed placement,-2.5,-2.8,-44.1,,,,,top_placement.rst
+top-4,51e8f4b,psr_top,global route,-371.8,-17128,-39.2,315,,,,top_placement.rst
