@@ -78,8 +78,9 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.s
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) do-place
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_MK_ROOT)/runs/psr_top_place.png \
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/3_place.png \
 		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
+	convert $(TOP_REPORTS)/3_place.png -resize 900x $(TOP_MK_ROOT)/runs/psr_top_place.png
 	touch $@
 
 # First global route and channel report

@@ -12,12 +12,51 @@ psr_top.
 
 ![placed psr_top](runs/psr_top_place.png)
 
-**Status: not signed off.** The design is at its first placement on every
-level. See the table below for what is met and what is open.
+**Status: not signed off.** Every level is placed at 943 ps and the top has
+had its first global route. No level has a clock tree, routing or a
+sign-off run yet, so no `SIGNOFF PASS` exists. The figures below come from
+commit 51e8f4b and the runs named in runs/runs.csv.
 
 ## Targets and results
 
-FIGURES
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles | bench run workload |
+| Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
+| Hash merging under four-way collisions | no update lost | passes, with interleaved updates of one word | bench run collisions |
+| Bench, RTL | BENCH PASS on every run | 7 of 7 runs, on every level | `signoff run --only lock,design,bench` |
+| Mutants | 26 of 30, 14 of 20 in control | psr_top 26 and 18, psr_lane 29 and 19, psr_hash 28 and 19 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | 99.4% and 99.0% (psr_top) | `signoff run --only coverage` |
+| Setup after placement (SS, OCV, uncertainty) | within about 5% of 943 ps | psr_lane +38.8 ps, psr_hash +40.4 ps, psr_top -2.5 ps | lane-place, hash-place, top-4 |
+| Setup at the top's first global route | none yet | -371.8 ps before any post-route repair (best run -61.4 ps) | top-4, top-3 |
+| North channel of the top | no overflow | 383 nets at the worst cut, 315 M6 overflows (0 in runs 1 to 3) | top-4 |
+| Lane cells | about 22,000 | 19,152 placed (CANDIDATES = 1) | lane-place |
+| Hash partition cells | about 18,000 | 15,345 placed | hash-place |
+| Top cells of its own | about 10,000 | 17,101 placed (4,456 flops) | top-4 |
+| Lane utilization | 48% | 47.9% | lane-place |
+| Hash partition utilization | 46% | 45.7% | hash-place |
+| Top outline and channels | 2:1, channels at most 12 um | 399.6 x 199.8 um, channels 11.4 to 11.9 um | top-4 |
+| SLVT share | at most 28% per level | psr_lane 5.2%, psr_hash 23.7%, psr_top 0% | placement reports |
+| Placed pin order | the compositor's | matches the pin file | `scripts/check_pins.py` in the top flow |
+| Routing layers | partitions M1 to M6, top M1 to M7 | set in the flow, not yet routed | |
+| Static IR drop | 3% per rail | not run | |
+| Sign-off | SIGNOFF PASS on every level | not run beyond `--only` and `--early` | |
+
+### Open
+
+- No clock tree, detailed routing, GDS or sign-off run on any level yet.
+- The top's north channel is at its limit. The plan's fallback (forwarding
+  streams through the hash partition) is not applied, because the review
+  showed that it raises the worst cut while the lanes' stream ports stay on
+  their north edges. Moving those ports to the edge that faces the hash
+  partition is the candidate fix and is undecided (runs/top_placement.rst).
+- The top has 17,101 cells of its own against a plan of 10,000, most of
+  them the composer's answer buffers (four lanes of eight 96-bit beats).
+- A scanout read can win over a commit after two lost grants, but no bench
+  run reaches that case, since commits never hit one bank in two
+  consecutive cycles.
+- Every figure that passes through an SRAM rests on its typical-only view
+  and is an estimate.
 
 ## Layout of the repository
 
