@@ -3,7 +3,13 @@ lane-place-c2,e4fda71,psr_lane,detailed placement,14.9,0,-1.5,,,4318,47.8,partit
 lane-place,e4fda71,psr_lane,detailed placement,38.8,0,-1.3,,,3104,47.9,partition_placement.rst
 hash-place,e4fda71,psr_hash,detailed placement,40.4,0,4.0,,,2354,45.7,partition_placement.rst
 top-1,e087136,psr_top,global route,-181.4,-174800,6.0,0,,,,top_placement.rst
-top-2,9c8f7e9,psr_top,global route,-131.8,-13074,4.9,0,,,,top_placement.rst
+top-2,9c8f7e9,psr_top,global route,-131.8,-13074,4.9,405,,,,top_placement.rst
 top-3,9c8f7e9,psr_top,global route,-61.4,-754,9.8,0,,,,top_placement.rst
 top-4,51e8f4b,psr_top,detailed placement,-2.5,-2.8,-44.1,,,,,top_placement.rst
 top-4,51e8f4b,psr_top,global route,-371.8,-17128,-39.2,315,,,,top_placement.rst
+top-5,13.5 um channel trial,psr_top,detailed placement,13.4,0,0.2,,,,,top_routing.rst
+top-5,13.5 um channel trial,psr_top,global route before the tree,-112.1,-623,4.5,0,,,,top_routing.rst
+top-5,13.5 um channel trial,psr_top,clock tree,-37.3,-93,6.7,,,,,top_routing.rst
+top-5,13.5 um channel trial,psr_top,global route,,,,527,,,,top_routing.rst
+top-6,13.5 um channel trial,psr_top,clock tree,-37.3,-82,-42.9,,,,,top_routing.rst
+top-6,13.5 um channel trial,psr_top,global route (stopped),,,,757,,,,top_routing.rst

@@ -32,8 +32,8 @@ Runs
        shift budget in the flow
      - -1.0 ps
      - -131.8 ps / -13.1 ns
-     - 0
-     - not kept
+     - 405 on M6, north channel
+     - 401 nets (north)
    * - 3
      - the composer's reset through a register of its own
      - +0.6 ps
@@ -85,9 +85,10 @@ global route overflowed on M6 in the north channel (315 gcell edges) and the
 worst path became an unbuffered 55 fF wire in the composer's issue logic
 (510 ps through one NOR2x1). The north channel carries 383 nets at the west
 edge of u_hash against 448 M4 and M6 tracks, 190 of them render bits bound
-for the hash partition and 151 the pin stage's own nets. Runs 1 and 3 put
-the same cut at 385 nets and routed it without overflow, so the channel
-sits at its limit and placement noise decides.
+for the hash partition and 151 the pin stage's own nets. Run 2 overflowed
+as well (405 on M6 at 401 nets), while runs 1 and 3 put the same cut at 385
+nets and routed it without overflow, so the channel sits at its limit and
+placement noise decides.
 
 The plan's fallback, in which the hash partition forwards streams 1 and 2
 to its neighbours, is not applied. The review found that it raises the cut

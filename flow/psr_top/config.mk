@@ -60,10 +60,30 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Clock tree
+# The partitions are taken off the clock net for the tree and driven from a
+# branch of their own afterwards. Timing repair follows in the hook, once the
+# port budgets count from the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/before_clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/after_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
+
 # Routing
 # Signals stay on M2 to M7, M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+
+# Finishing
+# The partitions' GDS is merged once they are routed. Until then their cells
+# stay empty in the top's GDS, and the final target says so.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/before_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+TOP_LANE_GDS = $(wildcard $(TOP_ROOT)/build/psr_lane/results/asap7/psr_lane/base/6_final.gds)
+TOP_HASH_GDS = $(wildcard $(TOP_ROOT)/build/psr_hash/results/asap7/psr_hash/base/6_final.gds)
+export ADDITIONAL_GDS = $(TOP_LANE_GDS) $(TOP_HASH_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(TOP_LANE_GDS),,|psr_lane)$(if $(TOP_HASH_GDS),,|psr_hash)
 
 # First global route
 # It starts from the placed database, ahead of the clock tree, to judge the
@@ -72,4 +92,4 @@ export MAX_ROUTING_LAYER = M7
 do-psr_top_grt:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	($(TIME_CMD) $(OPENROAD_CMD) -no_splash $(TOP_FLOW_DIR)/global_route.tcl \
-		-metrics $(LOG_DIR)/5_1_grt.json) 2>&1 | tee $(abspath $(LOG_DIR)/5_1_grt.log)
+		-metrics $(LOG_DIR)/3_grt_check.json) 2>&1 | tee $(abspath $(LOG_DIR)/3_grt_check.log)

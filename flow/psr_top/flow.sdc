@@ -9,7 +9,9 @@ source $::env(TOP_FUNC_SDC)
 # The tester settles scan_en before the first shift edge and it reaches every
 # scan flop, so it gets no outside delay. It only switches in shift mode, so
 # the flow bounds it by the shift budget of the 10 ns clock instead of timing
-# its 4,400-flop tree against the functional clock.
-set_input_delay -clock clk -max 0 [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports scan_en]
+# its 4,400-flop tree against the functional clock. Like the other ports it
+# counts from the registers' mean clock arrival, or its hold check would
+# charge the whole tree to the scan enable tree.
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_max_delay 3300 -from [get_ports scan_en]

@@ -13,11 +13,11 @@ source $::env(FASTROUTE_TCL)
 # and its place are what this step measures.
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/3_grt_check_congestion.rpt
 
 # Report timing on global route parasitics
 estimate_parasitics -global_routing
-set output [open $::env(REPORTS_DIR)/5_1_grt_timing.rpt w]
+set output [open $::env(REPORTS_DIR)/3_grt_check_timing.rpt w]
 foreach corner {slow fast} {
     foreach {check limit} {setup -max hold -min} {
         set worst [sta::worst_slack -corner $corner $limit]
@@ -26,11 +26,12 @@ foreach corner {slow fast} {
     }
 }
 close $output
-puts [exec cat $::env(REPORTS_DIR)/5_1_grt_timing.rpt]
+puts [exec cat $::env(REPORTS_DIR)/3_grt_check_timing.rpt]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
-    -digits 1 > $::env(REPORTS_DIR)/5_1_grt_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_1_grt_hold.rpt
+    -digits 1 > $::env(REPORTS_DIR)/3_grt_check_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/3_grt_check_hold.rpt
 
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# Keep the stock global route's file names free for the routed flow
+write_guides $::env(RESULTS_DIR)/3_grt_check.guide
+orfs_write_db $::env(RESULTS_DIR)/3_grt_check.odb
+orfs_write_sdc $::env(RESULTS_DIR)/3_grt_check.sdc

@@ -23,32 +23,46 @@ set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        lappend partitions [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        lappend partitions [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+            [$inst getOrient]]
     }
 }
 set partitions [lsort -real -index 0 $partitions]
 
 # M7 straps over the partitions
-# Straps alternate VDD and VSS at most 12 um apart, symmetric about the middle
-# of each partition with VDD in the middle, so a mirrored lane sees the same
-# offsets. Each net gets at least two straps over every partition, and every
-# partition M6 strap is crossed by each net at most 24 um apart.
+# Each partition is crossed by ceil(width / 40 um) VDD straps, each centred
+# in an equal slice of it on the 64 nm M7 track, with VSS 1.92 um further
+# from its west edge. Offsets count in the partition's own frame, so a
+# mirrored lane sees the same crossings as the others. The partitions'
+# sign-off takes these crossings as the sources of their M6 straps.
 set strap_width 0.544
+set strap_pitch 40.0
+set vss_offset 1.92
+set track 0.064
 set straps {}
 foreach partition $partitions {
-    lassign $partition left right
-    set middle [expr {($left + $right) / 2.0}]
-    set half [expr {($right - $left) / 2.0 - 4.0}]
-    set reach [expr {max(2, int(floor($half / 12.0)))}]
-    set gap [expr {min(12.0, $half / $reach)}]
-    for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
-        lappend straps [list [expr {$middle + $step * $gap}] [expr {$step % 2 == 0 ? "VDD" : "VSS"}]]
+    lassign $partition left right orient
+    set width [expr {$right - $left}]
+    set count [expr {int(ceil($width / $strap_pitch))}]
+    for {set strap 0} {$strap < $count} {incr strap} {
+        set offset [expr {$track * round(($strap + 0.5) * $width / $count / $track)}]
+        foreach net {VDD VSS} along [list $offset [expr {$offset + $vss_offset}]] {
+            if {$orient eq "MY"} {
+                lappend straps [list [expr {$right - $along}] $net]
+            } else {
+                lappend straps [list [expr {$left + $along}] $net]
+            }
+        }
     }
 }
 
 # M7 straps in the vertical channels
 # Each channel gets one pair for its own cells, 3 um either side of its middle.
-set edges [list $core_left {*}[concat {*}$partitions] [expr {double([$core xMax]) / $dbu}]]
+set edges [list $core_left]
+foreach partition $partitions {
+    lappend edges {*}[lrange $partition 0 1]
+}
+lappend edges [expr {double([$core xMax]) / $dbu}]
 foreach {left right} $edges {
     set middle [expr {($left + $right) / 2.0}]
     lappend straps [list [expr {$middle - 3.0}] VDD] [list [expr {$middle + 3.0}] VSS]

@@ -40,6 +40,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TO
 	$(LANE_VIEWS)/psr_lane_fast.lib $(HASH_VIEWS)/psr_hash_fast.lib
 TOP_PLACE_INPUTS = $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
 TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
+TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl
+TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl
+TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
 define top_stamp
 $(TOP_STAMPS)/$(1).sum: FORCE
@@ -53,14 +56,21 @@ $(eval $(call top_stamp,synth,$(TOP_SYNTH_INPUTS)))
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
-.PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top clean-psr_top
+.PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top cts-psr_top route-psr_top \
+	final-psr_top clean-psr_top
 FORCE:
 
 synth-psr_top: $(TOP_STAMPS)/synth.done
 floorplan-psr_top: $(TOP_STAMPS)/floorplan.done
 place-psr_top: $(TOP_STAMPS)/place.done
 grt-psr_top: $(TOP_STAMPS)/grt.done
+cts-psr_top: $(TOP_STAMPS)/cts.done
+route-psr_top: $(TOP_STAMPS)/route.done
+final-psr_top: $(TOP_STAMPS)/final.done
 
 # Synthesis
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
@@ -86,8 +96,34 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
 # First global route and channel report
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-psr_top_grt
-	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/5_1_grt.odb \
+	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/3_grt_check.odb \
 		--out $(TOP_REPORTS)/channels.txt
+	touch $@
+
+# Clock tree, with the partition branch and repair in its hook
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sum
+	$(TOP_ORFS) do-cts
+	touch $@
+
+# Global route with repair, detailed route and filler cells
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) do-route
+	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/5_1_grt.odb \
+		--out $(TOP_REPORTS)/channels_route.txt
+	touch $@
+
+# Final database, extraction, GDS and picture
+# The partitions' GDS goes into the merge once it exists, otherwise their
+# cells stay empty.
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	@for level in psr_lane psr_hash; do \
+		test -f $(TOP_MK_ROOT)/build/$$level/results/asap7/$$level/base/6_final.gds || \
+			echo "psr_top: WARNING: $$level has no 6_final.gds, so its cells are empty in 6_final.gds"; \
+	done
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/6_final.png \
+		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
 	touch $@
 
 clean-psr_top:

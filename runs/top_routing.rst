@@ -1,0 +1,210 @@
+Top back end: channels, clock tree and routing
+===============================================
+
+psr_top was taken from the placement of run 4 (see the record of the first
+top placements) through a wider floorplan, placement, a judging global
+route, the clock tree with the partition branch and global route with
+repair, with ``make grt-psr_top``, ``make cts-psr_top`` and ``make
+route-psr_top`` at four threads. The partitions stand in as
+their placed views (LEF, and Liberty written one corner per session), so
+every figure that passes through a partition is an estimate.
+
+North channel overflow
+----------------------
+
+The congestion map of run 4 put all of its 315 M6 overflows in the north
+channel, in rows 1 to 5 um above the partitions and between x = 130 and
+175 um, which is the east half of u_lane1 and the channel west of u_hash.
+The worst cut there carried 383 nets and used 699 of its 762 M2, M4 and M6
+tracks (92%). The logs of the four runs give the same cut 681 to 702
+tracks. Run 2 overflowed as well (405 on M6 at 401 nets), which the earlier
+runs table lists as 0, and runs 1 and 3 stayed clear at 692 and 681. The
+channel had no margin, so whichever placement used a few more tracks at the
+cut overflowed.
+
+Run 4 differs from run 3 in its placement, not in its floorplan. With the
+adders mapped by ABC the top grew from 2,635 to 2,726 um2 of cells and the
+global placer's wire length from 211 to 243 mm. The picture of run 4 shows
+the pin stage filling the whole height of the north channel from x = 90 to
+330 um, so the local pin access took M2 (286 of 314 tracks at the cut) and
+pushed the through routes to M6. In empty stretches of the channel 3 of the
+9 M6 tracks of each gcell already count as used. The M7 straps' via stacks block single M6 tracks only at their own columns, so
+they do not set the cut. The pin layer (M5) is vertical and does not take
+part in the horizontal cut.
+
+Runs 5 and 6 tried capacity instead of a router setting. The outline's
+channel target went from 11.9 to 13.5 um, which adds 104 tracks to the cut
+(866 in all), so run 4's demand would use 81% of it. That outline breaks
+the requirement that top channels be at most 12 um wide, so it was taken
+back after these runs (see the end of this record), and runs 5 and 6 only
+show how much the cut needs. With the 2:1 die the width
+follows, and the vertical channels come out at 11.88 um instead of 10.8.
+The M7 straps over the partitions now follow the specification's scheme
+(two VDD straps a lane and two a hash partition, each centred in its slice,
+VSS 1.92 um beside), which the partitions' sign-off already takes as its
+feed points. The old scheme had three VDD and two VSS straps a lane, at
+offsets that no partition was fed from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Die (um)
+     - North and south channels
+     - Worst north cut (nets, tracks used)
+     - Overflow
+     - Setup WNS at placement (SS)
+     - Setup WNS at global route, no repair (SS)
+   * - 4
+     - 399.6 x 199.8
+     - 11.88 um
+     - 383, 699 of 762
+     - 315 on M6 (north), 10 (south)
+     - -2.5 ps
+     - -371.8 ps
+   * - 5
+     - 406.08 x 203.04
+     - 13.5 um
+     - 396, 678 of 856 (west of u_hash 384, 723 of 856)
+     - 0
+     - +13.4 ps
+     - -112.1 ps
+
+The channel report of run 5::
+
+   Overflow in the north channel: M2 0, M4 0, M6 0
+   Gcells at 90% or more of capacity: M2 13.0%, M4 20.0%, M6 9.1%
+   Worst cut of the north channel: east of u_lane1, 396 nets
+   Overflow in the south channel: M2 0, M4 0, M6 0
+   Worst cut of the south channel: east of u_hash, 417 nets
+
+Clock tree
+----------
+
+The partitions' clock pins are taken off the net before the tree is built,
+because the tree builder would put them on its macro tree, balanced by the
+views' clock tree path (3.4 ns in a placed view). After the tree a branch
+of BUFx16f repeaters leaves the clock port, runs down the west channel and
+along the south channel, and ends in a BUFx24 below each partition's pin.
+Buffers ahead of the register tree's root, or ahead of a partition's own
+buffer, then balance each pin against the top's mean register arrival plus
+the lead that the partition's view carries.
+
+A placed view has no tree inside and its arcs count from its pin, so its
+lead is 0 and the pin is balanced to the registers. The partitions' own
+trees (236 ps for each from its clock tree log) are reported beside it, and
+a routed view brings its lead in by its clock tree path. Placed views load
+the pin with about 400 fF, so the branch is slow and the register tree was
+padded by ten buffers::
+
+   [INFO FLW-0966] Top registers at 492.8 ps, partition registers due at 733.3 ps
+   [INFO FLW-0967] Added 10 buffers ahead of the register tree, which now arrives at 744.8 ps
+   [INFO FLW-0968] u_lane0: pin at 761.1 ps after 12 pad buffers, registers due at 761.1 ps
+
+Three attempts failed on the way:
+
+- Pinning the placed views' clock pins with set_clock_latency -min and -max
+  at the fast and slow register arrivals gave 10,024 hold violations. The
+  two values apply to early and late paths, not to corners, so every
+  interface path was 209 ps off in one direction.
+- scan_en still had an input delay against the ideal clock, so the hold
+  check at each SE pin charged the whole tree to it (-505 ps). It now
+  counts from the registers' mean arrival like the other ports.
+- Hold repair on the shift hops (QN to SI) between leaves of different
+  arrival stopped at the buffer limit (RSZ-0060, 5,323 buffers, -83 ps
+  left). The flow now cuts the SI hold checks after the tree and leaves
+  shift-mode hold to sign-off.
+
+Tighter leaf clusters (16 sinks, 25 um) left the registers' spread about
+as before. The top's registers still spread by about 150 ps, which is what
+the 3,552 hold buffers of the functional mode pay for.
+
+Global route after the tree
+---------------------------
+
+The first global route after the tree (run 5) did not converge. It
+disabled the non-default rule of two root nets after 30 and 60 rounds
+(GRT-0273), and without the rule on any root net it still ended with
+congestion::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   M6              455049         78875           17.33%             4 /  0 / 402
+   Total          3677428        579389           15.76%             9 /  6 / 527
+
+The channel report of the failed database shows the cause. The north cut
+west of u_hash grew from 384 nets before the tree to 507, with 321 of them
+top logic, and 4,580 of the top's 5,837 hold buffers stand in the north
+channel between x = 50 and 250 um, most in chains that end at the
+partitions' stream pins (s2_data, s3_data and the lanes' in_data). The
+partition branch had been balanced at the slow corner only. At the fast
+corner u_hash/clk arrived at 573 ps against the top registers' mean of
+461.5 ps (the lanes at 487 to 492 ps), so every render bit into u_hash
+needed about 110 ps of hold buffers. The placed views' 400 fF clock pins
+make the branch scale with the corner unlike the register tree.
+
+Run 6 balances the branch at the fast corner instead, where hold is
+repaired. The register tree then takes 16 pad buffers (542.5 ps at the fast
+corner, 882.4 ps at the slow one), and hold repair after the tree needed
+162 buffers instead of 3,552. Its global route did not converge either
+(757 overflows after 25 rounds) and was stopped. The overflow moved to the
+south channel below u_hash and u_lane2 (x = 150 to 300 um) and to the
+vertical channels beside them, and clock nets make up a fifth of the nets
+in the overflowing gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Branch balanced at
+     - Register tree pads
+     - Hold buffers after the tree
+     - Setup WNS / TNS after the tree (SS)
+     - Hold WNS after the tree (FF)
+     - Global route after the tree
+   * - 5
+     - slow corner
+     - 10
+     - 3,552
+     - -37.3 ps / -93 ps
+     - +6.7 ps
+     - 527 overflows (402 on M6), GRT-0116
+   * - 6
+     - fast corner
+     - 16
+     - 162
+     - -37.3 ps / -82 ps
+     - -42.9 ps (u_composer.dsi_data)
+     - 757 overflows after 25 rounds, stopped
+
+What was not reached
+--------------------
+
+Detailed routing, antenna repair, fill, the final database, the GDS merge,
+the sign-off run and flat timing were not run, because no global route
+after the tree converged. The partitions have no 6_final.gds yet, so the
+merge would leave their cells empty, and flat timing stops on the six
+missing netlists and SPEF files::
+
+   flat_timing: missing input .../psr_top/results/asap7/psr_top/base/6_final.v
+   flat_timing: FAIL, 6 inputs missing
+
+The next step is the top's own tree. Its registers spread over about 150
+ps (the composer's DSI registers and gated entries are the outliers), the
+tight leaf clusters add clock nets to channels that are already at 80%,
+and the placed views' 400 fF clock pins pull the branch away from the
+register tree between corners. Routed partition views remove the last
+cause, and their clock tree path then sets each partition's lead.
+
+Channel width
+-------------
+
+The channel target is back at 11.9 um, because the requirements allow top
+channels of at most 12 um. Runs 5 and 6 therefore do not stand as a
+floorplan. They show that the north cut needs about 100 more tracks than a
+12 um channel gives, so the demand has to come down. The candidates are the
+lanes' stream and decision ports on the edge that faces u_hash with streams
+1 and 2 forwarded through the hash partition (about 305 nets at the worst
+cut, estimated from run 1), and a pin stage that keeps to the pins' rows
+instead of filling the channel's height. The M7 straps that follow the
+specification, the clock tree scheme and the flow-only exceptions of these
+runs are kept.

@@ -29,7 +29,7 @@ commit 51e8f4b and the runs named in runs/runs.csv.
 | Line and branch coverage | 90% | 99.4% and 99.0% (psr_top) | `signoff run --only coverage` |
 | Setup after placement (SS, OCV, uncertainty) | within about 5% of 943 ps | psr_lane +38.8 ps, psr_hash +40.4 ps, psr_top -2.5 ps | lane-place, hash-place, top-4 |
 | Setup at the top's first global route | none yet | -371.8 ps before any post-route repair (best run -61.4 ps) | top-4, top-3 |
-| North channel of the top | no overflow | 383 nets at the worst cut, 315 M6 overflows (0 in runs 1 to 3) | top-4 |
+| North channel of the top | no overflow | 383 nets at the worst cut, 315 M6 overflows (405 in run 2, none in runs 1 and 3) | top-4 |
 | Lane cells | about 22,000 | 19,152 placed (CANDIDATES = 1) | lane-place |
 | Hash partition cells | about 18,000 | 15,345 placed | hash-place |
 | Top cells of its own | about 10,000 | 17,101 placed (4,456 flops) | top-4 |
@@ -44,7 +44,9 @@ commit 51e8f4b and the runs named in runs/runs.csv.
 
 ### Open
 
-- No clock tree, detailed routing, GDS or sign-off run on any level yet.
+- No level is signed off. The top's clock tree and global route after it
+  were tried only with 13.5 um channels, beyond the 12 um limit, and did not
+  converge (runs/top_routing.rst).
 - The top's north channel is at its limit. The plan's fallback (forwarding
   streams through the hash partition) is not applied, because the review
   showed that it raises the worst cut while the lanes' stream ports stay on
