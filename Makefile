@@ -14,7 +14,7 @@ PARTITIONS := psr_lane psr_hash
 # this list itself, so it must come from the command line of the flow.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: all synth floorplan globalplace place check image
+.PHONY: all synth floorplan globalplace place check image cts route final views
 all: place
 synth: $(addprefix synth-,$(PARTITIONS))
 floorplan: $(addprefix floorplan-,$(PARTITIONS))
@@ -22,9 +22,17 @@ globalplace: $(addprefix globalplace-,$(PARTITIONS))
 place: $(addprefix place-,$(PARTITIONS))
 check: $(addprefix check-,$(PARTITIONS))
 image: $(addprefix image-,$(PARTITIONS))
+cts: $(addprefix cts-,$(PARTITIONS))
+route: $(addprefix route-,$(PARTITIONS))
+final: $(addprefix final-,$(PARTITIONS))
+views: $(addprefix views-,$(PARTITIONS))
 
 # Constraint check of one mode after global placement
 check_mode = RUN_SCRIPT=$(ROOT)/flow/common/check_constraints.tcl PSR_MODE=$(1) RUN_LOG_NAME_STEM=3_3_check_$(1)
+
+# Timing view of one corner, in a session of its own
+view_corner = $($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+    PSR_VIEW_CORNER=$(2) PSR_VIEW_DB=$($(1)_VIEW_DB) PSR_VIEWS_DIR=$($(1)_VIEWS)
 
 # Flow of one partition
 # $(1) is the partition. $(1)_RTL overrides its sources and $(1)_PARAMS
@@ -81,6 +89,55 @@ place-$(1): globalplace-$(1)
 
 check-$(1) check-floorplan-$(1): place-$(1)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(1) --db $$($(1)_RESULTS)/3_place.odb
+
+# Clock tree, routing and finishing
+$(1)_BACKEND = flow/$(1)/config.mk flow/common/backend.mk constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
+
+.PHONY: cts-$(1) route-$(1) final-$(1) picture-$(1)
+cts-$(1): place-$(1)
+	@$(STAGE) --label "$(1) clock tree" --stamp $$($(1)_STAMPS)/cts \
+	    --after $$($(1)_STAMPS)/place \
+	    --inputs $$($(1)_BACKEND) flow/common/floorplan.tcl flow/common/before_clock_tree.tcl \
+	        flow/common/after_clock_tree.tcl \
+	    --outputs $$($(1)_RESULTS)/4_cts.odb --settings "$$($(1)_SETTINGS)" \
+	    -- $$($(1)_ORFS) do-cts
+
+route-$(1): cts-$(1)
+	@$(STAGE) --label "$(1) routing" --stamp $$($(1)_STAMPS)/route \
+	    --after $$($(1)_STAMPS)/cts \
+	    --inputs $$($(1)_BACKEND) flow/common/before_global_route.tcl flow/common/route_report.tcl \
+	    --outputs $$($(1)_RESULTS)/5_route.odb --settings "$$($(1)_SETTINGS)" \
+	    -- $$($(1)_ORFS) do-route
+
+final-$(1): route-$(1)
+	@$(STAGE) --label "$(1) finishing" --stamp $$($(1)_STAMPS)/final \
+	    --after $$($(1)_STAMPS)/route \
+	    --inputs $$($(1)_BACKEND) flow/common/final_report.tcl \
+	    --outputs $$(foreach file,odb def spef gds,$$($(1)_RESULTS)/6_final.$$(file)) \
+	    --settings "$$($(1)_SETTINGS)" \
+	    -- $$(SHELL) -c "$$($(1)_ORFS) do-finish && $$($(1)_ORFS) do-gds"
+
+picture-$(1): final-$(1)
+	@$(STAGE) --label "$(1) routed picture" --stamp $$($(1)_STAMPS)/picture \
+	    --after $$($(1)_STAMPS)/final --inputs flow/common/layout_image.tcl \
+	    --outputs runs/$(1)_route.png \
+	    -- env PSR_IMAGE_DB=$$($(1)_RESULTS)/6_final.odb PSR_IMAGE=runs/$(1)_route.png \
+	        $(OPENROAD) -no_init -exit flow/common/layout_image.tcl
+
+# Abstract and timing views for the top, from the final database once it
+# exists and from the placed one before that
+$(1)_VIEWS = $$($(1)_DIR)/views
+$(1)_VIEW_DB = $$(firstword $$(wildcard $$($(1)_RESULTS)/6_final.odb) $$($(1)_RESULTS)/3_place.odb)
+$(1)_VIEW_STAGE = $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),final,place)
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_VIEW_STAGE)-$(1)
+	@$(STAGE) --label "$(1) views" --stamp $$($(1)_STAMPS)/views \
+	    --after $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE) \
+	    --inputs flow/common/write_views.tcl constraints/$(1)_views.sdc constraints/$(1)_func.sdc \
+	    --outputs $$(foreach corner,slow typical fast,$$($(1)_VIEWS)/$(1)_$$(corner).lib) $$($(1)_VIEWS)/$(1).lef \
+	    -- $$(SHELL) -c "$$(call view_corner,$(1),slow) && $$(call view_corner,$(1),typical) && \
+	        $$(call view_corner,$(1),fast)"
 
 image-$(1): place-$(1)
 	@$(STAGE) --label "$(1) picture" --stamp $$($(1)_STAMPS)/image \

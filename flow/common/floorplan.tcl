@@ -42,6 +42,27 @@ proc place_sram {inst x y orient} {
   }
   $inst setOrient $orient
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
+
+  # Raise the SRAM until its pins lie on M4 tracks. The pins are 24 nm
+  # squares on M4, and half a pitch off the tracks the detailed router
+  # found no path to some of them.
+  set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  set shift 0
+  foreach track [$tracks getGridY] {
+    if {$track >= $pin_y} {
+      set shift [expr {$track - $pin_y}]
+      break
+    }
+  }
+  $inst setLocation [um_to_dbu $x] [expr {[um_to_dbu $y] + $shift}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "Placed %s (%s) at %.3f %.3f to %.3f %.3f" [$inst getName] $orient \

@@ -54,3 +54,6 @@ export PSR_SPARE_GROUPS = 6
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing
+include $(PSR_ROOT)/flow/common/backend.mk

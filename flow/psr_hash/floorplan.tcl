@@ -17,7 +17,11 @@ lassign [core_box] core_left core_bottom core_right core_top
 set sram [[ord::get_db] findMaster fakeram_256x128]
 set sram_height [dbu_to_um [$sram getHeight]]
 place_sram [lindex $banks 0] $core_left $core_bottom MY
-place_sram [lindex $banks 1] $core_left [expr {$core_bottom + $sram_height}] MY
+
+# Leave a gap between the banks. The lowest pin of the upper bank lies
+# 48 nm above its edge, and a wire into it broke the M4 spacing to the
+# obstruction of the bank below.
+place_sram [lindex $banks 1] $core_left [expr {$core_bottom + $sram_height + 0.24}] MY
 
 # Pins
 place_pin_file $::env(PSR_PIN_FILE)

@@ -22,7 +22,11 @@ set sram [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [dbu_to_um [$sram getWidth]]
 set sram_height [dbu_to_um [$sram getHeight]]
 set east [expr {$core_right - $sram_width}]
-set upper [expr {$core_bottom + $sram_height}]
+
+# Leave a gap between the banks of a column. The lowest pin of the upper
+# bank lies 48 nm above its edge, and a wire into it broke the M4 spacing to
+# the obstruction of the bank below.
+set upper [expr {$core_bottom + $sram_height + 0.24}]
 place_sram [lindex $banks 0] $core_left $upper MY
 place_sram [lindex $banks 1] $east $upper R0
 place_sram [lindex $banks 2] $core_left $core_bottom MY

@@ -1,0 +1,138 @@
+Clock tree of the partitions
+============================
+
+The tree of each partition was built by ``make cts-psr_lane`` and ``make
+cts-psr_hash`` from the placed database, with four threads. Hold is repaired
+at the fast corner and setup at the slow corner in the same session, with
+both corners loaded and a hold margin of 12 ps. Every figure below comes
+from placement parasitics, and every insertion delay is the mean register
+clock arrival at the slow corner, counted from the tree's first buffer.
+
+Cause
+-----
+
+The stock tree of the lane reached its registers about 250 ps after the
+clock pin and took 4,230 hold buffers, a fifth of the lane's cells. The hold
+endpoints before repair showed two causes. Of the 2,511 endpoints below the
+margin, 2,315 were scan inputs (SI): the chains had been stitched by
+location before the tree existed, so most neighbours in a chain hung on
+different leaves, and each shift path saw the on-chip variation of the whole
+tree. The SRAMs, hung on the nearest register leaf, came out up to 90 ps
+later than the registers, because the 25 fF clock pin slows that leaf, and
+their write data then needed about 50 ps of hold buffering on every bit.
+
+The lane's latency comes from its clock gates. The tree builder puts the 32
+gates on a tree of their own and balances every other branch to the
+slowest gated one. A gate with 1,262 registers needed three levels below it.
+Splitting the gates to 160 registers changed nothing, because the gated
+branches were then balanced to the root's depth. Splitting them to 48
+registers saved 30 ps, and SLVT clock buffers saved the rest.
+
+Fix
+---
+
+The tree stage now runs these steps around the tree builder:
+
+* Before the tree, clock gates with more than 48 registers are split into
+  clones that share the enable, and the registers are shared out by
+  location. The lane's 32 gates became 100.
+* Before the tree, the SRAM clock pins are taken off clk. Afterwards each
+  SRAM gets a buffer of its own beside its pin, driven two levels above the
+  nearest ungated register leaf, so it leads the registers by about one
+  buffer. That covers most of its hold time, and its read paths have
+  hundreds of ps to spare.
+* The scan chains keep their flops, but the flops of one clock leaf now
+  follow each other. The order as stitched stays in ``scan_chains.txt`` and
+  the new one is written to ``scan_chains_clock.txt``.
+* Leaf clusters take up to 50 registers, and the lane's tree uses SLVT
+  buffers.
+* A tree more than 15 ps short of 200 ps is padded at its root. Neither
+  partition needed it in the final run.
+
+Before and after
+----------------
+
+.. list-table:: psr_lane
+   :header-rows: 1
+
+   * - Run
+     - Insertion delay (ps)
+     - Hold buffers
+     - Setup WNS at SS (ps)
+   * - Stock tree, SRAMs on a register leaf
+     - about 250
+     - 4,230
+     - +0.4
+   * - Gates split to 48 registers
+     - 231
+     - 4,339, repair stopped (RSZ-0060)
+     - -7.5
+   * - and chains ordered by leaf
+     - 231
+     - 2,770
+     - +8.1
+   * - and SRAMs on their own buffer at leaf level
+     - 231
+     - 2,302
+     - +14.6
+   * - and that buffer two levels up
+     - 232
+     - 723
+     - +12.4
+   * - and leaf clusters of 50
+     - 231
+     - 532
+     - +14.6
+   * - and SLVT clock buffers (final)
+     - 202
+     - 436
+     - +11.6
+
+.. list-table:: psr_hash
+   :header-rows: 1
+
+   * - Run
+     - Insertion delay (ps)
+     - Hold buffers
+     - Setup WNS at SS (ps)
+   * - Stock tree, SRAMs on a register leaf
+     - 196
+     - 663
+     - +21.4
+   * - Final
+     - 200
+     - 444
+     - +25.2
+
+The hold WNS at the fast corner was 12 ps after every repair that
+finished. The setup WNS of the row with the stopped repair comes from the
+scan enable, whose setup the flow constraints no longer time (see
+Constraints, below).
+
+The lines of the final tree stage::
+
+   psr_lane: Insertion delay from the first buffer at the slow corner: 201.7 ps
+   psr_lane: [INFO RSZ-0032] Inserted 436 hold buffers.
+   psr_lane: After the tree, slow corner: setup WNS 11.6 ps, TNS 0.0 ps, hold WNS 21.5 ps, TNS 0.0 ps
+   psr_lane: After the tree, fast corner: setup WNS 201.0 ps, TNS 0.0 ps, hold WNS 11.9 ps, TNS 0.0 ps
+   psr_hash: Insertion delay from the first buffer at the slow corner: 200.2 ps
+   psr_hash: [INFO RSZ-0032] Inserted 444 hold buffers.
+   psr_hash: After the tree, slow corner: setup WNS 25.2 ps, TNS 0.0 ps, hold WNS 22.3 ps, TNS 0.0 ps
+   psr_hash: After the tree, fast corner: setup WNS 195.6 ps, TNS 0.0 ps, hold WNS 12.1 ps, TNS 0.0 ps
+
+Constraints
+-----------
+
+The flow constraints of both partitions no longer time the setup of
+scan_en and test_mode. In functional mode both are held, and in shift mode
+they change at the tester's 10 ns period. Their hold is still timed. Before
+this, the scan enable's tree to 4,609 flops set the lane's worst setup path.
+
+Not checked
+-----------
+
+The insertion delay here is an estimate from placement. The routed figures
+are in the sign-off record. The rows of the lane's table do not all start
+from the same placement: the first comes from the first placement, the next
+five from a placement with the changed flow constraints, and the last from
+the placement with the SRAMs on the M4 tracks (see the routing record).
