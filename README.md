@@ -13,9 +13,10 @@ psr_top.
 ![placed psr_top](runs/psr_top_place.png)
 
 **Status: not signed off.** Every level is placed at 943 ps and the top has
-had its first global route. No level has a clock tree, routing or a
-sign-off run yet, so no `SIGNOFF PASS` exists. The figures below come from
-commit 51e8f4b and the runs named in runs/runs.csv.
+had its first global route. The partitions' flow now runs through the
+clock tree, routing and GDS (runs/partition_routing.rst), and the hash
+partition routes with no marker, but no level has a `SIGNOFF PASS` yet. The figures below come from the
+runs named in runs/runs.csv, each with its commit.
 
 ## Targets and results
 
