@@ -36,7 +36,7 @@ export HOLD_SLACK_MARGIN = 12
 
 # Routing
 export PSR_ROUTE_SETUP_MARGIN = 25
-export PSR_ROUTE_SLEW_MARGIN = 10
+export PSR_ROUTE_SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(PSR_ROOT)/flow/common/before_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PSR_ROOT)/flow/common/route_report.tcl
 

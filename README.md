@@ -15,7 +15,10 @@ psr_top.
 **Status: not signed off.** Every level is placed at 943 ps and the top has
 had its first global route. The partitions' flow now runs through the
 clock tree, routing and GDS (runs/partition_routing.rst), and the hash
-partition routes with no marker, but no level has a `SIGNOFF PASS` yet. The figures below come from the
+partition routes with no marker. Its first whole `signoff run` passed every
+check but gatesim (setup +30 ps, hold +10 ps, IR drop 0.995% of its 1.0%
+share, 14.6 mW), which fails from the all-ones start on an RTL assertion of
+the lane (signoff/pending). No level has a `SIGNOFF PASS` yet. The figures below come from the
 runs named in runs/runs.csv, each with its commit.
 
 ## Targets and results
@@ -41,7 +44,7 @@ runs named in runs/runs.csv, each with its commit.
 | Placed pin order | the compositor's | matches the pin file | `scripts/check_pins.py` in the top flow |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flow, not yet routed | |
 | Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS on every level | not run beyond `--only` and `--early` | |
+| Sign-off | SIGNOFF PASS on every level | psr_hash: every check but gatesim; psr_lane and psr_top not yet run whole | build/signoff/psr_hash, runs/signoff.csv |
 
 ### Open
 
