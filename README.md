@@ -12,13 +12,13 @@ psr_top.
 
 ![placed psr_top](runs/psr_top_place.png)
 
-**Status: not signed off.** Every level is placed at 943 ps and the top has
-had its first global route. The partitions' flow now runs through the
-clock tree, routing and GDS (runs/partition_routing.rst), and the hash
-partition routes with no marker. Its first whole `signoff run` passed every
-check but gatesim (setup +30 ps, hold +10 ps, IR drop 0.995% of its 1.0%
-share, 14.6 mW), which fails from the all-ones start on an RTL assertion of
-the lane (signoff/pending). No level has a `SIGNOFF PASS` yet. The figures below come from the
+**Status: not signed off as a whole.** psr_lane reaches `SIGNOFF PASS`
+(setup +12.7 ps, hold +7.8 ps) and psr_hash `SIGNOFF OPEN`, with gatesim as
+its one listed miss (an RTL assertion of the lane fires from the all-ones
+start before reset acts, signoff/pending). The top is placed at 943 ps and
+has had its first global route, but its clock tree and routing do not
+converge yet within 12 um channels (runs/partition_signoff.rst,
+runs/top_routing.rst). The figures below come from the
 runs named in runs/runs.csv, each with its commit.
 
 ## Targets and results
@@ -42,9 +42,9 @@ runs named in runs/runs.csv, each with its commit.
 | Top outline and channels | 2:1, channels at most 12 um | 399.6 x 199.8 um, channels 11.4 to 11.9 um | top-4 |
 | SLVT share | at most 28% per level | psr_lane 5.2%, psr_hash 23.7%, psr_top 0% | placement reports |
 | Placed pin order | the compositor's | matches the pin file | `scripts/check_pins.py` in the top flow |
-| Routing layers | partitions M1 to M6, top M1 to M7 | set in the flow, not yet routed | |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS on every level | psr_hash: every check but gatesim; psr_lane and psr_top not yet run whole | build/signoff/psr_hash, runs/signoff.csv |
+| Routing layers | partitions M1 to M6, top M1 to M7 | partitions routed on M2 to M6 with no marker; top not routed | runs/partition_routing.rst |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.99%; top not run | runs/signoff.csv, runs/partition_signoff.rst |
+| Sign-off | SIGNOFF PASS on every level | psr_lane PASS; psr_hash OPEN (gatesim); psr_top not run whole | runs/partition_signoff.rst, runs/signoff.csv |
 
 ### Open
 
