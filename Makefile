@@ -93,12 +93,12 @@ check-$(1) check-floorplan-$(1): place-$(1)
 # Clock tree, routing and finishing
 $(1)_BACKEND = flow/$(1)/config.mk flow/common/backend.mk constraints/$(1)_flow.sdc constraints/$(1)_func.sdc
 
-.PHONY: cts-$(1) route-$(1) final-$(1) picture-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
 cts-$(1): place-$(1)
 	@$(STAGE) --label "$(1) clock tree" --stamp $$($(1)_STAMPS)/cts \
 	    --after $$($(1)_STAMPS)/place \
 	    --inputs $$($(1)_BACKEND) flow/common/floorplan.tcl flow/common/before_clock_tree.tcl \
-	        flow/common/after_clock_tree.tcl \
+	        flow/common/after_clock_tree.tcl flow/common/scan_reorder.tcl \
 	    --outputs $$($(1)_RESULTS)/4_cts.odb --settings "$$($(1)_SETTINGS)" \
 	    -- $$($(1)_ORFS) do-cts
 
@@ -109,9 +109,21 @@ route-$(1): cts-$(1)
 	    --outputs $$($(1)_RESULTS)/5_route.odb --settings "$$($(1)_SETTINGS)" \
 	    -- $$($(1)_ORFS) do-route
 
-final-$(1): route-$(1)
-	@$(STAGE) --label "$(1) finishing" --stamp $$($(1)_STAMPS)/final \
+# Timing ECO on the routed database: cells of the last setup misses swap
+# to SLVT, which keeps every wire
+eco-$(1): route-$(1)
+	@$(STAGE) --label "$(1) timing ECO" --stamp $$($(1)_STAMPS)/eco \
 	    --after $$($(1)_STAMPS)/route \
+	    --inputs $$($(1)_BACKEND) flow/common/eco_find.tcl flow/common/eco_apply.tcl \
+	    --outputs $$($(1)_RESULTS)/eco_swaps.txt $$($(1)_RESULTS)/5_route.odb \
+	    --settings "$$($(1)_SETTINGS)" \
+	    -- $$(SHELL) -c "$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_find.tcl \
+	            RUN_LOG_NAME_STEM=5_4_eco_find && \
+	        $$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply"
+
+final-$(1): eco-$(1)
+	@$(STAGE) --label "$(1) finishing" --stamp $$($(1)_STAMPS)/final \
+	    --after $$($(1)_STAMPS)/eco \
 	    --inputs $$($(1)_BACKEND) flow/common/final_report.tcl \
 	    --outputs $$(foreach file,odb def spef gds,$$($(1)_RESULTS)/6_final.$$(file)) \
 	    --settings "$$($(1)_SETTINGS)" \

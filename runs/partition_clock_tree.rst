@@ -44,8 +44,8 @@ The tree stage now runs these steps around the tree builder:
 * The scan chains keep their flops, but the flops of one clock leaf now
   follow each other. The order as stitched stays in ``scan_chains.txt`` and
   the new one is written to ``scan_chains_clock.txt``.
-* Leaf clusters take up to 50 registers, and the lane's tree uses SLVT
-  buffers.
+* Leaf clusters take up to 25 registers within 20 um (see the routing
+  record for why not more), and the lane's tree uses SLVT buffers.
 * A tree more than 15 ps short of 200 ps is padded at its root. Neither
   partition needed it in the final run.
 
@@ -83,10 +83,14 @@ Before and after
      - 231
      - 532
      - +14.6
-   * - and SLVT clock buffers (final)
+   * - and SLVT clock buffers
      - 202
      - 436
      - +11.6
+   * - with leaf clusters of 25 in 20 um (final)
+     - 202
+     - 507
+     - +17.9
 
 .. list-table:: psr_hash
    :header-rows: 1
@@ -99,10 +103,14 @@ Before and after
      - 196
      - 663
      - +21.4
-   * - Final
+   * - Leaf clusters of 50
      - 200
      - 444
      - +25.2
+   * - Leaf clusters of 25 in 20 um (final)
+     - 191
+     - 228
+     - +32.1
 
 The hold WNS at the fast corner was 12 ps after every repair that
 finished. The setup WNS of the row with the stopped repair comes from the
@@ -111,14 +119,21 @@ Constraints, below).
 
 The lines of the final tree stage::
 
-   psr_lane: Insertion delay from the first buffer at the slow corner: 201.7 ps
-   psr_lane: [INFO RSZ-0032] Inserted 436 hold buffers.
-   psr_lane: After the tree, slow corner: setup WNS 11.6 ps, TNS 0.0 ps, hold WNS 21.5 ps, TNS 0.0 ps
-   psr_lane: After the tree, fast corner: setup WNS 201.0 ps, TNS 0.0 ps, hold WNS 11.9 ps, TNS 0.0 ps
-   psr_hash: Insertion delay from the first buffer at the slow corner: 200.2 ps
-   psr_hash: [INFO RSZ-0032] Inserted 444 hold buffers.
-   psr_hash: After the tree, slow corner: setup WNS 25.2 ps, TNS 0.0 ps, hold WNS 22.3 ps, TNS 0.0 ps
-   psr_hash: After the tree, fast corner: setup WNS 195.6 ps, TNS 0.0 ps, hold WNS 12.1 ps, TNS 0.0 ps
+   psr_lane: Insertion delay from the first buffer at the slow corner: 202.2 ps
+   psr_lane: [INFO RSZ-0032] Inserted 507 hold buffers.
+   psr_lane: After the tree, slow corner: setup WNS 17.9 ps, TNS 0.0 ps, hold WNS 22.0 ps, TNS 0.0 ps
+   psr_lane: After the tree, fast corner: setup WNS 207.8 ps, TNS 0.0 ps, hold WNS 11.9 ps, TNS 0.0 ps
+   psr_hash: Insertion delay from the first buffer at the slow corner: 191.1 ps
+   psr_hash: [INFO RSZ-0032] Inserted 228 hold buffers.
+   psr_hash: After the tree, slow corner: setup WNS 32.1 ps, TNS 0.0 ps, hold WNS 19.3 ps, TNS 0.0 ps
+   psr_hash: After the tree, fast corner: setup WNS 201.2 ps, TNS 0.0 ps, hold WNS 12.2 ps, TNS 0.0 ps
+
+The first scan order rewired the end of a chain wrongly. Where the last
+flop drove scan_out through a buffer that also fed logic, that buffer's
+input was moved to the new last flop, and sign-off's equivalence check
+found 45 registers and 82 SRAM inputs of the hash partition changed. The
+walk back from scan_out now stops at the first net that feeds anything
+else, and only the chain's own load moves. Equivalence then passed.
 
 Constraints
 -----------
@@ -132,7 +147,7 @@ Not checked
 -----------
 
 The insertion delay here is an estimate from placement. The routed figures
-are in the sign-off record. The rows of the lane's table do not all start
-from the same placement: the first comes from the first placement, the next
-five from a placement with the changed flow constraints, and the last from
-the placement with the SRAMs on the M4 tracks (see the routing record).
+are in the sign-off record. The rows of each table come from more than one
+placement of the same netlist, because the flow constraints and the SRAM
+positions changed between them (see the routing record), so they compare
+trees rather than identical designs.

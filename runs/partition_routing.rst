@@ -3,9 +3,11 @@ Routing of the partitions
 
 Both partitions are routed by ``make route-psr_lane`` and ``make
 route-psr_hash`` on M2 to M6, with M1 for cell pins only, four threads a
-partition. Global routing repairs setup and hold once more with its own
-parasitics, and the detailed router runs until no marker is left. ASAP7 has
-no antenna rules, so the antenna steps of the flow find nothing to repair.
+partition. The routing stage took 57 minutes for the lane and 18 for the
+hash partition, on a machine shared with other jobs. Global routing repairs
+setup and hold once more with its own parasitics, and the detailed router
+runs until no marker is left. ASAP7 has no antenna rules, so the antenna
+steps of the flow find nothing to repair.
 
 SRAM pins off the track grid
 ----------------------------
@@ -42,7 +44,7 @@ stand 0.24 um apart, and both partitions then routed clean.
      - not finished (stopped for the next fix)
      - 1 marker, unchanged from pass 7 to 16
    * - Pins on M4 tracks, banks 0.24 um apart
-     - see the sign-off record
+     - 0 markers after pass 6
      - 0 markers after pass 4
 
 The moved SRAMs also move the partial M6 straps at the top edge of the
@@ -64,10 +66,21 @@ were far more resistive than the M5 estimate of the tree builder::
 
 Leaf clusters now take up to 25 registers within 20 um. The tree stage
 gave the same insertion delay with them and fewer hold buffers (lane 507,
-hash 228).
+hash 228), and the clock slew passed. The hash partition's routed skew
+stayed near 58 ps, because its gated CRC branches arrive about 50 ps before
+the ungated registers after routing (see the sign-off record).
 
 Global route
 ------------
+
+Global route repairs with 25 ps of setup margin and 20% of slew margin,
+more than placement, because its parasitics read both too well (see the
+sign-off record). The last runs reported::
+
+   psr_lane: After global route, slow corner: setup WNS 26.1 ps, TNS 0.0 ps, hold WNS 23.8 ps, TNS 0.0 ps
+   psr_lane: After global route, fast corner: setup WNS 201.7 ps, TNS 0.0 ps, hold WNS 11.9 ps, TNS 0.0 ps
+   psr_hash: After global route, slow corner: setup WNS 37.9 ps, TNS 0.0 ps, hold WNS 16.2 ps, TNS 0.0 ps
+   psr_hash: After global route, fast corner: setup WNS 196.5 ps, TNS 0.0 ps, hold WNS 12.0 ps, TNS 0.0 ps
 
 Neither partition overflows at global route. The hash partition, which is
 narrow and tall, uses M3 most (60% of its resources), and the lane M3 too

@@ -13,3 +13,10 @@ top-5,13.5 um channel trial,psr_top,clock tree,-37.3,-93,6.7,,,,,top_routing.rst
 top-5,13.5 um channel trial,psr_top,global route,,,,527,,,,top_routing.rst
 top-6,13.5 um channel trial,psr_top,clock tree,-37.3,-82,-42.9,,,,,top_routing.rst
 top-6,13.5 um channel trial,psr_top,global route (stopped),,,,757,,,,top_routing.rst
+lane-cts,uncommitted,psr_lane,clock tree,17.9,0,11.9,,,,,partition_clock_tree.rst
+lane-route,uncommitted,psr_lane,global route,26.1,0,11.9,0,,,,partition_routing.rst
+lane-final,uncommitted,psr_lane,sign-off before the ECO,-4.9,-4.9,7.8,,0,3382,52.2,partition_signoff.rst
+lane-final,uncommitted,psr_lane,sign-off,12.7,0,7.8,,0,3384,52.3,partition_signoff.rst
+hash-cts,uncommitted,psr_hash,clock tree,32.1,0,12.2,,,,,partition_clock_tree.rst
+hash-route,uncommitted,psr_hash,global route,37.9,0,12.0,0,,,,partition_routing.rst
+hash-final,uncommitted,psr_hash,sign-off,32.0,0,10.3,,0,2392,46.4,partition_signoff.rst

@@ -45,6 +45,7 @@ proc arrivals {name} {
 # The tree's first buffers, the loads of the clock port
 foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
   puts "clock_pin root [$iterm getName] [join [arrivals [$iterm getName]]]"
+  puts "clock_root [[[$iterm getInst] getMaster] getName]"
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -85,18 +86,26 @@ def measure(level, corner, database, spef, sdc, libraries, threads):
     finally:
         os.remove(script.name)
     pins = []
+    roots = []
     for line in result.stdout.splitlines():
         fields = line.split()
         if len(fields) == 5 and fields[0] == "clock_pin":
             pins.append(fields[1:])
+        elif len(fields) == 2 and fields[0] == "clock_root":
+            roots.append(fields[1])
     if result.returncode or not pins:
         tail = "\n".join(result.stdout.splitlines()[-5:] + result.stderr.splitlines()[-5:])
-        raise RuntimeError(f"{level} {corner}: OpenROAD failed or found no clock pins\n{tail}")
-    return pins
+        raise RuntimeError(f"OpenROAD failed or found no clock pins\n{tail}")
+    return pins, roots
 
 
-def summarize(level, corner, pins, max_skew):
+def summarize(level, corner, pins, root_masters, max_skew):
     problems = []
+    unbuffered = [master for master in root_masters if not master.startswith(("BUF", "INV"))]
+    if unbuffered:
+        problems.append(f"the database has no clock tree: clk drives {len(unbuffered)} cells directly, "
+                        f"such as {unbuffered[0]}")
+        return problems
     groups = {}
     for kind, name, early, late in pins:
         if early == "none" or late == "none":
@@ -132,8 +141,6 @@ def summarize(level, corner, pins, max_skew):
         offset = (early + late) / 2 - start - mean
         print(f"    SRAM {name}: {(early + late) / 2 - start:.1f} ps ({offset:+.1f} from the mean)")
 
-    if mean < 1.0:
-        problems.append(f"insertion delay {mean:.1f} ps: the database has no clock tree")
     if max_skew is not None and skew > max_skew:
         problems.append(f"skew {skew:.1f} ps is over {max_skew} ps")
     return problems
@@ -157,7 +164,8 @@ def main():
         database = os.path.abspath(args.db or os.path.join(results, "6_final.odb"))
         spef = os.path.abspath(args.spef or os.path.splitext(database)[0] + ".spef")
         sdc = os.path.join(ROOT, "constraints", f"{level}_func.sdc")
-        missing = [path for path in (database, sdc) + (() if args.estimate else (spef,)) if not os.path.isfile(path)]
+        needed = (database, sdc) if args.estimate else (database, sdc, spef)
+        missing = [path for path in needed if not os.path.isfile(path)]
         if args.estimate:
             spef = "estimate"
         if missing:
@@ -169,12 +177,12 @@ def main():
         for corner in args.corners:
             libraries = f"{settings[CORNERS[corner]]} {settings['ADDITIONAL_LIBS']}"
             try:
-                pins = measure(level, corner, database, spef, sdc, libraries, args.threads)
+                pins, root_masters = measure(level, corner, database, spef, sdc, libraries, args.threads)
             except RuntimeError as error:
                 print(f"{level} {corner}: FAIL, {error}")
                 failures += 1
                 continue
-            problems = summarize(level, corner, pins, args.max_skew)
+            problems = summarize(level, corner, pins, root_masters, args.max_skew)
             for problem in problems:
                 print(f"{level} {corner}: FAIL, {problem}")
             failures += bool(problems)

@@ -44,11 +44,10 @@ proc iterm_centre {iterm} {
 
 # Hang each SRAM on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, driven from two
-# levels above the nearest leaf that clocks registers straight from clk. On
-# a register leaf its 25 fF pin made it up to 90 ps later than the
-# registers. One level up it leads them by about a buffer's delay, which
-# covers most of its 50 ps hold time, and its read paths have hundreds of
-# ps to spare.
+# levels above the nearest leaf that clocks registers straight from clk, so
+# it leads the registers by about one buffer. On a register leaf its 25 fF
+# pin made it up to 90 ps later than the registers. The lead covers most of
+# its 50 ps hold time, and its read paths have hundreds of ps to spare.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -64,8 +63,7 @@ if {![llength $leaves]} {
   error "no register is clocked straight from clk"
 }
 set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry name original
+foreach name $::sram_clock_pins {
   set iterm [[$block findInst $name] findITerm clk]
   lassign [iterm_centre $iterm] x y
   set best ""

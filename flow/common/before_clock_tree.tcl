@@ -16,7 +16,7 @@ foreach inst [sram_instances] {
   if {$net eq "NULL"} {
     error "[$inst getName]/clk is not connected"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  lappend ::sram_clock_pins [$inst getName]
   $iterm disconnect
 }
 puts "Disconnected [llength $::sram_clock_pins] SRAM clock pins for the tree"

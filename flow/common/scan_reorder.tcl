@@ -1,10 +1,5 @@
 # Scan chain order by clock leaf
 
-# Neighbours in a chain that hang on different leaves of the clock tree see
-# the on-chip variation of the whole tree on their shift path, which cost
-# thousands of hold buffers. Each chain keeps its flops, but the flops of
-# one leaf now follow each other, and the leaves keep the order in which
-# the chain first reached them.
 set block [ord::get_db_block]
 
 proc first_stage {inst} {
@@ -115,6 +110,10 @@ foreach chain $chains {
   }
 
   # Group the flops by leaf, in chain order
+  # Neighbours in a chain on different leaves see the on-chip variation of
+  # the whole tree on their shift path, which cost thousands of hold
+  # buffers. The chain keeps its flops, and the leaves keep the order in
+  # which the chain first reached them.
   set leaves {}
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
