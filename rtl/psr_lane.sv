@@ -31,14 +31,13 @@ module psr_lane #(
 );
 
     // Register the reset at the pin
-    logic reset_n;
+    // The register holds the asserted level, so a start state of all ones
+    // keeps the lane in reset until the pin's level arrives.
     logic reset;
 
     always_ff @(posedge clk) begin
-        reset_n <= rst_n;
+        reset <= !rst_n;
     end
-
-    assign reset = !reset_n;
 
     // Tie off scan outputs, the chains are stitched after placement
     assign scan_out = 4'b0000;

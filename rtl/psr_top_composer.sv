@@ -1,6 +1,8 @@
 // Scanout composer
 
-module psr_top_composer (
+module psr_top_composer #(
+    parameter int ANSWER_ENTRIES = 4
+) (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             test_mode,
@@ -143,7 +145,9 @@ module psr_top_composer (
 
     // Serve each lane
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        psr_top_read_port u_port (
+        psr_top_read_port #(
+            .ENTRIES (ANSWER_ENTRIES)
+        ) u_port (
             .clk           (clk),
             .rst_n         (rst_n),
             .test_mode     (test_mode),

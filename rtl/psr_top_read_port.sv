@@ -1,6 +1,8 @@
 // Scanout read port of one lane
 
-module psr_top_read_port (
+module psr_top_read_port #(
+    parameter int ENTRIES = 8
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -27,12 +29,14 @@ module psr_top_read_port (
     logic        offered;
     logic        ready_seen;
     logic        request_free;
-    logic [3:0]  reserved;
-    logic [3:0]  write_pointer;
-    logic [3:0]  read_pointer;
-    logic [7:0]  entry_enable;
-    logic [7:0]  entry_clk;
-    logic [95:0] entry_data [8];
+    localparam int INDEX = $clog2(ENTRIES);
+
+    logic [INDEX:0]     reserved;
+    logic [INDEX:0]     write_pointer;
+    logic [INDEX:0]     read_pointer;
+    logic [ENTRIES-1:0] entry_enable;
+    logic [ENTRIES-1:0] entry_clk;
+    logic [95:0]        entry_data [ENTRIES];
 
     // Offer each request for one cycle and retry until taken
     // The lane's ready comes back a cycle late across the channel, so the
@@ -40,7 +44,7 @@ module psr_top_read_port (
     assign request_free = !rd_valid && (!offered || ready_seen);
 
     // Reserve both answer beats before asking
-    assign issue_ready = request_free && (reserved <= 4'd6);
+    assign issue_ready = request_free && (reserved <= (INDEX + 1)'(ENTRIES - 2));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -72,11 +76,11 @@ module psr_top_read_port (
         if (!rst_n) begin
             reserved <= '0;
         end else if (issue && !answer_pop) begin
-            reserved <= reserved + 4'd2;
+            reserved <= reserved + (INDEX + 1)'(2);
         end else if (issue && answer_pop) begin
-            reserved <= reserved + 4'd1;
+            reserved <= reserved + (INDEX + 1)'(1);
         end else if (answer_pop) begin
-            reserved <= reserved - 4'd1;
+            reserved <= reserved - (INDEX + 1)'(1);
         end
     end
 
@@ -87,10 +91,10 @@ module psr_top_read_port (
             read_pointer <= '0;
         end else begin
             if (rd_data_valid) begin
-                write_pointer <= write_pointer + 4'd1;
+                write_pointer <= write_pointer + (INDEX + 1)'(1);
             end
             if (answer_pop) begin
-                read_pointer <= read_pointer + 4'd1;
+                read_pointer <= read_pointer + (INDEX + 1)'(1);
             end
         end
     end
@@ -98,8 +102,8 @@ module psr_top_read_port (
     // Land answers straight in the queue, each entry gated by its own write
     // The gates stay open in reset, so every entry loads the lane's cleared
     // answer register there instead of having a reset term on each bit.
-    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
-        assign entry_enable[entry] = !rst_n || (rd_data_valid && (write_pointer[2:0] == 3'(entry)));
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        assign entry_enable[entry] = !rst_n || (rd_data_valid && (write_pointer[INDEX-1:0] == INDEX'(entry)));
 
         psr_clock_gate u_gate (
             .clk     (clk),
@@ -118,6 +122,6 @@ module psr_top_read_port (
     end
 
     assign answer_valid = write_pointer != read_pointer;
-    assign answer_data = entry_data[read_pointer[2:0]];
+    assign answer_data = entry_data[read_pointer[INDEX-1:0]];
 
 endmodule
