@@ -124,9 +124,20 @@ module psr_hash_store (
             end
         end
 
+        // Arm the check once reset has acted
+        // The flag starts at zero, so a start state from before reset is not
+        // judged. It is read by the check alone, so synthesis removes it.
+        logic check_armed = 1'b0;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                check_armed <= 1'b1;
+            end
+        end
+
         // Check that a stream never queues a second update before its first is merged
         always_ff @(posedge clk) begin
-            if (!reset && update_valid[k]) begin
+            if (check_armed && !reset && update_valid[k]) begin
                 assert (!pending_valid[k] || merge_clear[0][k] || merge_clear[1][k]);
             end
         end

@@ -148,9 +148,20 @@ module psr_lane_commit (
 
     assign busy = count != 2'd0 || decision_ready;
 
+    // Arm the check once reset has acted
+    // The flag starts at zero, so a start state from before reset is not
+    // judged. It is read by the check alone, so synthesis removes it.
+    logic check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            check_armed <= 1'b1;
+        end
+    end
+
     // Check for decision queue overrun
     always_ff @(posedge clk) begin
-        if (!reset && decision_valid && !pop) begin
+        if (check_armed && !reset && decision_valid && !pop) begin
             assert (decision_count != 4'd8);
         end
     end

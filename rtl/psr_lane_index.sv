@@ -104,9 +104,20 @@ module psr_lane_index #(
         end
     end
 
+    // Arm the check once reset has acted
+    // The flag starts at zero, so a start state from before reset is not
+    // judged. It is read by the check alone, so synthesis removes it.
+    logic check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            check_armed <= 1'b1;
+        end
+    end
+
     // Check the pending slot is free, as blocks come in pairs at least seven cycles apart
     always_ff @(posedge clk) begin
-        if (!reset && palette_valid && pending_valid) begin
+        if (check_armed && !reset && palette_valid && pending_valid) begin
             assert (start_pending);
         end
     end
