@@ -55,6 +55,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/power_sources.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -4,6 +4,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Release the pin stage seeds
+# They were held under their pins through global placement and now take part
+# in legalization and repair like every other cell.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Find the clock port that reaches a flop
 # Before the tree the clock passes only clock gates and port buffers.
 proc clock_source {iterm} {

@@ -38,7 +38,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TO
 	$(TOP_MK_DIR)/pdn.tcl $(TOP_MK_DIR)/power_sources.tcl $(TOP_MK_DIR)/scan_swap.tcl \
 	$(LANE_VIEWS)/psr_lane.lef $(HASH_VIEWS)/psr_hash.lef \
 	$(LANE_VIEWS)/psr_lane_fast.lib $(HASH_VIEWS)/psr_hash_fast.lib
-TOP_PLACE_INPUTS = $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
+TOP_PLACE_INPUTS = $(TOP_MK_DIR)/before_global_place.tcl $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
 TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
 TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl
 TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl
