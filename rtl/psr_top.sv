@@ -333,6 +333,21 @@ module psr_top (
         .q   ({depth, display_on})
     );
 
+    // Hold the display off until the ring domain has left reset
+    // The ring registers are reset only at a ring_clk edge, so a core reset
+    // that ends first would let the composer start a line from their
+    // power-up state.
+    logic        ring_ready;
+    logic        display_enable;
+
+    psr_sync u_ring_ready_sync (
+        .clk (clk),
+        .d   (ring_sync_rst_n),
+        .q   (ring_ready)
+    );
+
+    assign display_enable = display_on && ring_ready;
+
     // Register the core reset again for the composer
     // The composer fills the south channel far from the reset synchronizer,
     // so its reset gets a register of its own near its loads.
@@ -374,7 +389,7 @@ module psr_top (
         .clk           (clk),
         .rst_n         (composer_rst_n),
         .test_mode     (test_mode),
-        .display_on    (display_on),
+        .display_on    (display_enable),
         .depth         (depth),
         .dsi_valid     (composer_valid),
         .dsi_data      (composer_data),
