@@ -210,4 +210,20 @@ cells: synth candidates-psr_lane
 test-check: place-psr_lane
 	scripts/test_check_floorplan.sh $(psr_lane_RESULTS)/3_place.odb
 
+# Sign-off of every level and the project's own checks
+.PHONY: signoff flat-timing test-flat-timing
+signoff:
+	scripts/signoff_all.sh
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(BUILD)/flat_timing
+
+# Flat timing against a netlist with a slow chain in one path
+test-flat-timing:
+	scripts/test_flat_timing.sh $(BUILD) $(BUILD)/flat_timing_test
+
 -include flow/psr_top/top.mk
+-include scripts/scan.mk
+-include scripts/xcheck.mk
+-include scripts/targets.mk
+-include scripts/eco.mk

@@ -138,9 +138,14 @@ Second review
        cut to about 390 nets while the lanes' stream pins stay on their
        north edges.
      - medium
-     - The fallback is not used as written. The first global route of the
-       top decides the lanes' stream port edge before the outlines freeze.
-     - First global route of psr_top, runs records.
+     - The fallback is not used. The lanes keep their stream pins on the
+       north edge. The overflow came from the pin stage, a third of whose
+       input cells were placed more than 50 um from their pins, and from
+       the composer's answer queues. The pin stage is now held under its
+       pins through global placement and the queues hold four beats a lane,
+       which brought the worst north cut to 372 nets at 11.86 um without
+       overflow.
+     - Top routing record, runs 7 to 9.
    * - S5
      - A ring reset alone cleared the status copies, which were refreshed
        only on a change, and reset a request toggle to 0, which the core
@@ -151,3 +156,25 @@ Second review
        core's values again shortly after a ring reset. No request crosses
        as a toggle.
      - Bench runs ring and resets.
+   * - S6
+     - When rst_n ended before the ring reset had acted at a ring_clk edge,
+       which the interface allows, the composer left reset on the power-up
+       state of display_on and DSI_DEPTH. In a four-state simulation the
+       line walk stayed unknown and spread to every ready and status output.
+     - medium
+     - The ring domain's synchronized reset crosses into the core through a
+       two-stage synchronizer and holds display_on off until the ring
+       domain has left reset.
+     - Four-state simulation (make xcheck), both reset orders.
+   * - S7
+     - The top's register clock was built as one tree over the whole die.
+       Its upper levels ran straight across the partitions, where the top
+       has only vertical M7, and at global route they went round through
+       the channels, so the far leaves arrived up to 500 ps late and the
+       repair after global route stopped at -565 ps.
+     - high
+     - The top's registers are clocked from taps along the channels, fed by
+       repeaters that keep to the channels, with local trees below the
+       taps, gated taps of their own and the taps balanced at the fast
+       corner.
+     - Top routing record, runs 8 and 9.

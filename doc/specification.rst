@@ -200,6 +200,14 @@ A ring reset alone returns CTRL and DSI_DEPTH to their reset values, which
 stops scanout after the line in flight, and clears the status copies until
 the next copy. The core is not touched.
 
+The core takes display_on as 0 while the ring domain is in reset. The ring
+domain's synchronized reset reaches the core through a two-stage
+synchronizer, so display_on is held off from two cycles after ring_rst_n is
+asserted until two cycles after the ring domain leaves reset. CTRL and
+DSI_DEPTH are reset only at a ring_clk edge, and without this gate a core
+reset that ends first would let the composer start a line from their
+power-up state.
+
 Clocks and test
 ---------------
 
@@ -211,6 +219,16 @@ psr_sync and SRAMs psr_sram.
 The top delivers each partition's clock pin about 200 ps early, which is
 the partition's own insertion delay, so interface registers on both sides
 see the same edge. Each partition keeps 6 ps of hold margin for flat timing.
+
+The top's registers are clocked from taps along the channels: five along
+the north channel, five along the south channel and one in each vertical
+channel that holds registers. A repeater chain in the channels feeds each
+tap from the clk port, and a local tree grows below every tap. The taps are
+balanced to each other at the fast corner, and the partition pins are then
+balanced against the taps. A single tree over the whole die is not used,
+because its upper levels run straight across the partitions, where the top
+has only vertical M7, and at global route they went round through the
+channels and arrived several hundred picoseconds late.
 
 Floorplan
 ---------
@@ -226,36 +244,38 @@ every horizontal top-level net must fit in a channel.
 The outlines come from the first synthesis and placement, at the
 utilization of the requirements. A partition's utilization is its
 standard-cell area after placement (taps included, fill excluded) over its
-core less the SRAM footprints.
+core less the SRAM footprints. The outlines below are fixed with the RTL
+freeze, and the flow and the checks read them from the flow settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Placed cell area
+     - Die (um)
+     - Core (um)
      - SRAM area
-     - Utilization
-     - Die
+     - Utilization target
    * - psr_lane
-     - 3,104 um2
+     - 0 0 71.712 176.04
+     - 1.08 1.08 70.632 174.96
      - 5,618 um2
-     - 47.9% (target 48%)
-     - 71.712 x 176.04 um
+     - 48%
    * - psr_hash
-     - 2,354 um2
+     - 0 0 47.952 176.04
+     - 1.08 1.08 46.872 174.96
      - 2,809 um2
-     - 45.7% (target 46%)
-     - 47.952 x 176.04 um
+     - 46%
    * - psr_top
+     - 0 0 399.6 199.8
+     - 1.08 1.08 398.52 198.72
+     - none of its own
      - 
-     - 
-     - 
-     - 406.2 x 199.8 um
 
 The height of 176.04 um is two SRAMs (168 um) with their keep-outs and the
-core margins. The top's width is four lanes, the hash partition and six
-channels of 11.9 um, and its height one partition and two channels, which
-gives an aspect ratio of 2.03. The channel target is kept just below 12 um
+core margins. The top's height is one partition and two channels of
+11.88 um, and its width is twice its height, which leaves 10.8 um for each
+of the six vertical channels. Every channel is therefore below the 12 um
+limit of the requirements. The channel target is kept just below 12 um
 because the partitions snap to the routing grid.
 
 In a lane the four SRAMs stand in two columns of two, flush with the west
@@ -278,8 +298,8 @@ Power grid
      - Rails and straps
      - Share of the 3% static drop
    * - partitions
-     - M1 and M2 rails, M5 straps at 4.32 um, M6 straps at 8.64 um, power
-       pins on M6
+     - M1 and M2 rails, M5 straps at 4.32 um, M6 straps at 8.64 um in a lane
+       and 4.32 um in the hash partition, power pins on M6
      - 1.0%
    * - top
      - M7 straps over the partitions, M8 and M9 mesh
@@ -293,3 +313,7 @@ sign-off is fed at the crossings of those straps with its own M6 straps, so
 the drop along M6 between the top's straps is counted at the partition
 level. The top is fed at M9 points on a 40 um grid. Each SRAM is taken as
 1.2 mW.
+
+The hash partition's first VSS strap of the top crosses it over its SRAM
+column, so the current of the logic beside that column runs along M6 to it.
+Its M6 straps are therefore twice as dense as a lane's.

@@ -59,6 +59,67 @@ Runs
 The sign-off tool also draws mutants of the RTL at every level and
 measures line and branch coverage over all runs.
 
+Checks of the project's own
+---------------------------
+
+The sign-off tool does not trace scan chains, does not simulate with
+unknown values and does not measure the floorplan targets, so these checks
+stand beside it. ``make signoff`` runs each of them after the levels' own
+sign-off runs, and each has a test that feeds it a bad input and expects
+it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it holds
+     - Bad input of its test
+   * - Four-state simulation
+     - ``make xcheck``
+     - From an all-unknown start, every control output of psr_top is known
+       from the first accepted edge after reset, for both orders in which
+       the two resets can end. Icarus simulates the RTL as Yosys elaborates
+       it, because Icarus cannot read some packed arrays of the hash
+       partition. The elaborated RTL has no reset or initial value that the
+       source lacks, and its muxes turn an unknown select into an unknown
+       output, which is stricter than the source's if statements.
+     - A bench that never drives ring_rst_n (``make test-xcheck``)
+   * - Scan flush
+     - ``make scan-flush-LEVEL``
+     - Every chain of the level's final netlist, and at psr_top every chain
+       of the chip from the top pins, shifts a pseudo-random pattern and a
+       marker through exactly its length with the inversion that its flop
+       count predicts, and every flop holds the bit of its place in the
+       order file. Cell models come from the kit's Liberty through Yosys.
+     - Two swapped scan inputs, and a chain file with a flop left out
+       (``make test-scan-flush``)
+   * - Floorplan targets
+     - ``make check-targets-LEVEL``
+     - Utilization after placement within 2 points of 48% (lane) and 46%
+       (hash partition), channels of the top at most 12 um, SLVT share by
+       cell count at most 28% per level, the placed pin order against the
+       pin file, and the clock: register skew at most 80 ps at every
+       corner, a partition's insertion delay 200 ps within 15 ps at the
+       slow corner, and each partition clock pin at the top within 25 ps of
+       the top registers' mean arrival less the partition's own insertion
+       delay.
+     - Thinned placement, cells swapped to SLVT, swapped pins, a partition
+       moved to leave a 12.5 um channel, a register or a partition pin
+       delayed by eight buffers (``make test-check-targets``)
+   * - Flat timing
+     - ``make flat-timing``
+     - Setup and hold across the hierarchy, from every level's final
+       netlist and parasitics in one OpenSTA session, in both modes at the
+       slow and fast corners.
+     - 
+   * - ECO design-in
+     - ``make eco-sites``
+     - The spare inputs, their tie cells, the spare gates, the CTRL
+       register and the arbiter's scanout_first signal are still in every
+       routed database, as designed. The table is in ECO sites.
+     - A deleted spare gate and a disconnected tie (``make test-eco-sites``)
+
 Cases not yet covered
 ---------------------
 

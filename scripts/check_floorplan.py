@@ -144,26 +144,45 @@ def check_macros(check, block, unit, halo):
     return srams
 
 
-def check_area(check, block, unit, level, srams):
-    print("Area and cells")
+# Standard cells and taps over the core less the SRAMs, fill and decap left out
+def utilization(block, unit, srams):
     core = box_um(block.getCoreArea(), unit)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     sram_area = sum((inst.getMaster().getWidth() / unit) * (inst.getMaster().getHeight() / unit) for inst in srams)
     cell_area = 0.0
-    vt_count = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() == "CORE_SPACER":
             continue
         cell_area += (master.getWidth() / unit) * (master.getHeight() / unit)
+    return 100.0 * cell_area / (core_area - sram_area), cell_area, core_area - sram_area
+
+
+# Count and area of standard cells by threshold voltage, without fill,
+# decap and taps
+def threshold_voltages(block, unit):
+    count = {}
+    area = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP"):
+            continue
         match = re.search(r"_ASAP7_75t_(\w+)$", master.getName())
-        if match and master.getType() not in ("CORE_WELLTAP", "ENDCAP"):
-            vt_count[match.group(1)] = vt_count.get(match.group(1), 0) + 1
-    utilization = 100.0 * cell_area / (core_area - sram_area)
+        if match:
+            count[match.group(1)] = count.get(match.group(1), 0) + 1
+            area[match.group(1)] = area.get(match.group(1), 0.0) + \
+                (master.getWidth() / unit) * (master.getHeight() / unit)
+    return count, area
+
+
+def check_area(check, block, unit, level, srams):
+    print("Area and cells")
+    value, cell_area, free_area = utilization(block, unit, srams)
     target = UTILIZATION[level]
-    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1f}% within {UTILIZATION_TOLERANCE} points of {target}% "
-                 f"({cell_area:.0f} um2 of cells and taps over {core_area - sram_area:.0f} um2)")
+    check.expect(abs(value - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization {value:.1f}% within {UTILIZATION_TOLERANCE} points of {target}% "
+                 f"({cell_area:.0f} um2 of cells and taps over {free_area:.0f} um2)")
+    vt_count, _ = threshold_voltages(block, unit)
     cells = sum(vt_count.values())
     slvt = 100.0 * vt_count.get("SL", 0) / max(cells, 1)
     check.expect(slvt <= SLVT_LIMIT, f"SLVT {slvt:.1f}% of {cells} cells, at most {SLVT_LIMIT}%")

@@ -52,20 +52,9 @@ def placed_pins(block):
     return placed
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("pin_file")
-    parser.add_argument("database")
-    args = parser.parse_args()
-
-    rows = read_pin_file(args.pin_file)
-    print(f"check_pins: {len(rows)} pins in {args.pin_file}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.database)
-    block = database.getChip().getBlock()
+# Compare the placed pins with the pin file and return the faults
+def compare(rows, block):
     placed = placed_pins(block)
-    print(f"check_pins: {len(placed)} ports in {args.database}")
-
     failures = []
     listed = {pin for _, _, pin, _ in rows}
     for name in sorted(set(placed) - listed):
@@ -101,6 +90,22 @@ def main():
         if len(mismatches) > 10:
             failures.append(f"{edge} edge: {len(mismatches) - 10} more pins out of order")
         print(f"check_pins: {edge} edge, {len(expected)} pins, {len(mismatches)} out of order")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("pin_file")
+    parser.add_argument("database")
+    args = parser.parse_args()
+
+    rows = read_pin_file(args.pin_file)
+    print(f"check_pins: {len(rows)} pins in {args.pin_file}")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.database)
+    block = database.getChip().getBlock()
+    print(f"check_pins: {len(placed_pins(block))} ports in {args.database}")
+    failures = compare(rows, block)
 
     if failures:
         for failure in failures:

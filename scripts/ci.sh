@@ -50,6 +50,10 @@ for level in psr_top psr_lane psr_hash; do
     step "${level} mutants" verdict run "signoff/${level}.toml" --only mutants --out "build/ci/${level}-mutants"
 done
 
+# Coverage holds since the RTL freeze
+step "psr_top coverage" verdict run signoff/psr_top.toml --only coverage --out build/ci/psr_top-coverage
+step "four-state check, and its failure on a fault" make test-xcheck
+
 step "psr_lane flow through global placement" make place-psr_lane-ci
 step "psr_lane floorplan and scan targets" make check-floorplan-psr_lane
 

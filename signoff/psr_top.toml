@@ -1,4 +1,4 @@
-include = "signoff/psr_top.limits.toml"
+include = ["signoff/psr_top.limits.toml", "signoff/psr_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -60,3 +60,7 @@ load_ff = 4
 [[fault]]
 patch = "tests/faults/decision_bound.patch"
 fails = "bench"
+
+[[rebuilt]]
+committed = "signoff/psr_top.power.toml"
+built = "build/psr_top/results/asap7/psr_top/base/power_sources.toml"

@@ -14,3 +14,10 @@ export PSR_DIE_WIDTH = 47.952
 export PSR_DIE_HEIGHT = 176.04
 
 include $(PSR_ROOT)/flow/common/partition.mk
+
+# Power grid
+# The top's first VSS strap crosses the hash partition over its SRAM column,
+# so the logic's current runs along M6 to it. At the lanes' 8.64 um M6 pitch
+# the VSS drop reached 1.04% beside that column (1.0% allowed), so the hash
+# partition's M6 straps are twice as dense.
+export PSR_M6_PITCH = 4.32

@@ -1,6 +1,7 @@
 # Partition clock branch and repair after the tree
 
 source /opt/signoff/sdc.tcl
+source $::env(TOP_FLOW_DIR)/clock_buffers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
@@ -16,13 +17,13 @@ estimate_parasitics -placement
 # of the partitions' tree settings.
 proc partition_latency {master} {
     set view ""
-    foreach library $::env(ADDITIONAL_LIBS) {
-        if {[file tail $library] eq "${master}_slow.lib"} {
+    foreach library $::env(FAST_LIB_FILES) {
+        if {[file tail $library] eq "${master}_fast.lib"} {
             set view $library
         }
     }
     if {$view eq ""} {
-        utl::error FLW 961 "No slow view of $master in ADDITIONAL_LIBS"
+        utl::error FLW 961 "No fast view of $master in FAST_LIB_FILES"
     }
     set text [read [set channel [open $view]]]
     close $channel
@@ -69,45 +70,68 @@ proc register_arrival {} {
     return [mean_clock_arrival clk fast]
 }
 
-# Add one clock buffer
-proc clock_buffer {name master location input} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block $master $name]
-    lassign $location x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-# Run a buffered wire from one point to another
-# Repeaters stand at most 80 um apart, down or up first, then across.
-proc clock_wire {prefix master input from to} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set count [expr {max(1, int(ceil($length / 80.0)))}]
-    set net $input
-    for {set step 1} {$step <= $count} {incr step} {
-        set along [expr {$length * $step / $count}]
-        if {$along <= abs($y1 - $y0)} {
-            set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
-        } else {
-            set rest [expr {$along - abs($y1 - $y0)}]
-            set point [list [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}] $y1]
+# Collect register clock pins below a clock net
+proc tree_sinks {net limit} {
+    set sinks {}
+    set frontier [list $net]
+    while {[llength $frontier] && [llength $sinks] < $limit} {
+        set next {}
+        foreach frontier_net $frontier {
+            foreach iterm [$frontier_net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif {[[$inst getMaster] isSequential]} {
+                    lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
         }
-        set net [clock_buffer ${prefix}_$step $master $point $net]
+        set frontier $next
     }
-    return $net
+    return [lrange $sinks 0 [expr {$limit - 1}]]
 }
 
-proc centre {box} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+proc tap_arrival {tap} {
+    set block [ord::get_db_block]
+    set net [[[$block findInst $tap] findITerm Y] getNet]
+    set times [lmap pin [tree_sinks $net 40] {balance_arrival $pin}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Balance the clock taps
+# Taps far along the channels come later, so the others get pad buffers
+# ahead of their tap buffer until every tap's registers arrive together.
+estimate_parasitics -placement
+set tap_target 0.0
+foreach entry $::clock_taps {
+    set tap_target [expr {max($tap_target, [tap_arrival [lindex $entry 0]])}]
+}
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]]
+foreach entry $::clock_taps {
+    set tap [lindex $entry 0]
+    set local $tap
+    set pads 0
+    while {[tap_arrival $tap] < $tap_target - 8.0 && $pads < 30} {
+        set pad_input [[$block findInst $local] findITerm A]
+        lassign [centre [$pad_input getBBox]] x y
+        insert_buffer -buffer_cell [$pad_master getName] -net [$pad_input getNet] \
+            -load_pins [get_pins $local/A] -location [list $x $y] \
+            -buffer_name ${tap}_pad_$pads -net_name ${tap}_pad_$pads
+        set local [[[$pad_input getNet] getFirstOutput] getInst]
+        set local [$local getName]
+        estimate_parasitics -placement
+        incr pads
+    }
+    utl::info FLW 955 [format "%s: registers at %.1f ps (fast) after %d pad buffers, %d sinks" \
+        $tap [tap_arrival $tap] $pads [lindex $entry 1]]
 }
 
 # Find the clock port and the tree's root buffers

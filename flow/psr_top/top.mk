@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TO
 	$(LANE_VIEWS)/psr_lane_fast.lib $(HASH_VIEWS)/psr_hash_fast.lib
 TOP_PLACE_INPUTS = $(TOP_MK_DIR)/before_global_place.tcl $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
 TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
-TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl
+TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl $(TOP_MK_DIR)/clock_buffers.tcl
 TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl
 TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
@@ -124,6 +124,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
 	done
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/6_final.png \
 		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
+	convert $(TOP_REPORTS)/6_final.png -resize 900x $(TOP_MK_ROOT)/runs/psr_top_route.png
 	touch $@
 
 clean-psr_top:

@@ -1,0 +1,13 @@
+# ECO design-in sites
+
+ECO_SITES = $(OPENROAD) -python -exit -threads 1 $(ROOT)/scripts/eco_sites.py
+
+.PHONY: eco-sites test-eco-sites
+
+# List and check the design-in of every routed level
+eco-sites: final-psr_lane final-psr_hash final-psr_top
+	$(ECO_SITES) psr_lane psr_hash psr_top --rst $(BUILD)/eco_sites.rst
+
+# The check against a routed lane with a gate deleted and a tie opened
+test-eco-sites: final-psr_lane
+	OPENROAD=$(OPENROAD) $(ROOT)/scripts/test_eco_sites.sh $(psr_lane_RESULTS)/6_final.odb
