@@ -176,8 +176,8 @@ in the overflowing gcells.
      - -42.9 ps (u_composer.dsi_data)
      - 757 overflows after 25 rounds, stopped
 
-What was not reached
---------------------
+What runs 5 and 6 did not reach
+-------------------------------
 
 Detailed routing, antenna repair, fill, the final database, the GDS merge,
 the sign-off run and flat timing were not run, because no global route
@@ -208,3 +208,145 @@ cut, estimated from run 1), and a pin stage that keeps to the pins' rows
 instead of filling the channel's height. The M7 straps that follow the
 specification, the clock tree scheme and the flow-only exceptions of these
 runs are kept.
+
+Pin stage and answer queues (run 7)
+-----------------------------------
+
+The cut counts of run 4 put 146 to 179 nets of top logic in the north
+channel, beside the streams. A third of the pin stage's input cells stood
+more than 50 um from their render pins (median 22 um, 90th percentile
+86 um, 135 of 436 inputs), because the placer drew them towards the
+partitions, so both the pin nets and the stage's outputs crossed the cuts.
+The flow now places each render input's muxes and registers under its pin
+before global placement, holds them there through it and releases them for
+legalization (``before_global_place.tcl``)::
+
+   [INFO FLW-0941] Seeded 2160 pin stage cells under their render pins
+
+In the south channel, most of the 404 nets at the worst cut were the
+composer's own. Its answer queues held eight 96-bit beats a lane, 3,072
+flops in all. Four beats a lane keep scanout at one beat per cycle in
+every bench run, with no pause inside a line, while two beats lose 22 of
+90 lines a frame. The queues now hold four, which takes 1,536 flops out of
+the channels.
+
+Run 7 went through the judging global route at the 11.86 um channels of
+the committed outline without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - North channel, worst cut
+     - South channel, worst cut
+     - Overflow
+     - Top logic at the north cut west of u_hash
+   * - 4
+     - 383 nets, 699 of 762 tracks
+     - 417 nets (at 13.5 um, run 5)
+     - 315 on M6
+     - 146
+   * - 7
+     - 372 nets, 654 of 762 tracks
+     - 226 nets
+     - 0
+     - 94
+
+One tree over the whole die (run 7)
+-----------------------------------
+
+The clock tree of run 7 met setup within 31 ps at the slow corner on
+placement parasitics, but the repair after global route stopped at
+-565 ps on 1,311 endpoints and was ended::
+
+   2460* | 49 | 790 | 176 | 11 | 5 | +0.0% | -564.953 | -42271.9 | -157390.0 | 1311 | u_lane3/rst_n
+
+A global route of the clock tree database with the same layer settings
+showed the cause. The tree's upper nets had been estimated as straight
+lines, many of them across the partitions, where the top has only
+vertical M7. Routed round through the channels, they became several times
+slower, and the core reset synchronizer at the end of one such branch
+launched 530 ps later than on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage on the path to u_core_reset.stage2
+     - Placement (ps)
+     - Global route (ps)
+   * - clock port net
+     - 58.7
+     - 153.9
+   * - tree root to first level (clkbuf_regs_0_clk)
+     - 99.2
+     - 249.5
+   * - long-wire buffer (wire4161)
+     - 129.1
+     - 304.8
+   * - leaf buffer (clkbuf_leaf_90_clk_regs)
+     - 133.3
+     - 222.6
+   * - arrival at the register
+     - 954.8
+     - 1484.1
+
+Clock taps (runs 8 and 9)
+-------------------------
+
+The top's registers now hang on taps along the channels: five in the
+north channel, five in the south channel and one in each vertical channel
+that holds registers. Each tap is fed from the clk port by BUFx16f
+repeaters at most 80 um apart that run along the channels, and the tree
+builder grows a local tree below each tap only (``-clk_nets``). The hook
+after the tree pads the taps to a common arrival at the fast corner, and
+then balances the partition pins against them. The partitions' leads are
+now read from their fast views, because the fast corner is where the
+balance is made (137 ps for a lane, 131 ps for the hash partition, against
+180 and 190 ps in the slow views).
+
+The same global route check of run 8 gave -104 ps before repair instead of
+-699 ps, and the repair after global route ended at -38.7 ps. Detailed
+routing took 16 minutes at four threads and ended with no violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+The tree builder does not balance a listed gated net against its tap, so
+the composer's 16 gated branches arrived late against the other registers.
+Run 9 gives the clock gates taps of their own, so that their registers are
+balanced with the rest, and its setup after the tree rose from -20.8 to
+-4.1 ps. Hold repair after the tree still placed 2,760 buffers, most on
+the answer queues' inputs (-82 ps before repair). Those inputs come from
+the lanes' read data registers beside their south pins, whose clock
+arrives about 37 ps before the lane's mean (the lead that the top gives
+the lane's pin), so the hold buffers belong to the interface and not to
+the gated branches. Run 9 was stopped at global route, because the
+partitions' final views had changed under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Setup after the tree (SS)
+     - Hold buffers after the tree
+     - Setup after global route and repair (SS)
+     - Detailed route
+   * - 7
+     - one tree
+     - -30.9 ps
+     - 1,284
+     - stopped at -565 ps
+     - not run
+   * - 8
+     - taps
+     - -20.8 ps
+     - 2,739
+     - -38.7 ps, TNS -563 ps
+     - 0 violations
+   * - 9
+     - taps, gated taps
+     - -4.1 ps
+     - 2,760
+     - stopped
+     - not run
+
