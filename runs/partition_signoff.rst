@@ -10,6 +10,10 @@ last run of each level added ``--record``, which wrote its figures to
 Results
 -------
 
+The partitions were rebuilt from synthesis after the last RTL changes of
+this milestone (the lane's reset register and the checks' arming flags)
+and judged again with ``--record``. Both reach SIGNOFF PASS:
+
 .. list-table::
    :header-rows: 1
 
@@ -17,30 +21,47 @@ Results
      - Verdict
      - Setup slack (ps)
      - Hold slack (ps)
+     - IR drop
      - Power (mW)
      - Cell area (um2)
      - Wire length (um)
    * - psr_lane
      - PASS
-     - +12.7
-     - +7.8
-     - 22.5
-     - 3,384
-     - 169,490
+     - +22.6
+     - +8.5
+     - 0.91%
+     - 22.6
+     - 3,374
+     - 170,145
    * - psr_hash
-     - OPEN (gatesim)
-     - +32.0
-     - +10.3
+     - PASS
+     - +42.5
+     - +10.0
+     - 0.68%
      - 14.6
-     - 2,392
-     - 140,550
+     - 2,401
+     - 139,329
+
+The lane needed no SLVT swap this time (the ECO stage found no setup miss).
+The first run of the rebuilt hash partition failed one item::
+
+   FAIL  ir           fail drop/VSS: 1.0419 % (at most 1), 7.29 mV at clkload0 (20.898, 55.62)
+
+The worst point stands beside the SRAM column, and the top's first VSS
+strap crosses the partition over that column, so the logic's current runs
+along M6 to it. The hash partition's M6 straps are now 4.32 um apart
+instead of 8.64 um, which brought the drop to 0.68%. The earlier figures
+below are kept for the runs that made them.
 
 The slack is the worst of both modes at every corner, with sign-off's own
 extraction and its port budgets at the registers' mean arrival. Both hold
 slacks keep the 6 ps that flat timing of the top may take. Sign-off reads a
-clock latency of 221 ps (lane) and 224 ps (hash partition) at SS, counted
-from the port through its driving cell, a clock skew of 40 and 58 ps and a
-port skew of 28 and 34 ps.
+clock latency of 222 ps for both levels at SS, counted from the port
+through its driving cell, a clock skew of 32 ps (lane) and 53 ps (hash
+partition) and a port skew of 21 and 33 ps. The target check
+(``make check-targets-LEVEL``) measures an insertion delay of 197.8 ps
+(lane) and 190.5 ps (hash partition) at the slow corner from the first
+buffer of the tree. The table below comes from the earlier layouts.
 
 The clock report measures each level from its final database and SPEF,
 one session a corner (``python3 scripts/clock_report.py psr_lane

@@ -20,3 +20,10 @@ lane-final,uncommitted,psr_lane,sign-off,12.7,0,7.8,,0,3384,52.3,partition_signo
 hash-cts,uncommitted,psr_hash,clock tree,32.1,0,12.2,,,,,partition_clock_tree.rst
 hash-route,uncommitted,psr_hash,global route,37.9,0,12.0,0,,,,partition_routing.rst
 hash-final,uncommitted,psr_hash,sign-off,32.0,0,10.3,,0,2392,46.4,partition_signoff.rst
+lane-final-2,26051e2,psr_lane,sign-off,22.6,0,8.5,0,0,3374,47.7,partition_signoff.rst
+hash-final-3,2e9b1c5,psr_hash,sign-off,42.5,0,10.0,0,0,2401,45.9,partition_signoff.rst
+top-7,d8e00d8,psr_top,global route before the tree,-115.9,-1887.4,48.3,0,,,,top_routing.rst
+top-7-cts,d8e00d8,psr_top,global route after the tree (stopped),-565.0,-42272,,0,,,,top_routing.rst
+top-8,2ae3af2,psr_top,global route after repair then detailed route,-38.7,-563.4,10.0,0,0,,,top_routing.rst
+top-9,2e9b1c5,psr_top,clock tree (stopped at global route),-4.1,-6.6,9.9,,,,,top_routing.rst
+top-10,2e9b1c5,psr_top,clock tree; global route stopped with overflow,-66.1,-115.6,8.9,100,,,,top_routing.rst

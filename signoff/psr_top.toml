@@ -64,3 +64,34 @@ fails = "bench"
 [[rebuilt]]
 committed = "signoff/psr_top.power.toml"
 built = "build/psr_top/results/asap7/psr_top/base/power_sources.toml"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.copy_request", "u_ring_node.depth", "u_ring_node.display_on", "u_status.copy_acknowledge"]
+reason = "two-stage synchronizers (psr_sync) of the status copy handshake and of CTRL.display_on and DSI_DEPTH, which changes only while display_on is 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "ring reset pin, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2"]
+modes = ["func"]
+reason = "the ring domain's synchronized reset reaches the core only through the two-stage synchronizer u_ring_ready_sync, which holds display_on off"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold_frames", "u_status.hold_forced", "u_status.hold_x_min", "u_status.hold_x_max", "u_status.hold_y_min", "u_status.hold_y_max", "u_status.hold_changed", "u_status.hold_errors"]
+reason = "status snapshot held still while the copy request is high; the ring node loads it only on the synchronized acknowledge"

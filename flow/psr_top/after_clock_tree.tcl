@@ -63,7 +63,8 @@ proc balance_arrival {pin_name} {
     sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $times clk fast]]
+    set clock [expr {[dict exists $times clk] ? "clk" : [lindex [dict keys $times] 0]}]
+    return [sta::time_sta_ui [dict get $times $clock fast]]
 }
 
 proc register_arrival {} {
@@ -110,16 +111,17 @@ proc tap_arrival {tap} {
 # Taps far along the channels come later, so the others get pad buffers
 # ahead of their tap buffer until every tap's registers arrive together.
 estimate_parasitics -placement
-set tap_target 0.0
+set tap_targets [dict create clk 0.0 ring 0.0]
 foreach entry $::clock_taps {
-    set tap_target [expr {max($tap_target, [tap_arrival [lindex $entry 0]])}]
+    lassign $entry tap sinks clock
+    dict set tap_targets $clock [expr {max([dict get $tap_targets $clock], [tap_arrival $tap])}]
 }
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]]
 foreach entry $::clock_taps {
-    set tap [lindex $entry 0]
+    lassign $entry tap sinks clock
     set local $tap
     set pads 0
-    while {[tap_arrival $tap] < $tap_target - 8.0 && $pads < 30} {
+    while {[tap_arrival $tap] < [dict get $tap_targets $clock] - 8.0 && $pads < 30} {
         set pad_input [[$block findInst $local] findITerm A]
         lassign [centre [$pad_input getBBox]] x y
         insert_buffer -buffer_cell [$pad_master getName] -net [$pad_input getNet] \
@@ -277,12 +279,6 @@ estimate_parasitics -placement
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Leave the shift hops out of hold repair
-# With this tree the shift hops between leaves of different arrival asked
-# for over 5,000 hold buffers and still ran out (RSZ-0060). Holding scan_en
-# low does not remove the SI checks, so the flow cuts them here, and
-# shift-mode hold is left to sign-off.
-set_false_path -hold -to [get_pins -hierarchical */SI]
 
 set early [mean_clock_arrival clk fast]
 set late [mean_clock_arrival clk slow]

@@ -92,70 +92,78 @@ proc region_of {x y} {
     return vertical_$index
 }
 
-# Sort the sinks of the register clock into regions
-set clock_net [$block findNet [lindex $::partition_clock_pins 0 1]]
-set clock_port [lindex [$clock_net getBTerms] 0]
-set regions [dict create]
-foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    lassign [centre [[$iterm getInst] getBBox]] x y
-    set region [region_of $x $y]
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set region gated_$region
-    }
-    dict lappend regions $region [list $iterm $x $y]
-}
-
-# Feed each region's tap from the port
-set vt [lindex [split [[[[lindex [dict get $regions [lindex [dict keys $regions] 0]] 0 0] getInst] getMaster] getName] _] end]
-set repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
-lassign [centre [$clock_port getBBox]] port_x port_y
-set trunk_x [expr {$port_x + 3.0}]
-set root_net [clock_buffer clk_taps_root $repeater [list [expr {$port_x + 1.5}] $port_y] $clock_net]
+# Build the taps of both clocks
+# The ring clock's registers lie along the north channel too, where one leaf
+# of its stock tree spanned lane 1 and reached 299 ps of slew.
 set ::clock_taps {}
 set tap_nets {}
-dict for {region sinks} $regions {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [lrange [split $region _] end-1 end] side index
-    switch $side {
-        north { set waypoints [list [list $trunk_x $north_y] [list $mean_x $north_y]] }
-        south { set waypoints [list [list $trunk_x $south_y] [list $mean_x $south_y]] }
-        vertical {
-            set channel_x [lindex $vertical_x $index]
-            if {$index == 0} {
-                set waypoints [list [list $channel_x $mean_y]]
-            } else {
-                set via [expr {$mean_y > ($top + $bottom) / 2.0 ? $north_y : $south_y}]
-                set waypoints [list [list $trunk_x $via] [list $channel_x $via] [list $channel_x $mean_y]]
+set ring_port [$block findBTerm ring_clk]
+foreach {clock_net prefix} [list [$block findNet [lindex $::partition_clock_pins 0 1]] clk \
+        [$ring_port getNet] ring] {
+
+    # Sort the clock's sinks into regions
+    set clock_port [lindex [$clock_net getBTerms] 0]
+    set regions [dict create]
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        set region [region_of $x $y]
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set region gated_$region
+        }
+        dict lappend regions $region [list $iterm $x $y]
+    }
+
+    # Feed each region's tap from the port
+    set vt [lindex [split [[[[lindex [dict get $regions [lindex [dict keys $regions] 0]] 0 0] getInst] getMaster] getName] _] end]
+    set repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$vt]
+    lassign [centre [$clock_port getBBox]] port_x port_y
+    set trunk_x [expr {$port_x + 3.0}]
+    set root_net [clock_buffer ${prefix}_taps_root $repeater [list [expr {$port_x + 1.5}] $port_y] $clock_net]
+    dict for {region sinks} $regions {
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [lrange [split $region _] end-1 end] side index
+        switch $side {
+            north { set waypoints [list [list $trunk_x $north_y] [list $mean_x $north_y]] }
+            south { set waypoints [list [list $trunk_x $south_y] [list $mean_x $south_y]] }
+            vertical {
+                set channel_x [lindex $vertical_x $index]
+                if {$index == 0} {
+                    set waypoints [list [list $channel_x $mean_y]]
+                } else {
+                    set via [expr {$mean_y > ($top + $bottom) / 2.0 ? $north_y : $south_y}]
+                    set waypoints [list [list $trunk_x $via] [list $channel_x $via] [list $channel_x $mean_y]]
+                }
             }
         }
+        set net $root_net
+        set from [list $trunk_x $port_y]
+        set leg 0
+        foreach point $waypoints {
+            set net [clock_wire ${prefix}_tap_${region}_$leg $repeater $net $from $point]
+            set from $point
+            incr leg
+        }
+        set tap_net [clock_buffer ${prefix}_tap_$region $tap_master [lindex $waypoints end] $net]
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        lappend ::clock_taps [list ${prefix}_tap_$region [llength $sinks] $prefix]
+        utl::info FLW 953 [format "Clock tap %s: %d sinks at (%.1f, %.1f)" ${prefix}_tap_$region \
+            [llength $sinks] $mean_x $mean_y]
     }
-    set net $root_net
-    set from [list $trunk_x $port_y]
-    set leg 0
-    foreach point $waypoints {
-        set net [clock_wire clk_tap_${region}_$leg $repeater $net $from $point]
-        set from $point
-        incr leg
-    }
-    set tap_net [clock_buffer clk_tap_$region $tap_master [lindex $waypoints end] $net]
-    foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $tap_net
-    }
-    lappend tap_nets [$tap_net getName]
-    lappend ::clock_taps [list clk_tap_$region [llength $sinks]]
-    utl::info FLW 953 [format "Clock tap %s: %d sinks at (%.1f, %.1f)" $region [llength $sinks] $mean_x $mean_y]
 }
 
-# Grow trees below the taps, the gates and the ring clock
+# Grow trees below the taps and the gates
 # Nets behind a clock gate get a tree only when they are listed. The tree
 # builder does not find listed nets whose names hold escaped brackets, so
 # the gated nets are renamed first.
@@ -170,11 +178,6 @@ foreach inst [$block getInsts] {
         $gated rename clk_gated_$gates
         lappend tree_nets clk_gated_$gates
         incr gates
-    }
-}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "ring_clk"} {
-        lappend tree_nets [[$bterm getNet] getName]
     }
 }
 global_connect

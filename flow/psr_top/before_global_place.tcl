@@ -72,3 +72,58 @@ utl::info FLW 941 "Seeded $seeded pin stage cells under their render pins"
 if {[llength $skipped]} {
     utl::warn FLW 942 "Pin stage left to the placer for [llength $skipped] inputs: [lrange $skipped 0 5]"
 }
+
+# Set the core reset synchronizer beside the hash partition
+# Its output resets every partition pin and the pin stage across the whole
+# die. Placed by the reset pin on the west edge, its paths to u_lane2 and
+# u_lane3 missed setup by up to 58 ps after global route. Its input is the
+# raw reset, which has no timed path, so it can stand in the middle, in the
+# vertical channel east of the hash partition.
+set hash_box [[$block findInst u_hash] getBBox]
+set lane_box [[$block findInst u_lane2] getBBox]
+set reset_x [expr {([$hash_box xMax] + [$lane_box xMin]) / 2}]
+set reset_y [expr {([$hash_box yMin] + [$hash_box yMax]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[string match {u_core_reset.stage*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setLocation [expr {$reset_x - [[$inst getMaster] getWidth] / 2}] \
+            [expr {$reset_y + $moved * $row_height}]
+        $inst setPlacementStatus FIRM
+        incr moved
+    }
+}
+if {$moved != 2} {
+    utl::error FLW 943 "Expected the two stages of u_core_reset, found $moved"
+}
+
+# Keep the test bypass of the reset beside it
+# The bypass gate also reads the reset pin, and left free it was drawn back
+# towards the west edge, so the synchronized reset crossed the die twice.
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[string match {u_core_reset.stage2*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend frontier [[$inst findITerm QN] getNet]
+    }
+}
+for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            $inst setLocation [expr {$reset_x - [[$inst getMaster] getWidth] / 2}] \
+                [expr {$reset_y - ($moved - 1) * $row_height}]
+            $inst setPlacementStatus FIRM
+            incr moved
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+utl::info FLW 943 "Held the core reset synchronizer and [expr {$moved - 2}] gates after it at ([format %.1f [expr {double($reset_x) / $dbu}]], [format %.1f [expr {double($reset_y) / $dbu}]]) um"

@@ -93,6 +93,17 @@ dict for {clock chain} $domains {
         set net [odb::dbNet_create $block "scan_in_$chain"]
         $scan_in connect $net
     }
+
+    # Buffer the chain's input port
+    # buffer_ports ran before the chain existed, so the port would meet the
+    # first flop directly.
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_${chain}_buffer"]
+    [$port_buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$port_buffer findITerm Y] connect $net
+    set pin_box [$scan_in getBBox]
+    $port_buffer setLocation [expr {[$pin_box xMax] + round(1.0 * $dbu)}] [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
     puts $chain_file "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
     foreach flop $order {
         [$flop findITerm SI] connect $net

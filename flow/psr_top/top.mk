@@ -41,14 +41,17 @@ TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TO
 TOP_PLACE_INPUTS = $(TOP_MK_DIR)/before_global_place.tcl $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
 TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
 TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl $(TOP_MK_DIR)/clock_buffers.tcl
-TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.tcl
+# Hold is repaired to 10 ps after the tree and to 0 ps after global route,
+# where the buffers of a 10 ps margin overflowed the north channel.
+TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0
 TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
 define top_stamp
 $(TOP_STAMPS)/$(1).sum: FORCE
 	@mkdir -p $(TOP_STAMPS)
 	@for file in $(2); do test -f $$$$file || { echo "psr_top: $(1) input $$$$file is missing"; exit 1; }; done
-	@{ echo "$(TOP_DONT_USE)"; sha256sum $(2); } > $$@.new
+	@{ echo "$(strip $(TOP_DONT_USE) $(3))"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "psr_top: $(1) inputs changed"; fi
 endef
 
@@ -57,7 +60,7 @@ $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
-$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 .PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top cts-psr_top route-psr_top \
@@ -107,7 +110,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sum
 
 # Global route with repair, detailed route and filler cells
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(TOP_MK_DIR)/fastroute.tcl $(TOP_ROUTE_SETTINGS)
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/5_1_grt.odb \
 		--out $(TOP_REPORTS)/channels_route.txt
 	touch $@
