@@ -228,7 +228,14 @@ balanced to each other at the fast corner, and the partition pins are then
 balanced against the taps. A single tree over the whole die is not used,
 because its upper levels run straight across the partitions, where the top
 has only vertical M7, and at global route they went round through the
-channels and arrived several hundred picoseconds late.
+channels and arrived several hundred picoseconds late. The ring clock's
+registers hang on taps of their own in the same way, and clock gates get
+taps separate from the registers that they share a region with.
+
+The core reset synchronizer stands in the vertical channel east of the
+hash partition, with its test bypass, because its output resets the pin
+stage and every partition across the whole die. Its input is the raw
+reset, which has no timed path.
 
 Floorplan
 ---------

@@ -111,8 +111,11 @@ it to fail.
      - ``make flat-timing``
      - Setup and hold across the hierarchy, from every level's final
        netlist and parasitics in one OpenSTA session, in both modes at the
-       slow and fast corners.
-     - 
+       slow and fast corners. The ports' budgets count from the mean
+       arrival over all registers, the partitions' included, so port paths
+       are judged against an earlier edge than in the top's own run.
+     - A top netlist with 40 buffers ahead of dsi_valid's register
+       (``make test-flat-timing``)
    * - ECO design-in
      - ``make eco-sites``
      - The spare inputs, their tie cells, the spare gates, the CTRL

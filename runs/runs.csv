@@ -27,3 +27,7 @@ top-7-cts,d8e00d8,psr_top,global route after the tree (stopped),-565.0,-42272,,0
 top-8,2ae3af2,psr_top,global route after repair then detailed route,-38.7,-563.4,10.0,0,0,,,top_routing.rst
 top-9,2e9b1c5,psr_top,clock tree (stopped at global route),-4.1,-6.6,9.9,,,,,top_routing.rst
 top-10,2e9b1c5,psr_top,clock tree; global route stopped with overflow,-66.1,-115.6,8.9,100,,,,top_routing.rst
+top-10c,d927474,psr_top,global route after repair (less M2 M4 M6 reserve; hold margin 0),-58.4,-272.3,0.6,0,0,,,top_routing.rst
+top-11,d927474,psr_top,global route after repair (synchronizer held alone; stopped),-184.0,-727.9,0.4,0,,,,top_routing.rst
+top-13,d927474,psr_top,global route after repair,-4.6,-10.2,0.2,0,,,,top_routing.rst
+top-13,d927474,psr_top,detailed route and extraction,-0.4,-0.4,-31.4,0,0,,,top_routing.rst

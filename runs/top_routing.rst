@@ -350,3 +350,79 @@ partitions' final views had changed under it.
      - stopped
      - not run
 
+Final views and the reset synchronizer (runs 10 to 13)
+-------------------------------------------------------
+
+Run 10 took the top through again on the partitions' final views. Its
+first global route overflowed by 100 gcell edges, 90 of them on M6 beside
+the pin stage west of the hash partition. The global route now keeps 20% of
+M2 and M4 and 15% of M6 in reserve instead of 25% (``fastroute.tcl``),
+since run 8 had routed without a violation at a similar load. The repair
+after global route then added 713 hold buffers at a 10 ps margin and
+overflowed again (GRT-0232), so the global route repairs hold to 0 ps. That
+run routed, but its setup missed by up to 58 ps on the core reset's paths:
+
+   Startpoint: u_core_reset.stage2$_DFF_PN0_
+   Endpoint: u_lane3 (rising edge-triggered flip-flop clocked by clk)
+                                -58.4   slack (VIOLATED)
+
+The synchronizer stood beside the reset pin on the west edge and reset
+every partition and the pin stage across the whole die. Its input is the
+raw reset, which has no timed path, so its two stages are now held in the
+vertical channel east of the hash partition through global placement.
+Held alone (run 11), its test bypass gate was drawn back towards the reset
+pin, the synchronized reset crossed the die twice and the paths got worse
+(-184 ps), so the bypass and the gate after it are held beside it as well.
+
+The first whole sign-off run of the top, on run 10, found four more
+things, which run 13 fixes in the flow:
+
+- One leaf of the stock ring clock tree spanned lane 1, with 299 ps of
+  clock slew at the ring node's registers. The ring clock now gets taps
+  like clk.
+- test_mode was under case analysis in the flow, so its net to the clock
+  gates' SE pins was never buffered (1.28 ns of slew). The flow now leaves
+  it free and untimed for setup.
+- The top chains' scan_in ports met their first flop without a buffer,
+  because the chains are stitched after buffer_ports. Each gets a BUFx2.
+- The flow had cut the hold checks of the shift hops, which sign-off
+  found 116 ps short. With the taps, hold repair after the tree now covers
+  them (3,131 buffers in all).
+
+Routed ECO (run 13)
+-------------------
+
+After detailed routing with no violation, extraction put the slow
+corner's hold at -31.4 ps on 755 endpoints, the answer queues' inputs from
+the lanes' read data, and left 64 pins over the slew limit on pin stage
+outputs that reach a far lane. A scripted ECO stage (``make
+eco-psr_top``) extracts the routed layout in one session and, in a second,
+repairs slew, hold (5 ps margin) and setup on those parasitics, legalizes
+only the new and resized cells, destroys the wires of their nets and
+reroutes them::
+
+   [INFO RSZ-0032] Inserted 375 hold buffers.
+   [INFO FLW-0980] ECO changed 431 cells
+   [INFO FLW-0981] Rerouting 840 nets
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 13
+     - Setup WNS (SS)
+     - Hold WNS (SS)
+     - Hold WNS (FF)
+   * - global route, after repair
+     - -4.6 ps
+     - +0.6 ps
+     - +0.2 ps
+   * - routed and extracted
+     - -0.4 ps
+     - -31.4 ps (755 endpoints)
+     - -7.9 ps
+   * - after the ECO, extracted
+     - +8.9 ps
+     - +5.2 ps
+     - +5.0 ps
+

@@ -49,21 +49,24 @@ EOF
 [ -f "$netlist" ] || { echo "  FAIL  the faulty netlist was not written"; exit 1; }
 
 echo "Flat timing of the final results"
-if python3 scripts/flat_timing.py --build "$build" --out "$work/good" --modes func --corners slow \
-    > "$work/good.log" 2>&1; then
-    echo "  ok    the final results pass at the slow corner"
-    passed=$((passed + 1))
-else
-    echo "  FAIL  the final results fail ($work/good.log)"
-    failed=$((failed + 1))
+python3 scripts/flat_timing.py --build "$build" --out "$work/good" --modes func --corners slow \
+    > "$work/good.log" 2>&1
+good=$(sed -n 's/.*func slow setup WNS \(-*[0-9.]*\) ps.*/\1/p' "$work/good.log")
+if [ -z "$good" ]; then
+    echo "  FAIL  no setup figure from the final results ($work/good.log)"
+    exit 1
 fi
+echo "  setup WNS ${good} ps on the final results (judged by make flat-timing, not here)"
 
+# The chain must fail the check and cost the path most of a nanosecond
 echo "Flat timing with the slow chain"
 python3 scripts/flat_timing.py --build "$work/build" --out "$work/bad" --modes func --corners slow \
     > "$work/bad.log" 2>&1
 status=$?
-if [ $status -ne 0 ] && grep -q "func slow setup WNS -.*FAIL" "$work/bad.log"; then
-    echo "  ok    the check fails on the slow chain"
+bad=$(sed -n 's/.*func slow setup WNS \(-*[0-9.]*\) ps.*/\1/p' "$work/bad.log")
+if [ $status -ne 0 ] && grep -q "func slow setup WNS -.*FAIL" "$work/bad.log" && [ -n "$bad" ] \
+    && awk -v good="$good" -v bad="$bad" 'BEGIN { exit !(bad < good - 100) }'; then
+    echo "  ok    the check fails on the slow chain (setup WNS ${bad} ps)"
     passed=$((passed + 1))
 else
     echo "  FAIL  the check missed the slow chain ($work/bad.log)"

@@ -45,6 +45,7 @@ TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.
 # Hold is repaired to 10 ps after the tree and to 0 ps after global route,
 # where the buffers of a 10 ps margin overflowed the north channel.
 TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0
+TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl
 TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
 define top_stamp
@@ -61,10 +62,11 @@ $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 .PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top cts-psr_top route-psr_top \
-	final-psr_top clean-psr_top
+	eco-psr_top final-psr_top clean-psr_top
 FORCE:
 
 synth-psr_top: $(TOP_STAMPS)/synth.done
@@ -73,6 +75,7 @@ place-psr_top: $(TOP_STAMPS)/place.done
 grt-psr_top: $(TOP_STAMPS)/grt.done
 cts-psr_top: $(TOP_STAMPS)/cts.done
 route-psr_top: $(TOP_STAMPS)/route.done
+eco-psr_top: $(TOP_STAMPS)/eco.done
 final-psr_top: $(TOP_STAMPS)/final.done
 
 # Synthesis
@@ -115,10 +118,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
 		--out $(TOP_REPORTS)/channels_route.txt
 	touch $@
 
+# Routed ECO
+# The first session extracts the routed layout, and the second repairs slew,
+# hold and setup on those parasitics, legalizes the changed cells only and
+# reroutes their nets.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	touch $@
+
 # Final database, extraction, GDS and picture
 # The partitions' GDS goes into the merge once it exists, otherwise their
 # cells stay empty.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sum
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	@for level in psr_lane psr_hash; do \
