@@ -60,12 +60,14 @@ for level in psr_lane psr_hash psr_top; do
     step "${level} scan flush" make "scan-flush-${level}"
 done
 step "four-state simulation" make xcheck
+step "partition wells at the top" make check-partition-wells
 
 # Show that each own check fails on a bad input
 step "targets check fails on bad inputs" make test-check-targets
 step "scan flush fails on a broken chain" make test-scan-flush
 step "four-state check fails on a fault" make test-xcheck
 step "flat timing fails on a slow chain" make test-flat-timing
+step "partition wells check fails on a wrong GDS" make test-partition-wells
 
 # List where the ECO design-in sits, and show that a missing spare fails
 step "ECO sites" make eco-sites
