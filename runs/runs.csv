@@ -31,3 +31,4 @@ top-10c,d927474,psr_top,global route after repair (less M2 M4 M6 reserve; hold m
 top-11,d927474,psr_top,global route after repair (synchronizer held alone; stopped),-184.0,-727.9,0.4,0,,,,top_routing.rst
 top-13,d927474,psr_top,global route after repair,-4.6,-10.2,0.2,0,,,,top_routing.rst
 top-13,d927474,psr_top,detailed route and extraction,-0.4,-0.4,-31.4,0,0,,,top_routing.rst
+top-13,f1d2cd5,psr_top,sign-off after the routed ECO,7.7,0,4.8,0,0,2410,,top_routing.rst

@@ -426,3 +426,78 @@ reroutes them::
      - +5.2 ps
      - +5.0 ps
 
+The sign-off run on that ECO still found 11 pin stage outputs and two
+status port buffers over the slew limit at SS (at most 0.344 ns against
+0.32 ns). The resizer leaves port nets alone, and the two buffers stood
+140 um from their pins. The ECO now repairs slew with a 25% margin and
+swaps an output buffer more than 40 um from its pin to BUFx6f, which
+cleared every pin (setup +7.7 ps, hold +5.9 ps at SS after the final
+extraction).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/psr_top.toml -j 10 --record`` on run 13 after its
+ECO, with both partitions' runs at SIGNOFF PASS on the same GDS::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 7.1796 % (at most 2), 50.3 mV at clkbuf_0_clk_tap_north_0_clk (45.9, 196.83)
+           fail drop/VSS: 4.8477 % (at most 2), 33.9 mV at clk_tap_south_3_pad_03777 (276.021, 6.48)
+   OPEN  lvs          6 of 7 items passed
+           fail wells: 1602 n-wells reach no tap (fill every row)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   SIGNOFF OPEN psr_top (not signed off): 29 passed; open: ir, lvs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +7.7 ps (func, SS)
+   * - Hold slack, worst mode and corner
+     - +4.8 ps
+   * - Clock latency and skew at SS
+     - 688 ps, 76 ps
+   * - Placed cells, logic cells
+     - 16,940, 10,219 (95,501 logic cells over all levels)
+   * - Wire length
+     - 244,958 um
+
+Both open items stand in signoff/pending. The static drop sits at clock
+buffers in the channels, which reach the M7 straps only along their M1 and
+M2 rails, and in the partitions' M7 straps. The wells item credits no tap
+inside a hardened partition: the five partitions hold 1,610 n-wells (322
+each, counted in their own GDS), 1,602 are listed, and each partition's own
+run passes wells on the same GDS. ``make check-partition-wells`` holds each
+partition copy in the top's GDS to its own wells and its own passing run.
+
+Flat timing of the chip, from every level's final netlist and SPEF, misses
+where the top's own run passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - -34.8 ps (status output ports)
+     - -68.8 ps (hash status registers into u_status)
+   * - func, FF
+     - +215.3 ps
+     - -36.7 ps
+   * - shift, SS
+     - +3,858.8 ps
+     - -52.5 ps (top chains' scan_in ports)
+   * - shift, FF
+     - +4,194.7 ps
+     - -36.7 ps
+
+The port budgets of the flat run count from the mean over all registers,
+the partitions' included, so its port paths are judged against an earlier
+edge than in the top's own run. The interface hold misses are not of that
+kind: the partitions' views give those arcs later than flat timing does,
+and they are open.
+

@@ -10,80 +10,107 @@ The block is built in ASAP7 at 943 ps (1.06 GHz) with 18 SRAMs in two
 hardened partitions, psr_lane (placed four times) and psr_hash, under
 psr_top.
 
-![placed psr_top](runs/psr_top_place.png)
+![routed psr_top](runs/psr_top_route.png)
 
-**Status: not signed off as a whole.** psr_lane reaches `SIGNOFF PASS`
-(setup +12.7 ps, hold +7.8 ps) and psr_hash `SIGNOFF OPEN`, with gatesim as
-its one listed miss (an RTL assertion of the lane fires from the all-ones
-start before reset acts, signoff/pending). The top is placed at 943 ps and
-has had its first global route, but its clock tree and routing do not
-converge yet within 12 um channels (runs/partition_signoff.rst,
-runs/top_routing.rst). The figures below come from the
-runs named in runs/runs.csv, each with its commit.
+**Status: the partitions are signed off, the top is not.** psr_lane and
+psr_hash reach `SIGNOFF PASS`. psr_top is routed at 943 ps with no DRC
+violation and its GDS holds the partitions' GDS, but its sign-off run is
+`SIGNOFF OPEN`, with the misses listed in signoff/pending and under Open
+below. The figures come from the runs named in runs/runs.csv and
+runs/signoff.csv.
+
+**RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
+level are fixed in the specification (Floorplan). From that commit on, CI
+also runs coverage, and an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles | bench run workload |
+| Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload |
+| Scanout | one beat per cycle | no pause inside a line in any run | bench, all runs |
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
-| Hash merging under four-way collisions | no update lost | passes, with interleaved updates of one word | bench run collisions |
-| Bench, RTL | BENCH PASS on every run | 7 of 7 runs, on every level | `signoff run --only lock,design,bench` |
-| Mutants | 26 of 30, 14 of 20 in control | psr_top 26 and 18, psr_lane 29 and 19, psr_hash 28 and 19 | `signoff run --only mutants` |
-| Line and branch coverage | 90% | 99.4% and 99.0% (psr_top) | `signoff run --only coverage` |
-| Setup after placement (SS, OCV, uncertainty) | within about 5% of 943 ps | psr_lane +38.8 ps, psr_hash +40.4 ps, psr_top -2.5 ps | lane-place, hash-place, top-4 |
-| Setup at the top's first global route | none yet | -371.8 ps before any post-route repair (best run -61.4 ps) | top-4, top-3 |
-| North channel of the top | no overflow | 383 nets at the worst cut, 315 M6 overflows (405 in run 2, none in runs 1 and 3) | top-4 |
-| Lane cells | about 22,000 | 19,152 placed (CANDIDATES = 1) | lane-place |
-| Hash partition cells | about 18,000 | 15,345 placed | hash-place |
-| Top cells of its own | about 10,000 | 17,101 placed (4,456 flops) | top-4 |
-| Lane utilization | 48% | 47.9% | lane-place |
-| Hash partition utilization | 46% | 45.7% | hash-place |
-| Top outline and channels | 2:1, channels at most 12 um | 399.6 x 199.8 um, channels 11.4 to 11.9 um | top-4 |
-| SLVT share | at most 28% per level | psr_lane 5.2%, psr_hash 23.7%, psr_top 0% | placement reports |
-| Placed pin order | the compositor's | matches the pin file | `scripts/check_pins.py` in the top flow |
-| Routing layers | partitions M1 to M6, top M1 to M7 | partitions routed on M2 to M6 with no marker; top not routed | runs/partition_routing.rst |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.99%; top not run | runs/signoff.csv, runs/partition_signoff.rst |
-| Sign-off | SIGNOFF PASS on every level | psr_lane PASS; psr_hash OPEN (gatesim); psr_top not run whole | runs/partition_signoff.rst, runs/signoff.csv |
+| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | sign-off runs |
+| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level | sign-off runs |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +7.7 / +4.8 ps | lane-final-2, hash-final-3, top-13 |
+| Flat timing of the whole chip | no miss | setup -34.8 ps, hold -68.8 ps (SS) and -36.7 ps (FF): missed, see Open | `make flat-timing`, top-13 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 7.18% (VDD) and 4.85% (VSS): missed, see Open | sign-off runs |
+| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL` |
+| Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top` |
+| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL` |
+| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL` |
+| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL` |
+| Top clock | partition pins early by the partition's insertion delay | register skew 76.0 ps at SS (at most 80 ps); pins within 28 ps of due at FF, but up to 86.5 ps early at SS: missed, see Open | `make check-targets-psr_top` |
+| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top` |
+| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck` |
+| Top cells of its own | about 10,000 | 16,940 placed (10,219 logic cells), about 3,500 of them hold buffers (see Open) | top-13 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 114,747 placed cells (95,501 logic cells), 18 SRAMs, 113.5 mW in the workload | sign-off runs |
 
-### Open
+## Open
 
-- No level is signed off. The top's clock tree and global route after it
-  were tried only with 13.5 um channels, beyond the 12 um limit, and did not
-  converge (runs/top_routing.rst).
-- The top's north channel is at its limit. The plan's fallback (forwarding
-  streams through the hash partition) is not applied, because the review
-  showed that it raises the worst cut while the lanes' stream ports stay on
-  their north edges. Moving those ports to the edge that faces the hash
-  partition is the candidate fix and is undecided (runs/top_placement.rst).
-- The top has 17,101 cells of its own against a plan of 10,000, most of
-  them the composer's answer buffers (four lanes of eight 96-bit beats).
-- A scanout read can win over a commit after two lost grants, but no bench
-  run reaches that case, since commits never hit one bank in two
-  consecutive cycles.
-- Every figure that passes through an SRAM rests on its typical-only view
-  and is an estimate.
+- **Static IR drop of the top** (pending row psr_top:ir). Sign-off reads
+  7.18% on VDD and 4.85% on VSS against the top's 2% share, worst at clock
+  buffers in the north and south channels. The channel cells reach the M7
+  straps only along their M1 and M2 rails, up to 18 um, and each partition
+  draws its current through two 0.544 um M7 straps a net. A channel grid
+  and wider M7 straps over the partitions are the planned fix; they were
+  not built in this milestone, because the extra via columns cost the
+  north channel routing tracks that it does not have to spare.
+- **LVS wells at the top** (pending row psr_top:lvs:wells, `tool:`).
+  Sign-off's top run credits no tap inside a hardened partition, so 1,602
+  of the partitions' 1,610 n-wells fail there. Each partition's own run
+  passes wells on the same GDS, and `make check-partition-wells` stands in
+  at the top. Every other LVS item and the DRC pass on the merged GDS.
+- **Flat timing** (`make flat-timing`). Across the hierarchy, hold misses by
+  68.8 ps at SS and 36.7 ps at FF on paths from the hash partition's status
+  registers and a lane's read-request ready into the top, and by up to
+  52.5 ps from the top chains' scan_in ports. The top's own run, which
+  times the partitions by their views, passes these paths, so the views
+  give those arcs later than flat timing does. Setup misses by 34.8 ps at
+  SS only on status output ports, whose budget in the flat run counts from
+  the mean over all registers, the partitions' included. Not fixed.
+- **Top clock against the partitions.** The taps are balanced to the
+  partition pins at FF, where hold is repaired, and there the pins are
+  within 28 ps of due. The top's trees are deeper than a partition's branch
+  and tree, so at SS the partition pins come up to 86.5 ps early. Setup at
+  SS still closes in the top's run.
+- **make signoff from an empty build** has not been run end to end in one
+  go. Every level was rebuilt from committed files stage by stage with the
+  same make targets, and the own checks were run one by one. The summary
+  of a complete run would fail on the items above.
+- **Top size.** The top has 16,940 standard cells against a plan of about
+  10,000: about 3,500 hold buffers (3,131 after the tree, 24 after global
+  route, 375 in the ECO), the pin stage and the composer's answer queues.
+- **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
+  most in a partition, so it sets the shift length.
+- A scanout read that wins over a commit after two lost grants is not
+  reached by any bench run. The ECO revisions (a and b) are not built.
+- Every figure that passes through an SRAM rests on its typical-only view,
+  derated by 10%, and is an estimate.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface, integration notes, design review |
+| doc/ | Specification, interface, integration notes, design review, verification plan, ECO sites |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | Python reference model and the generator of tests/cases/ |
-| tb/ | Self-checking top-level testbench |
+| tb/ | Self-checking top-level testbench, the four-state bench and its models, scan flush models |
 | constraints/ | SDC of every level by mode (func, shift) |
 | flow/ | OpenROAD-flow-scripts configuration, floorplan, power grid and hook scripts of every level |
-| scripts/ | Checks of the project's own (floorplan, pins, channels) and the CI steps |
-| signoff/ | Sign-off configurations and the locked limits |
+| scripts/ | Checks of the project's own, the sign-off driver and the CI steps |
+| signoff/ | Sign-off configurations, the locked limits and the pending list |
 | runs/ | Runs table, run records and layout pictures |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog and Python 3. Only a
-`SIGNOFF PASS` from `signoff run` counts as signed off.
+read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python
+module and Python 3. Only a `SIGNOFF PASS` from `signoff run` counts as
+signed off. Where the command cannot judge an item of this design, the
+pending row says so with a reason that starts with `tool:`.
 
 ## Use
 
@@ -92,17 +119,33 @@ The test command, which CI runs, is:
     make ci
 
 It checks the model, rebuilds the bench's vectors, runs
-`signoff run --only lock,design,bench` and the mutants on every level, takes
-psr_lane through global placement with the flow's own checks, holds the
-placed lane to its floorplan and scan targets, and runs `signoff run
+`signoff run --only lock,design,bench` and the mutants on every level and
+coverage on psr_top, runs the four-state check and its fault, takes psr_lane
+through global placement with the flow's own checks, holds the placed
+partitions to their floorplan and scan targets, and runs `signoff run
 --early` on every level.
+
+The whole sign-off is:
+
+    make signoff
+
+It rebuilds both partitions and the top to GDS, runs `signoff run` on each
+level into build/signoff/LEVEL, then the project's own checks and their
+tests on bad inputs, and prints a summary. It fails unless every level is at
+`SIGNOFF PASS` and every own check passes. A run from an empty build takes
+about three hours at four threads a flow.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| make place | Both partitions through detailed placement under build/ |
-| make place-psr_top | The top with placed views of the partitions, through its first global route |
-| make check | Floorplan and scan checks of the placed partitions |
+| make final-psr_lane, make final-psr_hash | A partition to GDS, with its routed timing ECO |
+| make views-psr_lane, make views-psr_hash | A partition's LEF and one Liberty file per corner |
+| make final-psr_top | The top to GDS on the partitions' final views, with its routed ECO |
+| make check-targets-LEVEL | Utilization, channels, SLVT share, pin order and clock of a level |
+| make scan-flush-LEVEL | Shift simulation of every chain of a level's final netlist |
+| make xcheck | Four-state simulation after reset |
+| make flat-timing | Flat timing of the chip in every mode at SS and FF |
+| make eco-sites | Where the ECO design-in sits in the routed databases |
 
 Make `build/` a link to a folder outside the checkout before a long run.
