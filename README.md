@@ -146,7 +146,8 @@ It rebuilds both partitions and the top to GDS, runs `signoff run` on each
 level into build/signoff/LEVEL, then the project's own checks and their
 tests on bad inputs, and prints a summary. It fails unless every level is at
 `SIGNOFF PASS` and every own check passes. A run from an empty build takes
-about three hours at four threads a flow.
+about four hours at four threads a flow, most of it in the partitions'
+and the top's detailed routing and the three sign-off runs.
 
 Other targets:
 
