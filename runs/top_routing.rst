@@ -501,3 +501,21 @@ edge than in the top's own run. The interface hold misses are not of that
 kind: the partitions' views give those arcs later than flat timing does,
 and they are open.
 
+make signoff
+------------
+
+``make signoff`` ran end to end on the build of run 13 and the partitions'
+final layouts at commit c3c8286, so every flow stage found its inputs
+unchanged and only the sign-off runs and the own checks ran. It ended with
+4 of 22 steps failed, each one a miss listed above::
+
+   FAIL  psr_top sign-off          (psr_top: OPEN)
+   FAIL  flat timing
+   FAIL  psr_top targets           (clock: partition pins up to 86.5 ps early at SS)
+   FAIL  targets check fails on bad inputs   (its good-input case for the top's clock)
+   make signoff: 4 steps failed
+
+Both partitions' sign-off runs, the scan flush of every level, the
+four-state simulation, the partition wells, the ECO sites and the tests of
+the own checks on bad inputs passed.
+

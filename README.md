@@ -77,10 +77,13 @@ review or a failing test.
   SS still closes in the top's run. `make test-check-targets` therefore
   fails its good-input case for the top's clock, while every bad input
   fails as it should (19 of 20).
-- **make signoff from an empty build** has not been run end to end in one
-  go. Every level was rebuilt from committed files stage by stage with the
-  same make targets, and the own checks were run one by one. The summary
-  of a complete run would fail on the items above.
+- **make signoff from an empty build** has not been run. Every level was
+  rebuilt this milestone from committed files with the same make targets,
+  stage by stage, and `make signoff` then ran end to end on that build at
+  commit c3c8286, finding every result up to date. It passed 18 of 22
+  steps and failed on exactly the items above: the top's sign-off (OPEN),
+  flat timing, the top's clock target and the good-input case of the
+  targets test (runs/top_routing.rst).
 - **Top size.** The top has 16,940 standard cells against a plan of about
   10,000: about 3,500 hold buffers (3,131 after the tree, 24 after global
   route, 375 in the ECO), the pin stage and the composer's answer queues.
