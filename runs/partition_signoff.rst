@@ -10,8 +10,8 @@ last run of each level added ``--record``, which wrote its figures to
 Results
 -------
 
-The partitions were rebuilt from synthesis after the last RTL changes of
-this milestone (the lane's reset register and the checks' arming flags)
+The partitions were rebuilt from synthesis after the last RTL changes
+before the freeze (the lane's reset register and the checks' arming flags)
 and judged again with ``--record``. Both reach SIGNOFF PASS:
 
 .. list-table::

@@ -55,7 +55,7 @@ review or a failing test.
   straps only along their M1 and M2 rails, up to 18 um, and each partition
   draws its current through two 0.544 um M7 straps a net. A channel grid
   and wider M7 straps over the partitions are the planned fix; they were
-  not built in this milestone, because the extra via columns cost the
+  not built yet, because the extra via columns cost the
   north channel routing tracks that it does not have to spare.
 - **LVS wells at the top** (pending row psr_top:lvs:wells, `tool:`).
   Sign-off's top run credits no tap inside a hardened partition, so 1,602
@@ -78,7 +78,7 @@ review or a failing test.
   fails its good-input case for the top's clock, while every bad input
   fails as it should (19 of 20).
 - **make signoff from an empty build** has not been run. Every level was
-  rebuilt this milestone from committed files with the same make targets,
+  rebuilt from committed files with the same make targets,
   stage by stage, and `make signoff` then ran end to end on that build at
   commit c3c8286, finding every result up to date. It passed 18 of 22
   steps and failed on exactly the items above: the top's sign-off (OPEN),
