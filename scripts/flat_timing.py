@@ -8,6 +8,9 @@ import re
 import subprocess
 import sys
 import tempfile
+import time
+
+from spef_stitch import StitchError, stitch
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
@@ -28,16 +31,15 @@ foreach netlist {{{netlists}}} {{
 }}
 link_design psr_top
 
-# Annotate the top and each partition copy
-read_spef {top_spef}
-{partition_spefs}
+# Annotate the chip
+read_spef {spef}
 
 # Read the mode's constraints
-# The SDC sets loads after its clocks, so the top's parasitics are read
-# again once it is in.
+# The SDC sets loads after its clocks, so the parasitics are read again
+# once it is in.
 cd {root}
 source {sdc}
-read_spef {top_spef}
+read_spef {spef}
 set_propagated_clock [all_clocks]
 
 # Derate the SRAMs, which have only a typical view
@@ -80,12 +82,12 @@ def main():
     top_netlist, top_spef = level_files(args.build, "psr_top")
     inputs = [top_netlist, top_spef]
     partition_netlists = []
-    partition_spefs = []
+    partitions = []
     for level, instances in PARTITIONS.items():
         netlist, spef = level_files(args.build, level)
         inputs += [netlist, spef]
         partition_netlists.append(netlist)
-        partition_spefs += [f"read_spef -path {instance} {spef}" for instance in instances]
+        partitions.append((level, netlist, spef, instances))
     inputs += [os.path.join(ROOT, sdc) for sdc in MODES.values()]
     for corner in args.corners:
         inputs += libraries(corner)
@@ -96,7 +98,21 @@ def main():
         print(f"flat_timing: FAIL, {len(missing)} inputs missing")
         return 1
 
+    # Join the levels' parasitics into one file
+    # A net that crosses a partition pin has its wire split between the top's
+    # SPEF and the partition's, and OpenSTA keeps only one network per net, so
+    # the separate reads would drop one of the two segments.
     os.makedirs(args.out, exist_ok=True)
+    spef = os.path.join(args.out, "psr_top_flat.spef")
+    print("flat_timing: stitching the parasitics", flush=True)
+    started = time.time()
+    try:
+        stitch((top_netlist, top_spef), partitions, spef, log=lambda line: print(f"  {line}", flush=True))
+    except StitchError as error:
+        print(f"flat_timing: FAIL, {error}")
+        return 1
+    print(f"flat_timing: stitched in {time.time() - started:.0f} s", flush=True)
+
     failures = 0
     for mode in args.modes:
         for corner in args.corners:
@@ -104,8 +120,7 @@ def main():
             script = SESSION.format(
                 libraries=" ".join(libraries(corner)),
                 netlists=" ".join(partition_netlists + [top_netlist]),
-                top_spef=top_spef,
-                partition_spefs="\n".join(partition_spefs),
+                spef=spef,
                 root=ROOT,
                 sdc=os.path.join(ROOT, MODES[mode]),
                 report=report,
