@@ -33,7 +33,9 @@ Runs
        the scanout of the new frame.
    * - frames
      - Back-to-back frames with renderer 0 about 160 cycles behind, status
-       per frame, and a second frame that repeats most tiles.
+       per frame, a second frame that repeats most tiles, and a changed
+       tile whose last beat follows a pause, after which its stream stays
+       idle until the tile's lines are scanned.
    * - collisions
      - Four-way collisions on one hash word, back-to-back updates of one
        word, the interleaved tiles 40, 49 and 42 with a later return to the
@@ -111,11 +113,15 @@ it to fail.
      - ``make flat-timing``
      - Setup and hold across the hierarchy, from every level's final
        netlist and parasitics in one OpenSTA session, in both modes at the
-       slow and fast corners. The ports' budgets count from the mean
-       arrival over all registers, the partitions' included, so port paths
-       are judged against an earlier edge than in the top's own run.
-     - A top netlist with 40 buffers ahead of dsi_valid's register
-       (``make test-flat-timing``)
+       slow and fast corners. The levels' SPEF files are first stitched
+       into one (scripts/spef_stitch.py), in which a net that crosses a
+       partition pin is a single network, joined at that pin from the
+       top's wire and the partition's. The ports' budgets count from the
+       mean arrival over all registers, the partitions' included, so port
+       paths are judged against an earlier edge than in the top's own run.
+     - A top netlist with 40 buffers ahead of dsi_valid's register, and a
+       hash SPEF that lacks its clock port net, is cut short, uses a name
+       outside its name map or is missing (``make test-flat-timing``)
    * - Partition wells at the top
      - ``make check-partition-wells``
      - Sign-off's top run credits no tap inside a hardened partition, so
@@ -150,3 +156,52 @@ Cases not yet covered
        decision, which is at least 16 beats after the frame's first beat.
    * - Scanout reads winning whenever fewer than two credits remain
      - The ECO revision, not built yet.
+
+Surviving mutants
+-----------------
+
+Sign-off's draw leaves five mutants alive at psr_top. The full draw catches
+26 of 30 and the control draw 19 of 20, above the tool's bars. None of the
+five changes anything that the Interface defines at the ports, so no
+test of the ports can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it is not seen at the ports
+   * - Bit 1 of ``~word_done`` stuck at 1 in the commit request of the
+       commit queue (psr_lane_commit)
+     - The second word's request would stay up only after that word was
+       written while the first word lost its bank to a scanout read. A
+       read wins over a commit only after two lost grants in a row, which
+       no input reaches (see Cases not yet covered).
+   * - rst_n stuck at 0 in the clear of the status hold registers
+       (psr_top_status)
+     - The hold registers are then cleared whenever the request is seen
+       low, in reset or not. The ring node copies them only on an
+       acknowledge. Outside reset, the first acknowledge after a low
+       request always comes with a new capture, so a copy never sees the
+       cleared value.
+   * - scanout_first inverted in the read grant of the lane arbiter
+       (psr_lane_arbiter)
+     - A scanout read then wins every collision with a commit, and the
+       commit follows in the next cycle. At the ports this only decides
+       whether a line shows the tile before or after its commit, which is
+       free (see Order of events that can meet in the Interface). The
+       ports do not show the cycle of a commit, so the rule that the commit
+       wins cannot be checked there.
+   * - The reset load of the CRC register stuck off (psr_hash_crc)
+     - The engine takes all ones in place of its state at every tile's
+       first beat, and the first beat after a reset always starts a tile,
+       so the reset value is never used.
+   * - The compare-read turn of a hash bank updated in every cycle
+       (psr_hash_bank)
+     - The turn only sets the order in which waiting streams are read. The
+       order shows at the ports only if a compare read misses its
+       decision. With well-formed tiles each other stream takes at most
+       one compare read or one update of the bank while a tile's 16 beats
+       last, so the read arrives in time in either order. A flood of short
+       malformed tiles on the other streams can delay a read past its
+       decision, and the tile is then reported changed, which the
+       Specification allows, so no outcome can be required there.

@@ -554,6 +554,7 @@ def run_frames(run, rng):
     run.read_status()
     pause_checks(run, rng)
     rectangle_checks(run, rng)
+    lone_last_beat(run)
     run.end()
 
 
@@ -985,6 +986,24 @@ def pause_checks(run, rng):
     run.settle()
     run.scan(0, 31)
     run.read_status()
+
+
+def lone_last_beat(run):
+    """A changed tile on stream 2 whose last beat follows a pause, with the stream idle after it.
+
+    No later beat pushes the tile's last block through the lane's input
+    stage, so the lane must drain it by itself before it can commit the tile.
+    """
+    index = 6
+    current = run.core.shown[index]
+    picture = next(p for p in range(PICTURES) if p not in (current, partner_of(current)))
+
+    # Send the tile, then scan its lines
+    run.op(2, index, picture, pauses=1 << 15, pause=8)
+    run.phase()
+    run.wait_streams()
+    run.idle(64)
+    run.scan(0, 7)
 
 
 def crc_checks(run, rng, pictures, limit):

@@ -89,18 +89,20 @@ review or a failing test.
   route, 375 in the ECO), the pin stage and the composer's answer queues.
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
-- **Surviving mutants.** At the top, 26 of 30 mutants are caught (18 of
-  20 in control), above sign-off's bars, and the survivors have no better
-  test yet. In the full draw they are a bit of the commit queue's
-  word_done feeding the arbiter's commit request, the reset term of the
-  status hold registers' clear, the arbiter's scanout_first inverted (a
-  read that wins after two lost grants is reached by no run) and the CRC
-  engine's reset load. In the control draw they are the hash bank's turn
-  after a compare read and the lane input stage's busy in its clock gate's
-  enable. Line and branch coverage is 99.4% and 99.0%. The branches left
-  are the reset synchronizers' test-mode bypass, a display_on rise while a
-  line is active in the composer, one arm of the commit queue's word_done
-  and the condition of the index stage's own pending-slot check.
+- **Surviving mutants.** At the top, 26 of 30 mutants are caught (19 of
+  20 in control), above sign-off's bars. The five survivors change nothing
+  that the interface defines at the ports, as the verification guide
+  explains under Surviving mutants. In the full draw they are a bit of the
+  commit queue's word_done feeding the arbiter's commit request, the reset
+  term of the status hold registers' clear, the arbiter's scanout_first
+  inverted (a read that wins after two lost grants is reached by no input,
+  and the order of a read and a commit that meet is free) and the CRC
+  engine's reset load. In the control draw it is the hash bank's turn
+  after a compare read. Line and branch coverage is 99.4% and 99.0%. The
+  branches left are the reset synchronizers' test-mode bypass, a
+  display_on rise while a line is active in the composer, one arm of the
+  commit queue's word_done and the condition of the index stage's own
+  pending-slot check.
 - The ECO revisions (a and b) are not built.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
