@@ -218,6 +218,11 @@ signoff:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(BUILD)/flat_timing
 
+# Partition views against the partitions' own early paths
+.PHONY: view-arcs
+view-arcs:
+	$(PYTHON) scripts/view_arcs.py --build $(BUILD)
+
 # Flat timing against a netlist with a slow chain in one path
 test-flat-timing:
 	scripts/test_flat_timing.sh $(BUILD) $(BUILD)/flat_timing_test
