@@ -42,8 +42,11 @@ level() {
 }
 
 # Build the partitions to GDS with their views
-step "psr_lane to GDS" make views-psr_lane picture-psr_lane
-step "psr_hash to GDS" make views-psr_hash picture-psr_hash
+# The views come from a make run of their own. A make run that starts
+# before the final database exists takes its views from placement.
+for level in psr_lane psr_hash; do
+    step "${level} to GDS" sh -c "make final-${level} picture-${level} && make views-${level}"
+done
 
 # Sign off the partitions, whose runs the top's levels check reads
 step "psr_lane sign-off" level psr_lane
