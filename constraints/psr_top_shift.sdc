@@ -18,6 +18,16 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
+# A partition's view holds one delay an arc, close to its latest path. On
+# their own, the partitions' earliest paths from the clock reach an output
+# with one register behind it at 0.864 of its view's arc or more (0.88 at
+# the median, scripts/view_arcs.py), so the views' arcs get an early derate
+# of 0.86. Flat timing has no views, and an empty list would derate every
+# cell.
+set partition_views [get_lib_cells -quiet {*/psr_lane */psr_hash}]
+if {[llength $partition_views]} {
+    set_timing_derate -early -cell_delay 0.86 $partition_views
+}
 
 # Drivers and loads
 # The tester reaches the pins through the same neighbours as in functional

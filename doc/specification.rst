@@ -220,6 +220,15 @@ The top delivers each partition's clock pin about 200 ps early, which is
 the partition's own insertion delay, so interface registers on both sides
 see the same edge. Each partition keeps 6 ps of hold margin for flat timing.
 
+The top times each partition by its views (Liberty written one corner per
+session). A view holds one delay an arc, close to the partition's latest
+path, so the top derates the views' arcs early by 0.86 where its own cells
+get 0.95. On the partitions' final layouts (``scripts/view_arcs.py``), an
+output with one register behind it is reached at 0.864 to 0.97 of its
+view's arc, 0.87 to 0.89 at the median, and an output behind several
+registers can come earlier still (a lane's rd_ready at 0.71 of its arc at
+SS). Flat timing is therefore the judge of hold across the boundaries.
+
 The top's registers are clocked from taps along the channels: five along
 the north channel, five along the south channel and one in each vertical
 channel that holds registers. A repeater chain in the channels feeds each
@@ -309,17 +318,30 @@ Power grid
        and 4.32 um in the hash partition, power pins on M6
      - 1.0%
    * - top
-     - M7 straps over the partitions, M8 and M9 mesh
+     - M1 and M2 rails, M7 straps over the partitions and in the vertical
+       channels, M8 and M9 mesh, M8 straps over the horizontal channels
      - 2.0%
 
-The top's M7 straps cross each partition in ceil(width / 40) VDD straps,
-each centred in an equal slice of the partition, with VSS 1.92 um east of
-it. That gives VDD at x = 17.92 and 53.76 um in a lane and 11.968 and
-35.968 um in the hash partition, the same in every copy. Each partition's
-sign-off is fed at the crossings of those straps with its own M6 straps, so
-the drop along M6 between the top's straps is counted at the partition
-level. The top is fed at M9 points on a 40 um grid. Each SRAM is taken as
-1.2 mW.
+A partition of width W is cut into n = ceil(W / 40 um) equal slices. The
+top crosses it with a 0.544 um VDD strap on M7 at every quarter slice,
+k W / 4n from its west edge for k = 1 to 4n - 1, with VSS 1.92 um east of
+each, the same in every copy. That gives VDD every 8.96 um in a lane and
+every 5.99 um in the hash partition. Each partition's sign-off is fed only
+at the straps in the middle of its slices (x = 17.92 and 53.76 um in a
+lane, 11.968 and 35.968 um in the hash partition) where they cross its own
+M6 straps, so its drop along M6 is counted as if the other straps were
+absent. Each vertical channel has one pair of the same straps, 3 um either
+side of its middle. The kit allows M7 no wider than 0.64 um. The rail vias
+under the M7 straps keep six columns of cuts, so that the channels keep M3
+tracks for pin access.
+
+The M8 and M9 mesh has 2 um straps, the kit's widest, every 40 um per net,
+VDD at 10 um and VSS at 30 um from the die origin. The mesh leaves no VDD
+strap over the north channel and no VSS strap over the south one, so each
+of those channels gets one M8 strap of that net in the space that the mesh
+leaves there. The top is fed at M9 points on a 40 um grid, where the mesh
+straps of a net cross, and the channel straps carry no feed point. Each
+SRAM is taken as 1.2 mW.
 
 The hash partition's first VSS strap of the top crosses it over its SRAM
 column, so the current of the logic beside that column runs along M6 to it.

@@ -116,9 +116,10 @@ it to fail.
        slow and fast corners. The levels' SPEF files are first stitched
        into one (scripts/spef_stitch.py), in which a net that crosses a
        partition pin is a single network, joined at that pin from the
-       top's wire and the partition's. The ports' budgets count from the
-       mean arrival over all registers, the partitions' included, so port
-       paths are judged against an earlier edge than in the top's own run.
+       top's wire and the partition's. Paths from and to the top's ports
+       are left to the top's own sign-off, because their budgets count
+       from the mean clock arrival over the registers, which in the flat
+       session takes in every partition register.
      - A top netlist with 40 buffers ahead of dsi_valid's register, and a
        hash SPEF that lacks its clock port net, is cut short, uses a name
        outside its name map or is missing (``make test-flat-timing``)

@@ -1,10 +1,23 @@
 # Top routed ECO, repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the extracted parasitics
+# Read the extracted parasitics and the constraints on them
+# The port budgets count from the register closest to the mean clock
+# arrival. The stage SDC holds the register chosen after the tree, so the
+# constraints are read again here, as sign-off reads them on the extracted
+# layout. With the stage SDC, run 16's ECO left 95 render ports 8 ps short
+# of hold at FF against sign-off's register. The SDC sets port loads, so the
+# parasitics are read once more after it.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
@@ -60,6 +73,27 @@ foreach inst [$block getInsts] {
         utl::info FLW 983 [format "%s: %.0f um from %s, now BUFx6f" [$inst getName] $distance [$port getName]]
     }
 }
+
+# Strengthen the wire buffers that drive far loads the same way
+# Sign-off's extraction put 0.3202 ns of slew on the far end of an 81 um
+# BUFx2 wire in run 16, which the ECO's own extraction kept under 0.24 ns.
+foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set distance 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set distance [expr {max($distance, (abs($x - $load_x) + abs($y - $load_y)) / double($dbu))}]
+        }
+    }
+    if {$distance > 40.0} {
+        $inst swapMaster $strong
+        utl::info FLW 988 [format "%s: load %.0f um away, now BUFx6f" [$inst getName] $distance]
+    }
+}
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 3 -verbose
 
@@ -76,6 +110,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -94,6 +129,20 @@ foreach inst $changed {
         }
     }
 }
+
+# Reroute the nets that the router left with a marker as well
+set markers [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
+    if {[string match net:* $name]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        utl::info FLW 984 "Rerouting $name, which kept a marker"
+    }
+}
+close $markers
 foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -102,7 +151,84 @@ foreach net $nets {
 }
 utl::info FLW 981 "Rerouting [llength $nets] nets"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Route, moving the cells whose pins lose their access points
+# An ECO route can stop on a pin with no access point (DRT-1231), on a cell
+# that the ECO did not touch, when the pin sits under the rail stacks of an
+# M7 supply strap. That cell is then moved clear of the strap, legalized
+# alone, its nets' wires are destroyed, and the route runs again.
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 8 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+        utl::error FLW 986 "ECO route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    set pin [[$inst findITerm $pin_name] getBBox]
+    set margin [expr {$dbu / 4}]
+    set blocked_left [$pin xMin]
+    set blocked_right [$pin xMax]
+    set growing 1
+    while {$growing} {
+        set growing 0
+        foreach strap $straps {
+            lassign $strap strap_left strap_right
+            set strap_left [expr {$strap_left - $margin}]
+            set strap_right [expr {$strap_right + $margin}]
+            if {$strap_right < $blocked_left || $strap_left > $blocked_right} {
+                continue
+            }
+            if {$strap_left < $blocked_left || $strap_right > $blocked_right} {
+                set blocked_left [expr {min($blocked_left, $strap_left)}]
+                set blocked_right [expr {max($blocked_right, $strap_right)}]
+                set growing 1
+            }
+        }
+    }
+    set west [expr {$blocked_left - [$pin xMax]}]
+    set east [expr {$blocked_right - [$pin xMin]}]
+    set shift [expr {-$west < $east ? $west : $east}]
+    if {$shift == 0} {
+        set shift $dbu
+    }
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    detailed_placement
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
+            $other setPlacementStatus PLACED
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 985 [format "%s/%s has no access point, %s moved by %.2f um to %.2f um" $inst_name $pin_name \
+        $inst_name [expr {double($shift) / $dbu}] [expr {double([lindex [$inst getLocation] 0]) / $dbu}]]
+}
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
