@@ -32,3 +32,9 @@ top-11,d927474,psr_top,global route after repair (synchronizer held alone; stopp
 top-13,d927474,psr_top,global route after repair,-4.6,-10.2,0.2,0,,,,top_routing.rst
 top-13,d927474,psr_top,detailed route and extraction,-0.4,-0.4,-31.4,0,0,,,top_routing.rst
 top-13,f1d2cd5,psr_top,sign-off after the routed ECO,7.7,0,4.8,0,0,2410,,top_routing.rst
+top-14,75d976c,psr_top,global route after repair (1.088 um M7 straps with full rail stacks; grid not committed),0.8,0,-0.7,0,,,,top_routing.rst
+top-14,75d976c,psr_top,detailed route (64 passes; routed ECO stopped on DRT-1231),,,,0,1,,,top_routing.rst
+top-16,75d976c,psr_top,global route after repair (1.088 um M7 straps; six-column rail stacks; grid not committed),-11.6,-212.8,0.0,0,,,,top_routing.rst
+top-16,75d976c,psr_top,sign-off after the routed ECO (DRC M7.W.2),-0.4,-0.4,-8.2,0,82,,,top_routing.rst
+top-17,9375aa7,psr_top,global route after repair,2.1,0,0.1,0,,,,top_routing.rst
+top-17,9375aa7,psr_top,sign-off after the routed ECO,-25.0,-43.4,-10.9,0,0,2421,,top_routing.rst

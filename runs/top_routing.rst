@@ -501,6 +501,154 @@ edge than in the top's own run. The interface hold misses are not of that
 kind: the partitions' views give those arcs later than flat timing does,
 and they are open.
 
+Power grid and the views' derate (runs 14 to 17)
+------------------------------------------------
+
+The voltage map of run 13 showed two causes of its drop. The M7 straps ran
+up to 28 um past the last M8 strap of their net, VDD over the north channel
+and VSS over the south one, and each lane drew its 32 mA through two
+0.544 um M7 straps a net, fed every 40 um from 1.6 um M8 straps. The lanes'
+own pins sat at 4.8% there. Candidate grids were laid on the routed run 13
+in place of its own and their static drop analysed with the same powers and
+feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - VDD
+     - VSS
+   * - run 13: two 0.544 um M7 pairs a partition, 1.6 um M8 and M9
+     - 7.18%
+     - 4.85%
+   * - 1.088 um M7 at the slice centres and their midpoints, an M8 strap
+       over each horizontal channel
+     - 2.15%
+     - 2.46%
+   * - 1.088 um M7 at every quarter slice, 2 um M8 and M9
+     - 1.23%
+     - 1.44%
+   * - the same, with the rail stacks under M7 cut to six columns
+     - 1.60%
+     - 1.73%
+
+The quarter slices include the slice centres, so the partitions' own
+sign-off feed points stay where they were. The partitions' timing view
+arcs were measured against their own early paths at the same time
+(``make view-arcs``): a single-register output is reached at 0.864 to 0.97
+of its arc, so the top's SDC now derates the views' arcs early by 0.86.
+
+Run 14 took the full-width grid with a derate of 0.90. Global route had no
+overflow, but detailed routing needed all 64 passes (11,221 violations
+after the first, 173 after twelve, one left, 56 minutes), and the routed
+ECO stopped on DRT-1231 at channel pins under the straps' rail stacks
+(u_composer.g_lane[3].u_port.g_entry[0].stored[41]/SE first). Destroying
+the wires of the nets near such a pin did not help, and moving the cell
+clear of the strap got the route past it only to stop on the next one,
+with about 6,800 violations left. Run 15, with the derate of 0.86, was
+stopped at global route for the same grid.
+
+Run 16 cuts the rail stacks to six columns of cuts (0.47 um), the width
+that run 13's 0.544 um straps had, and takes the derate of 0.86. The ECO
+now moves a cell whose pin loses its access clear of the strap above it
+(run 14's layout got past two such pins that way before it was stopped,
+and runs 16 and 17 met none), and reroutes the nets that kept a marker
+after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 13
+     - Run 14
+     - Run 16
+   * - hold buffers after the tree
+     - 3,131
+     - 3,346
+     - 3,200
+   * - global route, overflow
+     - 0
+     - 0
+     - 0
+   * - detailed route, violations after the first pass and at the end
+     - none at the end
+     - 11,221 to 1
+     - 6,972 to 0 (17 passes, 20 minutes)
+   * - routed ECO
+     - 375 hold buffers, clean
+     - stopped (DRT-1231)
+     - 62 hold buffers, 774 nets rerouted, clean
+
+Sign-off of run 16 after its first ECO read 1.26% on VDD and 1.75% on VSS.
+It also found four small misses that run 13 did not have::
+
+   fail slew/func/SS: 1 pins over; worst _10975_/A 0.3202 ns (at most 0.32)
+   fail setup/func/SS: -0.000442 ns, u_composer.emit_first to u_composer.dsi_data[86]; 1 of 6989 endpoints
+   fail hold/func/FF: -0.008246 ns, render3_data[95] to g_stream[3].u_pin.hash_data[95]; 95 of 6979 endpoints
+   fail port_skew/func/SS/clk: 0.053233 ns (at most 0.04715), dsi_data[34]$_DFF_P_/CLK at 0.6042, mean 0.6575
+
+The render ports' budgets count from the register closest to the mean
+clock arrival. Sign-off chose a composer register at 354.8 ps (FF), while
+the ECO had kept the register of the stage SDC, chosen after the tree. The
+ECO now reads the constraints again on its extracted layout, as sign-off
+does, and swaps a BUFx2 wire buffer whose farthest load is more than 40 um
+away for BUFx6f, as it already did for the output ports.
+
+The same run's DRC found 82 markers of M7.W.2: the kit allows M7 no wider
+than 0.64 um, and the 1.088 um straps broke it. Run 17 therefore keeps the
+quarter slices with 0.544 um straps (1.42% and 1.64% when laid on run 13),
+the six-column rail stacks, the 2 um mesh, the channel straps and the
+derate of 0.86. Its detailed route went from 6,786 violations to none in
+12 passes, and its ECO added 196 hold buffers, changed 535 cells and
+rerouted 1,076 nets without a violation. Sign-off of run 17::
+
+   PASS  ir           2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        31 of 36 items passed
+           fail setup/func/SS: -0.024961 ns, u_composer.g_lane[0].u_port.read_pointer[1] to u_composer.dsi_data[53]; 4 of 6989 endpoints
+           fail hold/func/FF: -0.010946 ns, u_composer.dsi_data[48] to u_composer.g_lane[3].u_port.g_entry[1].stored[8]/SI; 1 of 6979 endpoints
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/clk: 0.058496 ns (at most 0.04715), dsi_data[23]$_DFF_P_/CLK at 0.6185, mean 0.677; 77 of 1027 port registers over
+
+The drop is 1.63% on VDD and 1.64% on VSS. The render ports' hold and the
+slew now pass. The setup miss is the composer's read pointer of lane 0,
+whose gated tap reaches it at 753 ps, into the dsi_data registers, whose
+tap reaches them at 577 ps (SS). The routed ECO's resizing stopped at
+-12 ps on it. The same early dsi_data registers set the port skew, so a
+later clock on their leaves, set after the tree, is the fix for both. The
+hold miss is one shift hop in the composer, left after the ECO's reroute.
+All three stand in signoff/pending with their figures, and the run ends
+``SIGNOFF OPEN psr_top (not signed off): 28 passed; open: lvs, slack,
+clocks``, with DRC, IR, electrical, routing and every other check passed.
+
+Flat timing now reads one stitched SPEF, in which every net across a
+partition pin carries both its top and its partition wire, and leaves the
+top's ports to the top's own sign-off. On the run 13 layout the stitch
+alone took func hold from -68.8 to -45.7 ps at SS and from -36.7 to
+-8.5 ps at FF. On run 17 (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - -25.0 ps (the composer miss above)
+     - +7.6 ps
+   * - func, FF
+     - +265.1 ps
+     - -10.9 ps (the shift hop above)
+   * - shift, SS
+     - +8,927.9 ps
+     - +13.3 ps
+   * - shift, FF
+     - +9,399.8 ps
+     - +2.6 ps
+
+Every path across a partition boundary meets flat timing in run 17. The
+two misses lie inside the top and are the same as in its own sign-off.
+
 make signoff
 ------------
 
@@ -518,4 +666,18 @@ unchanged and only the sign-off runs and the own checks ran. It ended with
 Both partitions' sign-off runs, the scan flush of every level, the
 four-state simulation, the partition wells, the ECO sites and the tests of
 the own checks on bad inputs passed.
+
+A first ``make signoff`` from an empty build, on a clean clone of commit
+4ac4afb at four threads, built both partitions to GDS and signed them off
+(SIGNOFF PASS each, 70 minutes for the lane and 25 for the hash partition
+to GDS), and passed their targets and scan flush. The top then overflowed
+at global route (GRT-0232), after 4,558 hold buffers at the tree and 881
+more at global route, against 3,131 and 24 in run 13. The partitions' views
+had come from placement, because ``make views-LEVEL`` chooses its source
+database when make starts, and in an empty build the final database does
+not exist yet. The placed views lack the partitions' clock trees, so every
+arc was about 150 ps early. ``make signoff`` now writes the views in a make
+run of its own once the partition is final. The run was stopped after the
+top's failure, and ``make signoff`` from an empty build has not run again
+since.
 

@@ -33,60 +33,61 @@ review or a failing test.
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
 | Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | sign-off runs |
 | Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level | sign-off runs |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +7.7 / +4.8 ps | lane-final-2, hash-final-3, top-13 |
-| Flat timing of the whole chip | no miss | setup -34.8 ps, hold -68.8 ps (SS) and -36.7 ps (FF): missed, see Open | `make flat-timing`, top-13 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 7.18% (VDD) and 4.85% (VSS): missed, see Open | sign-off runs |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top -25.0 / -10.9 ps: missed, see Open | lane-final-2, hash-final-3, top-17 |
+| Flat timing of the whole chip | no miss | every path across a partition boundary meets it; setup -25.0 ps (SS) and hold -10.9 ps (FF) on the two top misses below: missed, see Open | `make flat-timing`, top-17 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.63% (VDD) and 1.64% (VSS) | sign-off runs, top-17 |
 | Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL` |
 | Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top` |
 | SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL` |
 | Placed pin order | the pin files | every level matches | `make check-targets-LEVEL` |
 | Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL` |
-| Top clock | partition pins early by the partition's insertion delay | register skew 76.0 ps at SS (at most 80 ps); pins within 28 ps of due at FF, but up to 86.5 ps early at SS: missed, see Open | `make check-targets-psr_top` |
+| Top clock | partition pins early by the partition's insertion delay | register skew 93.4 ps at SS (at most 80 ps); pins within 23 ps of due at FF, but up to 74.8 ps early at SS: missed, see Open | `make check-targets-psr_top`, top-17 |
 | Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top` |
 | Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck` |
-| Top cells of its own | about 10,000 | 16,940 placed (10,219 logic cells), about 3,500 of them hold buffers (see Open) | top-13 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 114,747 placed cells (95,501 logic cells), 18 SRAMs, 113.5 mW in the workload | sign-off runs |
+| Top cells of its own | about 10,000 | 17,115 placed (10,219 logic cells), about 3,700 of them hold buffers (see Open) | top-17 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 114,922 placed cells (95,501 logic cells), 18 SRAMs, 113.4 mW in the workload | sign-off runs, top-17 |
 
 ## Open
 
-- **Static IR drop of the top** (pending row psr_top:ir). Sign-off reads
-  7.18% on VDD and 4.85% on VSS against the top's 2% share, worst at clock
-  buffers in the north and south channels. The channel cells reach the M7
-  straps only along their M1 and M2 rails, up to 18 um, and each partition
-  draws its current through two 0.544 um M7 straps a net. A channel grid
-  and wider M7 straps over the partitions are the planned fix; they were
-  not built yet, because the extra via columns cost the
-  north channel routing tracks that it does not have to spare.
+- **Top timing** (pending rows psr_top:slack and psr_top:clocks). Run 17
+  misses setup by 25.0 ps at SS on 4 endpoints, the composer's read
+  pointers of lane 0 into the dsi_data registers, whose taps reach them at
+  753 ps and 577 ps. The same early dsi_data registers put the port skew
+  at 58.5 ps against 47.15 ps, and one shift hop in the composer misses
+  hold by 10.9 ps at FF. A later clock on the dsi_data registers' leaves,
+  set after the tree, and one more hold buffer are the planned fixes.
+  Run 13 met all three, and each later run moved them with its placement.
 - **LVS wells at the top** (pending row psr_top:lvs:wells, `tool:`).
   Sign-off's top run credits no tap inside a hardened partition, so 1,602
-  of the partitions' 1,610 n-wells fail there. Each partition's own run
-  passes wells on the same GDS, and `make check-partition-wells` stands in
-  at the top. Every other LVS item and the DRC pass on the merged GDS.
-- **Flat timing** (`make flat-timing`). Across the hierarchy, hold misses by
-  68.8 ps at SS and 36.7 ps at FF on paths from the hash partition's status
-  registers and a lane's read-request ready into the top, and by up to
-  52.5 ps from the top chains' scan_in ports. The top's own run, which
-  times the partitions by their views, passes these paths, so the views
-  give those arcs later than flat timing does. Setup misses by 34.8 ps at
-  SS only on status output ports, whose budget in the flat run counts from
-  the mean over all registers, the partitions' included. Not fixed.
+  of the partitions' 1,610 n-wells fail there. The item was tried again with
+  signoff 1.6d on the current layout and still fails the same way. Each
+  partition's own run passes wells on the same GDS, and `make
+  check-partition-wells` stands in at the top. Every other LVS item passes
+  on the merged GDS.
+- **Timing views at the top.** A partition's view holds one delay an
+  arc, close to its latest path, so the top derates the views' arcs early
+  by 0.86. `make view-arcs` reads a single-register output at 0.864 of its
+  arc or more, but an output behind several registers can be earlier still
+  (a lane's rd_ready at 0.71 at SS). Flat timing, which now reads one
+  stitched SPEF with both wires of every boundary net, judges those paths,
+  and every one meets it in run 17.
 - **Top clock against the partitions.** The taps are balanced to the
   partition pins at FF, where hold is repaired, and there the pins are
-  within 28 ps of due. The top's trees are deeper than a partition's branch
-  and tree, so at SS the partition pins come up to 86.5 ps early. Setup at
-  SS still closes in the top's run. `make test-check-targets` therefore
-  fails its good-input case for the top's clock, while every bad input
-  fails as it should (19 of 20).
-- **make signoff from an empty build** has not been run. Every level was
-  rebuilt from committed files with the same make targets,
-  stage by stage, and `make signoff` then ran end to end on that build at
-  commit c3c8286, finding every result up to date. It passed 18 of 22
-  steps and failed on exactly the items above: the top's sign-off (OPEN),
-  flat timing, the top's clock target and the good-input case of the
-  targets test (runs/top_routing.rst).
-- **Top size.** The top has 16,940 standard cells against a plan of about
-  10,000: about 3,500 hold buffers (3,131 after the tree, 24 after global
-  route, 375 in the ECO), the pin stage and the composer's answer queues.
+  within 23 ps of due in run 17. The top's trees are deeper than a
+  partition's branch and tree, so at SS the partition pins come up to
+  74.8 ps early, and the top's register skew is 93.4 ps against 80 ps.
+  `make test-check-targets` therefore fails its good-input case for the
+  top's clock, while every bad input fails as it should (19 of 20).
+- **make signoff from an empty build** has not passed end to end. Its run
+  on a clean clone of commit 4ac4afb built and signed off both partitions
+  (SIGNOFF PASS), but the top overflowed at global route, because the
+  partitions' views had been written from placement in an empty build. The
+  flow now writes them from the final layouts (runs/top_routing.rst, make
+  signoff). The run has not been repeated since, and the current top was
+  rebuilt stage by stage on the partitions of the earlier build.
+- **Top size.** The top has 17,115 standard cells against a plan of about
+  10,000: about 3,700 hold buffers (3,436 after the tree, 107 after global
+  route, 196 in the ECO), the pin stage and the composer's answer queues.
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** At the top, 26 of 30 mutants are caught (19 of
@@ -103,6 +104,12 @@ review or a failing test.
   display_on rise while a line is active in the composer, one arm of the
   commit queue's word_done and the condition of the index stage's own
   pending-slot check.
+- **Compare reads under a flood of short tiles.** A cycle model of one hash
+  bank's arbitration shows that two streams sending 2-beat malformed tiles
+  a cycle apart can hold off a third stream's compare read for as long as
+  they go on. That tile is then reported changed, which the specification
+  allows, but the reads are not taken in turn then. It was seen in the
+  model only, not at the ports, and the RTL is frozen.
 - The ECO revisions (a and b) are not built.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
