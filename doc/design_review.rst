@@ -176,5 +176,5 @@ Second review
      - The top's registers are clocked from taps along the channels, fed by
        repeaters that keep to the channels, with local trees below the
        taps, gated taps of their own and the taps balanced at the fast
-       corner.
+       and the slow corner together.
      - Top routing record, runs 8 and 9.

@@ -233,8 +233,16 @@ The top's registers are clocked from taps along the channels: five along
 the north channel, five along the south channel and one in each vertical
 channel that holds registers. A repeater chain in the channels feeds each
 tap from the clk port, and a local tree grows below every tap. The taps are
-balanced to each other at the fast corner, and the partition pins are then
-balanced against the taps. A single tree over the whole die is not used,
+balanced to each other at the fast and the slow corner together: a tap
+takes pad buffers ahead of its tap buffer while one more brings the worse
+corner's error down. A pad buffer's delay doubles from the fast corner to
+the slow one, while a trunk repeater, which drives 80 um of wire, grows by
+about half, so a balance at one corner alone leaves the padded taps late or
+early at the other. The partition pins hang on a branch of their own,
+which runs from the clk port along the south channel, and each pin's buffer
+is fed from the branch repeater nearest to it. The pins are then balanced
+against the taps' registers in the same way, each against its own view's
+insertion delay at both corners. A single tree over the whole die is not used,
 because its upper levels run straight across the partitions, where the top
 has only vertical M7, and at global route they went round through the
 channels and arrived several hundred picoseconds late. The ring clock's

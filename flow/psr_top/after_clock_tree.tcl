@@ -15,15 +15,16 @@ estimate_parasitics -placement
 # unbuffered net instead), so the mean register arrival from the partition's
 # own clock tree log stands in, or while that is being rewritten, the target
 # of the partitions' tree settings.
-proc partition_latency {master} {
+proc partition_latency {master {corner fast}} {
     set view ""
-    foreach library $::env(FAST_LIB_FILES) {
-        if {[file tail $library] eq "${master}_fast.lib"} {
+    set variable [string toupper $corner]_LIB_FILES
+    foreach library $::env($variable) {
+        if {[file tail $library] eq "${master}_${corner}.lib"} {
             set view $library
         }
     }
     if {$view eq ""} {
-        utl::error FLW 961 "No fast view of $master in FAST_LIB_FILES"
+        utl::error FLW 961 "No $corner view of $master in $variable"
     }
     set text [read [set channel [open $view]]]
     close $channel
@@ -59,16 +60,41 @@ proc partition_latency {master} {
 # Balancing at the slow corner left u_hash 112 ps behind the top's
 # registers at the fast corner, and hold repair then strung 3,500 buffers
 # into the render streams, which overflowed the north channel.
-proc balance_arrival {pin_name} {
+#
+# The pad buffers that balance the tree are small cells with almost no wire,
+# whose delay at the slow corner is about twice that at the fast one. The
+# repeated trunks carry 80 um of wire a stage and grow only by about half.
+# Balanced at the fast corner alone, a tap with twelve pads came 110 ps after
+# an unpadded one at the slow corner (run 17: 93 ps of register skew at the
+# slow corner, setup and port skew missed there). So every balance below
+# weighs both corners and stops where the worse corner's error is least.
+proc corner_arrival {pin_name corner} {
     sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     set clock [expr {[dict exists $times clk] ? "clk" : [lindex [dict keys $times] 0]}]
-    return [sta::time_sta_ui [dict get $times $clock fast]]
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
-proc register_arrival {} {
-    return [mean_clock_arrival clk fast]
+proc balance_arrival {pin_name} {
+    return [corner_arrival $pin_name fast]
+}
+
+proc register_arrival {{corner fast}} {
+    return [mean_clock_arrival clk $corner]
+}
+
+# The error of a pair of arrivals {fast slow} against a pair of targets:
+# the larger of the two corners' distances
+proc balance_error {arrivals targets} {
+    return [expr {max(abs([lindex $arrivals 0] - [lindex $targets 0]),
+                      abs([lindex $arrivals 1] - [lindex $targets 1]))}]
+}
+
+# Whether one more pad of delay {fast slow} brings arrivals closer to targets
+proc pad_helps {arrivals targets pad} {
+    set next [list [expr {[lindex $arrivals 0] + [lindex $pad 0]}] [expr {[lindex $arrivals 1] + [lindex $pad 1]}]]
+    return [expr {[balance_error $next $targets] < [balance_error $arrivals $targets] - 0.5}]
 }
 
 # Collect register clock pins below a clock net
@@ -100,28 +126,51 @@ proc tree_sinks {net limit} {
     return [lrange $sinks 0 [expr {$limit - 1}]]
 }
 
+# Mean arrival {fast slow} of the registers below a tap
 proc tap_arrival {tap} {
     set block [ord::get_db_block]
     set net [[[$block findInst $tap] findITerm Y] getNet]
-    set times [lmap pin [tree_sinks $net 40] {balance_arrival $pin}]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set sinks [tree_sinks $net 40]
+    set result {}
+    foreach corner {fast slow} {
+        set times [lmap pin $sinks {corner_arrival $pin $corner}]
+        lappend result [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $result
 }
 
 # Balance the clock taps
 # Taps far along the channels come later, so the others get pad buffers
-# ahead of their tap buffer until every tap's registers arrive together.
+# ahead of their tap buffer. The targets are the latest tap's arrivals at
+# each corner, and a tap takes pads while one more brings the worse corner
+# closer. The first pad measures a pad's delay at both corners.
 estimate_parasitics -placement
-set tap_targets [dict create clk 0.0 ring 0.0]
+set tap_targets [dict create clk {0.0 0.0} ring {0.0 0.0}]
 foreach entry $::clock_taps {
     lassign $entry tap sinks clock
-    dict set tap_targets $clock [expr {max([dict get $tap_targets $clock], [tap_arrival $tap])}]
+    lassign [tap_arrival $tap] fast slow
+    lassign [dict get $tap_targets $clock] target_fast target_slow
+    dict set tap_targets $clock [list [expr {max($target_fast, $fast)}] [expr {max($target_slow, $slow)}]]
+}
+dict for {clock targets} $tap_targets {
+    utl::info FLW 956 [format "%s taps: latest registers at %.1f ps (fast) and %.1f ps (slow)" $clock {*}$targets]
 }
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]]
+set pad_delay {}
 foreach entry $::clock_taps {
     lassign $entry tap sinks clock
+    set targets [dict get $tap_targets $clock]
     set local $tap
     set pads 0
-    while {[tap_arrival $tap] < [dict get $tap_targets $clock] - 8.0 && $pads < 30} {
+    set arrivals [tap_arrival $tap]
+    while {$pads < 30} {
+        if {[llength $pad_delay]} {
+            if {![pad_helps $arrivals $targets $pad_delay]} {
+                break
+            }
+        } elseif {[lindex $arrivals 0] >= [lindex $targets 0] - 8.0 || [lindex $arrivals 1] >= [lindex $targets 1] - 8.0} {
+            break
+        }
         set pad_input [[$block findInst $local] findITerm A]
         lassign [centre [$pad_input getBBox]] x y
         insert_buffer -buffer_cell [$pad_master getName] -net [$pad_input getNet] \
@@ -130,10 +179,16 @@ foreach entry $::clock_taps {
         set local [[[$pad_input getNet] getFirstOutput] getInst]
         set local [$local getName]
         estimate_parasitics -placement
+        set before $arrivals
+        set arrivals [tap_arrival $tap]
+        if {![llength $pad_delay]} {
+            set pad_delay [list [expr {[lindex $arrivals 0] - [lindex $before 0]}] [expr {[lindex $arrivals 1] - [lindex $before 1]}]]
+            utl::info FLW 957 [format "A pad buffer adds %.1f ps (fast) and %.1f ps (slow)" {*}$pad_delay]
+        }
         incr pads
     }
-    utl::info FLW 955 [format "%s: registers at %.1f ps (fast) after %d pad buffers, %d sinks" \
-        $tap [tap_arrival $tap] $pads [lindex $entry 1]]
+    utl::info FLW 955 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow) after %d pad buffers, %d sinks" \
+        $tap {*}$arrivals $pads [lindex $entry 1]]
 }
 
 # Find the clock port and the tree's root buffers
@@ -153,9 +208,12 @@ utl::info FLW 964 "Tree roots on [$port_net getName]: [lmap root $roots {$root g
 
 # Build the partition branch
 # It leaves the clock port on a buffer of its own, runs down the west channel
-# and along the south channel to a point below u_hash, and splits there to
-# the west and east pairs of lanes. Each partition pin gets a buffer just
-# south of it.
+# and along the south channel to a point below u_hash, and on east to
+# between the eastern lanes. Each partition pin gets a buffer just south of it, fed from
+# the branch repeater nearest to it. Run 18 fed the west pair of lanes from
+# a leg that came back west from below u_hash, three repeaters more than the
+# trunk that passes below them, and those lanes' pins were the latest at the
+# fast corner (31 ps after due) with no pad left to take away.
 lassign [centre [$port getBBox]] port_x port_y
 set partition_pins {}
 set south 1e9
@@ -165,24 +223,42 @@ foreach entry $::partition_clock_pins {
     set south [expr {min($south, double([[$inst getBBox] yMin]) / $dbu)}]
 }
 set channel_y [expr {$south / 2.0}]
-set lanes [lsort -real -index 1 [lmap {name point} $partition_pins {
-    if {![string match *lane* $name]} continue
-    list $name [lindex $point 0]
-}]]
 set hash_name [lindex [lsearch -inline -glob [dict keys $partition_pins] *hash*] 0]
 set middle_x [lindex [dict get $partition_pins $hash_name] 0]
+set east [lmap {name point} $partition_pins {
+    if {[lindex $point 0] <= $middle_x} continue
+    lindex $point 0
+}]
+set east_x [expr {[tcl::mathop::+ {*}$east] / [llength $east]}]
 
 set root_net [clock_buffer clk_partitions_root $branch_master [list [expr {$port_x + 1.5}] $port_y] $port_net]
 set middle_net [clock_wire clk_partitions_trunk $branch_master $root_net \
     [list [expr {$port_x + 3.0}] $port_y] [list $middle_x $channel_y]]
-set feeds [dict create $hash_name $middle_net]
-foreach {side pair} [list west [lrange $lanes 0 1] east [lrange $lanes 2 3]] {
-    set side_x [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2.0}]
-    set side_net [clock_wire clk_partitions_$side $branch_master $middle_net \
-        [list $middle_x $channel_y] [list $side_x $channel_y]]
-    foreach lane $pair {
-        dict set feeds [lindex $lane 0] $side_net
+clock_wire clk_partitions_east $branch_master $middle_net [list $middle_x $channel_y] [list $east_x $channel_y]
+
+# Feed each partition from the branch repeater nearest to its pin
+set repeaters {}
+foreach inst [$block getInsts] {
+    if {[string match clk_partitions_* [$inst getName]] && [$inst getName] ne "clk_partitions_root"} {
+        lassign [centre [$inst getBBox]] x y
+        lappend repeaters [list [[$inst findITerm Y] getNet] $x $y]
     }
+}
+set feeds [dict create]
+dict for {name point} $partition_pins {
+    lassign $point pin_x pin_y
+    set best ""
+    set distance 1e9
+    foreach repeater $repeaters {
+        lassign $repeater net x y
+        set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$here < $distance} {
+            set best $net
+            set distance $here
+        }
+    }
+    dict set feeds $name $best
+    utl::info FLW 969 [format "%s: fed from %s, %.1f um from its pin" $name [$best getName] $distance]
 }
 set locals {}
 dict for {name point} $partition_pins {
@@ -196,46 +272,67 @@ estimate_parasitics -placement
 
 # Balance the partitions against the top's registers
 # Each partition pin must lead the top's mean register arrival by the
-# insertion delay that its view carries. Delay goes where it is short:
-# buffers ahead of the tree's roots delay the top's registers, and buffers
-# ahead of a partition's own buffer delay that partition. A placed view has
-# no tree, and its arcs count from its pin, so its pin is balanced to the
-# top's registers. Its partition's own tree is still reported, because the
-# routed view will ask for that lead.
+# insertion delay that its view carries at that corner. Delay goes where it
+# is short: buffers ahead of the tree's roots delay the top's registers, and
+# buffers ahead of a partition's own buffer delay that partition. Both weigh
+# the fast and the slow corner as the taps do. A placed view has no tree,
+# and its arcs count from its pin, so its pin is balanced to the top's
+# registers. Its partition's own tree is still reported, because the routed
+# view will ask for that lead.
 set latencies {}
 set trees {}
 foreach name [dict keys $partition_pins] {
-    lassign [partition_latency [[[$block findInst $name] getMaster] getName]] latency source
-    dict set trees $name $latency
+    set master [[[$block findInst $name] getMaster] getName]
+    set lead {}
+    set tree {}
+    foreach corner {fast slow} {
+        lassign [partition_latency $master $corner] latency source
+        lappend tree $latency
+        lappend lead [expr {$source eq "view" ? $latency : 0.0}]
+    }
+    dict set trees $name $tree
+    dict set latencies $name $lead
     if {$source eq "view"} {
-        dict set latencies $name $latency
-        utl::info FLW 965 [format "%s: insertion delay %.1f ps from its view" $name $latency]
+        utl::info FLW 965 [format "%s: insertion delay %.1f ps (fast) and %.1f ps (slow) from its views" $name {*}$tree]
     } else {
-        dict set latencies $name 0.0
         utl::info FLW 965 [format "%s: placed view without a tree, so its pin is balanced to the top's registers (its tree is %.1f ps by its %s)" \
-            $name $latency $source]
+            $name [lindex $tree 1] $source]
     }
 }
 
-proc pin_arrival {name} {
-    return [balance_arrival $name/clk]
+proc pin_arrival {name {corner fast}} {
+    return [corner_arrival $name/clk $corner]
 }
 
+# When a partition's registers are due, {fast slow}
 proc partition_due {name} {
     upvar latencies latencies
-    return [expr {[pin_arrival $name] + [dict get $latencies $name]}]
+    lassign [dict get $latencies $name] fast slow
+    return [list [expr {[pin_arrival $name fast] + $fast}] [expr {[pin_arrival $name slow] + $slow}]]
+}
+
+proc registers_due {} {
+    return [list [register_arrival fast] [register_arrival slow]]
 }
 
 set tolerance 8.0
-set target [register_arrival]
+set latest {0.0 0.0}
 foreach name [dict keys $partition_pins] {
-    set target [expr {max($target, [partition_due $name])}]
+    lassign [partition_due $name] fast slow
+    set latest [list [expr {max([lindex $latest 0], $fast)}] [expr {max([lindex $latest 1], $slow)}]]
 }
-utl::info FLW 966 [format "Top registers at %.1f ps (fast), partition registers due at %.1f ps" [register_arrival] $target]
+utl::info FLW 966 [format "Top registers at %.1f ps (fast) and %.1f ps (slow), latest partition registers due at %.1f and %.1f ps" \
+    {*}[registers_due] {*}$latest]
 
+# A pad's delay, if the taps took none
+if {![llength $pad_delay]} {
+    set pad_delay {17.0 33.0}
+}
 set pads 0
 set pad_input [lmap root $roots {$root findITerm A}]
-while {[register_arrival] < $target - $tolerance && $pads < 60} {
+set arrivals [registers_due]
+while {$pads < 60 && [lindex $arrivals 0] < [lindex $latest 0] - $tolerance
+       && [pad_helps $arrivals $latest $pad_delay]} {
     lassign [centre [[lindex $pad_input 0] getBBox]] x y
     set pin_names [lmap iterm $pad_input {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell [$pad_master getName] -net [[lindex $pad_input 0] getNet] \
@@ -244,15 +341,18 @@ while {[register_arrival] < $target - $tolerance && $pads < 60} {
     set pad [[[[lindex $pad_input 0] getNet] getFirstOutput] getInst]
     set pad_input [list [$pad findITerm A]]
     estimate_parasitics -placement
+    set arrivals [registers_due]
     incr pads
 }
-utl::info FLW 967 [format "Added %d buffers ahead of the register tree, which now arrives at %.1f ps" $pads [register_arrival]]
-set target [register_arrival]
+utl::info FLW 967 [format "Added %d buffers ahead of the register tree, which now arrives at %.1f ps (fast) and %.1f ps (slow)" \
+    $pads {*}$arrivals]
+set target $arrivals
 
 dict for {name local} $locals {
     set pads 0
     set pad_input [[$block findInst $local] findITerm A]
-    while {[partition_due $name] < $target - $tolerance && $pads < 60} {
+    set due [partition_due $name]
+    while {$pads < 60 && [pad_helps $due $target $pad_delay]} {
         lassign [centre [$pad_input getBBox]] x y
         insert_buffer -buffer_cell [$pad_master getName] -net [$pad_input getNet] \
             -load_pins [get_pins $local/A] -location [list $x $y] \
@@ -261,10 +361,11 @@ dict for {name local} $locals {
         set local [$pad getName]
         set pad_input [$pad findITerm A]
         estimate_parasitics -placement
+        set due [partition_due $name]
         incr pads
     }
-    utl::info FLW 968 [format "%s: pin at %.1f ps after %d pad buffers, registers due at %.1f ps" \
-        $name [pin_arrival $name] $pads [partition_due $name]]
+    utl::info FLW 968 [format "%s: pin at %.1f ps (fast) after %d pad buffers, registers due at %.1f ps (fast) and %.1f ps (slow)" \
+        $name [pin_arrival $name] $pads {*}$due]
 }
 
 # Legalize the branch
@@ -287,8 +388,11 @@ set late [mean_clock_arrival clk slow]
 set output [open $::env(REPORTS_DIR)/4_partition_clocks.txt w]
 puts $output [format "top registers, slow %.1f ps, fast %.1f ps" $late $early]
 dict for {name latency} $latencies {
-    puts $output [format "%s pin %.1f ps at the fast corner, lead %.1f ps, own tree %.1f ps" $name \
-        [pin_arrival $name] $latency [dict get $trees $name]]
+    foreach corner {fast slow} index {0 1} {
+        puts $output [format "%s pin %.1f ps at the %s corner, lead %.1f ps, own tree %.1f ps, registers due %.1f ps" \
+            $name [pin_arrival $name $corner] $corner [lindex $latency $index] [lindex [dict get $trees $name] $index] \
+            [expr {[pin_arrival $name $corner] + [lindex $latency $index]}]]
+    }
 }
 close $output
 puts [exec cat $::env(REPORTS_DIR)/4_partition_clocks.txt]

@@ -1,10 +1,24 @@
 # Top routed ECO, repair
+# The ECO runs in two rounds, each on parasitics extracted from the routed
+# layout before it. ECO_ROUND design repairs slew and strengthens far
+# drivers; ECO_ROUND timing then repairs hold and setup. In one round, the
+# slew repair of run 18 put a wire buffer behind u_composer.dsi_data[48]:
+# the register's output net kept its extracted load of 15 fF in the timing
+# engine, though it now drove only the buffer, so hold repair saw the scan
+# hop into u_composer.g_lane[3] at +20.8 ps at FF, and the extracted
+# layout after the ECO read -2.9 ps. ECO_INPUT names the routed database,
+# ECO_SPEF its parasitics and ECO_OUTPUT the database to write.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set round $::env(ECO_ROUND)
+if {$round ni {design timing}} {
+    utl::error FLW 987 "ECO_ROUND is $round, not design or timing"
+}
 
 # Read the extracted parasitics and the constraints on them
 # The port budgets count from the register closest to the mean clock
@@ -14,12 +28,12 @@ set block [ord::get_db_block]
 # of hold at FF against sign-off's register. The SDC sets port loads, so the
 # parasitics are read once more after it.
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 set_propagated_clock [all_clocks]
 
@@ -31,7 +45,7 @@ proc report_slack {label} {
             [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
     }
 }
-report_slack "Before the ECO"
+report_slack "Before the ECO's $round round"
 
 # Note every cell as it stands
 set before [dict create]
@@ -39,8 +53,64 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, hold and setup on the extracted wires
-# On the extracted layout, the hold of the paths from the lanes' read data
+# Mend the hold misses that the repair leaves
+# In the trial of the two rounds on run 18, repair_timing -hold ended at
+# +5.0 ps while u_lane0/in_valid stood at -6.8 ps at FF, and it added no
+# buffer there. Each endpoint still short of the margin at either corner
+# gets buffers right ahead of its pin, one at a time, up to a limit, as
+# long as its setup slack at the slow corner keeps twice a buffer's delay.
+proc endpoint_slack {pin check corner} {
+    set paths [find_timing_paths -to [get_pins $pin] -path_delay $check -corner $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+proc mend_hold {margin limit} {
+    set block [ord::get_db_block]
+    set buffer BUFx2_ASAP7_75t_R
+    set ends {}
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                -group_path_count 10000 -endpoint_path_count 1] {
+            lappend ends [get_full_name [$path pin]]
+        }
+    }
+    set ends [lsort -unique $ends]
+    utl::info FLW 989 "[llength $ends] endpoints short of $margin ps of hold after the repair"
+    set added 0
+    foreach end $ends {
+        for {set count 0} {$count < $limit} {incr count} {
+            set hold [expr {min([endpoint_slack $end min fast], [endpoint_slack $end min slow])}]
+            set setup [endpoint_slack $end max slow]
+            if {$hold >= $margin} {
+                break
+            }
+            if {$setup < 40.0} {
+                utl::warn FLW 990 [format "%s: hold %.1f ps, but setup %.1f ps leaves no room for a buffer" $end $hold $setup]
+                break
+            }
+            set pin [get_pins $end]
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [centre [$iterm getBBox]] x y
+            set name hold_mend_$added
+            insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list $x $y] -buffer_name $name -net_name $name
+            incr added
+        }
+        utl::info FLW 991 [format "%s: hold %.1f ps (fast) and %.1f ps (slow), setup %.1f ps, after %d buffers" $end \
+            [endpoint_slack $end min fast] [endpoint_slack $end min slow] [endpoint_slack $end max slow] $count]
+    }
+}
+
+proc centre {box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Repair slew (design round), or hold and setup (timing round), on the
+# extracted wires. On the extracted layout, the hold of the paths from the lanes' read data
 # to the composer's answer queues fell to -31 ps at the slow corner, against
 # +0.6 ps at global route. Hold gets 5 ps of margin and slew 25%, because
 # sign-off extracts again (at 10%, 11 pin stage outputs stayed up to 4% over
@@ -49,53 +119,56 @@ source $::env(TOP_FLOW_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 25 -verbose
+if {$round eq "design"} {
+    repair_design -slew_margin 25 -verbose
 
-# Strengthen the output port buffers that stand far from their pins
-# The resizer leaves port nets alone, and two status buffers 140 um from
-# their pins kept 0.34 ns of slew at SS.
-set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    if {![string match output* [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set port [lindex [$output getBTerms] 0]
-    if {$port eq ""} {
-        continue
-    }
-    set pin [[$port getBBox] ll]
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])) / double($dbu)}]
-    if {$distance > 40.0} {
-        $inst swapMaster $strong
-        utl::info FLW 983 [format "%s: %.0f um from %s, now BUFx6f" [$inst getName] $distance [$port getName]]
-    }
-}
-
-# Strengthen the wire buffers that drive far loads the same way
-# Sign-off's extraction put 0.3202 ns of slew on the far end of an 81 um
-# BUFx2 wire in run 16, which the ECO's own extraction kept under 0.24 ns.
-foreach inst [$block getInsts] {
-    if {![string match wire* [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    set distance 0.0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set distance [expr {max($distance, (abs($x - $load_x) + abs($y - $load_y)) / double($dbu))}]
+    # Strengthen the output port buffers that stand far from their pins
+    # The resizer leaves port nets alone, and two status buffers 140 um from
+    # their pins kept 0.34 ns of slew at SS.
+    set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    foreach inst [$block getInsts] {
+        if {![string match output* [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set port [lindex [$output getBTerms] 0]
+        if {$port eq ""} {
+            continue
+        }
+        set pin [[$port getBBox] ll]
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])) / double($dbu)}]
+        if {$distance > 40.0} {
+            $inst swapMaster $strong
+            utl::info FLW 983 [format "%s: %.0f um from %s, now BUFx6f" [$inst getName] $distance [$port getName]]
         }
     }
-    if {$distance > 40.0} {
-        $inst swapMaster $strong
-        utl::info FLW 988 [format "%s: load %.0f um away, now BUFx6f" [$inst getName] $distance]
+
+    # Strengthen the wire buffers that drive far loads the same way
+    # Sign-off's extraction put 0.3202 ns of slew on the far end of an 81 um
+    # BUFx2 wire in run 16, which the ECO's own extraction kept under 0.24 ns.
+    foreach inst [$block getInsts] {
+        if {![string match wire* [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance 0.0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set distance [expr {max($distance, (abs($x - $load_x) + abs($y - $load_y)) / double($dbu))}]
+            }
+        }
+        if {$distance > 40.0} {
+            $inst swapMaster $strong
+            utl::info FLW 988 [format "%s: load %.0f um away, now BUFx6f" [$inst getName] $distance]
+        }
     }
+} else {
+    repair_timing -hold -hold_margin 5 -verbose
+    repair_timing -setup -setup_margin 3 -verbose
+    mend_hold 5.0 4
 }
-repair_timing -hold -hold_margin 5 -verbose
-repair_timing -setup -setup_margin 3 -verbose
 
 # Legalize the new and resized cells only
 set changed {}
@@ -131,7 +204,7 @@ foreach inst $changed {
 }
 
 # Reroute the nets that the router left with a marker as well
-set markers [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [open $::env(REPORTS_DIR)/[expr {$round eq "design" ? "5_route_drc.rpt" : "5_4_eco_design_drc.rpt"}]]
 foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
     if {[string match net:* $name]} {
         continue
@@ -169,7 +242,7 @@ foreach net_name {VDD VSS} {
 }
 for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt -verbose 1} message]
     set output [utl::redirectStringEnd]
     puts -nonewline $output
     if {!$failed} {
@@ -235,5 +308,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 982 "Placement violations [check_placement -verbose]"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc

@@ -119,12 +119,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
 	touch $@
 
 # Routed ECO
-# The first session extracts the routed layout, and the second repairs slew,
-# hold and setup on those parasitics, legalizes the changed cells only and
-# reroutes their nets.
+# Two rounds, each of an extraction of the routed layout and a session that
+# repairs on those parasitics, legalizes the changed cells only and reroutes
+# their nets: slew first, then hold and setup on the layout that the slew
+# repair left.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_design \
+		ECO_ROUND=design ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef ECO_OUTPUT=5_5_eco_design.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+		ECO_INPUT=5_5_eco_design.odb ECO_SPEF=5_6_eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_timing \
+		ECO_ROUND=timing ECO_INPUT=5_5_eco_design.odb ECO_SPEF=5_6_eco.spef ECO_OUTPUT=5_route.odb
 	touch $@
 
 # Final database, extraction, GDS and picture
