@@ -11,9 +11,7 @@ estimate_parasitics -placement
 
 # Read a partition's insertion delay
 # A view written from a routed partition carries its tree in the clock tree
-# path of its clk pin, and the session that wrote it records the registers'
-# mean arrival beside it (NAME_CORNER.latency), which is what the partition
-# pin must lead by. A placed view has no tree there (several ns of
+# path of its clk pin. A placed view has no tree there (several ns of
 # unbuffered net instead), so the mean register arrival from the partition's
 # own clock tree log stands in, or while that is being rewritten, the target
 # of the partitions' tree settings.
@@ -35,18 +33,6 @@ proc partition_latency {master {corner fast}} {
     if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $pin -> early]
         && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $pin -> late]
         && $early > 50.0 && $late < 600.0} {
-        # The mean register arrival that the view session recorded beside
-        # the view, or the midpoint of the view's earliest and latest
-        # register where there is no record
-        set record [file rootname $view].latency
-        if {[file exists $record]} {
-            set text [string trim [read [set channel [open $record]]]]
-            close $channel
-            if {![string is double -strict $text]} {
-                utl::error FLW 962 "$record holds no insertion delay: $text"
-            }
-            return [list $text view]
-        }
         return [list [expr {($early + $late) / 2.0}] view]
     }
     set log [file dirname [file dirname $view]]/logs/asap7/$master/base/4_1_cts.log
@@ -361,74 +347,6 @@ while {$pads < 60 && [lindex $arrivals 0] < [lindex $latest 0] - $tolerance
 utl::info FLW 967 [format "Added %d buffers ahead of the register tree, which now arrives at %.1f ps (fast) and %.1f ps (slow)" \
     $pads {*}$arrivals]
 set target $arrivals
-
-# The least error that pads can leave, and how many pads that takes
-proc best_padding {due target pad} {
-    set best [list [balance_error $due $target] 0]
-    for {set count 1} {$count <= 30} {incr count} {
-        set padded [list [expr {[lindex $due 0] + $count * [lindex $pad 0]}] \
-                         [expr {[lindex $due 1] + $count * [lindex $pad 1]}]]
-        set error [balance_error $padded $target]
-        if {$error < [lindex $best 0]} {
-            set best [list $error $count]
-        }
-    }
-    return $best
-}
-
-# Choose each partition's feed among the three branch repeaters nearest to
-# its pin
-# A pad moves a pin by 18 ps at the fast corner and 35 ps at the slow one,
-# too coarse a step on its own: in run 19 a lane's pin could come no closer
-# than 28 ps at one corner or the other. A repeater one stage up or down the
-# branch moves both corners by another ratio, so the feed whose best padding
-# leaves the least error is taken.
-dict for {name local} $locals {
-    set pin_input [[$block findInst $local] findITerm A]
-    lassign [dict get $partition_pins $name] pin_x pin_y
-    set ranked [lsort -real -index 0 [lmap repeater $repeaters {
-        lassign $repeater net x y
-        list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net
-    }]]
-    set choice ""
-    foreach candidate [lrange $ranked 0 2] {
-        set net [lindex $candidate 1]
-        $pin_input disconnect
-        $pin_input connect $net
-        estimate_parasitics -placement
-        set due [partition_due $name]
-        lassign [best_padding $due $target $pad_delay] error count
-        utl::info FLW 972 [format "%s: fed from %s, due at %.1f ps (fast) and %.1f ps (slow), %d pads would leave %.1f ps" \
-            $name [$net getName] {*}$due $count $error]
-        if {$choice eq "" || $error < [lindex $choice 0] - 0.5} {
-            set choice [list $error $net]
-        }
-    }
-    $pin_input disconnect
-    $pin_input connect [lindex $choice 1]
-    estimate_parasitics -placement
-    utl::info FLW 973 "$name: fed from [[lindex $choice 1] getName]"
-}
-
-# Remove branch repeaters that are left driving nothing
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match clk_partitions_* [$inst getName]]} {
-            continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-            utl::info FLW 974 "[$inst getName] drives nothing, removed"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-            set removed 1
-            break
-        }
-    }
-}
-estimate_parasitics -placement
 
 dict for {name local} $locals {
     set pads 0
