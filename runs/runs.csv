@@ -38,3 +38,9 @@ top-16,75d976c,psr_top,global route after repair (1.088 um M7 straps; six-column
 top-16,75d976c,psr_top,sign-off after the routed ECO (DRC M7.W.2),-0.4,-0.4,-8.2,0,82,,,top_routing.rst
 top-17,9375aa7,psr_top,global route after repair,2.1,0,0.1,0,,,,top_routing.rst
 top-17,9375aa7,psr_top,sign-off after the routed ECO,-25.0,-43.4,-10.9,0,0,2421,,top_routing.rst
+top-18,uncommitted,psr_top,global route after repair (5d0c27f's balance at both corners without its nearest feed and two-round ECO),1.0,0,0.0,0,,,,top_routing.rst
+top-18,uncommitted,psr_top,sign-off after the one-round routed ECO (a slew buffer left a stale load),4.8,0,-2.9,0,0,2337,,top_routing.rst
+top-19,5d0c27f,psr_top,global route after repair,0.9,0,0.1,0,,,,top_routing.rst
+top-19,5d0c27f,psr_top,sign-off after the two-round routed ECO,15.4,0,3.3,0,0,2312,,top_routing.rst
+top-20,962d836,psr_top,global route after repair,2.0,0,-1.3,0,,,,top_routing.rst
+top-20,962d836,psr_top,final report after the two-round routed ECO (flow reverted in 16a091c),5.1,0,3.2,0,0,,,top_routing.rst

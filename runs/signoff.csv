@@ -26,16 +26,16 @@ psr_lane,synth_cells,19090
 psr_lane,timed_endpoints,19942
 psr_lane,wire_length_um,170145
 psr_top,bench_frame_cycles,8120
-psr_top,cell_area_um2,2420.79
+psr_top,cell_area_um2,2312.49
 psr_top,core_area_um2,78550
 psr_top,die_area_um2,79840.1
 psr_top,excepted_endpoints,2530
 psr_top,exceptions,18
-psr_top,hold_slack_ns,-0.010946
+psr_top,hold_slack_ns,0.003348
 psr_top,max_delays_ns,24.943
 psr_top,period_ns,0.943
-psr_top,power_mw,113.425
-psr_top,setup_slack_ns,-0.024961
+psr_top,power_mw,113.223
+psr_top,setup_slack_ns,0.015434
 psr_top,synth_cells,11567
 psr_top,timed_endpoints,14360
-psr_top,wire_length_um,243700
+psr_top,wire_length_um,240347

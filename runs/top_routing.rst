@@ -649,6 +649,129 @@ alone took func hold from -68.8 to -45.7 ps at SS and from -36.7 to
 Every path across a partition boundary meets flat timing in run 17. The
 two misses lie inside the top and are the same as in its own sign-off.
 
+The clock at both corners and the ECO in two rounds (runs 18 to 20)
+------------------------------------------------------------------
+
+Run 17's three timing misses came from the clock. The taps had been
+balanced at the fast corner alone. A pad buffer is a small cell with almost
+no wire, and its delay doubles from FF to SS (18.0 ps to 34.7 ps, measured
+by the tree hook), while a trunk repeater drives 80 um of wire and grows by
+about half (the vertical_4 trunk: 34 to 50 ps a stage). The taps that took
+ten or twelve pads at FF then came up to 110 ps after the unpadded
+vertical_4 tap at SS. That tap clocks the dsi_data registers, hence the
+setup miss into them, the port skew and the 93.4 ps of register skew.
+
+Run 18 balances every tap at both corners: the targets are the latest
+tap's arrivals at FF and at SS, and a tap takes pads while one more lowers
+the larger of its two errors. The partition pins are balanced against the
+top's registers the same way, each against its view's insertion delay at
+both corners. The tree needed 2,161 hold buffers instead of 3,436. Sign-off
+of run 18: setup +4.8 ps at SS, port skew 34.8 ps, register skew 64.9 ps,
+and one miss left, the shift hop into u_composer.g_lane[3] at -2.9 ps (FF).
+
+That hop was a fault of the routed ECO. Its slew repair put a wire buffer
+behind u_composer.dsi_data[48]. The register's output net kept its
+extracted load of 15 fF in the timing engine, though it now drove only the
+buffer, so the hold repair in the same session saw the hop at +20.8 ps; the
+extracted layout after the ECO read -2.9 ps. The ECO now runs in two rounds,
+each on a fresh extraction of the routed layout: slew and far drivers
+first, then hold and setup. A trial of the two rounds on run 18's routed
+layout then left u_lane0/in_valid at -6.8 ps (FF): repair_timing -hold
+ended at +5.0 ps by its own count and added no buffer there. The timing
+round therefore ends with a scripted mend: every endpoint still short of
+5 ps of hold at either corner gets buffers right ahead of its pin, one at a
+time, while its setup slack at SS keeps 40 ps.
+
+Run 19 also feeds each partition pin from the branch repeater nearest to
+it. The west lanes had been fed from a leg that came back from below
+u_hash, three repeaters behind the trunk that passes under them, and their
+pins were the latest at FF (+30.5 and +30.9 ps after due, with no pad to
+take away). Sign-off of run 19 met setup (+15.4 ps at SS) and hold (+3.3 ps
+at FF) in both modes at every corner, port skew 31.3 ps, register skew
+57.6 ps; the timing round's mend found no endpoint short. Its partition
+pins came within 12 ps of due at both corners in the west, but lane 2 was
+33.8 ps late at FF, where one pad more or less moves a pin by 18 ps at FF
+and 35 ps at SS.
+
+.. list-table:: Top clock, runs 17 to 19 (``make check-targets-psr_top``)
+   :header-rows: 1
+
+   * - Run
+     - Register skew, worst corner
+     - Partition pins, worst distance from due
+     - Hold buffers (tree, global route, ECO)
+     - Sign-off setup / hold
+   * - 17
+     - 93.4 ps (SS)
+     - 74.8 ps early (SS)
+     - 3,436, 107, 196
+     - -25.0 / -10.9 ps
+   * - 18
+     - 64.9 ps (FF)
+     - 31.5 ps (u_hash early, SS)
+     - 2,161, 103, 369
+     - +4.8 / -2.9 ps
+   * - 19
+     - 57.6 ps (FF)
+     - 33.8 ps (u_lane2 late, FF)
+     - 2,002, 21, 255
+     - +15.4 / +3.3 ps
+
+Run 20 tried to bring the pins within the 25 ps of the clock target
+(``scripts/clock_report.py``). Its view sessions recorded each partition's
+mean register arrival from the first buffer under the partition's own
+functional constraints, which the clock report checks (lane 197.8 ps at SS
+and 136.5 ps at FF, where the views' clock tree path gives a midpoint of
+179.2 and 132.9 ps), and each pin was fed from whichever of its three
+nearest branch repeaters left the least error after padding. The tree hook
+then put every pin within 26 ps of due, but after routing the pins came 8
+to 17 ps earlier at both corners than its placement estimate, and they
+stood up to 35.3 ps early at SS (u_lane2). The ECO's timing round needed
+466 hold buffers, and the flow's final setup kept 5.1 ps. The flow returned
+to run 19's branch (commit 16a091c), which met every timing item of sign-off.
+The partition pin target stays missed after these three attempts, with run
+19's 33.8 ps as its figure. Its cause is the mix of delays: the top's
+register tree is about half pad buffers, whose delay doubles from FF to
+SS, while a partition's pin sits behind trunk repeaters with wire, and the
+partition's own tree grows by only 1.45 times, so no count of whole pads
+puts a far pin within 25 ps at both corners; the placement estimate of the
+branch's wires adds 8 to 17 ps of its own.
+
+Sign-off of run 19 (flow at 5d0c27f, ``signoff run signoff/psr_top.toml
+--record``), excerpt::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  lvs          6 of 7 items passed
+           fail wells: 1602 n-wells reach no tap (fill every row) [open: tool: ...]
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN psr_top (not signed off): 30 passed; open: lvs; not applicable: frozen, antenna, record
+
+Setup is +15.4 ps at SS and hold +3.3 ps at FF (+5.5 ps at SS), the same
+in both modes; port skew 31.3 ps against 47.15 ps; 15,641 placed cells;
+1.64% IR drop; 113.2 mW. Flat timing of run 19 (``make flat-timing``, one
+stitched SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - +15.4 ps
+     - +11.3 ps
+   * - func, FF
+     - +268.6 ps
+     - +5.1 ps
+   * - shift, SS
+     - +8,958.7 ps
+     - +14.7 ps
+   * - shift, FF
+     - +9,386.1 ps
+     - +5.1 ps
+
 make signoff
 ------------
 

@@ -14,10 +14,12 @@ psr_top.
 
 **Status: the partitions are signed off, the top is not.** psr_lane and
 psr_hash reach `SIGNOFF PASS`. psr_top is routed at 943 ps with no DRC
-violation and its GDS holds the partitions' GDS, but its sign-off run is
-`SIGNOFF OPEN`, with the misses listed in signoff/pending and under Open
-below. The figures come from the runs named in runs/runs.csv and
-runs/signoff.csv.
+violation, meets setup and hold in both modes at every corner and its GDS
+holds the partitions' GDS, but its sign-off run is `SIGNOFF OPEN` on one
+item, LVS wells, which the command cannot credit at the top (`tool:`, see
+Open). The figures come from the runs named in runs/runs.csv and
+runs/signoff.csv; the top's are from run 19 (flow at commit 5d0c27f, the
+same as at 16a091c).
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
@@ -33,34 +35,26 @@ review or a failing test.
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
 | Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | sign-off runs |
 | Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level | sign-off runs |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top -25.0 / -10.9 ps: missed, see Open | lane-final-2, hash-final-3, top-17 |
-| Flat timing of the whole chip | no miss | every path across a partition boundary meets it; setup -25.0 ps (SS) and hold -10.9 ps (FF) on the two top misses below: missed, see Open | `make flat-timing`, top-17 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.63% (VDD) and 1.64% (VSS) | sign-off runs, top-17 |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | lane-final-2, hash-final-3, top-19 |
+| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, top-19 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | sign-off runs, top-19 |
 | Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL` |
 | Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top` |
 | SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL` |
 | Placed pin order | the pin files | every level matches | `make check-targets-LEVEL` |
 | Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL` |
-| Top clock | partition pins early by the partition's insertion delay | register skew 93.4 ps at SS (at most 80 ps); pins within 23 ps of due at FF, but up to 74.8 ps early at SS: missed, see Open | `make check-targets-psr_top`, top-17 |
+| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, top-19 |
 | Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top` |
 | Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck` |
-| Top cells of its own | about 10,000 | 17,115 placed (10,219 logic cells), about 3,700 of them hold buffers (see Open) | top-17 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 114,922 placed cells (95,501 logic cells), 18 SRAMs, 113.4 mW in the workload | sign-off runs, top-17 |
+| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), about 2,300 of them hold buffers (see Open) | top-19 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | sign-off runs, top-19 |
 
 ## Open
 
-- **Top timing** (pending rows psr_top:slack and psr_top:clocks). Run 17
-  misses setup by 25.0 ps at SS on 4 endpoints, the composer's read
-  pointers of lane 0 into the dsi_data registers, whose taps reach them at
-  753 ps and 577 ps. The same early dsi_data registers put the port skew
-  at 58.5 ps against 47.15 ps, and one shift hop in the composer misses
-  hold by 10.9 ps at FF. A later clock on the dsi_data registers' leaves,
-  set after the tree, and one more hold buffer are the planned fixes.
-  Run 13 met all three, and each later run moved them with its placement.
 - **LVS wells at the top** (pending row psr_top:lvs:wells, `tool:`).
   Sign-off's top run credits no tap inside a hardened partition, so 1,602
   of the partitions' 1,610 n-wells fail there. The item was tried again with
-  signoff 1.6d on the current layout and still fails the same way. Each
+  signoff 1.6d on run 19's layout and still fails the same way. Each
   partition's own run passes wells on the same GDS, and `make
   check-partition-wells` stands in at the top. Every other LVS item passes
   on the merged GDS.
@@ -70,12 +64,19 @@ review or a failing test.
   arc or more, but an output behind several registers can be earlier still
   (a lane's rd_ready at 0.71 at SS). Flat timing, which now reads one
   stitched SPEF with both wires of every boundary net, judges those paths,
-  and every one meets it in run 17.
-- **Top clock against the partitions.** The taps are balanced to the
-  partition pins at FF, where hold is repaired, and there the pins are
-  within 23 ps of due in run 17. The top's trees are deeper than a
-  partition's branch and tree, so at SS the partition pins come up to
-  74.8 ps early, and the top's register skew is 93.4 ps against 80 ps.
+  and every one meets it in run 19.
+- **Top clock against the partitions** (target of the clock check, not a
+  sign-off item). The taps and the partition pins are balanced at FF and
+  SS together, and the top's register skew is at most 57.6 ps (run 19;
+  93.4 ps in run 17). The partition pins come within 33.8 ps of due
+  (u_lane2, late at FF) against the check's 25 ps. Three attempts missed
+  it: balance at both corners (run 18, 31.5 ps), the nearest branch
+  repeater for each pin (run 19, 33.8 ps), and the recorded mean register
+  arrival with a choice of three feeds (run 20, 35.3 ps, reverted). A pad
+  buffer's delay doubles from FF to SS, the partitions' own trees grow by
+  1.45 times, and whole pads cannot put a far pin within 25 ps at both
+  corners; runs/top_routing.rst gives the figures. Sign-off's port skew
+  (31.3 ps against 47.15 ps) and flat timing across every boundary pass.
   `make test-check-targets` therefore fails its good-input case for the
   top's clock, while every bad input fails as it should (19 of 20).
 - **make signoff from an empty build** has not passed end to end. Its run
@@ -85,9 +86,10 @@ review or a failing test.
   flow now writes them from the final layouts (runs/top_routing.rst, make
   signoff). The run has not been repeated since, and the current top was
   rebuilt stage by stage on the partitions of the earlier build.
-- **Top size.** The top has 17,115 standard cells against a plan of about
-  10,000: about 3,700 hold buffers (3,436 after the tree, 107 after global
-  route, 196 in the ECO), the pin stage and the composer's answer queues.
+- **Top size.** The top has 15,641 standard cells against a plan of about
+  10,000: about 2,300 hold buffers (2,002 after the tree, 21 after global
+  route, 255 in the ECO's timing round), the pin stage and the composer's
+  answer queues.
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** At the top, 26 of 30 mutants are caught (19 of
