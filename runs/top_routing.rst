@@ -775,32 +775,55 @@ stitched SPEF):
 make signoff
 ------------
 
-``make signoff`` ran end to end on the build of run 13 and the partitions'
-final layouts at commit c3c8286, so every flow stage found its inputs
-unchanged and only the sign-off runs and the own checks ran. It ended with
-4 of 22 steps failed, each one a miss listed above::
+``make signoff`` ran to its end from an empty build, on a clean clone in a
+folder of its own at four threads a flow. It started at commit bd3cbc8 and
+built both partitions to GDS (79 minutes for the lane, 28 for the hash
+partition) and signed them off, SIGNOFF PASS each. It was stopped twice as
+the top's flow changed and started again on the newer commit, each time in
+the same build, so make reused what it found up to date: at 5d0c27f the
+partitions, and at 16a091c the partitions and the top's synthesis and
+placement from the 5d0c27f pass. The last start, at 16a091c (records of
+8de28b6 pulled before the top's sign-off), ran from the partitions' views
+to the end in 91 minutes, 41 of them for the top from its tree to GDS.
+The top's routed DEF is identical to run 19's, and so are its sign-off
+figures. The summary::
 
-   FAIL  psr_top sign-off          (psr_top: OPEN)
-   FAIL  flat timing
-   FAIL  psr_top targets           (clock: partition pins up to 86.5 ps early at SS)
-   FAIL  targets check fails on bad inputs   (its good-input case for the top's clock)
-   make signoff: 4 steps failed
+   pass  psr_lane to GDS
+         psr_lane: PASS
+   pass  psr_lane sign-off
+         psr_hash: PASS
+   pass  psr_hash sign-off
+   pass  psr_top to GDS
+         psr_top: OPEN
+   FAIL  psr_top sign-off
+   pass  flat timing
+   pass  psr_lane targets
+   pass  psr_lane scan flush
+   pass  psr_hash targets
+   pass  psr_hash scan flush
+   FAIL  psr_top targets
+   pass  psr_top scan flush
+   pass  four-state simulation
+   pass  partition wells at the top
+   FAIL  targets check fails on bad inputs
+   pass  scan flush fails on a broken chain
+   pass  four-state check fails on a fault
+   pass  flat timing fails on a slow chain
+   pass  partition wells check fails on a wrong GDS
+   pass  ECO sites
+   pass  ECO sites check fails on a missing spare
+   make signoff: 3 steps failed
 
-Both partitions' sign-off runs, the scan flush of every level, the
-four-state simulation, the partition wells, the ECO sites and the tests of
-the own checks on bad inputs passed.
+The three failures are the misses listed above: the top's LVS wells item
+(``SIGNOFF OPEN psr_top: 30 passed; open: lvs``, a ``tool:`` row), the
+top's partition pins at 33.8 ps from due against 25 ps, and the same
+figure in the good-input case of the targets check's test (19 of 20).
 
-A first ``make signoff`` from an empty build, on a clean clone of commit
-4ac4afb at four threads, built both partitions to GDS and signed them off
-(SIGNOFF PASS each, 70 minutes for the lane and 25 for the hash partition
-to GDS), and passed their targets and scan flush. The top then overflowed
-at global route (GRT-0232), after 4,558 hold buffers at the tree and 881
-more at global route, against 3,131 and 24 in run 13. The partitions' views
-had come from placement, because ``make views-LEVEL`` chooses its source
-database when make starts, and in an empty build the final database does
-not exist yet. The placed views lack the partitions' clock trees, so every
-arc was about 150 ps early. ``make signoff`` now writes the views in a make
-run of its own once the partition is final. The run was stopped after the
-top's failure, and ``make signoff`` from an empty build has not run again
-since.
-
+An earlier run from an empty build, on a clean clone of commit 4ac4afb,
+built and signed off both partitions, but the top overflowed at global
+route (GRT-0232) after 4,558 hold buffers at the tree and 881 at global
+route. ``make views-LEVEL`` had chosen its source database when make
+started, and in an empty build that was the placed one, whose views lack
+the partitions' clock trees (every arc about 150 ps early). ``make
+signoff`` has written the views in a make run of their own, once the
+partition is final, since commit 454062b.

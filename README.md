@@ -79,13 +79,14 @@ review or a failing test.
   (31.3 ps against 47.15 ps) and flat timing across every boundary pass.
   `make test-check-targets` therefore fails its good-input case for the
   top's clock, while every bad input fails as it should (19 of 20).
-- **make signoff from an empty build** has not passed end to end. Its run
-  on a clean clone of commit 4ac4afb built and signed off both partitions
-  (SIGNOFF PASS), but the top overflowed at global route, because the
-  partitions' views had been written from placement in an empty build. The
-  flow now writes them from the final layouts (runs/top_routing.rst, make
-  signoff). The run has not been repeated since, and the current top was
-  rebuilt stage by stage on the partitions of the earlier build.
+- **make signoff** runs end to end from an empty build and ends with 3
+  of 22 steps failed, each a miss above: the top's LVS wells row, its
+  partition pins at 33.8 ps and the same figure in the targets check's
+  test. Its run on a clean clone built and signed off both partitions at
+  commit bd3cbc8 and was started again twice in the same build as the
+  top's flow changed; the last start, at 16a091c, reused the partitions and
+  the top's placement and rebuilt the top from its tree, with a routed DEF
+  identical to run 19's (runs/top_routing.rst, make signoff).
 - **Top size.** The top has 15,641 standard cells against a plan of about
   10,000: about 2,300 hold buffers (2,002 after the tree, 21 after global
   route, 255 in the ECO's timing round), the pin stage and the composer's
