@@ -227,20 +227,6 @@ view-arcs:
 test-flat-timing:
 	scripts/test_flat_timing.sh $(BUILD) $(BUILD)/flat_timing_test
 
-# Partition wells at the top, which sign-off's top run cannot credit with
-# the partitions' taps, and the same check with the lane's GDS in the hash
-# partition's place
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: check-partition-wells test-partition-wells
-check-partition-wells:
-	$(KLAYOUT_PYTHON) scripts/check_partition_wells.py --build $(BUILD)
-
-test-partition-wells:
-	@$(KLAYOUT_PYTHON) scripts/check_partition_wells.py --build $(BUILD) \
-	    --gds psr_hash=$(BUILD)/psr_lane/results/asap7/psr_lane/base/6_final.gds > $(BUILD)/partition_wells_bad.log 2>&1; \
-	    status=$$?; cat $(BUILD)/partition_wells_bad.log; \
-	    test $$status -ne 0 && grep -q "FAIL  the GDS is the one that run signed off" $(BUILD)/partition_wells_bad.log \
-	    && echo "test-partition-wells: the check fails on the wrong GDS"
 
 -include flow/psr_top/top.mk
 -include scripts/scan.mk

@@ -123,15 +123,6 @@ it to fail.
      - A top netlist with 40 buffers ahead of dsi_valid's register, and a
        hash SPEF that lacks its clock port net, is cut short, uses a name
        outside its name map or is missing (``make test-flat-timing``)
-   * - Partition wells at the top
-     - ``make check-partition-wells``
-     - Sign-off's top run credits no tap inside a hardened partition, so
-       this check stands in: each partition's own run passed wells on the
-       GDS that the top merges, every partition copy in the top's GDS keeps
-       exactly its own n-wells, and the top's failing wells are no more
-       than those inside the partitions.
-     - The lane's GDS in the hash partition's place
-       (``make test-partition-wells``)
    * - ECO design-in
      - ``make eco-sites``
      - The spare inputs, their tie cells, the spare gates, the CTRL

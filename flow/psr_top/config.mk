@@ -19,6 +19,10 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/psr_lane_slow.lib $(HASH_VIEWS)/psr_hash_
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT
+# The top places the partitions' tap master. With the platform's RVT tap
+# here, sign-off's wells item at the top credited none of the LVT taps inside
+# the partitions and listed their 1,602 n-wells as untied.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/psr_lane_slow.lib $(HASH_VIEWS)/psr_hash_slow.lib

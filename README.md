@@ -15,9 +15,9 @@ psr_top.
 **Status: the partitions are signed off, the top is not.** psr_lane and
 psr_hash reach `SIGNOFF PASS`. psr_top is routed at 943 ps with no DRC
 violation, meets setup and hold in both modes at every corner and its GDS
-holds the partitions' GDS, but its sign-off run is `SIGNOFF OPEN` on one
-item, LVS wells, which the command cannot credit at the top (`tool:`, see
-Open). The figures come from the runs named in runs/runs.csv and
+holds the partitions' GDS, but its sign-off run 19 is `SIGNOFF OPEN` on
+one item, LVS wells, whose cause was found in the top's tap master and
+is fixed in the flow, to be shown by the next full run (see Open). The figures come from the runs named in runs/runs.csv and
 runs/signoff.csv; the top's are from run 19 (flow at commit 5d0c27f, the
 same as at 16a091c).
 
@@ -51,13 +51,14 @@ review or a failing test.
 
 ## Open
 
-- **LVS wells at the top** (pending row psr_top:lvs:wells, `tool:`).
-  Sign-off's top run credits no tap inside a hardened partition, so 1,602
-  of the partitions' 1,610 n-wells fail there. The item was tried again with
-  signoff 1.6d on run 19's layout and still fails the same way. Each
-  partition's own run passes wells on the same GDS, and `make
-  check-partition-wells` stands in at the top. Every other LVS item passes
-  on the merged GDS.
+- **LVS wells at the top.** Sign-off's top run of run 19 listed the
+  partitions' 1,602 n-wells as untied. The cause was the project's flow, not
+  the command: the top placed the platform's RVT tap while both partitions
+  place the LVT one, and the top's wells item credits only the tap master
+  that the top's database places. With run 19's taps swapped to the LVT
+  master, wells passed (7 of 7 LVS items). The top's flow now places the LVT
+  tap, the pending row and the own stand-in check are gone, and the next
+  full run shows the result (runs/top_routing.rst, LVS wells).
 - **Timing views at the top.** A partition's view holds one delay an
   arc, close to its latest path, so the top derates the views' arcs early
   by 0.86. `make view-arcs` reads a single-register output at 0.864 of its
