@@ -327,7 +327,8 @@ Order of events that can meet
      - The commit wins. A scanout read that has lost two grants in a row
        wins the next one. A read of a word in the cycle of its commit
        returns the old word, a later read the new one. Whether a line shows
-       a tile before or after its commit is free.
+       a tile before or after its commit is free. In the ECO revision the
+       winner follows the credit count instead (see ECO revision).
    * - Several updates of one hash word within a few cycles
      - Every update lands. The merge takes each word from the latest write
        of that word, so no update is lost, in any order or spacing.
@@ -394,7 +395,8 @@ Both partitions have these ports.
      - The partition's scan chains.
    * - spare_in[3:0]
      - in
-     - Spare inputs for late changes, tied low at the top.
+     - Spare inputs for late changes, tied low at the top. The ECO
+       revision uses spare_in[0] (see ECO revision).
 
 psr_lane
 ~~~~~~~~
@@ -452,3 +454,88 @@ psr_hash
        st_y_min[5:0], st_y_max[5:0], st_changed[11:0], st_errors[7:0]
      - out
      - Status of the last closed frame, registered.
+
+ECO revision
+------------
+
+The ECO revision changes behaviours of the base revision. Each change can be
+applied without the others, and the delivered ECO revision holds them all.
+Everything else on this page holds for the ECO revision unchanged, the
+minimum reset lengths included.
+
+Scanout reads below two credits (ECO a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a commit and a scanout read meet on one lane bank, the winner depends
+only on the composer's credit count. The read wins while the count is below
+two, and the commit wins while it is two or more. The base rule, under which
+a read wins after it has lost two grants in a row, is removed.
+
+The count is the one that decides line starts (see Scanout stream), in the
+same unit. One credit is one free line of 90 beats in the transmitter's line
+buffer, held by the composer. The count lies between 0 and 15. Note that it
+counts free room, so a count below two means that the line buffer is full or
+has one free line at most.
+
+Every arbiter uses the count of two cycles earlier, because the count is
+registered once at the top and once at each lane's spare_in[0] pin. You can
+follow the count at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at the ports
+     - Count
+   * - dsi_credit high in cycle q
+     - One higher from cycle q + 3
+   * - dsi_sol high in cycle s
+     - One lower from cycle s - 1
+   * - Both, with q + 3 = s - 1
+     - Unchanged
+   * - Core reset, or display_on rising
+     - Loaded from DSI_DEPTH
+
+A meeting in cycle m is therefore decided by every credit returned at the
+pins up to cycle m - 5 and every line whose dsi_sol came up to cycle m - 1.
+On its way the comparison passes the lanes' spare_in[0] pins, where it is 1
+in cycle n exactly when the count of cycle n - 1 is below two.
+
+.. list-table:: A commit and a scanout read meeting on one bank in cycle m
+   :header-rows: 1
+
+   * - Count in cycle m - 2
+     - Granted in cycle m
+     - Granted in cycle m + 1
+   * - 0 or 1
+     - the read
+     - the commit
+   * - 2 to 15
+     - the commit
+     - the read
+
+The loser always gets the bank in the next cycle, because a lane issues at
+most one scanout read every other cycle and a commit that has won never asks
+for the same bank in the next cycle. No request waits longer than that.
+
+At the top's ports the winner shows in two cases only. A read that meets the
+commit of the same word returns the old word when the read wins and the new
+word when the commit wins. When a line has waited for its credit, the line's
+first read lies on the path to its first beat, so dsi_sol comes one cycle
+later when that read loses. In every other case, whether a line shows a tile
+before or after its commit is still free.
+
+Partition ports in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO a connects one spare input of each lane. The others stay tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Port
+     - ECO revision
+   * - psr_lane
+     - spare_in[0]
+     - 1 when the credit count of the previous cycle is below two (ECO a),
+       the same on all four lanes.

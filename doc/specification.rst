@@ -149,7 +149,9 @@ of a changed, well-formed tile are written. Other tiles are dropped.
 
 Each bank has one port. A commit wins a conflict with a scanout read, except
 that a read that has lost two grants in a row wins. The condition comes from
-one signal, scanout_first, so that it can be changed late.
+one signal, scanout_first, so that it can be changed late. In the ECO
+revision scanout_first comes from the lane's spare_in[0], and a read wins
+whenever the credit count is below two (see ECO revision).
 
 A scanout read names t, h and a block row. The lane reads word 2t + h and
 returns two beats, the row of block 2h and then the row of block 2h + 1.
@@ -354,3 +356,98 @@ SRAM is taken as 1.2 mW.
 The hash partition's first VSS strap of the top crosses it over its SRAM
 column, so the current of the logic beside that column runs along M6 to it.
 Its M6 straps are therefore twice as dense as a lane's.
+
+ECO revision
+------------
+
+The functional ECOs are patches on the routed databases of the frozen
+design. The changed RTL holds the logic described here, and the ECO scripts
+build the same logic from new registers, the spare gates, the tie cells and
+the spare inputs listed in ECO sites. What the ECOs change at the ports is
+given in Interface, ECO revision. Each uses cells, spare gates and spare
+inputs of its own, so each can be applied without the others.
+
+Lane arbiter (ECO a)
+~~~~~~~~~~~~~~~~~~~~
+
+The top compares the composer's credit count (credits in
+psr_top_composer) with two and registers the result in a new register,
+credits_low. credits_low drives spare_in[0] of the four lanes in place of
+their tie cells. Each lane registers spare_in[0] again in a register of its
+own, also named credits_low, which becomes scanout_first of its four bank
+arbiters. An arbiter then grants:
+
+* the read, when it is requested and either no commit is requested or
+  scanout_first is set,
+* the commit, when it is requested and the read is not granted.
+
+The lost-grant count of each arbiter (two registers) is removed with its
+logic, because nothing reads it once scanout_first comes from the pin.
+ECO sites names the net that carries the old condition in each bank. The
+ECO moves its loads to credits_low, through a spare inverter where the net
+carries the inverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Clock
+     - Reset
+     - Next value
+   * - credits_low
+     - psr_top
+     - clk
+     - 0 in the composer's reset
+     - 1 when the credit count is below two
+   * - credits_low
+     - psr_lane
+     - clk
+     - 0 in the lane's reset
+     - spare_in[0]
+
+The count is sampled in every cycle, and an arbiter decides in cycle m with
+the count of cycle m - 2, in all four lanes alike. The count itself trails
+the ports by the composer's own registers (see Interface, ECO revision).
+
+The path from the top to the lanes is a partition input like any other and
+is timed at SS and FF in both modes. It starts at the top's credits_low,
+which stands in the south channel beside the credit count (about
+x = 200 um) on the count's clock tap. A buffered net in the south channel
+takes it to the four pins on the lanes' south edges, about 165 um to
+u_lane0 and u_lane3 and about 80 um to u_lane1 and u_lane2. It ends at the
+lane's credits_low. The lane's input budget applies: 500 ps outside the
+lane for the top register's clock-to-output and the wire, 415 ps inside
+for the pin-to-register path after uncertainty, and a minimum input delay
+of 30 ps for hold. Flat timing checks the whole path. Inside the lane,
+credits_low stands where the eight lost-grant registers stood, beside the
+arbiters and about 30 um from the pin, on the same clock leaf. Its paths
+through the four grant cones to the SRAM pins take the place of the paths
+from the lost-grant registers. The spare inputs are constrained in every
+mode already, so no constraint changes.
+
+Cost of the changes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ECO a
+   * - psr_top
+     - 1 register, about 3 gates for the compare and the reset, about 5
+       buffers on the net to the lanes. 4 tie cells removed.
+   * - psr_lane
+     - 1 register, about 2 gates, 1 buffer. Removed: 8 registers, 4 half
+       adders and about 12 gates of the lost-grant counts.
+   * - psr_hash
+     - none
+
+No level changes more than 30 cells, against the limit of 300 at each
+level. The registers are new cells, because the spare groups hold none. The
+gates come from the spare group nearest to each change, the top's south
+group beside the credit count and the lane's group 0 beside the arbiters.
+Each new register joins the clock leaf and the scan chain of its
+neighbours. The lane's chains lose the eight
+lost-grant registers and gain credits_low, so the scan order files of the
+ECO revision give the chains as they then stand.

@@ -149,14 +149,88 @@ Cases not yet covered
      - Reason
    * - A scanout read that wins over a commit after two lost grants
      - The commit queue never writes one bank in two consecutive cycles,
-       so no run reaches it.
+       so no run reaches it. The ECO revision removes the rule.
    * - A force request written while the display is idle, before the next
        frame's first beat, which must force that frame
      - The request belongs to the ECO revision, which is not built yet.
        The base revision takes the force request at the frame's first tile
        decision, which is at least 16 beats after the frame's first beat.
    * - Scanout reads winning whenever fewer than two credits remain
-     - The ECO revision, not built yet.
+     - The ECO revision, not built yet. Runs eco_reads_first to
+       eco_workload cover it.
+
+ECO revision
+------------
+
+The ECO testbench is the base testbench with the runs below added, and
+every base run must pass on the ECO revision as well. The generator takes
+the expected values from the model's ECO options (BankArbiter with eco_a,
+credit_counts and scanout_first_trace). Besides the ports, the ECO a runs
+watch points that keep their names at every level, because
+the winner at a lane bank is not visible at the top's ports (see Surviving
+mutants): spare_in[0] of each lane, and the chip enable, write enable and
+address pins of each lane's four bank SRAMs. A sweep moves the commit of
+one word one cycle at a time across the cycle in which scanout reads that
+word. In the trial where the two meet, the loser's access reaches the SRAM
+one cycle later than the sweep's other trials predict, which shows the
+winner.
+
+Each run fails on the base revision, for the reason in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - What it does and expects
+     - Why the base revision fails it
+   * - eco_reads_first
+     - DSI_DEPTH is 1 and the transmitter drains slowly, so a line waits
+       with a count of 0 and starts with a count of 1 on the credit that
+       the bench returns. A tile in tile column 0 of that line gets a new
+       picture, and its last beat moves one cycle later in each of 24
+       trials, so that the commit of its word sweeps across the line's
+       read of that word. In the meeting trial the read reaches the SRAM
+       first and the commit follows in the next cycle, the line's first two
+       beats show the old picture, and dsi_sol keeps the latency after the
+       credit that the other trials show.
+     - The commit reaches the SRAM first, the read follows one cycle later,
+       the beats show the new picture and dsi_sol comes one cycle late.
+   * - eco_threshold
+     - The same sweep, with trials that alternate between a count of 1 and
+       counts of 2, 3 and 15 at the meeting (two or three credits returned
+       in consecutive cycles, and DSI_DEPTH 15). At 2 or more the commit
+       reaches the SRAM first, the read follows one cycle later and the
+       beats show the new picture. At 1 the outcome is that of
+       eco_reads_first.
+     - At 1 the base gives the bank to the commit. The trials at 2 or more
+       give the base's own outcome, because its two-lost-grants rule is
+       never reached, so only the trials at 1 fail on the base.
+   * - eco_count_steps
+     - At the meeting of eco_threshold, one series moves the second credit
+       of a pair so that the count reaches 2 in each cycle from m - 5 to
+       m + 1 around the meeting in cycle m. A second series starts a line
+       with a count of 2 and places the meeting on the reads of tile
+       columns 1 to 8, so that the drop to 1 at the line's first beat falls
+       in each cycle from several before to several after the meeting. In
+       every cycle spare_in[0] of each lane equals the comparison of the
+       previous cycle's count with two, the count following from the ports
+       by the rules in Interface, ECO revision. The read wins exactly when
+       the count of cycle m - 2 is below two.
+     - spare_in[0] stays 0, and the read never wins.
+   * - eco_workload
+     - The workload run with DSI_DEPTH 2 and a transmitter that drains one
+       line every 120 cycles, so the count stays below two through most of
+       the frame. The frame completes within 8,200 cycles of its first
+       accepted beat, every line has its 90 beats in consecutive cycles,
+       and once the transmitter has started it finds a complete line in
+       its buffer every time it is due to drain one (no underflow). Every
+       meeting seen at the SRAMs has the winner that the count of two
+       cycles earlier gives, and the run fails unless every lane shows at
+       least one meeting below two credits.
+     - The meetings below two credits go to the commits, and spare_in[0]
+       stays 0. The frame time, the line timing and the transmitter check
+       alone would pass on the base, which meets them already.
 
 Surviving mutants
 -----------------

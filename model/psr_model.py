@@ -13,6 +13,8 @@ ERRORS_MAX = 255
 
 RING_ID = 0x5053
 DEPTH_RESET = 4
+CREDITS_MAX = 15
+CREDITS_LOW = 2
 
 
 # Geometry
@@ -442,6 +444,69 @@ class Core:
                     self._decide(following, tile, ok, picture)
                 following.waiting = []
         return closed
+
+
+# Lane bank arbitration
+
+class BankArbiter:
+    """One lane bank's choice between a commit and a scanout read, cycle by cycle.
+
+    In the base revision a read wins once it has lost two grants in a row.
+    With eco_a it wins whenever scanout_first (the lane's registered
+    spare_in[0]) is set, and the lost-grant count is gone.
+    """
+
+    def __init__(self, eco_a=False):
+        self.eco_a = eco_a
+        self.lost = 0
+
+    def cycle(self, commit, read, scanout_first=False):
+        """Grants (commit, read) of one cycle."""
+        if not self.eco_a:
+            scanout_first = self.lost == 2
+        read_grant = read and (not commit or scanout_first)
+        commit_grant = commit and not read_grant
+        if not self.eco_a:
+            if read_grant:
+                self.lost = 0
+            elif read:
+                self.lost += 1
+        return commit_grant, read_grant
+
+
+def credit_step(count, credit_return, spend):
+    """The composer's credit count in the next cycle. Both events in one cycle cancel."""
+    if credit_return and not spend:
+        return min(count + 1, CREDITS_MAX)
+    if spend and not credit_return:
+        return max(count - 1, 0)
+    return count
+
+
+def credit_counts(depth, cycles, credits=(), starts=()):
+    """The credit count in each cycle from the ports, loaded from depth in cycle 0.
+
+    credits holds the cycles in which dsi_credit is high and starts those
+    in which dsi_sol is high. A returned credit counts from three cycles
+    later, and a line start from the cycle before its dsi_sol.
+    """
+    returned = {q + 2 for q in credits}
+    spent = {s - 2 for s in starts}
+    counts = [depth]
+    for n in range(cycles - 1):
+        counts.append(credit_step(counts[-1], n in returned, n in spent))
+    return counts
+
+
+def scanout_first_trace(counts):
+    """spare_in[0] at the lanes' pins and scanout_first at their arbiters, per cycle (ECO a).
+
+    The top's register and the lane's pin register both start cleared.
+    """
+    low = [count < CREDITS_LOW for count in counts]
+    pin = [False] + low[:-1]
+    first = [False] + pin[:-1]
+    return pin, first
 
 
 # Register ring

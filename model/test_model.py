@@ -193,6 +193,77 @@ def test_ring():
     check("ring reset clears CTRL and the copies", (ring.read(1), ring.read(2), ring.read(6)), (0, 4, 0))
 
 
+def test_credits():
+    counts = m.credit_counts(1, 12, credits=[2], starts=[8])
+    check("returned credit counts three cycles later", counts[4:6], [1, 2])
+    check("line start counts from the cycle before its dsi_sol", counts[6:8], [2, 1])
+    check("credit and line start in one cycle cancel", m.credit_counts(1, 12, credits=[2], starts=[6]), [1] * 12)
+    check("count stops at 15", m.credit_counts(15, 6, credits=[0])[-1], 15)
+    check("count stops at 0", m.credit_counts(0, 6, starts=[3])[-1], 0)
+
+    pin, first = m.scanout_first_trace([3, 1, 1, 2, 2, 0, 0])
+    check("spare_in[0] is the count below two one cycle later", pin, [False, False, True, True, False, False, True])
+    check("scanout_first is the count below two two cycles later", first, [False, False, False, True, True, False, False])
+
+
+def bank_run(rng, eco_a, counts):
+    """One bank under random commits and scanout reads.
+
+    A commit that has won never asks the same bank in the next cycle, and
+    the lane issues at most one scanout read every other cycle. Returns the
+    grants of every cycle and the longest wait of a commit and of a read.
+    """
+    arbiter = m.BankArbiter(eco_a)
+    _, first = m.scanout_first_trace(counts)
+    commit_since = read_since = None
+    commit_won = read_won = False
+    longest = [0, 0]
+    grants = []
+    for n in range(len(counts)):
+        if commit_since is None and not commit_won and rng.random() < 0.15:
+            commit_since = n
+        if read_since is None and not read_won and rng.random() < 0.4:
+            read_since = n
+        commit_grant, read_grant = arbiter.cycle(commit_since is not None, read_since is not None, first[n])
+        grants.append((commit_grant, read_grant))
+        if commit_grant:
+            longest[0] = max(longest[0], n - commit_since)
+            commit_since = None
+        if read_grant:
+            longest[1] = max(longest[1], n - read_since)
+            read_since = None
+        commit_won = commit_grant
+        read_won = read_grant
+    return grants, longest
+
+
+def test_arbiter(rng):
+    arbiter = m.BankArbiter()
+    check("base commit wins a meeting", arbiter.cycle(True, True), (True, False))
+    check("base read follows alone", arbiter.cycle(False, True), (False, True))
+    arbiter = m.BankArbiter()
+    grants = [arbiter.cycle(True, True, scanout_first=True) for _ in range(3)]
+    check("base read wins after two lost grants", grants, [(True, False), (True, False), (False, True)])
+
+    arbiter = m.BankArbiter(eco_a=True)
+    check("ECO a read wins below two credits", arbiter.cycle(True, True, scanout_first=True), (False, True))
+    grants = [arbiter.cycle(True, True, scanout_first=False) for _ in range(3)]
+    check("ECO a commit wins at two or more after any number of lost grants", grants, [(True, False)] * 3)
+
+    # Random traffic
+    cycles = 20000
+    seed = rng.randrange(1 << 30)
+    high = [rng.randrange(2, 16) for _ in range(cycles)]
+    mixed = [rng.randrange(0, 4) for _ in range(cycles)]
+    base, base_longest = bank_run(random.Random(seed), False, high)
+    eco, _ = bank_run(random.Random(seed), True, high)
+    check("ECO a at two or more grants as the base", eco == base, True)
+    check("base commit never waits, read waits one cycle at most", base_longest, [0, 1])
+    eco, eco_longest = bank_run(random.Random(seed), True, mixed)
+    check("ECO a loser waits one cycle at most", eco_longest, [1, 1])
+    check("ECO a differs from the base below two", eco != base, True)
+
+
 def main():
     rng = random.Random(7)
     test_crc(rng)
@@ -202,6 +273,8 @@ def main():
     test_scanout(rng)
     test_core(rng)
     test_ring()
+    test_credits()
+    test_arbiter(rng)
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 
