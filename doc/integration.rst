@@ -50,10 +50,25 @@ after a core reset. A renderer that stops sending holds every other stream
 at the next frame barrier, because a frame closes only when all four
 streams have ended it.
 
+Forced refresh
+--------------
+
+In the ECO revision you can make the next frame rewrite every tile, for
+example after an ESD reset of the panel. Write CTRL with bit 15
+(force_changed) set and bit 0 at the display_on value that you want, such
+as 0x8001 with the display on. The next frame that the compositor renders is
+forced, status_forced and ERRORS.forced show it when it closes, and scanout
+shows the whole picture once the frame has been committed. A ring reset can
+drop a request that has not reached the core, for example while clk is
+stopped, so write it again after a ring reset. The exact timing is in
+Interface, ECO revision.
+
 Spare inputs
 ------------
 
 Each partition has four spare inputs, spare_in[3:0], tied low at the top by
-tie cells beside the partition pins. They are unused in this revision and
-are kept for late functional changes, together with a group of spare gates
-in every level and the reserved bit 15 of CTRL.
+tie cells beside the partition pins. They are kept for late functional
+changes, together with a group of spare gates in every level and the
+reserved bit 15 of CTRL. The base revision leaves them unused. The ECO
+revision uses spare_in[0] of every lane and of the hash partition, and
+CTRL bit 15.

@@ -259,11 +259,12 @@ ignored and ring_tx_valid is low.
      - Block identifier.
    * - 0x01
      - CTRL
-     - [0] display_on
+     - [0] display_on, [15] force_changed in the ECO revision
      - 0
      - read, write
-     - Scanout runs while set. Bit 15 is reserved for force_changed in the
-       ECO revision. Other bits are reserved.
+     - Scanout runs while display_on is set. Bit 15 is reserved in the
+       base revision and requests a forced frame in the ECO revision (see
+       ECO revision). Other bits are reserved.
    * - 0x02
      - DSI_DEPTH
      - [3:0]
@@ -342,6 +343,16 @@ Order of events that can meet
      - The ring node waits for the acknowledge to fall and copies again.
    * - dsi_credit in the cycle a line starts
      - Both count, so the credit count is unchanged.
+   * - CTRL.force_changed written close to a frame's first tile decision
+       (ECO revision)
+     - The frame given under Which frame is forced in ECO revision. Within
+       its window of one clk cycle, either that frame or the next one is
+       forced, never both.
+   * - A second write of force_changed while it still reads 1 (ECO
+       revision)
+     - It joins the waiting request, and one frame is forced.
+   * - A ring or core reset during a force request (ECO revision)
+     - As given under Resets in ECO revision.
 
 Scan chains
 -----------
@@ -458,8 +469,8 @@ psr_hash
 ECO revision
 ------------
 
-The ECO revision changes behaviours of the base revision. Each change can be
-applied without the others, and the delivered ECO revision holds them all.
+The ECO revision changes two behaviours of the base revision. Either change
+can be applied without the other, and the delivered ECO revision holds both.
 Everything else on this page holds for the ECO revision unchanged, the
 minimum reset lengths included.
 
@@ -524,10 +535,139 @@ first read lies on the path to its first beat, so dsi_sol comes one cycle
 later when that read loses. In every other case, whether a line shows a tile
 before or after its commit is still free.
 
+Forced refresh (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL bit 15, force_changed, requests a forced frame (see Frames). Use it
+after an ESD reset of the panel. Every well-formed tile of the forced frame
+reports changed and rewrites its hash and its block codes, so the panel gets
+the whole picture again. The ring request sets the same force request as
+rst_n. The frame takes it at its first tile decision, holds it until the
+frame closes, and reports it on status_forced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Access
+     - Description
+   * - CTRL (0x01)
+     - [15] force_changed
+     - 0
+     - read, write 1
+     - Writing 1 requests a forced frame, and writing 0 has no effect. The
+       bit reads 1 until the core has taken the request, and then clears
+       itself.
+
+A write to CTRL also sets display_on from bit 0, so write bit 0 as you want
+display_on to be.
+
+**One request.** Let the write's last packet be in ring cycle c. The
+request is raised at the ring_clk edge that starts cycle c + 2, which is the
+edge of the write's answer, unless the handshake of an earlier request is
+still ending. An answer shows force_changed as it stands in the answer's own
+cycle. While clk runs and the core is out of reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring cycle
+     - Event
+   * - c + 2
+     - The answer shows force_changed as 1. The core's force request is set
+       at the fifth or sixth rising clk edge after this cycle's ring_clk
+       edge.
+   * - c + 3 and c + 4
+     - Answers show force_changed as 1.
+   * - c + 5 and later
+     - Answers show force_changed as 0.
+   * - c + 8
+     - The first cycle in which a later request can be raised.
+
+A write answered while force_changed still reads 1 (in cycle c + 4 at the
+earliest) joins the waiting request, and no second frame is forced. A write answered
+in cycle c + 5, c + 6 or c + 7 makes a new request, which is raised in cycle
+c + 8.
+
+**Which frame is forced.** A request goes to the first frame whose first
+tile decision comes after the core's force request has been set. Count the
+rising clk edges after the ring_clk edge that raises the request. A frame
+whose first tile decision starts at the sixth edge or later takes the
+request, and a frame whose first decision starts at the fourth edge or
+earlier does not. At the fifth edge either that frame or the next one takes
+it, depending on the synchronizer (in a simulation without delays, that
+frame). In every case exactly one frame is forced.
+
+When the first tile of a frame waits neither at the frame barrier nor behind
+other beats, its decision starts at the second clk edge after the edge that
+accepts its last beat at the pins. For a request raised after the previous
+frame's first tile decision, with well-formed tiles, this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request raised
+     - Frame forced
+   * - Before the frame's first beat is accepted
+     - This frame
+   * - Four or more clk edges before the edge that accepts the last beat of
+       the frame's first tile
+     - This frame
+   * - Three clk edges before that edge
+     - This frame or the next one
+   * - Two clk edges before that edge or later, up to the frame's
+       status_done
+     - The next frame
+
+A write made while the display is idle therefore forces the next frame, and
+a write made during a frame forces the frame after it. A write made between
+frames forces the next frame unless that frame's first tile ends within
+three clk edges of the request. The core's force request is set at most two
+ring cycles and six clk cycles after the write's last packet (about 46 ns),
+or up to six ring cycles later when an earlier request's handshake is still
+ending.
+
+**Clock stopped.** While clk is stopped, the request waits in the ring
+domain and force_changed reads 1. When clk runs again, the core's force
+request is set at the fifth rising clk edge. With well-formed tiles, a frame
+whose first beat is accepted after the restart reaches its first tile
+decision at the 18th edge at the earliest, so the next frame to start is
+forced. force_changed clears within four ring cycles of the restart.
+
+**Resets.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on force requests
+   * - ring_rst_n alone
+     - force_changed reads 0 after the reset, and the reset never creates a
+       request. It keeps every request that the core has already taken.
+       With clk running and the core out of reset, that is every request
+       raised four or more clk cycles before ring_rst_n falls. A write whose
+       answer the reset suppresses makes no request. A request that still
+       waits for the core when the reset acts (clk stopped, the core in
+       reset, or an earlier handshake still ending) is dropped. A request
+       dropped while the core is in reset loses nothing, because the core
+       reset forces the same frame. In the other cases, write the request
+       again after the ring reset.
+   * - rst_n alone
+     - The first frame after the core reset is forced by the reset itself,
+       as in the base revision. A request written before or during the core
+       reset and not yet taken by a frame forces that same frame and no
+       later one. force_changed clears within four ring cycles after rst_n
+       rises.
+   * - Both together
+     - force_changed reads 0, and the first frame after the core reset is
+       forced.
+
 Partition ports in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO a connects one spare input of each lane. The others stay tied low.
+Each ECO connects one spare input. The others stay tied low.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +679,6 @@ ECO a connects one spare input of each lane. The others stay tied low.
      - spare_in[0]
      - 1 when the credit count of the previous cycle is below two (ECO a),
        the same on all four lanes.
+   * - psr_hash
+     - spare_in[0]
+     - A one-cycle pulse that sets the force request (ECO b).

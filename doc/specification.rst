@@ -202,6 +202,9 @@ A ring reset alone returns CTRL and DSI_DEPTH to their reset values, which
 stops scanout after the line in flight, and clears the status copies until
 the next copy. The core is not touched.
 
+In the ECO revision CTRL.force_changed sets the same force request as a
+core reset, through a handshake between the two domains (see ECO revision).
+
 The core takes display_on as 0 while the ring domain is in reset. The ring
 domain's synchronized reset reaches the core through a two-stage
 synchronizer, so display_on is held off from two cycles after ring_rst_n is
@@ -360,12 +363,12 @@ Its M6 straps are therefore twice as dense as a lane's.
 ECO revision
 ------------
 
-The functional ECOs are patches on the routed databases of the frozen
+The two functional ECOs are patches on the routed databases of the frozen
 design. The changed RTL holds the logic described here, and the ECO scripts
 build the same logic from new registers, the spare gates, the tie cells and
 the spare inputs listed in ECO sites. What the ECOs change at the ports is
-given in Interface, ECO revision. Each uses cells, spare gates and spare
-inputs of its own, so each can be applied without the others.
+given in Interface, ECO revision. The two use separate cells, spare gates
+and spare inputs, so either can be applied without the other.
 
 Lane arbiter (ECO a)
 ~~~~~~~~~~~~~~~~~~~~
@@ -426,6 +429,131 @@ through the four grant cones to the SRAM pins take the place of the paths
 from the lost-grant registers. The spare inputs are constrained in every
 mode already, so no constraint changes.
 
+Forced refresh (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request goes from CTRL.force_changed in the ring node to the hash
+partition's force request in four steps:
+
+1. A CTRL write with bit 15 set sets force_changed.
+2. The ring node raises refresh_request, a level on ring_clk.
+3. The top's core side synchronizes the level to clk, answers with the
+   level refresh_acknowledge and sends a one-cycle refresh_pulse to
+   spare_in[0] of u_hash.
+4. The hash partition registers spare_in[0] in refresh, which sets its force
+   request.
+
+refresh_request and refresh_acknowledge form a four-phase handshake, and
+both reset to 0. The ring node raises the request only while it sees the
+acknowledge low and lowers it when it sees the acknowledge high. The
+acknowledge follows the synchronized request. The pulse is sent when the
+core sees the request high while its acknowledge is still low, so an idle
+or falling request never makes one. A reset of either side returns that
+side to idle, and the other side then completes its half of the handshake
+without starting a new one. No request crosses as a toggle, which a ring
+reset could turn into a new request (Design review, S5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Clock
+     - Reset
+     - Next value
+   * - force_changed (CTRL[15])
+     - psr_top, ring node
+     - ring_clk
+     - 0 in the ring reset
+     - 1 on a CTRL write with bit 15 set, else 0 when refresh_request and
+       the seen acknowledge are both 1, else unchanged
+   * - refresh_request
+     - psr_top, ring node
+     - ring_clk
+     - 0 in the ring reset
+     - 0 while the seen acknowledge is 1, else 1 when the next value of
+       force_changed is 1, else unchanged
+   * - Acknowledge synchronizer, two stages (psr_sync)
+     - psr_top, ring node
+     - ring_clk
+     - none
+     - refresh_acknowledge
+   * - Request synchronizer, two stages (psr_sync)
+     - psr_top
+     - clk
+     - none
+     - refresh_request
+   * - refresh_acknowledge
+     - psr_top
+     - clk
+     - 0 in the core reset
+     - synchronized request and ring_ready
+   * - refresh_pulse
+     - psr_top
+     - clk
+     - 0 in the core reset
+     - synchronized request and ring_ready and not refresh_acknowledge
+   * - refresh
+     - psr_hash
+     - clk
+     - 0 in the partition's reset
+     - spare_in[0]
+   * - force_request (existing)
+     - psr_hash
+     - clk
+     - 1 in the partition's reset
+     - 1 when refresh is 1, else 0 at the frame's first tile decision, else
+       unchanged
+
+Bit 15 of a CTRL answer is the next value of force_changed, as bit 0 is
+that of display_on, so the answer to a write shows its own request.
+
+The frame still takes the force request at its first tile decision and
+holds it to the frame's end (Design review, S2). A pulse in the cycle of a
+first tile decision sets the request again after the take, so it goes to
+the next frame, and the frame that decides in that cycle gets the value
+that the request had before.
+
+The core side takes the request only while ring_ready is 1, the
+synchronized ring reset that already holds display_on off. The ring
+registers are reset only at a ring_clk edge, so a core that leaves reset
+first would otherwise read the power-up state of refresh_request as a
+request (Design review, S6). ring_ready falls two or three clk cycles
+after ring_rst_n is asserted, which is why a ring reset asserted within four
+clk cycles after a request is raised may drop it. The acknowledge
+synchronizer has no reset, like every psr_sync, so after a ring reset the
+ring node still waits until it sees the core's acknowledge low before it
+raises a new request.
+
+A core reset clears refresh_acknowledge and refresh_pulse and sets the
+force request, so a request that the core had taken, or whose pulse was on
+its way, is covered by the reset's own force. When refresh_request is still
+high as the core leaves reset, the core takes it again within four clk
+cycles. That sets the force request once more, long before the first tile
+decision after the reset can come, so the same frame is forced and no later
+one.
+
+The latencies follow from the registers. refresh_request rises at a ring_clk
+edge. The first rising clk edge after it, or the second when the
+synchronizer resolves late, takes it into the first stage. The second stage
+follows one edge later, refresh_acknowledge and refresh_pulse one edge
+after that, refresh in the hash partition one edge later and the force
+request at the fifth or sixth edge. The acknowledge rises within four clk
+cycles, well before the next ring_clk edge, so the ring node sees it at its
+second edge after the request rose and lowers force_changed and
+refresh_request at the third.
+
+The ring-side registers stand beside display_on in the north channel, and
+the core side beside the status handshake there, each on the clock tap of
+its neighbours. refresh_pulse drives a buffered net of about 200 um down the
+channel west of the hash partition to spare_in[0] on its south edge. That
+path is a partition input like any other, with the same budgets as the lane
+input of ECO a, and it is timed at SS and FF. Inside the hash partition,
+refresh stands beside the force request, about 100 um from the pin, on its
+clock leaf. The request and the acknowledge cross between the clocks under
+the existing bound of 943 ps in each direction, without hold, so the
+constraints do not change.
+
 Cost of the changes
 ~~~~~~~~~~~~~~~~~~~
 
@@ -434,20 +562,28 @@ Cost of the changes
 
    * - Level
      - ECO a
+     - ECO b
    * - psr_top
      - 1 register, about 3 gates for the compare and the reset, about 5
        buffers on the net to the lanes. 4 tie cells removed.
+     - 8 registers (4 on ring_clk, 4 on clk), about 14 gates, about 3
+       buffers on refresh_pulse. 1 tie cell removed.
    * - psr_lane
      - 1 register, about 2 gates, 1 buffer. Removed: 8 registers, 4 half
        adders and about 12 gates of the lost-grant counts.
+     - none
    * - psr_hash
      - none
+     - 1 register, about 4 gates for its reset and the set of the force
+       request, 1 buffer.
 
-No level changes more than 30 cells, against the limit of 300 at each
-level. The registers are new cells, because the spare groups hold none. The
-gates come from the spare group nearest to each change, the top's south
-group beside the credit count and the lane's group 0 beside the arbiters.
-Each new register joins the clock leaf and the scan chain of its
-neighbours. The lane's chains lose the eight
+With both ECOs the top changes about 40 cells and no partition more than
+30, against the limit of 300 at each level. The registers are new cells,
+because the spare groups hold none. The gates come from the spare group
+nearest to each change: the top's south group beside the credit count for
+ECO a, its north group, the nearest to the ring node's registers, for
+ECO b, the lane's group 0 beside the arbiters, and the hash partition's
+group 3 beside the force request. Each new register joins the clock leaf
+and the scan chain of its neighbours. The lane's chains lose the eight
 lost-grant registers and gain credits_low, so the scan order files of the
 ECO revision give the chains as they then stand.

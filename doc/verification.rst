@@ -153,8 +153,8 @@ Cases not yet covered
    * - A force request written while the display is idle, before the next
        frame's first beat, which must force that frame
      - The request belongs to the ECO revision, which is not built yet.
-       The base revision takes the force request at the frame's first tile
-       decision, which is at least 16 beats after the frame's first beat.
+       Its behaviour is specified, with clk stopped as well, and run
+       eco_idle_force covers it (see ECO revision).
    * - Scanout reads winning whenever fewer than two credits remain
      - The ECO revision, not built yet. Runs eco_reads_first to
        eco_workload cover it.
@@ -165,8 +165,8 @@ ECO revision
 The ECO testbench is the base testbench with the runs below added, and
 every base run must pass on the ECO revision as well. The generator takes
 the expected values from the model's ECO options (BankArbiter with eco_a,
-credit_counts and scanout_first_trace). Besides the ports, the ECO a runs
-watch points that keep their names at every level, because
+Ring with eco_b, credit_counts and scanout_first_trace). Besides the ports,
+the ECO a runs watch points that keep their names at every level, because
 the winner at a lane bank is not visible at the top's ports (see Surviving
 mutants): spare_in[0] of each lane, and the chip enable, write enable and
 address pins of each lane's four bank SRAMs. A sweep moves the commit of
@@ -231,6 +231,72 @@ Each run fails on the base revision, for the reason in the last column.
      - The meetings below two credits go to the commits, and spare_in[0]
        stays 0. The frame time, the line timing and the transmitter check
        alone would pass on the base, which meets them already.
+   * - eco_idle_force
+     - After a frame of pictures P has closed, clk is stopped and CTRL is
+       written with force_changed and display_on 0. CTRL reads show the bit
+       as 1 for 100 ring cycles with clk stopped. clk then runs again and
+       the renderers send P from the first cycle that they can. The bit
+       clears within four ring cycles of the restart. The frame reports
+       status_forced 1 and every tile changed (status_changed 2,025, the
+       rectangle 0 to 44 in both directions), and the next frame, with P
+       once more, reports neither forced nor changed.
+     - Bit 15 is ignored, so the answer and the reads show 0 and the frame
+       reports no changed tile and status_forced 0.
+   * - eco_frame_force
+     - Requests raised at each clk edge from eight before to two after the
+       edge that accepts the last beat of a frame's first tile, one in the
+       middle of a frame, one in the cycle before status_done, and one
+       between frames, each followed by three frames of unchanged pictures.
+       The forced frame is the one given under Which frame is forced in
+       Interface, exactly one for each request, and one of the two at the
+       edge where either may take it.
+     - No frame is forced, so every frame reports status_forced 0 and no
+       changed tile.
+   * - eco_ring_reset_force
+     - With clk running, a write of force_changed is followed by a ring
+       reset of four ring cycles (the minimum) whose first cycle is each
+       cycle from c + 1 to c + 9, where c holds the write's last packet.
+       ring_rst_n falls at the falling edge of ring_clk in the cycle before
+       that first cycle. After each reset a
+       CTRL read comes in the first ring cycle that is taken, and then two
+       frames of unchanged pictures follow. A reset that holds cycle c + 1
+       or c + 2 suppresses the answer and forces no frame. A later one
+       keeps the request, and the next frame is forced exactly once. CTRL
+       reads 0 after every reset. One more trial stops clk before the
+       write, so the reset drops the request and no frame is forced after
+       clk restarts.
+     - The answered writes force no frame.
+   * - eco_core_reset_force
+     - A write of force_changed, with rst_n held for 16 cycles (the
+       minimum) from each clk cycle between two before and twelve after the
+       answer's ring_clk edge, and from every tenth cycle after that until
+       ring cycle c + 8. Each reset is followed by a frame from the first
+       cycle that the renderers can send and a second frame of the same
+       pictures. One more trial holds rst_n for 200 cycles from before the
+       core takes the request and reads CTRL during the reset. The first
+       frame after each reset is forced and the second is neither forced
+       nor changed. force_changed reads 1 during the long reset and 0 within
+       four ring cycles after rst_n rises.
+     - force_changed reads 0 in the write's answer and during the long
+       reset. The frames give the base's outcome, because rst_n forces the
+       first frame after it in both revisions.
+   * - eco_refresh
+     - Frame 1 sends pictures A, in which 40 tiles take the library's
+       pictures 0 to 7. Frame 2 sends on those tiles the library's pictures
+       with the same CRC-32 as theirs, which report unchanged and leave A in
+       the banks, as scanout shows. force_changed is written,
+       frame 3 sends frame 2's pictures again and frame 4 repeats them.
+       Frame 3 reports forced with every tile changed, and scanout after it
+       shows the new pictures. Frame 4 reports neither forced nor changed,
+       so every hash was rewritten.
+     - Frame 3 is not forced. Its 40 tiles report unchanged and scanout
+       still shows A.
+   * - eco_forced_status
+     - Six frames, with a request raised before frame 2, one during frame
+       3, and two writes back to back before frame 5, the second answered
+       while the bit still reads 1. status_forced and the copy in ERRORS
+       read 0, 1, 0, 1, 1 and 0 for frames 1 to 6.
+     - No frame is forced.
 
 Surviving mutants
 -----------------

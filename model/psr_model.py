@@ -16,6 +16,10 @@ DEPTH_RESET = 4
 CREDITS_MAX = 15
 CREDITS_LOW = 2
 
+# Force request timing in clk edges (ECO b)
+FORCE_EDGES = (5, 6)
+DECISION_EDGES = 2
+
 
 # Geometry
 
@@ -509,6 +513,21 @@ def scanout_first_trace(counts):
     return pin, first
 
 
+def request_forces(decision_edge):
+    """Whether a frame takes a force request raised before its first tile decision (ECO b).
+
+    decision_edge counts the rising clk edges from the ring_clk edge that
+    raises the request to the edge that starts the cycle of the frame's
+    first tile decision. None means that either this frame or the next one
+    takes the request.
+    """
+    if decision_edge >= FORCE_EDGES[1]:
+        return True
+    if decision_edge < FORCE_EDGES[0]:
+        return False
+    return None
+
+
 # Register ring
 
 class Ring:
@@ -516,10 +535,23 @@ class Ring:
 
     Call cycle() once per ring cycle with the packet of that cycle. It
     returns the response seen in the same cycle (None or the 16-bit value).
+    in_reset marks a cycle that the ring reset holds from its rising edge.
+
+    With eco_b the node holds CTRL.force_changed and runs the force
+    request's handshake with the core. core_running and core_in_reset give
+    the core's state for the cycles that follow, and on_force is called when
+    the core takes a request. The core answers within the ring cycle in
+    which the request rises, because it needs at most six clk cycles.
     """
 
-    def __init__(self):
+    def __init__(self, eco_b=False):
+        self.eco_b = eco_b
         self.core_status = (0, Status())
+        self.core_running = True
+        self.core_in_reset = False
+        self.on_force = None
+        self.acknowledge = False
+        self.acknowledge_seen = [False, False]
         self.reset()
 
     def reset(self):
@@ -528,6 +560,9 @@ class Ring:
         self.copy = (0, Status())
         self.pending_write = None
         self.pipeline = [None, None]
+        self.force_changed = False
+        self.refresh_request = False
+        self.force_writes = [False, False]
 
     def update_copy(self, frames=None, status=None):
         """Take the core's current status into the copy registers."""
@@ -540,6 +575,8 @@ class Ring:
         if address == 0x00:
             return RING_ID
         if address == 0x01:
+            if self.eco_b:
+                return self.ctrl | (int(self.force_changed or any(self.force_writes)) << 15)
             return self.ctrl
         if address == 0x02:
             return self.depth
@@ -558,23 +595,61 @@ class Ring:
     def write(self, address, value):
         if address == 0x01:
             self.ctrl = value & 0x0001
+            if self.eco_b and value & 0x8000:
+                self.force_writes[-1] = True
         elif address == 0x02:
             self.depth = value & 0x000F
 
-    def cycle(self, packet=None):
+    def cycle(self, packet=None, in_reset=False):
+        if self.eco_b:
+            self._handshake(in_reset)
+            self.force_writes.append(False)
+        if in_reset:
+            self.reset()
+            return None
+
+        # An answer shows force_changed as it stands in the answer's cycle
         response = self.pipeline.pop(0)
-        result = None
+        if isinstance(response, tuple):
+            response = response[1] | (int(self.force_changed) << 15)
+
+        address = None
         if packet is not None:
             if self.pending_write is not None:
                 address = self.pending_write
                 self.pending_write = None
                 self.write(address, packet)
-                result = self.read(address)
             elif packet & 0x7F00:
-                result = None
+                pass
             elif packet & 0x8000:
                 self.pending_write = packet & 0xFF
             else:
-                result = self.read(packet & 0xFF)
+                address = packet & 0xFF
+        result = None
+        if address is not None:
+            result = self.read(address)
+            if self.eco_b and address == 0x01:
+                result = ("ctrl", result & 0x7FFF)
         self.pipeline.append(result)
         return response
+
+    def _handshake(self, in_reset):
+        """Force request registers at this cycle's rising edge, then the core's answer."""
+        written = self.force_writes.pop(0)
+        seen = self.acknowledge_seen[1]
+        self.acknowledge_seen = [self.acknowledge, self.acknowledge_seen[0]]
+        if in_reset:
+            self.force_changed = False
+            self.refresh_request = False
+        else:
+            taken = self.refresh_request and seen
+            self.force_changed = written or (self.force_changed and not taken)
+            self.refresh_request = not seen and (self.refresh_request or self.force_changed)
+
+        # The acknowledge follows the request while the core runs
+        if self.core_in_reset:
+            self.acknowledge = False
+        elif self.core_running:
+            if self.refresh_request and not self.acknowledge and self.on_force is not None:
+                self.on_force()
+            self.acknowledge = self.refresh_request

@@ -8,6 +8,7 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases
 import psr_model as m
 
 results = {"passed": 0, "failed": 0}
@@ -264,6 +265,132 @@ def test_arbiter(rng):
     check("ECO a differs from the base below two", eco != base, True)
 
 
+def ring_trace(ring, packets, resets=(), core=None):
+    """Responses of each cycle and the cycles in which the core takes a force request.
+
+    core(n) gives (running, in_reset) of the core in cycle n.
+    """
+    responses = []
+    taken = []
+    for n, packet in enumerate(packets):
+        if core is not None:
+            ring.core_running, ring.core_in_reset = core(n)
+        ring.on_force = lambda n=n: taken.append(n)
+        responses.append(ring.cycle(packet, in_reset=n in resets))
+    return responses, taken
+
+
+def test_force_ring():
+    # Base revision ignores bit 15
+    responses, _ = ring_trace(m.Ring(), [0x8001, 0x8001, None, None])
+    check("base CTRL ignores force_changed", responses[3], 0x0001)
+
+    # One request, last packet in cycle c
+    c = 1
+    packets = [0x8001, 0x8001] + [0x0001] * 6 + [None] * 4
+    responses, taken = ring_trace(m.Ring(eco_b=True), packets)
+    check("force_changed answers c + 2 to c + 5", responses[c + 2:c + 6], [0x8001, 0x8001, 0x8001, 0x0001])
+    check("core takes the request in c + 2", taken, [c + 2])
+
+    # Writing 0 leaves a waiting request
+    packets = [0x8001, 0x8000, 0x8001, 0x0000, 0x0001, None, None]
+    responses, taken = ring_trace(m.Ring(eco_b=True), packets, core=lambda n: (False, False))
+    check("writing 0 keeps force_changed", responses[6], 0x8000)
+
+    # Clock stopped until cycle 60
+    packets = [0x8001, 0x8000] + [None] * 48 + [0x0001] + [None] * 7 + [0x0001] * 4 + [None] * 4
+    responses, taken = ring_trace(m.Ring(eco_b=True), packets, core=lambda n: (n >= 60, False))
+    check("request waits while clk is stopped", (responses[52], [t for t in taken if t < 60]), (0x8000, []))
+    check("request taken when clk runs again", taken, [60])
+    check("force_changed clears three cycles after the restart", responses[60:64], [0x8000, 0x8000, 0x8000, 0x0000])
+
+    # Ring reset acting in each cycle of the handshake
+    for k in range(1, 10):
+        resets = set(range(c + k, c + k + 4))
+        packets = [0x8001, 0x8000] + [None] * (k + 6) + [0x0001] + [None] * 12
+        responses, taken = ring_trace(m.Ring(eco_b=True), packets, resets)
+        answered = responses[c + 2] is not None
+        check(f"ring reset at c + {k} keeps the request exactly when answered",
+              (answered, taken), (k >= 3, [c + 2] if k >= 3 else []))
+        check(f"ring reset at c + {k} clears force_changed", responses[k + 10], 0x0000)
+
+    # Ring reset while clk is stopped drops the request
+    packets = [0x8001, 0x8000] + [None] * 40
+    _, taken = ring_trace(m.Ring(eco_b=True), packets, set(range(6, 10)), core=lambda n: (n >= 20, False))
+    check("ring reset drops a request that waits for clk", taken, [])
+
+    # Core reset in each cycle of the handshake
+    for k in range(0, 8):
+        packets = [0x8001, 0x8000] + [None] * 12 + [0x0001] + [None] * 4
+        start = c + k
+        responses, taken = ring_trace(m.Ring(eco_b=True), packets,
+                                      core=lambda n: (True, start <= n < start + 2))
+        check(f"core reset at c + {k} loses no request and adds none",
+              (len(taken) >= 1, all(t <= start + 2 for t in taken)), (True, True))
+        check(f"core reset at c + {k} clears force_changed", responses[16], 0x0000)
+
+    # A write that finds the bit set joins the request, a later one waits for the handshake
+    packets = [0x8001, 0x8000, 0x8001, 0x8000] + [None] * 12
+    _, taken = ring_trace(m.Ring(eco_b=True), packets)
+    check("write answered in c + 4 joins the request", taken, [c + 2])
+    for answer in range(5, 10):
+        packets = [0x8001, 0x8000] + [None] * (answer - 4) + [0x8001, 0x8000] + [None] * 12
+        _, taken = ring_trace(m.Ring(eco_b=True), packets)
+        check(f"write answered in c + {answer} is raised in c + {max(answer, 8)}",
+              taken, [c + 2, c + max(answer, 8)])
+
+    # Frame taken by a request
+    check("first decision at edges 4, 5, 6", [m.request_forces(e) for e in (4, 5, 6)], [False, None, True])
+    edges = [m.request_forces(last + m.DECISION_EDGES) for last in (2, 3, 4)]
+    check("first tile ending at edges 2, 3, 4", edges, [False, None, True])
+
+
+def test_force_frames(rng):
+    library = [random_beats(rng) for _ in range(2)]
+    partner = gen_cases.crc_partner(library[0], rng)
+
+    def run(eco_b):
+        core = m.Core()
+        ring = m.Ring(eco_b=eco_b)
+        ring.on_force = core.force_request
+
+        def request():
+            for packet in [0x8001, 0x8000] + [None] * 8:
+                ring.cycle(packet)
+
+        def frame(stale=None):
+            closed = []
+            for k in range(4):
+                closed += core.send(k, whole_tile(stale if k == 2 and stale else library[k % 2], k))
+            return closed
+
+        # Frame 0 is forced by reset, frame 1 by a request before it, frame 2 by one during frame 1
+        closed = frame()
+        request()
+        closed += frame()
+        request()
+        closed += frame()
+        closed += frame()
+        closed += frame()
+
+        # A picture with the same CRC leaves old codes until a forced frame
+        closed += frame(partner)
+        stale = core.shown[2]
+        request()
+        closed += frame(partner)
+        closed += frame(partner)
+        closed += frame(partner)
+        return [(s.forced, s.changed) for s in closed], stale, core.shown[2]
+
+    statuses, stale, shown = run(True)
+    check("ECO b forced frames", statuses, [(1, 4), (1, 4), (1, 4), (0, 0), (0, 0), (0, 0), (1, 4), (0, 0)])
+    check("same CRC keeps the old codes", stale, tuple(library[0]))
+    check("forced frame rewrites them", shown, tuple(partner))
+    statuses, _, shown = run(False)
+    check("base forces only after reset", statuses, [(1, 4)] + [(0, 0)] * 7)
+    check("base keeps the old codes", shown, tuple(library[0]))
+
+
 def main():
     rng = random.Random(7)
     test_crc(rng)
@@ -275,6 +402,8 @@ def main():
     test_ring()
     test_credits()
     test_arbiter(rng)
+    test_force_ring()
+    test_force_frames(rng)
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 

@@ -113,7 +113,8 @@ review or a failing test.
   they go on. That tile is then reported changed, which the specification
   allows, but the reads are not taken in turn then. It was seen in the
   model only, not at the ports, and the RTL is frozen.
-- The ECO revisions (a and b) are not built.
+- The ECO revisions (a and b) are specified (Specification and Interface,
+  ECO revision) but not built.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
