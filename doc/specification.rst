@@ -386,9 +386,13 @@ arbiters. An arbiter then grants:
 
 The lost-grant count of each arbiter (two registers) is removed with its
 logic, because nothing reads it once scanout_first comes from the pin.
-ECO sites names the net that carries the old condition in each bank. The
-ECO moves its loads to credits_low, through a spare inverter where the net
-carries the inverse.
+ECO sites names the net that carries the old condition, or its inverse, in
+each bank, and the ECO moves that net's loads to credits_low. The kit's scan
+flops have only an inverted output (QN), so the new register gives the
+inverse of scanout_first. A net that carries the inverse (lost != 2) is
+driven from QN directly, and one that carries lost == 2 through a spare
+inverter. In the routed lane all four nets carry the inverse, so no
+inverter is needed.
 
 .. list-table::
    :header-rows: 1

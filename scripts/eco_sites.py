@@ -7,6 +7,7 @@ import gzip
 import os
 import re
 import sys
+import textwrap
 
 try:
     import odb
@@ -339,7 +340,9 @@ def check_arbiters(report, level, block, unit, functions):
         net, inst, pin, positive = found[0]
         polarity = "lost == 2" if positive else "lost != 2"
         connection = f"{inst.getName()}/{pin} gives {polarity}, {len(net.getITerms()) - 1} loads"
-        report.item(level, row_of(f"scanout_first, bank {bank}", inst, unit, connection, name=net.getName()), "")
+        row = row_of(f"scanout_first, bank {bank}", inst, unit, connection, name=net.getName())
+        row["bank"], row["inverse"] = bank, not positive
+        report.item(level, row, "")
 
 
 # Ring CTRL register of the top
@@ -457,14 +460,30 @@ def literal(text):
     return f"``{text}``" if text else ""
 
 
+def arbiter_note(rows):
+    text = ("Synthesis folds scanout_first into the grant logic of each bank arbiter, so the net given "
+            "here is the one found to carry lost == 2, or its inverse, from the two lost-grant flops. "
+            "The first ECO removes the lost-grant flops with their logic, registers spare_in[0] in a new "
+            "scan flop, credits_low, and moves the net's loads to it. The kit's scan flops have only a QN "
+            "output, which carries the inverse of scanout_first, so a net of lost != 2 is driven from QN "
+            "directly and a net of lost == 2 through a spare inverter.")
+    banks = [row for row in rows if "inverse" in row]
+    direct = [str(row["bank"]) for row in banks if not row["inverse"]]
+    if len(banks) == LANE_BANKS and not direct:
+        text += " Every bank's net here carries lost != 2, so no inverter is needed."
+    elif len(direct) == 1:
+        text += f" The net of bank {direct[0]} carries lost == 2 and needs the inverter."
+    elif direct:
+        text += f" The nets of banks {', '.join(direct[:-1])} and {direct[-1]} carry lost == 2 and need an inverter each."
+    return textwrap.wrap(text, 90)
+
+
 def write_rst(report, paths, output):
     columns = [("Item", "item"), ("Instance or net", "name"), ("Cell", "cell"), ("Status", "status"),
                ("Location (um)", "location"), ("Connection", "connection"), ("Check", "check")]
     titles = {"psr_lane": "Lane partition", "psr_hash": "Hash partition", "psr_top": "Top"}
     notes = {
-        "psr_lane": ["Synthesis folds scanout_first into the grant logic of each bank arbiter, so the net",
-                     "given here is the one found to carry lost == 2, or its inverse, from the two lost-grant",
-                     "flops. The first ECO ORs spare_in[0] into this condition."],
+        "psr_lane": arbiter_note(report.rows.get("psr_lane", [])),
         "psr_top": ["CTRL bit 15 has no flop in the base revision and reads as zero. The second ECO adds",
                     "one beside display_on on the same clock net and scan chain, and takes its data from",
                     "bit 15 of the packet register."]}
