@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work, and a second time later, by
-working concrete cases through it. Every finding below held for the plan as
-it then stood. The table gives the failing case, its severity, what the
-design does about it and the test or run that shows it.
+The plan was reviewed before design work, a second time later, and a third
+time when the two ECOs were specified, by working concrete cases through it.
+Every finding below held for the plan as it then stood, except the part of
+T4 that its row names. The table gives the failing case, its severity, what
+the design does about it and the test or run that shows it.
 
 First review
 ------------
@@ -178,3 +179,124 @@ Second review
        taps, gated taps of their own and the taps balanced at the fast
        and the slow corner together.
      - Top routing record, runs 8 and 9.
+
+ECO review
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - rst_n, held for 16 cycles, rises just before the ring_clk edge that
+       ends cycle c, which holds the last packet of a CTRL write of
+       force_changed. The request is raised at the edge of c + 2, about 21
+       clk edges after the rise. The first frame after the reset makes its
+       first tile decision at the 21st edge and takes the reset's force,
+       and the pulse sets the force request again at about the 26th edge,
+       so the second frame is forced as well, where the plan promised the
+       first frame alone. force_changed clears at the fifth ring_clk edge
+       after the rise, not within four. eco_core_reset_force started its
+       resets at the earliest two cycles before the raise, so it never
+       reached this case.
+     - high
+     - The rule is stated by the raise. Counted in clk edges from the rise
+       of rst_n, a request raised before the rise or at 15 edges or fewer
+       joins the reset's frame, one at 16 may force the next frame as well,
+       and a later one goes to the frame that Which frame is forced gives.
+       force_changed reads 0 from ring cycle c + 5, or from the third or
+       fourth ring cycle after the rise when that is later, which is at
+       most five. No logic is added, because the extra frame only rewrites
+       the same picture.
+     - Run eco_core_reset_force, second series (rst_n ending in each clk
+       cycle from ring cycle c - 1 to c + 2), and the model's tests of a
+       core reset around the raise.
+   * - T2
+     - Request A is raised, the core acknowledges it at the third clk edge
+       and clk stops about 10 ns later, which is allowed between updates.
+       refresh_acknowledge stays 1, and the ring node clears force_changed
+       in c + 5. Request B, written while clk is stopped, reads 1 but
+       cannot be raised while the acknowledge that the ring node sees is 1.
+       After the restart the acknowledge falls at the third clk edge, B is
+       raised two ring_clk edges after the ring node sees that, and the
+       force request is set about 68 clk edges after the restart. The first
+       frame decides at the 18th edge and takes A, and B forces the second.
+       The plan promised the first frame alone and a clear within four
+       ring cycles, where B clears at the sixth or seventh ring_clk edge.
+     - high
+     - Specified in Interface, ECO revision, under Clock stopped. Such a
+       request is raised at the third or fourth ring_clk edge after the
+       restart, goes to a frame as under Which frame is forced counted from
+       that edge, and clears within seven ring cycles of the restart. It is
+       a corner of a four-phase handshake whose one side has no clock, and
+       the extra frame does no harm, so no logic is added.
+     - Run eco_idle_force, second trial, and the model's test of a stop
+       with the acknowledge high.
+   * - T3
+     - A request is raised, clk edges E1 and E2 load both stages of the
+       request synchronizer and clk stops before E3. A ring reset clears
+       refresh_request, but ring_ready stays 1 because clk is stopped. At
+       the restart the first edge computes the acknowledge and the pulse
+       from the stale second stage, so the force request is set. Software
+       that writes the request again after the ring reset, as the
+       integration notes advise, can get one more forced frame.
+     - medium
+     - Specified. With clk stopped, a ring reset keeps a request after
+       whose raise clk had two or more rising edges, may keep it after one
+       and drops it after none. A rewrite while clk is still stopped joins
+       the kept request, and one after the restart can force one more
+       frame. Flushing the synchronizer would need clk, so no logic is
+       added. The integration notes say that a request can force one frame
+       more around a ring reset.
+     - Run eco_ring_reset_force, trials that stop clk zero to three edges
+       after the raise and the two rewrites, and the model's tests of the
+       same.
+   * - T4
+     - ECO sites said that the first ECO ORs spare_in[0] into the
+       lost-grant condition. The Specification instead registers
+       spare_in[0] in the lane's credits_low, replaces the condition with
+       it and removes the eight lost-grant registers. The finding added
+       that every bank's net carries the inverse (lost != 2), so an
+       inverter would always be needed.
+     - medium
+     - The generator of ECO sites and the committed table now give the
+       Specification's logic, and the note on polarity follows from the
+       nets found. The inverter part does not hold. The kit's scan flops
+       have only a QN output, which carries the inverse of scanout_first,
+       so QN drives all four nets directly. A net that carried lost == 2
+       would take the spare inverter, and the note names any such bank.
+       The Specification says the same.
+     - ECO design-in check (make eco-sites), which writes the note from
+       the routed lane.
+   * - T5
+     - eco_workload failed unless every line had its 90 beats in
+       consecutive cycles, while Interface lets dsi_valid fall for a few
+       cycles within a line and the ECO revision leaves that unchanged, so
+       a design that meets Interface could fail the run.
+     - medium
+     - The run no longer checks for gaps within a line. It keeps the frame
+       time, the transmitter's check that a complete line is buffered at
+       every drain, and the winners at the SRAMs. No gap-free line is
+       promised, because the buffer check covers what the ECO is for.
+     - Run eco_workload.
+   * - T6
+     - ECO b was to take about 14 gates from the top's north spare group,
+       which holds 11 (two each of NAND2, NOR2 and INV, and one each of
+       BUF, AOI21, OAI21, AO22 and XOR2). The ring-side registers were to
+       stand beside display_on in the north channel, but display_on stands
+       at (172.26, 171.45) in the vertical channel between u_lane1 and
+       u_hash (x = 165.0 to 175.8 um), and the north channel starts at
+       y = 187.92 um.
+     - low
+     - The north group's gates are used where they fit, and the rest are
+       new cells beside the registers, well within the limit of 300 cells.
+       The west group, about 240 um away, is not used. The ring-side
+       registers stand beside display_on in that vertical channel, and the
+       core side beside the status handshake's core side, about 7 um above
+       it.
+     - ECO sites, top table (display_on and the north spare group).

@@ -60,8 +60,11 @@ as 0x8001 with the display on. The next frame that the compositor renders is
 forced, status_forced and ERRORS.forced show it when it closes, and scanout
 shows the whole picture once the frame has been committed. A ring reset can
 drop a request that has not reached the core, for example while clk is
-stopped, so write it again after a ring reset. The exact timing is in
-Interface, ECO revision.
+stopped, so write it again after a ring reset. Around a ring reset, a core
+reset or a stop of clk, a request can force one frame more than the one you
+expect. A forced frame only rewrites hashes and block codes, so the extra
+frame costs power and nothing else. The exact timing is in Interface, ECO
+revision.
 
 Spare inputs
 ------------

@@ -351,8 +351,9 @@ Order of events that can meet
    * - A second write of force_changed while it still reads 1 (ECO
        revision)
      - It joins the waiting request, and one frame is forced.
-   * - A ring or core reset during a force request (ECO revision)
-     - As given under Resets in ECO revision.
+   * - A ring or core reset, or a stop of clk, during a force request (ECO
+       revision)
+     - As given under Clock stopped and Resets in ECO revision.
 
 Scan chains
 -----------
@@ -629,12 +630,27 @@ ring cycles and six clk cycles after the write's last packet (about 46 ns),
 or up to six ring cycles later when an earlier request's handshake is still
 ending.
 
-**Clock stopped.** While clk is stopped, the request waits in the ring
-domain and force_changed reads 1. When clk runs again, the core's force
-request is set at the fifth rising clk edge. With well-formed tiles, a frame
-whose first beat is accepted after the restart reaches its first tile
-decision at the 18th edge at the earliest, so the next frame to start is
-forced. force_changed clears within four ring cycles of the restart.
+**Clock stopped.** While clk is stopped, a request that the core has not
+taken waits in the ring domain and force_changed reads 1. When clk runs
+again, the core's force request is set by the fifth rising clk edge. With
+well-formed tiles, a frame whose first beat is accepted after the restart
+reaches its first tile decision at the 18th edge at the earliest, so the
+next frame to start is forced. force_changed clears within four ring cycles
+of the restart.
+
+The core's acknowledge keeps its value while clk is stopped. It is high from
+the clk edge at which the core takes a request (the third or fourth after
+the raise) until the third or fourth clk edge of ring cycle c + 5. If clk
+stops in that time, the request is taken as usual and force_changed clears
+in cycle c + 5. A second request written after that, while clk is still
+stopped, reads 1 but cannot be raised until the acknowledge falls, at the
+third clk edge after the restart. It is raised at the third ring_clk edge
+after the restart, or at the fourth when the first of them comes within
+three clk cycles of the restart, and goes to a frame as under Which frame is
+forced, counted from that edge. Its force_changed clears within seven ring
+cycles of the restart. When the renderers send from the restart, the first
+frame after it takes the first request and the second frame takes the
+second, so both frames are forced.
 
 **Resets.**
 
@@ -645,21 +661,39 @@ forced. force_changed clears within four ring cycles of the restart.
      - Effect on force requests
    * - ring_rst_n alone
      - force_changed reads 0 after the reset, and the reset never creates a
-       request. It keeps every request that the core has already taken.
-       With clk running and the core out of reset, that is every request
-       raised four or more clk cycles before ring_rst_n falls. A write whose
-       answer the reset suppresses makes no request. A request that still
-       waits for the core when the reset acts (clk stopped, the core in
-       reset, or an earlier handshake still ending) is dropped. A request
-       dropped while the core is in reset loses nothing, because the core
-       reset forces the same frame. In the other cases, write the request
-       again after the ring reset.
+       request. With clk running and the core out of reset, it keeps every
+       request raised four or more clk cycles before ring_rst_n falls, which
+       the core has taken by then, and may keep or drop one raised later.
+       With clk stopped, it keeps every request after whose raise clk had
+       two or more rising edges before it stopped, because such a request
+       waits in the core's synchronizer. After exactly one edge the request
+       may be kept or dropped (a simulation without delays keeps it). A
+       request kept while clk is stopped forces the first frame after clk
+       runs again. A write whose answer the reset suppresses makes no
+       request. Every other request that still waits for the core when the
+       reset acts (clk stopped before the raise, the core in reset, or an
+       earlier handshake still ending) is dropped. A request dropped while
+       the core is in reset loses nothing, because the core reset forces
+       the same frame. In the other cases, write the request again after
+       the ring reset. A rewrite made while clk is still stopped joins a
+       kept request, and one made after clk runs again can force one more
+       frame.
    * - rst_n alone
      - The first frame after the core reset is forced by the reset itself,
-       as in the base revision. A request written before or during the core
-       reset and not yet taken by a frame forces that same frame and no
-       later one. force_changed clears within four ring cycles after rst_n
-       rises.
+       as in the base revision. Count the rising clk edges from the rise of
+       rst_n to the ring_clk edge that raises a request, with 0 for a
+       request raised before the rise. A request raised at 15 edges or
+       fewer goes to the reset's frame, so no other frame is forced for it. A
+       request raised later goes to the frame given under Which frame is
+       forced. When the renderers send from the first cycle that they can,
+       the reset's frame makes its first tile decision at the 21st edge, so
+       a request raised at 17 edges or more forces the second frame as well,
+       and one raised at 16 edges forces either the first frame alone or
+       both. For a write whose last packet is in ring cycle c,
+       force_changed reads 0 from cycle c + 5, or from the third or fourth
+       ring cycle after rst_n rises when that is later. When the write's
+       last packet is in a ring cycle that starts before rst_n rises, that
+       is at most five ring cycles after the rise.
    * - Both together
      - force_changed reads 0, and the first frame after the core reset is
        forced.

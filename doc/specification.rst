@@ -529,13 +529,28 @@ synchronizer has no reset, like every psr_sync, so after a ring reset the
 ring node still waits until it sees the core's acknowledge low before it
 raises a new request.
 
+Nothing on the core side changes while clk is stopped. ring_ready cannot
+fall, the request synchronizer keeps what it last sampled and
+refresh_acknowledge keeps its value. A request that entered the
+synchronizer before clk stopped therefore reaches the core when clk runs
+again, even if a ring reset has lowered refresh_request meanwhile. An
+acknowledge that was high when clk stopped stays high, so the ring node
+raises no further request until clk runs again and the acknowledge falls.
+Both cases are left to the handshake, because at worst they force one frame
+more than software expects, and Interface, ECO revision gives their
+outcomes.
+
 A core reset clears refresh_acknowledge and refresh_pulse and sets the
 force request, so a request that the core had taken, or whose pulse was on
-its way, is covered by the reset's own force. When refresh_request is still
-high as the core leaves reset, the core takes it again within four clk
-cycles. That sets the force request once more, long before the first tile
-decision after the reset can come, so the same frame is forced and no later
-one.
+its way, is covered by the reset's own force. When refresh_request is high
+as the core leaves reset, the core takes it within four clk cycles. That
+sets the force request once more, long before the first tile decision after
+the reset (at the 21st clk edge after rst_n rises at the earliest), so the
+same frame is forced and no later one. A request raised after rst_n rises is
+an ordinary request. It joins the reset's frame only when the force request
+is set before that frame's first tile decision, which holds for a request
+raised within 15 clk edges of the rise. A later one can force the next
+frame as well, as given under Resets in Interface, ECO revision.
 
 The latencies follow from the registers. refresh_request rises at a ring_clk
 edge. The first rising clk edge after it, or the second when the
@@ -547,16 +562,18 @@ cycles, well before the next ring_clk edge, so the ring node sees it at its
 second edge after the request rose and lowers force_changed and
 refresh_request at the third.
 
-The ring-side registers stand beside display_on in the north channel, and
-the core side beside the status handshake there, each on the clock tap of
-its neighbours. refresh_pulse drives a buffered net of about 200 um down the
-channel west of the hash partition to spare_in[0] on its south edge. That
-path is a partition input like any other, with the same budgets as the lane
-input of ECO a, and it is timed at SS and FF. Inside the hash partition,
-refresh stands beside the force request, about 100 um from the pin, on its
-clock leaf. The request and the acknowledge cross between the clocks under
-the existing bound of 943 ps in each direction, without hold, so the
-constraints do not change.
+The ring-side registers stand beside display_on, at about (172, 171) in the
+vertical channel between u_lane1 and u_hash (x = 165.0 to 175.8 um), and the
+core side beside the core side of the status handshake, about 7 um above
+display_on in the same channel, each on the clock tap of its neighbours.
+refresh_pulse drives a buffered net of about 200 um down the channel west of
+the hash partition to spare_in[0] on its south edge. That path is a
+partition input like any other, with the same budgets as the lane input of
+ECO a, and it is timed at SS and FF. Inside the hash partition, refresh
+stands beside the force request, about 100 um from the pin, on its clock
+leaf. The request and the acknowledge cross between the clocks under the
+existing bound of 943 ps in each direction, without hold, so the constraints
+do not change.
 
 Cost of the changes
 ~~~~~~~~~~~~~~~~~~~
@@ -570,8 +587,9 @@ Cost of the changes
    * - psr_top
      - 1 register, about 3 gates for the compare and the reset, about 5
        buffers on the net to the lanes. 4 tie cells removed.
-     - 8 registers (4 on ring_clk, 4 on clk), about 14 gates, about 3
-       buffers on refresh_pulse. 1 tie cell removed.
+     - 8 registers (4 on ring_clk, 4 on clk), about 14 gates (up to 11
+       from the north spare group, the rest new), about 3 buffers on
+       refresh_pulse. 1 tie cell removed.
    * - psr_lane
      - 1 register, about 2 gates, 1 buffer. Removed: 8 registers, 4 half
        adders and about 12 gates of the lost-grant counts.
@@ -581,13 +599,18 @@ Cost of the changes
      - 1 register, about 4 gates for its reset and the set of the force
        request, 1 buffer.
 
-With both ECOs the top changes about 40 cells and no partition more than
-30, against the limit of 300 at each level. The registers are new cells,
-because the spare groups hold none. The gates come from the spare group
-nearest to each change: the top's south group beside the credit count for
-ECO a, its north group, the nearest to the ring node's registers, for
-ECO b, the lane's group 0 beside the arbiters, and the hash partition's
-group 3 beside the force request. Each new register joins the clock leaf
-and the scan chain of its neighbours. The lane's chains lose the eight
-lost-grant registers and gain credits_low, so the scan order files of the
-ECO revision give the chains as they then stand.
+With both ECOs the top changes about 40 cells and no partition more than 30,
+against the limit of 300 at each level. The registers are new cells, because
+the spare groups hold none. The gates come from the spare group nearest to
+each change: the top's south group beside the credit count for ECO a, the
+lane's group 0 beside the arbiters, and the hash partition's group 3 beside
+the force request. For ECO b the nearest group is the top's north group,
+which stands in the north channel above the hash partition, about 50 um from
+the ring node's registers. It holds 11 gates (two each of NAND2, NOR2 and
+INV, and one each of BUF, AOI21, OAI21, AO22 and XOR2), and ECO b needs
+about 14, so the gates that it cannot cover are new cells placed beside the
+registers. The west group is not used, because it stands about 240 um away.
+Each new register joins the clock leaf and the scan chain of its neighbours.
+The lane's chains lose the eight lost-grant registers and gain credits_low,
+so the scan order files of the ECO revision give the chains as they then
+stand.

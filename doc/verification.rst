@@ -213,15 +213,16 @@ Each run fails on the base revision, for the reason in the last column.
      - The workload run with DSI_DEPTH 2 and a transmitter that drains one
        line every 120 cycles, so the count stays below two through most of
        the frame. The frame completes within 8,200 cycles of its first
-       accepted beat, every line has its 90 beats in consecutive cycles,
-       and once the transmitter has started it finds a complete line in
-       its buffer every time it is due to drain one (no underflow). Every
-       meeting seen at the SRAMs has the winner that the count of two
-       cycles earlier gives, and the run fails unless every lane shows at
-       least one meeting below two credits.
+       accepted beat, and once the transmitter has started it finds a
+       complete line in its buffer every time it is due to drain one (no
+       underflow). The run does not require a line's beats in consecutive
+       cycles, because dsi_valid may fall within a line in the ECO revision
+       as in the base. Every meeting seen at the SRAMs has the winner that
+       the count of two cycles earlier gives, and the run fails unless
+       every lane shows at least one meeting below two credits.
      - The meetings below two credits go to the commits, and spare_in[0]
-       stays 0. The frame time, the line timing and the transmitter check
-       alone would pass on the base, which meets them already.
+       stays 0. The frame time and the transmitter check alone would pass
+       on the base, which meets them already.
    * - eco_idle_force
      - After a frame of pictures P has closed, clk is stopped and CTRL is
        written with force_changed and display_on 0. CTRL reads show the bit
@@ -230,7 +231,15 @@ Each run fails on the base revision, for the reason in the last column.
        clears within four ring cycles of the restart. The frame reports
        status_forced 1 and every tile changed (status_changed 2,025, the
        rectangle 0 to 44 in both directions), and the next frame, with P
-       once more, reports neither forced nor changed.
+       once more, reports neither forced nor changed. Another trial writes
+       force_changed with clk running and stops clk ten cycles after the
+       core's acknowledge rises, which leaves the acknowledge high. The bit
+       clears in ring cycle c + 5. A further write of force_changed while
+       clk is stopped reads 1 until clk runs again. The renderers send
+       three frames of P from the restart. The request is raised at the third or
+       fourth ring_clk edge after the restart, the bit clears within seven
+       ring cycles of the restart, the first two frames report forced and
+       the third reports neither forced nor changed.
      - Bit 15 is ignored, so the answer and the reads show 0 and the frame
        reports no changed tile and status_forced 0.
    * - eco_frame_force
@@ -255,7 +264,16 @@ Each run fails on the base revision, for the reason in the last column.
        keeps the request, and the next frame is forced exactly once. CTRL
        reads 0 after every reset. One more trial stops clk before the
        write, so the reset drops the request and no frame is forced after
-       clk restarts.
+       clk restarts. Four more trials stop clk zero, one, two and three
+       clk edges after the ring_clk edge that raises the request, apply
+       the ring reset while clk is stopped and then run clk again with two
+       frames. After zero edges no frame is forced, after one the first
+       frame may be forced or not, and after two or three the first frame
+       is forced and the second is not. Two trials of the two-edge case
+       write the request again after the ring reset, once while clk is
+       still stopped, which forces the first frame only, and once after clk
+       runs again, which also forces the frame that Which frame is forced
+       in Interface gives for the rewrite.
      - The answered writes force no frame.
    * - eco_core_reset_force
      - A write of force_changed, with rst_n held for 16 cycles (the
@@ -267,7 +285,17 @@ Each run fails on the base revision, for the reason in the last column.
        core takes the request and reads CTRL during the reset. The first
        frame after each reset is forced and the second is neither forced
        nor changed. force_changed reads 1 during the long reset and 0 within
-       four ring cycles after rst_n rises.
+       four ring cycles after rst_n rises. A second series holds rst_n for
+       16 cycles and ends it in each clk cycle from the start of ring cycle
+       c - 1 to the end of ring cycle c + 2, so that the request is raised
+       from before rst_n rises to about 60 clk edges after. Each reset is
+       followed by three frames from the first cycle that the renderers can
+       send. The first frame is forced. The second is forced when the
+       request was raised 17 or more clk edges after rst_n rose, may be
+       forced at 16 and is otherwise neither forced nor changed. The third
+       is neither forced nor changed. force_changed reads 0 from ring cycle
+       c + 5, or from the third or fourth ring cycle after rst_n rises when
+       that is later.
      - force_changed reads 0 in the write's answer and during the long
        reset. The frames give the base's outcome, because rst_n forces the
        first frame after it in both revisions.

@@ -19,6 +19,9 @@ CREDITS_LOW = 2
 # Force request timing in clk edges (ECO b)
 FORCE_EDGES = (5, 6)
 DECISION_EDGES = 2
+RING_EDGES = 21
+FIRST_DECISION_AFTER_RESET = 21
+FIRST_DECISION_AFTER_RESTART = 18
 
 
 # Geometry
@@ -528,6 +531,19 @@ def request_forces(decision_edge):
     return None
 
 
+def reset_frames_forced(raise_edge):
+    """Frames forced by a core reset and one force request, 1, 2 or None for either (ECO b).
+
+    raise_edge counts the rising clk edges from the rise of rst_n to the
+    ring_clk edge that raises the request, 0 for a request raised before
+    the rise. The renderers send from the first cycle that they can.
+    """
+    joins = request_forces(FIRST_DECISION_AFTER_RESET - max(raise_edge, 0))
+    if joins is None:
+        return None
+    return 1 if joins else 2
+
+
 # Register ring
 
 class Ring:
@@ -538,10 +554,15 @@ class Ring:
     in_reset marks a cycle that the ring reset holds from its rising edge.
 
     With eco_b the node holds CTRL.force_changed and runs the force
-    request's handshake with the core. core_running and core_in_reset give
-    the core's state for the cycles that follow, and on_force is called when
-    the core takes a request. The core answers within the ring cycle in
-    which the request rises, because it needs at most six clk cycles.
+    request's handshake with the core side, whose synchronizer and
+    acknowledge run clk edge by clk edge. core_running and core_in_reset
+    give the core's state for the cycles that follow, and on_force is called
+    when the core sends its pulse. A running clk gives RING_EDGES edges in
+    every ring cycle. core_edges, when set, stops clk after that many edges
+    of the cycle, and core_reset_edges holds the core side in reset for the
+    first edges of the cycle only, as when rst_n rises just before its ring
+    edge. Both apply to one cycle and are cleared after it. raised keeps the
+    clk edge count at every raise of the request.
     """
 
     def __init__(self, eco_b=False):
@@ -549,9 +570,15 @@ class Ring:
         self.core_status = (0, Status())
         self.core_running = True
         self.core_in_reset = False
+        self.core_edges = None
+        self.core_reset_edges = None
         self.on_force = None
         self.acknowledge = False
         self.acknowledge_seen = [False, False]
+        self.request_stages = [False, False]
+        self.ready_stages = [True, True]
+        self.clk_edge = 0
+        self.raised = []
         self.reset()
 
     def reset(self):
@@ -634,7 +661,7 @@ class Ring:
         return response
 
     def _handshake(self, in_reset):
-        """Force request registers at this cycle's rising edge, then the core's answer."""
+        """Force request registers at this cycle's rising edge, then the core side's clk edges."""
         written = self.force_writes.pop(0)
         seen = self.acknowledge_seen[1]
         self.acknowledge_seen = [self.acknowledge, self.acknowledge_seen[0]]
@@ -643,13 +670,29 @@ class Ring:
             self.refresh_request = False
         else:
             taken = self.refresh_request and seen
+            rising = not self.refresh_request
             self.force_changed = written or (self.force_changed and not taken)
             self.refresh_request = not seen and (self.refresh_request or self.force_changed)
+            if rising and self.refresh_request:
+                self.raised.append(self.clk_edge)
 
-        # The acknowledge follows the request while the core runs
-        if self.core_in_reset:
-            self.acknowledge = False
-        elif self.core_running:
-            if self.refresh_request and not self.acknowledge and self.on_force is not None:
-                self.on_force()
-            self.acknowledge = self.refresh_request
+        # Run the clk edges of this ring cycle
+        edges = self.core_edges
+        if edges is None:
+            edges = RING_EDGES if self.core_running else 0
+        held = self.core_reset_edges
+        if held is None:
+            held = edges if self.core_in_reset else 0
+        self.core_edges = None
+        self.core_reset_edges = None
+        for edge in range(edges):
+            if edge < held:
+                self.acknowledge = False
+            else:
+                take = self.request_stages[1] and self.ready_stages[1]
+                if take and not self.acknowledge and self.on_force is not None:
+                    self.on_force()
+                self.acknowledge = take
+            self.request_stages = [self.refresh_request, self.request_stages[0]]
+            self.ready_stages = [not in_reset, self.ready_stages[0]]
+            self.clk_edge += 1

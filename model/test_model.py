@@ -268,13 +268,18 @@ def test_arbiter(rng):
 def ring_trace(ring, packets, resets=(), core=None):
     """Responses of each cycle and the cycles in which the core takes a force request.
 
-    core(n) gives (running, in_reset) of the core in cycle n.
+    core(n) gives (running, in_reset) of the core in cycle n, or
+    (running, in_reset, edges, reset_edges) to stop clk or end the core
+    reset within the cycle.
     """
     responses = []
     taken = []
     for n, packet in enumerate(packets):
         if core is not None:
-            ring.core_running, ring.core_in_reset = core(n)
+            state = core(n)
+            ring.core_running, ring.core_in_reset = state[:2]
+            if len(state) > 2:
+                ring.core_edges, ring.core_reset_edges = state[2:]
         ring.on_force = lambda n=n: taken.append(n)
         responses.append(ring.cycle(packet, in_reset=n in resets))
     return responses, taken
@@ -343,6 +348,117 @@ def test_force_ring():
     check("first decision at edges 4, 5, 6", [m.request_forces(e) for e in (4, 5, 6)], [False, None, True])
     edges = [m.request_forces(last + m.DECISION_EDGES) for last in (2, 3, 4)]
     check("first tile ending at edges 2, 3, 4", edges, [False, None, True])
+    frames = [m.reset_frames_forced(edge) for edge in range(-3, 40)]
+    check("request raised up to 15 clk edges after rst_n rises joins the reset's frame", frames[:19], [1] * 19)
+    check("request raised 16 clk edges after rst_n rises forces one or two frames", frames[19], None)
+    check("request raised 17 or more clk edges after rst_n rises forces two frames", frames[20:], [2] * 23)
+
+
+def cleared_from(responses, start):
+    """First cycle from start whose CTRL answer shows force_changed clear."""
+    for n in range(start, len(responses)):
+        if responses[n] is not None and not responses[n] & 0x8000:
+            return n
+    return None
+
+
+def test_force_corners(rng):
+    library = [random_beats(rng) for _ in range(2)]
+
+    def frame(core):
+        closed = []
+        for k in range(4):
+            closed += core.send(k, whole_tile(library[k % 2], k))
+        return closed
+
+    # Core reset ending around the raise, rst_n rising just before the ring edge of cycle rise
+    c = 10
+    packets = [None] * (c - 1) + [0x8001, 0x8000] + [0x0001] * 12 + [None] * 4
+    for rise in range(c - 1, c + 4):
+        core = m.Core()
+        closed = frame(core) + frame(core)
+        ring = m.Ring(eco_b=True)
+        ring.on_force = core.force_request
+        responses = []
+        for n, packet in enumerate(packets):
+            ring.core_in_reset = rise - 3 <= n < rise
+            if n == rise:
+                ring.core_reset_edges = 2
+                core.reset(keep_open=True)
+            responses.append(ring.cycle(packet))
+
+            # The first tile decision after the reset comes at the end of the rise's ring cycle
+            if n == rise:
+                closed += frame(core)
+        for _ in range(3):
+            closed += frame(core)
+        raise_edge = ring.raised[0] - m.RING_EDGES * rise
+        expected = m.reset_frames_forced(raise_edge)
+        offset = f"c {'-' if rise < c else '+'} {abs(rise - c)}"
+        check(f"rst_n rising at the edge of ring cycle {offset} forces {expected} frames",
+              [status.forced for status in closed[1:]], [1, int(expected == 2), 0])
+        cleared = cleared_from(responses, c + 2)
+        check(f"rst_n rising at the edge of ring cycle {offset} clears force_changed in time",
+              c + 5 <= cleared <= max(c + 5, rise + 3), True)
+
+    # Clock stopped 13 edges after request A is raised, with the acknowledge high
+    packets = [0x8001, 0x8000] + [0x0001] * 6 + [None] * 2 + [0x8001, 0x8000] + [0x0001] * 30 + [None] * 4
+    restart = 30
+
+    def clock(n):
+        if n == 3:
+            return True, False, 13, None
+        return n < 3 or n >= restart, False
+
+    core = m.Core()
+    closed = frame(core) + frame(core)
+    ring = m.Ring(eco_b=True)
+    taken = []
+
+    def take():
+        taken.append(n)
+        core.force_request()
+
+    ring.on_force = take
+    responses = []
+    for n, packet in enumerate(packets):
+        state = clock(n)
+        ring.core_running, ring.core_in_reset = state[:2]
+        if len(state) > 2:
+            ring.core_edges, ring.core_reset_edges = state[2:]
+        responses.append(ring.cycle(packet))
+        if n == restart:
+            closed += frame(core)
+    for _ in range(3):
+        closed += frame(core)
+    check("clock stopped with the acknowledge high: A clears at c + 5", cleared_from(responses, 3), 6)
+    check("clock stopped with the acknowledge high: B reads 1 while clk is stopped",
+          [responses[n] for n in (13, 20, restart)], [0x8000] * 3)
+    check("clock stopped with the acknowledge high: B is raised at the third ring edge after the restart",
+          (taken, len(ring.raised)), ([3, restart + 3], 2))
+    check("clock stopped with the acknowledge high: B clears within seven ring cycles of the restart",
+          cleared_from(responses, restart) - restart <= 7, True)
+    restart_edge = m.RING_EDGES * 3 + 13
+    check("clock stopped with the acknowledge high: B misses the first frame after the restart",
+          m.request_forces(m.FIRST_DECISION_AFTER_RESTART - (ring.raised[1] - restart_edge)), False)
+    check("clock stopped with the acknowledge high: A forces the first frame and B the second",
+          [status.forced for status in closed[2:]], [1, 1, 0])
+
+    # Ring reset with clk stopped k edges after the raise
+    for edges, expected in ((0, []), (1, [20]), (2, [20]), (3, [3])):
+        packets = [0x8001, 0x8000] + [None] * 10 + [0x0001] + [None] * 20
+        responses, taken = ring_trace(m.Ring(eco_b=True), packets, set(range(6, 10)),
+                                      core=lambda n: (True, False, edges, None) if n == 3 else (n < 3 or n >= 20, False))
+        check(f"clk stopped {edges} edges after the raise: the ring reset keeps the request once it is in the synchronizer",
+              taken, expected)
+        check(f"clk stopped {edges} edges after the raise: CTRL reads 0 after the ring reset", responses[14], 0x0000)
+
+    # A rewrite after the ring reset joins the synchronized request while clk is stopped
+    for write, expected, outcome in ((12, [20], "joins the kept request"), (24, [20, 27], "makes a second one")):
+        packets = [0x8001, 0x8000] + [None] * (write - 2) + [0x8001, 0x8000] + [None] * 16
+        _, taken = ring_trace(m.Ring(eco_b=True), packets, set(range(6, 10)),
+                              core=lambda n: (True, False, 2, None) if n == 3 else (n < 3 or n >= 20, False))
+        check(f"rewrite after the ring reset, last packet in cycle {write + 1}, {outcome}", taken, expected)
 
 
 def test_force_frames(rng):
@@ -404,6 +520,7 @@ def main():
     test_arbiter(rng)
     test_force_ring()
     test_force_frames(rng)
+    test_force_corners(rng)
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 
