@@ -11,3 +11,8 @@ eco-sites: final-psr_lane final-psr_hash final-psr_top
 # The check against a routed lane with a gate deleted and a tie opened
 test-eco-sites: final-psr_lane
 	OPENROAD=$(OPENROAD) $(ROOT)/scripts/test_eco_sites.sh $(psr_lane_RESULTS)/6_final.odb
+
+# Copies of the sources with the ECO patches applied, in build/eco/sources
+.PHONY: eco-sources
+eco-sources:
+	$(ROOT)/scripts/eco_sources.sh --out $(BUILD)/eco/sources

@@ -115,7 +115,8 @@ review or a failing test.
   allows, but the reads are not taken in turn then. It was seen in the
   model only, not at the ports, and the RTL is frozen.
 - The ECO revisions (a and b) are specified (Specification and Interface,
-  ECO revision) but not built.
+  ECO revision) and their RTL changes stand as patches in eco/a and eco/b,
+  but neither revision is built.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -131,6 +132,7 @@ review or a failing test.
 | flow/ | OpenROAD-flow-scripts configuration, floorplan, power grid and hook scripts of every level |
 | scripts/ | Checks of the project's own, the sign-off driver and the CI steps |
 | signoff/ | Sign-off configurations, the locked limits and the pending list |
+| eco/ | Patches of the ECO revisions, one folder for each ECO |
 | runs/ | Runs table, run records and layout pictures |
 
 ## Tools
@@ -178,5 +180,6 @@ Other targets:
 | make xcheck | Four-state simulation after reset |
 | make flat-timing | Flat timing of the chip in every mode at SS and FF |
 | make eco-sites | Where the ECO design-in sits in the routed databases |
+| make eco-sources | The sources with the ECO patches applied, in build/eco/sources/a, b and ab |
 
 Make `build/` a link to a folder outside the checkout before a long run.
