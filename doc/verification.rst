@@ -143,187 +143,185 @@ Cases not yet covered
        so no run reaches it. The ECO revision removes the rule.
    * - A force request written while the display is idle, before the next
        frame's first beat, which must force that frame
-     - The request belongs to the ECO revision, which is not built yet.
-       Its behaviour is specified, with clk stopped as well, and run
-       eco_idle_force covers it (see ECO revision).
+     - The request belongs to the ECO revision. Run eco_force of the ECO
+       testbench covers it (see ECO revision).
    * - Scanout reads winning whenever fewer than two credits remain
-     - The ECO revision, not built yet. Runs eco_reads_first to
-       eco_workload cover it.
+     - The ECO revision. Runs eco_arbiter and eco_scanout of the ECO
+       testbench cover it.
 
 ECO revision
 ------------
 
-The ECO testbench is the base testbench with the runs below added, and
-every base run must pass on the ECO revision as well. The generator takes
-the expected values from the model's ECO options (BankArbiter with eco_a,
-Ring with eco_b, credit_counts and scanout_first_trace). Besides the ports,
-the ECO a runs watch points that keep their names at every level, because
-the winner at a lane bank is not visible at the top's ports (see Surviving
-mutants): spare_in[0] of each lane, and the chip enable, write enable and
-address pins of each lane's four bank SRAMs. A sweep moves the commit of
-one word one cycle at a time across the cycle in which scanout reads that
-word. In the trial where the two meet, the loser's access reaches the SRAM
-one cycle later than the sweep's other trials predict, which shows the
-winner.
+The ECO testbench is the base testbench with five runs added. Each ECO
+brings its runs as a patch of its own (eco/a/bench.patch and
+eco/b/bench.patch) to the testbench, the generator, the generated vectors
+and the bench's plusargs in design.json and in the partitions'
+descriptions. Either patch applies to the base alone, and the two apply in
+either order. The ECO runs drive and check the top's ports only, like the
+base runs. On the ECO revision every run passes, and each ECO run fails on
+the base revision as the table below gives.
 
-Each run fails on the base revision, for the reason in the last column.
+One base run changes with ECO b. Run ring writes 0xFFFF to CTRL, which in
+the ECO revision requests a forced frame, so b's patch expects the answer
+0x8001 there, from the model's ECO ring node. With that patch the run fails
+on the base revision as well.
+
+The winner at a lane bank shows at the ports in the two ways that
+Interface, ECO revision gives, and run eco_arbiter uses both. Every trial
+sets DSI_DEPTH to 3, lets lines 0 to 2 take the three credits and makes line
+3 wait for the credits that the bench returns at planned cycles. Meanwhile
+one tile of band 0 changes its picture, with its last beat placed a given
+number of cycles (the offset) before the first returned credit. The bench
+records the cycles from that credit to line 3's dsi_sol and whether line 3
+shows the tile's old or new picture. A meeting on tile column 0 delays
+dsi_sol by one cycle when the read loses, and on any column the picture
+shows whether the read came before the commit.
+
+The cycle of a meeting is not seen at the ports, so the run finds it first.
+With two credits returned back to back the commit wins in both revisions,
+and the one trial whose dsi_sol comes a cycle late is the meeting. The
+later series are placed relative to it, and the count rules that predict
+their outcome come from the model (credit_counts).
+
+ECO b's runs play force scripts: one entry a ring cycle with its packet, its
+expected answer and the level of ring_rst_n, and events that stop or run
+clk, apply rst_n or release a frame at a given clk edge of a later ring_clk
+edge. Both clocks are ideal, so the bench counts those edges exactly. The
+generator takes the expected answers from the model's ECO ring node, around
+a core reset from the ring cycles that Interface gives, and the forced
+frames from the model's force rules (request_forces and
+reset_frames_forced). Where Interface allows either of two outcomes, the
+bench accepts both: force_changed clearing in one of two ring cycles, and a
+request raised at the 16th clk edge after rst_n rises, whose second frame
+may or may not be forced. At the fifth clk edge after a raise, and with clk
+stopped one edge after a raise, it requires the outcome that Interface gives
+for a simulation without delays, which holds for the netlists too, because
+they are simulated without delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 52 34
+   :widths: 14 56 30
 
    * - Run
      - What it does and expects
-     - Why the base revision fails it
-   * - eco_reads_first
-     - DSI_DEPTH is 1 and the transmitter drains slowly, so a line waits
-       with a count of 0 and starts with a count of 1 on the credit that
-       the bench returns. A tile in tile column 0 of that line gets a new
-       picture, and its last beat moves one cycle later in each of 24
-       trials, so that the commit of its word sweeps across the line's
-       read of that word. In the meeting trial the read reaches the SRAM
-       first and the commit follows in the next cycle, the line's first two
-       beats show the old picture, and dsi_sol keeps the latency after the
-       credit that the other trials show.
-     - The commit reaches the SRAM first, the read follows one cycle later,
-       the beats show the new picture and dsi_sol comes one cycle late.
-   * - eco_threshold
-     - The same sweep, with trials that alternate between a count of 1 and
-       counts of 2, 3 and 15 at the meeting (two or three credits returned
-       in consecutive cycles, and DSI_DEPTH 15). At 2 or more the commit
-       reaches the SRAM first, the read follows one cycle later and the
-       beats show the new picture. At 1 the outcome is that of
-       eco_reads_first.
-     - At 1 the base gives the bank to the commit. The trials at 2 or more
-       give the base's own outcome, because its two-lost-grants rule is
-       never reached, so only the trials at 1 fail on the base.
-   * - eco_count_steps
-     - At the meeting of eco_threshold, one series moves the second credit
-       of a pair so that the count reaches 2 in each cycle from m - 5 to
-       m + 1 around the meeting in cycle m. A second series starts a line
-       with a count of 2 and places the meeting on the reads of tile
-       columns 1 to 8, so that the drop to 1 at the line's first beat falls
-       in each cycle from several before to several after the meeting. In
-       every cycle spare_in[0] of each lane equals the comparison of the
-       previous cycle's count with two, the count following from the ports
-       by the rules in Interface, ECO revision. The read wins exactly when
-       the count of cycle m - 2 is below two.
-     - spare_in[0] stays 0, and the read never wins.
-   * - eco_workload
-     - The workload run with DSI_DEPTH 2 and a transmitter that drains one
-       line every 120 cycles, so the count stays below two through most of
-       the frame. The frame completes within 8,200 cycles of its first
-       accepted beat, and once the transmitter has started it finds a
-       complete line in its buffer every time it is due to drain one (no
-       underflow). The run does not require a line's beats in consecutive
-       cycles, because dsi_valid may fall within a line in the ECO revision
-       as in the base. Every meeting seen at the SRAMs has the winner that
-       the count of two cycles earlier gives, and the run fails unless
-       every lane shows at least one meeting below two credits.
-     - The meetings below two credits go to the commits, and spare_in[0]
-       stays 0. The frame time and the transmitter check alone would pass
-       on the base, which meets them already.
-   * - eco_idle_force
-     - After a frame of pictures P has closed, clk is stopped and CTRL is
-       written with force_changed and display_on 0. CTRL reads show the bit
-       as 1 for 100 ring cycles with clk stopped. clk then runs again and
-       the renderers send P from the first cycle that they can. The bit
-       clears within four ring cycles of the restart. The frame reports
-       status_forced 1 and every tile changed (status_changed 2,025, the
-       rectangle 0 to 44 in both directions), and the next frame, with P
-       once more, reports neither forced nor changed. Another trial writes
-       force_changed with clk running and stops clk ten cycles after the
-       core's acknowledge rises, which leaves the acknowledge high. The bit
-       clears in ring cycle c + 5. A further write of force_changed while
-       clk is stopped reads 1 until clk runs again. The renderers send
-       three frames of P from the restart. The request is raised at the third or
-       fourth ring_clk edge after the restart, the bit clears within seven
-       ring cycles of the restart, the first two frames report forced and
-       the third reports neither forced nor changed.
-     - Bit 15 is ignored, so the answer and the reads show 0 and the frame
-       reports no changed tile and status_forced 0.
-   * - eco_frame_force
-     - Requests raised at each clk edge from eight before to two after the
-       edge that accepts the last beat of a frame's first tile, one in the
-       middle of a frame, one in the cycle before status_done, and one
-       between frames, each followed by three frames of unchanged pictures.
-       The forced frame is the one given under Which frame is forced in
-       Interface, exactly one for each request, and one of the two at the
-       edge where either may take it.
-     - No frame is forced, so every frame reports status_forced 0 and no
-       changed tile.
-   * - eco_ring_reset_force
-     - With clk running, a write of force_changed is followed by a ring
-       reset of four ring cycles (the minimum) whose first cycle is each
-       cycle from c + 1 to c + 9, where c holds the write's last packet.
-       ring_rst_n falls at the falling edge of ring_clk in the cycle before
-       that first cycle. After each reset a
-       CTRL read comes in the first ring cycle that is taken, and then two
-       frames of unchanged pictures follow. A reset that holds cycle c + 1
-       or c + 2 suppresses the answer and forces no frame. A later one
-       keeps the request, and the next frame is forced exactly once. CTRL
-       reads 0 after every reset. One more trial stops clk before the
-       write, so the reset drops the request and no frame is forced after
-       clk restarts. Four more trials stop clk zero, one, two and three
-       clk edges after the ring_clk edge that raises the request, apply
-       the ring reset while clk is stopped and then run clk again with two
-       frames. After zero edges no frame is forced, after one the first
-       frame may be forced or not, and after two or three the first frame
-       is forced and the second is not. Two trials of the two-edge case
-       write the request again after the ring reset, once while clk is
-       still stopped, which forces the first frame only, and once after clk
-       runs again, which also forces the frame that Which frame is forced
-       in Interface gives for the rewrite.
-     - The answered writes force no frame.
-   * - eco_core_reset_force
-     - A write of force_changed, with rst_n held for 16 cycles (the
-       minimum) from each clk cycle between two before and twelve after the
-       answer's ring_clk edge, and from every tenth cycle after that until
-       ring cycle c + 8. Each reset is followed by a frame from the first
-       cycle that the renderers can send and a second frame of the same
-       pictures. One more trial holds rst_n for 200 cycles from before the
-       core takes the request and reads CTRL during the reset. The first
-       frame after each reset is forced and the second is neither forced
-       nor changed. force_changed reads 1 during the long reset and 0 within
-       four ring cycles after rst_n rises. A second series holds rst_n for
-       16 cycles and ends it in each clk cycle from the start of ring cycle
-       c - 1 to the end of ring cycle c + 2, so that the request is raised
-       from before rst_n rises to about 60 clk edges after. Each reset is
-       followed by three frames from the first cycle that the renderers can
-       send. The first frame is forced. The second is forced when the
-       request was raised 17 or more clk edges after rst_n rose, may be
-       forced at 16 and is otherwise neither forced nor changed. The third
-       is neither forced nor changed. force_changed reads 0 from ring cycle
-       c + 5, or from the third or fourth ring cycle after rst_n rises when
-       that is later.
-     - force_changed reads 0 in the write's answer and during the long
-       reset. The frames give the base's outcome, because rst_n forces the
-       first frame after it in both revisions.
-   * - eco_refresh
-     - Frame 1 sends pictures A, in which 40 tiles take the library's
-       pictures 0 to 7. Frame 2 sends on those tiles the library's pictures
-       with the same CRC-32 as theirs, which report unchanged and leave A in
-       the banks, as scanout shows. force_changed is written,
-       frame 3 sends frame 2's pictures again and frame 4 repeats them.
-       Frame 3 reports forced with every tile changed, and scanout after it
-       shows the new pictures. Frame 4 reports neither forced nor changed,
-       so every hash was rewritten.
-     - Frame 3 is not forced. Its 40 tiles report unchanged and scanout
-       still shows A.
-   * - eco_forced_status
-     - Six frames, with a request raised before frame 2, one during frame
-       3, and two writes back to back before frame 5, the second answered
-       while the bit still reads 1. status_forced and the copy in ERRORS
-       read 0, 1, 0, 1, 1 and 0 for frames 1 to 6.
-     - No frame is forced.
+     - How the base revision fails
+   * - eco_arbiter (a)
+     - Fourteen trials on tile 0 with two credits back to back, at offsets
+       8 to 21, find the meeting: exactly one trial shows dsi_sol a cycle
+       late and the new picture, earlier trials the old picture and later
+       ones the new. Around the meeting, trials with one credit alternate
+       with trials with three. With one the read wins, so dsi_sol keeps its
+       latency and the meeting shows the old picture, and with three the
+       commit wins. At the meeting the second of two credits then moves
+       from one to eight cycles after the first: the commit wins while it
+       comes one cycle after the first and the read from two on, with
+       exactly one change. Finally meetings on tile columns 4 to 11 of
+       line 3 are swept with three credits, which keep the count at two or
+       more, and with two, where the line's first beat takes it to one. A
+       read that wins moves the first trial with the new picture one
+       offset later. From the rise series, the latency of dsi_sol and the
+       count rules of Interface, ECO revision, the bench predicts on which
+       columns the drop comes first and the read wins (columns 8 to 11),
+       and checks every column.
+     - ``trial 4 with 1 credits at offset 16: dsi_sol 15 cycles after the
+       credit, expected 14``, then the same trial with the new picture, no
+       change in the rise series and the commit winning on columns 8 to 11.
+   * - eco_scanout (a)
+     - The workload frame with DSI_DEPTH 2 and a transmitter that drains
+       one line every 90 cycles once its buffer holds two complete lines,
+       so that every line waits for its credit and the count stays at 0 or
+       1. The frame completes within 8,200 cycles of its first accepted
+       beat, scanout keeps one beat per cycle, the transmitter finds a
+       complete line every time one is due, and every line starts the same
+       number of cycles after its credit, because a read never loses below
+       two credits. The scanout of the new frame is checked.
+     - ``line 6 started 15 cycles after its credit, others 14``. Once a
+       first read has lost, each later line waits for the answers of the
+       line before, so 449 of 453 lines start a cycle late.
+   * - eco_force (b)
+     - After a frame of pictures P, clk stops and CTRL is written with
+       force_changed and display_on 0. The bit reads 1 for 100 ring cycles,
+       clk runs again with the renderers sending P, and the bit clears
+       within four ring cycles. That frame reports forced with all 2,025
+       tiles changed, and the next frame of P neither. A second trial stops
+       clk 14 clk edges after the raise (ten after the acknowledge), writes
+       again while clk is stopped and checks the clear in c + 5, the second
+       request's clear within seven ring cycles of the restart and two
+       forced frames. Then requests are raised so that the frame's first
+       tile ends its last beat at each clk edge from the eighth after the
+       raise to the second before it (the frame is forced from the third
+       on, the next frame otherwise), about 40 edges before it, and one
+       edge before status_done, each followed by two frames. Further trials
+       write twice before a frame, with the second write answered in c + 4
+       (it joins the request) or in c + 7 (it raises another in c + 8),
+       and one frame is forced either way. Six frames then report the
+       forced status 0, 1, 0, 1, 1, 0 at the ports and in ERRORS, requests
+       raised in c + 2 and c + 8 force two frames in turn, and 45 tiles
+       whose pictures have equal CRCs keep the old codes until a forced
+       frame rewrites them.
+     - ``script cycle 4: answer 0000, expected 8000``, then frames that are
+       not forced and the old codes in scanout.
+   * - eco_force_resets (b)
+     - A ring reset of four cycles from each ring cycle c + 1 to c + 9 with
+       clk running: the first two drop the request, the others keep it,
+       and the next frame is forced exactly once. A request waiting for a
+       stopped clk is dropped by a ring reset. clk stopped zero to three
+       edges after the raise, then a ring reset: zero edges drop the
+       request, one to three keep it. A rewrite while clk is still stopped
+       joins the kept request, and one after the restart forces one more
+       frame. rst_n for 16 cycles from each clk edge from two before to 12
+       after the raise and every tenth edge to c + 8, and for 200 cycles
+       with the bit read during the reset: the first frame after the reset
+       is forced and the second is not. Both resets together.
+     - ``script cycle 4: answer 0000, expected 8000``, then frames that are
+       not forced.
+   * - eco_force_rise (b)
+     - rst_n for 16 cycles, rising at each clk edge from 42 before to 21
+       after the raise and at every third edge from 63 to 45 before it,
+       with the renderers sending from the first cycle that they can. The
+       first frame is forced, the second when the request was raised 17 or
+       more clk edges after rst_n rose (either at 16), and the third
+       neither. force_changed reads 0 from c + 5, or from the third or
+       fourth ring cycle after rst_n rises when that is later.
+     - ``script cycle 8: answer 0000, expected 8000``, then second frames
+       that are not forced.
+
+The twelve runs take 3.5 s of simulation together. These checks are
+specified but cannot be made at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reason
+   * - spare_in[0] of each lane, and the cycle of a meeting
+     - Partition pins and SRAM pins lie inside the top. The bench places the
+       meeting by the late dsi_sol of the search and checks the count rules
+       relative to it. An arbiter that used the count of one cycle more or
+       less in every lane alike would move the rise series and the column
+       series together, so the ports do not tell it apart.
+   * - Counts above three at a meeting
+     - A line that waited for its credit starts as soon as the count is one,
+       and its first read comes six cycles after the credit, so only the
+       credits of the next few cycles count. A count of 15 is reached only
+       on lines that did not wait, whose reads show the winner in the
+       picture alone.
+   * - The drop of the count at a line's first beat in every cycle around
+       a meeting
+     - The column series moves the meeting in the walk's steps (one cycle a
+       column up to column 7, two from column 8), which places the drop
+       from five cycles after the count's use to seven before it, without
+       the cycle of the use and the one after it. The threshold's exact
+       cycle is checked by the rise series.
 
 Surviving mutants
 -----------------
 
 Sign-off's draw leaves five mutants alive at psr_top. The full draw catches
-26 of 30 and the control draw 19 of 20, above the tool's bars. None of the
-five changes anything that the Interface defines at the ports, so no
-test of the ports can catch them.
+26 of 30 and the control draw 19 of 20, above the tool's bars. Four of the
+five change nothing that the Interface defines at the ports, so no test of
+the ports can catch them. The fifth shows only in a case that no base run
+reaches, as its row gives.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +344,13 @@ test of the ports can catch them.
    * - scanout_first inverted in the read grant of the lane arbiter
        (psr_lane_arbiter)
      - A scanout read then wins every collision with a commit, and the
-       commit follows in the next cycle. At the ports this only decides
-       whether a line shows the tile before or after its commit, which is
-       free (see Order of events that can meet in the Interface). The
-       ports do not show the cycle of a commit, so the rule that the commit
-       wins cannot be checked there.
+       commit follows in the next cycle. Away from a line's first read this
+       only decides whether a line shows the tile before or after its
+       commit, which is free (see Order of events that can meet in the
+       Interface). The first read of a line that waited for its credit does
+       show it, because dsi_sol then keeps its latency, and run eco_arbiter
+       of the ECO testbench finds its meetings that way. The base testbench
+       has no such run.
    * - The reset load of the CRC register stuck off (psr_hash_crc)
      - The engine takes all ones in place of its state at every tile's
        first beat, and the first beat after a reset always starts a tile,
