@@ -218,6 +218,11 @@ signoff:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(BUILD)/flat_timing
 
+# Hold buffers of the top by class, stage, mode and corner
+.PHONY: hold-classes
+hold-classes:
+	$(PYTHON) scripts/hold_classes.py --work $(BUILD)/psr_top --build $(BUILD) --out $(BUILD)/hold_classes
+
 # Partition views against the partitions' own early paths
 .PHONY: view-arcs
 view-arcs:

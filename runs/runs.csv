@@ -44,3 +44,5 @@ top-19,5d0c27f,psr_top,global route after repair,0.9,0,0.1,0,,,,top_routing.rst
 top-19,5d0c27f,psr_top,sign-off after the two-round routed ECO,15.4,0,3.3,0,0,2312,,top_routing.rst
 top-20,962d836,psr_top,global route after repair,2.0,0,-1.3,0,,,,top_routing.rst
 top-20,962d836,psr_top,final report after the two-round routed ECO (flow reverted in 16a091c),5.1,0,3.2,0,0,,,top_routing.rst
+top-21,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 0 ps hold margin),-18.5,-278.6,0.4,0,,,,top_hold_buffers.rst
+top-22,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 5 ps hold margin),8.2,0,2.5,0,,,,top_hold_buffers.rst

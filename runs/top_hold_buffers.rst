@@ -1,0 +1,115 @@
+Top hold buffers by class
+=========================
+
+Run top-19 holds 2,278 hold buffers in psr_top, 15% of its 15,641 cells:
+2,002 from the repair after the clock tree, 21 from global route and 255
+from the routed ECO's timing round, as the databases of those stages list
+them. ``make hold-classes`` (scripts/hold_classes.py) traces the worst hold
+path through each buffer in both modes at FF and SS, on the top's final
+netlist and SPEF with the partitions' views, and sorts the buffers by the
+path's start and end and by the mode and corner of its least slack. For a
+path from or to a port only func is read, because the script's shift
+session picks another reference register for the port budgets than
+sign-off's shift run, while the two modes share the clock tree and the
+inputs' zero hold budget. A path that has the same slack in both modes
+within 0.5 ps counts under "both".
+
+Classes of run top-19
+---------------------
+
+::
+
+   class                                 buffers  both FF  func FF  func SS  tree  GRT  ECO  surplus
+   render input to pin stage                1204        0     1204        0  1102    1  101      397
+   scan hop between top registers            527       59      468        0   497    1   29      172
+   partition to composer                     415        0      338       77   303   19   93      164
+   top to partition, other                    44       44        0        0    44    0    0       27
+   ring domain                                38        5       33        0    37    0    1       18
+   partition to top, other                    26       25        0        1     0    0   26       14
+   top register to top register               12       12        0        0     9    0    3        4
+   render pin stage to partition              10       10        0        0     8    0    2        6
+   scan hop, port or partition and top         2        0        2        0     2    0    0        2
+   total                                    2278                                                 804
+
+Shift alone sets no buffer, and neither does SS in shift. Surplus counts
+the buffers that their path could lose and still keep 5 ps of hold at
+sign-off, taking each buffer's own delay at FF.
+
+**Render inputs.** The 432 render data, tile and last pins carry 301
+buffers a stream, about three a pin. The design's worst hold path at sign-off, +3.3 ps
+at FF in both modes, is one of them (render3_data[50] to
+g_stream[3].u_pin.skid_data[50]). The specification gives the inputs a hold
+budget of zero from the registers' mean clock arrival. At FF the reference
+register's clock is timed early (333.6 ps) and the capturing register's
+late (393.3 ps), each with 5% of on-chip variation over the whole insertion
+and without a common-path credit, since the launch is a port. With 8 ps of
+uncertainty and 2.3 ps of hold time, the pin's own path of about 38 ps
+(input buffer and two gates) falls some 30 ps short. The capturing skid
+registers are not late as a group: their median arrival at FF is 357.7 ps
+against a mean of 358.6 ps. Clocking them about 30 ps earlier at FF would
+remove two buffers a pin, and their paths on to the pin stage's other
+registers have 32.7 ps of hold to spare. But the pad buffers that would set
+that lead are twice as slow at SS, so the skid registers would come about
+58 ps before the mean at SS, beyond the 47.15 ps port skew limit. This
+class has no cause that the tree can remove.
+
+**Scan hops.** 520 of the 532 buffers on scan hops sit on hops between two
+flops on one clock leaf. A direct QN to SI hop misses hold at FF by itself
+there, with the 8 ps of uncertainty, so ordering the chains by leaf, as the
+partitions do, would leave them. The top's chains have 1,024 hops within a
+leaf and 1,982 across leaves, and only 12 buffers sit on the latter.
+
+**Partition to composer.** The lanes' read data reach the composer's answer
+registers with the views' early derate of 0.86 on their output arcs (see
+the README, Timing views at the top). These are the only class set at SS
+(77 buffers).
+
+Hold margin of the repair after the tree
+----------------------------------------
+
+A third of the buffers (804) leave their path at least 5 ps of hold to
+spare once routed. They come from the repair after the tree, which works to
+a 10 ps margin on placement estimates. Two runs from the same placement
+passed a lower margin to the tree stage (HOLD_SLACK_MARGIN on the tree's
+command line), with the flow otherwise at commit da240dc, and were judged
+with sign-off's slack and clocks checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margin after the tree
+     - Hold buffers (tree, GRT, ECO)
+     - Setup, SS
+     - Hold, worst corner
+     - Port skew
+   * - top-19
+     - 10 ps
+     - 2,278 (2,002, 21, 255)
+     - +15.4 ps
+     - +3.3 ps (FF)
+     - 31.3 ps
+   * - top-22
+     - 5 ps
+     - 2,177 (1,535, 125, 517)
+     - +8.2 ps
+     - +2.5 ps (FF)
+     - 37.9 ps
+   * - top-21
+     - 0 ps
+     - 2,123 (1,273, 312, 538)
+     - -18.5 ps (29 endpoints)
+     - +0.4 ps (TT)
+     - 38.3 ps
+
+The buffers that the tree stage no longer placed came back at global route
+and in the routed ECO, where repair on the extracted layout found 654 and
+1,083 endpoints short of hold. The totals fell by 4% and 7% while setup
+lost 7 and 34 ps and hold lost 0.8 and 2.9 ps, and run top-21 missed setup
+at SS on the reset's fanout into the pin stage. The 8 ps hold uncertainty
+stands and margin is not traded for cells, so the flow keeps 10 ps.
+
+No class has a cause that the clock tree, the scan order or the placement
+can remove, and the count stays. The classes of runs top-21 and top-22 are
+in the same form from ``make hold-classes`` on their databases. Drc, LVS
+and the other sign-off checks were not run on them.
