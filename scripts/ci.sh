@@ -46,6 +46,26 @@ for level in psr_top psr_lane psr_hash; do
     step "${level} lock, design, bench" verdict run "signoff/${level}.toml" --only lock,design,bench --out "build/ci/${level}-bench"
 done
 
+# Bench the ECO revision, and each ECO alone at the top, on the patched
+# sources. The revision's configurations run from its own folder, and the
+# lock is compared from here, where the locked limits are found.
+eco_bench() {
+    local revision="$1" config="$2"
+    (cd "build/eco/sources/${revision}" && verdict run "signoff/${config}.toml" --only design,bench \
+        --out "../../../ci/${config}-${revision}-bench")
+}
+
+step "ECO sources" make eco-sources
+for level in psr_top psr_lane psr_hash; do
+    step "${level}_eco lock" verdict run "signoff/${level}_eco.toml" --only lock --out "build/ci/${level}_eco-lock"
+done
+for revision in a b; do
+    step "ECO ${revision} alone, psr_top design, bench" eco_bench "$revision" psr_top_eco
+done
+for level in psr_top psr_lane psr_hash; do
+    step "ECO revision, ${level} design, bench" eco_bench ab "${level}_eco"
+done
+
 for level in psr_top psr_lane psr_hash; do
     step "${level} mutants" verdict run "signoff/${level}.toml" --only mutants --out "build/ci/${level}-mutants"
 done

@@ -47,10 +47,18 @@ for revision in "${revisions[@]}"; do
     copy="$out/$revision"
     echo "=== revision $revision into $copy"
 
-    # Copy the base sources
+    # Copy the base tree
+    # The revision's sign-off configurations run from its own folder, whose
+    # build link leads back to this build folder, so that the base's routed
+    # databases and the ECO's results have the same paths from both.
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r rtl tb tests model designs design.json "$copy"/
+    for entry in *; do
+        if [ "$entry" != build ]; then
+            cp -r "$entry" "$copy"/
+        fi
+    done
+    ln -s ../../.. "$copy/build"
 
     # Apply ECO a, then ECO b
     for eco in $(echo "$revision" | fold -w 1); do

@@ -17,8 +17,8 @@ psr_hash reach `SIGNOFF PASS`. psr_top is routed at 943 ps with no DRC
 violation, meets setup and hold in both modes at every corner and its GDS
 holds the partitions' GDS, but its sign-off run 19 is `SIGNOFF OPEN` on
 one item, LVS wells, whose cause was found in the top's tap master and
-is fixed in the flow, to be shown by the next full run (see Open). The figures come from the runs named in runs/runs.csv and
-runs/signoff.csv; the top's are from run 19 (flow at commit 5d0c27f, the
+is fixed in the flow, to be shown by the next full run (see Open). The
+figures come from the runs named in runs/runs.csv and runs/signoff.csv; the top's are from run 19 (flow at commit 5d0c27f, the
 same as at 16a091c).
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
@@ -115,8 +115,13 @@ review or a failing test.
   allows, but the reads are not taken in turn then. It was seen in the
   model only, not at the ports, and the RTL is frozen.
 - The ECO revisions (a and b) are specified (Specification and Interface,
-  ECO revision) and their RTL changes stand as patches in eco/a and eco/b,
-  but neither revision is built.
+  ECO revision, reviewed in the design review's ECO table), and their RTL
+  and bench changes stand as patches in eco/a and eco/b. CI runs the
+  bench of each ECO alone and of both on the patched sources, and every
+  ECO run fails on the base RTL (Verification, ECO revision). Neither
+  revision is built on the routed databases yet, so signoff/*_eco.toml
+  name results that do not exist, and their [frozen] tables list no
+  removed cell yet.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -180,6 +185,7 @@ Other targets:
 | make xcheck | Four-state simulation after reset |
 | make flat-timing | Flat timing of the chip in every mode at SS and FF |
 | make eco-sites | Where the ECO design-in sits in the routed databases |
-| make eco-sources | The sources with the ECO patches applied, in build/eco/sources/a, b and ab |
+| make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
+| make hold-classes | The top's hold buffers by class, stage, mode and corner |
 
 Make `build/` a link to a folder outside the checkout before a long run.
