@@ -64,5 +64,9 @@ for revision in "${revisions[@]}"; do
     for eco in $(echo "$revision" | fold -w 1); do
         apply_eco "$copy" "$eco"
     done
+
+    # Generate the revision's vectors with its own model
+    echo "  generating tests/cases"
+    (cd "$copy" && python3 model/gen_cases.py --out tests/cases > /dev/null)
 done
 echo "ECO SOURCES PASS ${revisions[*]}"
