@@ -65,6 +65,7 @@ done
 for level in psr_top psr_lane psr_hash; do
     step "ECO revision, ${level} design, bench" eco_bench ab "${level}_eco"
 done
+step "ECO runs fail on the base RTL" make test-eco-bench
 
 for level in psr_top psr_lane psr_hash; do
     step "${level} mutants" verdict run "signoff/${level}.toml" --only mutants --out "build/ci/${level}-mutants"

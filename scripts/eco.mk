@@ -16,3 +16,8 @@ test-eco-sites: final-psr_lane
 .PHONY: eco-sources
 eco-sources:
 	$(ROOT)/scripts/eco_sources.sh --out $(BUILD)/eco/sources
+
+# The ECO runs against the base RTL, where each must fail
+.PHONY: test-eco-bench
+test-eco-bench:
+	$(ROOT)/scripts/test_eco_bench.sh
