@@ -827,3 +827,33 @@ started, and in an empty build that was the placed one, whose views lack
 the partitions' clock trees (every arc about 150 ps early). ``make
 signoff`` has written the views in a make run of their own, once the
 partition is final, since commit 454062b.
+
+LVS wells
+---------
+
+Sign-off's top run of run 19 failed one LVS item::
+
+   wells  1602 n-wells reach no tap (fill every row): 209.25,101.274 um,
+          209.25,110.994 um, 209.25,92.094 um, 209.25,130.974 um,
+          209.25,86.154 um and 1597 more
+
+The merge keeps the partitions' standard cells as instances under the kit's
+names. In the top's merged GDS, psr_lane has 173 child cells, 161 of which
+draw n-well, and psr_hash 149 and 137, all named as in the kit (for example
+AND2x2_ASAP7_75t_L, BUFx12_ASAP7_75t_R), with no renamed, prefixed or
+flattened cell, and each partition's own taps are there as instances
+(1,620 TAPCELL_ASAP7_75t_L in psr_lane, 1,611 in psr_hash). The listed
+wells lie inside u_hash (x 175.824 to 223.776 um), and each is 11.6 um from
+an LVT tap in its own row, at x = 220.806 um, as in the partition's own
+layout, whose run passes wells.
+
+The top's database placed the platform's RVT tap (8,634
+TAPCELL_ASAP7_75t_R), the first Vt of the top's ASAP7_USE_VT, while both
+partitions place the LVT one. With run 19's taps swapped to
+TAPCELL_ASAP7_75t_L in a copy of its database and GDS, ``signoff run
+--only lvs`` passed 7 of 7 items, wells included. The two tap masters differ
+only in their Vt layer, so the top's flow now sets TAP_CELL_NAME to the LVT
+tap. The placement of the next top run was identical to run 19's apart
+from the taps' master. The pending row, which had called the item a fault
+of the command, and the project's own stand-in check of the partitions'
+wells are removed.
