@@ -149,6 +149,45 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.sum
 	convert $(TOP_REPORTS)/6_final.png -resize 900x $(TOP_MK_ROOT)/runs/psr_top_route.png
 	touch $@
 
+# Abstract and timing views
+# Each corner is written in a session of its own from the final database,
+# with the partitions' views of the same corner. The sessions log into the
+# views folder, so that writing views changes nothing else of the top.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEW_INPUTS = $(TOP_MK_ROOT)/flow/common/write_views.tcl $(TOP_MK_ROOT)/constraints/psr_top_views.sdc \
+	$(TOP_MK_ROOT)/constraints/psr_top_func.sdc
+
+# Check that the final database is complete
+# A 6_final.odb newer than final.done is being written, or its finishing
+# failed. The stamp is only read here, because its rule would rebuild the
+# top when an input of the final stage has changed.
+define top_final_check
+	@test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_STAMPS)/final.done || \
+		{ echo "psr_top: $(TOP_WORK) holds no finished 6_final.odb, make final-psr_top first"; exit 1; }
+	@test ! $(TOP_RESULTS)/6_final.odb -nt $(TOP_STAMPS)/final.done || \
+		{ echo "psr_top: 6_final.odb is newer than stamps/final.done, so the top is being finished"; exit 1; }
+endef
+
+define top_view
+$(TOP_VIEWS)/psr_top_$(1).lib $(2) &: $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_VIEW_INPUTS) \
+		$(LANE_VIEWS)/psr_lane_$(1).lib $(HASH_VIEWS)/psr_hash_$(1).lib
+	$$(top_final_check)
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+		LOG_DIR=$(abspath $(TOP_VIEWS)) PSR_ROOT=$(TOP_MK_ROOT) PSR_VIEW_CORNER=$(1) \
+		PSR_VIEW_DB=$(TOP_RESULTS)/6_final.odb PSR_VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+		ADDITIONAL_LIBS="$(abspath $(LANE_VIEWS))/psr_lane_$(1).lib $(abspath $(HASH_VIEWS))/psr_hash_$(1).lib"
+endef
+
+$(eval $(call top_view,slow,$(TOP_VIEWS)/psr_top.lef))
+$(eval $(call top_view,typical))
+$(eval $(call top_view,fast))
+
+.PHONY: views-psr_top
+views-psr_top: $(foreach corner,slow typical fast,$(TOP_VIEWS)/psr_top_$(corner).lib) $(TOP_VIEWS)/psr_top.lef
+	$(top_final_check)
+	@echo "psr_top: views in $(TOP_VIEWS)"
+
 clean-psr_top:
 	rm -rf $(TOP_WORK)
 
