@@ -238,3 +238,4 @@ test-flat-timing:
 -include scripts/xcheck.mk
 -include scripts/targets.mk
 -include scripts/eco.mk
+-include scripts/handoff.mk

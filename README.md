@@ -129,7 +129,7 @@ review or a failing test.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface, integration notes, design review, verification plan, ECO sites |
+| doc/ | Specification, interface, integration notes, hand-off, design review, verification plan, ECO sites |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | Python reference model and the generator of tests/cases/ |
 | tb/ | Self-checking top-level testbench, the four-state bench and its models, scan flush models |
@@ -179,6 +179,7 @@ Other targets:
 |---|---|
 | make final-psr_lane, make final-psr_hash | A partition to GDS, with its routed timing ECO |
 | make views-psr_lane, make views-psr_hash | A partition's LEF and one Liberty file per corner |
+| make views-psr_top | The top's LEF and one Liberty file per corner, from its final database |
 | make final-psr_top | The top to GDS on the partitions' final views, with its routed ECO |
 | make check-targets-LEVEL | Utilization, channels, SLVT share, pin order and clock of a level |
 | make scan-flush-LEVEL | Shift simulation of every chain of a level's final netlist |
@@ -187,5 +188,6 @@ Other targets:
 | make eco-sites | Where the ECO design-in sits in the routed databases |
 | make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
+| make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
 Make `build/` a link to a folder outside the checkout before a long run.
