@@ -8,12 +8,29 @@ synth = "build/eco/psr_lane/results/asap7/psr_lane/base/1_2_yosys.v"
 odb = "build/eco/psr_lane/results/asap7/psr_lane/base/6_final.odb"
 gds = "build/eco/psr_lane/results/asap7/psr_lane/base/6_final.gds"
 
-# The ECO starts from the routed base and keeps its macros, grid, clock tree
-# and pins. The cells that it removes, spare_in[0]'s tie cell among them,
-# are listed under except.
+# The ECO starts from the routed base and keeps its macros, power grid,
+# clock tree and pins. The lane's spare_in[0] has no tie cell of its own,
+# because the top ties the spare inputs, so no tie is removed here.
 [frozen]
 start = "build/psr_lane/results/asap7/psr_lane/base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+layers = ["M6", "V5"]
+reason = "ECO a replaces the arbiters' lost-grant count with credits_low, a new register that joins an existing clock leaf, and removes the count's registers and the logic that only they read"
+except = [
+    # credits_low is a new sink of clknet_leaf_9_clk_regs, in the place of
+    # a removed lost-grant register
+    "credits_low$_SDFF_PP0_",
+    # The lost-grant registers of the four bank arbiters, removed with
+    # their clock pins
+    "u_banks.g_bank[*].u_arbiter.lost[*]$_SDFFE_PP0P_",
+    # Their decode of lost == 2 (half adders) and the inverters of lost[1]
+    "_17863_", "_17864_", "_17865_", "_17866_", "_31959_", "_31960_", "_31971_", "_31974_",
+    # Their next-state logic, which only the removed registers read
+    "_28497_", "_28498_", "_28499_", "_28500_", "_28501_", "_28502_",
+    "_28503_", "_28504_", "_28505_", "_28506_", "_28507_", "_28508_",
+    "_30793_", "_30794_", "_30795_", "_30796_", "_30797_", "_30798_",
+    "_30799_", "_30800_", "_30801_", "_30802_", "_30803_", "_30804_",
+]
 
 [[mode]]
 name = "func"

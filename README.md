@@ -118,10 +118,13 @@ review or a failing test.
   ECO revision, reviewed in the design review's ECO table), and their RTL
   and bench changes stand as patches in eco/a and eco/b. CI runs the
   bench of each ECO alone and of both on the patched sources, and every
-  ECO run fails on the base RTL (Verification, ECO revision). Neither
-  revision is built on the routed databases yet, so signoff/*_eco.toml
-  name results that do not exist, and their [frozen] tables list no
-  removed cell yet.
+  ECO run fails on the base RTL (Verification, ECO revision). ECO a is a
+  make stage on the routed lane (`make eco-revision-psr_lane`): its change
+  is equivalent to the patched RTL and its frozen table lists the 41 cells
+  that it adds and removes, but its route, repair and sign-off are not
+  finished (runs/eco_psr_lane.rst). The hash partition and the top are not
+  built as ECO revisions yet, so their signoff/*_eco.toml name results
+  that do not exist.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -186,6 +189,8 @@ Other targets:
 | make flat-timing | Flat timing of the chip in every mode at SS and FF |
 | make eco-sites | Where the ECO design-in sits in the routed databases |
 | make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
+| make eco-revision-psr_lane, make eco-views-psr_lane | ECO a on a copy of the routed lane, to GDS and views in build/eco/psr_lane |
+| make eco-scan-flush-psr_lane | Shift simulation of every chain of the ECO lane's netlist |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
 
 Make `build/` a link to a folder outside the checkout before a long run.
