@@ -108,11 +108,13 @@ keeps the retry for a stop on any other pin.
 Open
 ----
 
-- The route of the change with the scan enable nets had not ended within
-  this run's time, so the repair on the extracted layout, the finishing,
-  the views, the scan flush and the sign-off run of the ECO lane are not
-  done, and no slack after the ECO is measured. The stage runs them in
-  order once the route ends.
+- The route of the change with the scan enable nets was stopped by hand
+  after 26 minutes of detailed routing, without a result, so the repair on
+  the extracted layout, the finishing, the views, the scan flush and the
+  sign-off run of the ECO lane are not done, and no slack after the ECO is
+  measured. The stage runs them in order once the route ends. Whether the
+  scan enable reroute avoids every DRT-1231 stop, and how long it takes,
+  is the next thing to learn.
 - The frozen table keeps ports, clock tree, pins, pin order, outline and
   placement, and freezes M6 and V5, which hold the lane's top straps and
   their vias and only 319 um of signal wire. Whether the rerouted nets

@@ -47,4 +47,4 @@ top-20,962d836,psr_top,final report after the two-round routed ECO (flow reverte
 top-21,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 0 ps hold margin),-18.5,-278.6,0.4,0,,,,top_hold_buffers.rst
 top-22,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 5 ps hold margin),8.2,0,2.5,0,,,,top_hold_buffers.rst
 lane-eco-a-1,b74ffc5,psr_lane,ECO a change on the routed base (equivalence passed and the route stopped on DRT-1231 at net3026),,,,,,,,eco_psr_lane.rst
-lane-eco-a-2,b74ffc5,psr_lane,ECO a change with its seven nets and the 97 scan enable nets rerouted,,,,,,,,eco_psr_lane.rst
+lane-eco-a-2,b74ffc5,psr_lane,ECO a change with its seven nets and the 97 scan enable nets rerouted (stopped by hand in detailed route),,,,,,,,eco_psr_lane.rst
