@@ -263,16 +263,14 @@ Estimates
 Open items
 ----------
 
-* psr_top is not signed off. Its sign-off run is ``SIGNOFF OPEN`` on LVS
-  wells, whose cause was found in the top's tap master and is fixed in the
-  flow. A new full run must show the result. The partitions are at
-  ``SIGNOFF PASS``. SOURCES gives the verdict that each folder was built
-  with.
-* The top delivers the partition clock pins within 33.8 ps of their due
-  time against a target of 25 ps. Sign-off's port skew and flat timing
-  across every boundary pass.
-* The top has 15,641 standard cells against a plan of about 10,000, about
-  2,300 of them hold buffers.
+* Every level of the base revision is at ``SIGNOFF PASS`` in one full
+  run from an empty build, but the design is not signed off, because the
+  top delivers the partition clock pins within 33.8 ps of their due time
+  against the project's target of 25 ps. Sign-off's port skew and flat
+  timing across every boundary pass. SOURCES gives the verdict that each
+  folder was built with.
+* The top has 15,641 standard cells against a plan of about 10,000, 2,278
+  of them hold buffers.
 * The top's clk chain holds 2,900 flops and sets the shift length.
 * A cycle model of one hash bank shows that two streams that send 2-beat
   malformed tiles a cycle apart can hold off a third stream's compare read

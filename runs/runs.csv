@@ -48,3 +48,6 @@ top-21,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO 
 top-22,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 5 ps hold margin),8.2,0,2.5,0,,,,top_hold_buffers.rst
 lane-eco-a-1,b74ffc5,psr_lane,ECO a change on the routed base (equivalence passed and the route stopped on DRT-1231 at net3026),,,,,,,,eco_psr_lane.rst
 lane-eco-a-2,b74ffc5,psr_lane,ECO a change with its seven nets and the 97 scan enable nets rerouted (stopped by hand in detailed route),,,,,,,,eco_psr_lane.rst
+rel-3,da240dc,psr_lane,make signoff from an empty build: sign-off,22.6,0,8.5,0,0,3373.6,,make_signoff.rst
+rel-3,da240dc,psr_hash,make signoff from an empty build: sign-off,42.5,0,10.0,0,0,2400.7,,make_signoff.rst
+rel-3,da240dc,psr_top,make signoff from an empty build: sign-off,15.4,0,3.3,0,0,2312.5,,make_signoff.rst

@@ -1,0 +1,143 @@
+make signoff from an empty build
+================================
+
+Run rel-3 is one ``make signoff`` on a clean clone of commit da240dc, with
+build/ a link to an empty folder, started once and not restarted. Each
+flow ran at four threads (NUM_CORES and TOP_THREADS at their defaults), the
+two partitions side by side, and sign-off ran at six cores a partition and
+eight at the top. It started at 18:46:51 UTC and ended at 22:01:44 UTC,
+3 h 15 min in all.
+
+::
+
+   pass  psr_hash to GDS                          1798 s
+   pass  psr_lane to GDS                          5350 s
+   pass  psr_hash sign-off    psr_hash: PASS       418 s
+   pass  psr_lane sign-off    psr_lane: PASS       438 s
+   pass  psr_top to GDS                           3270 s
+   pass  psr_top sign-off     psr_top: PASS       1130 s
+   pass  flat timing                               271 s
+   pass  psr_lane targets, scan flush               92 s
+   pass  psr_hash targets, scan flush               65 s
+   FAIL  psr_top targets                           102 s
+   pass  psr_top scan flush                        155 s
+   pass  four-state simulation                      10 s
+   FAIL  targets check fails on bad inputs         346 s
+   pass  scan flush fails on a broken chain        121 s
+   pass  four-state check fails on a fault          40 s
+   pass  flat timing fails on a slow chain         283 s
+   pass  ECO sites, and its failure on a missing spare  20 s
+   make signoff: 2 steps failed
+
+Every level is at ``SIGNOFF PASS``. The two failed steps are the project's
+own clock target at the top and the same figure in the good-input case of
+that check's test, both listed in signoff/pending.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold
+     - IR drop
+     - Power
+     - Placed cells
+     - Clock latency, skew, port skew
+   * - psr_lane
+     - PASS, 29 checks passed (lock, frozen, antenna, levels, faults not applicable)
+     - +22.6 ps, +8.5 ps
+     - 0.91%
+     - 22.6 mW
+     - 20,471
+     - 221.7 ps, 32.5 ps, 21.3 ps
+   * - psr_hash
+     - PASS, 29 checks passed (the same five not applicable)
+     - +42.5 ps, +10.0 ps
+     - 0.68%
+     - 14.6 mW
+     - 15,923
+     - 222.4 ps, 53.4 ps, 32.7 ps
+   * - psr_top
+     - PASS, 31 checks passed (lock, frozen, antenna not applicable)
+     - +15.4 ps (SS), +3.3 ps (FF)
+     - 1.64%
+     - 113.2 mW
+     - 15,641
+     - 606.4 ps, 57.6 ps, 31.3 ps
+
+At the top LVS passes 7 of 7 items, wells included, now that the top
+places the partitions' LVT tap (see Top back end, LVS wells), DRC has no
+violation, mutants are caught at 86.7% (95.0% in control) and coverage is
+99.4% of lines and 99.0% of branches. Each partition has no DRC violation
+and passes LVS.
+
+The clone sat where no locked limits lie beside the checkout, so the lock
+item of each run reads "not applicable". The limits files are those of
+commit da240dc, and ``signoff run --only lock`` on each level of the
+project's own checkout, where the locked limits are found, passes. Every
+level's outline meets its die-area goal (12,624, 8,441 and 79,840 um2).
+
+The partitions' routed DEFs are byte for byte those of the partition runs
+recorded before (lane-final-2, hash-final-3). The top's routed DEF equals
+run top-19's apart from the master of its 8,634 taps (now LVT) and the Vt
+of 36,604 of its 62,409 filler and decap cells, which the filler step now
+takes in LVT beside the LVT taps. Its slack, skew and power figures equal
+run top-19's.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - pass: func setup +15.4 ps (SS), hold +11.3 ps (SS) and +5.1 ps (FF); shift hold +14.7 ps (SS) and +5.1 ps (FF)
+   * - psr_lane targets
+     - pass: utilization 47.7%, SLVT 8.7%, 238 pins, insertion 197.8 ps at SS, skew 32.5 ps
+   * - psr_hash targets
+     - pass: utilization 45.9%, SLVT 23.4%, 550 pins, insertion 190.5 ps at SS, skew 53.4 ps
+   * - psr_top targets
+     - FAIL: channels (11.904 um widest), SLVT (0%) and pins (670) pass; clock fails on the partition pins, within 33.8 ps of due against 25 ps, with register skew 57.6 ps against 80 ps
+   * - Scan flush
+     - pass on every level: psr_top 22 chains and 23,696 flops from the top's pins
+   * - Four-state simulation
+     - pass in both reset orders
+   * - Tests of the own checks on bad inputs
+     - scan flush, four-state, flat timing and ECO sites pass; the targets check's test passes 19 of 20 cases and fails its good-input case on the same 33.8 ps
+   * - ECO sites
+     - pass
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` ran once on each level's final
+results of this run, into folders of their own. The partitions are at
+``SIGNOFF PASS`` under the release bars too, with the same items and
+figures as the plain runs: the bars add nothing that these levels miss.
+psr_top is at ``SIGNOFF PASS`` under the release bars as well (31 checks
+passed, lock, frozen and antenna not applicable), with the same items and
+figures.
+The release run adds one note, to the faults check::
+
+   note: the project is over 3 GB, so its copies lack 176 built files of
+   over 1 MB; a fault's needs = [paths] adds some
+
+The faults check still passed, since the planted fault
+(tests/faults/decision_bound.patch) fails the bench without those files.
+A later fault that needs a built file must name it under needs. The release runs took about 10, 9 and 27 minutes (lane,
+hash partition, top), most of it in drc.
+
+Open after this run
+-------------------
+
+* The top's clock to its partition pins misses the project's 25 ps target
+  at 33.8 ps (pending row psr_top_clock_pins, three attempts recorded in
+  Top back end).
+* The targets check's good-input test case fails on the same figure
+  (pending row test_check_targets_good).
+* The ECO revisions are not built on the routed databases.

@@ -12,14 +12,16 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Status: the partitions are signed off, the top is not.** psr_lane and
-psr_hash reach `SIGNOFF PASS`. psr_top is routed at 943 ps with no DRC
-violation, meets setup and hold in both modes at every corner and its GDS
-holds the partitions' GDS, but its sign-off run 19 is `SIGNOFF OPEN` on
-one item, LVS wells, whose cause was found in the top's tap master and
-is fixed in the flow, to be shown by the next full run (see Open). The
-figures come from the runs named in runs/runs.csv and runs/signoff.csv; the top's are from run 19 (flow at commit 5d0c27f, the
-same as at 16a091c).
+**Status: every level is at `SIGNOFF PASS`, but the design is not signed
+off,** because one of the project's own targets is missed. psr_lane,
+psr_hash and psr_top reach `SIGNOFF PASS` in one `make signoff` from an
+empty build, run rel-3 on a clean clone of commit da240dc (3 h 15 min,
+runs/make_signoff.rst). The top is routed at 943 ps with no DRC violation,
+meets setup and hold in both modes at every corner, and its GDS holds the
+partitions' GDS. The top's clock at the partition pins misses its 25 ps
+target (see Open), so that run ends with 2 of its 20 steps failed, both
+listed in signoff/pending. Every figure below comes from run rel-3 unless a row names
+another run.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
@@ -33,39 +35,31 @@ review or a failing test.
 | Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload |
 | Scanout | one beat per cycle | no pause inside a line in any run | bench, all runs |
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
-| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | sign-off runs |
-| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level | sign-off runs |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | lane-final-2, hash-final-3, top-19 |
-| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, top-19 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | sign-off runs, top-19 |
-| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL` |
-| Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top` |
-| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL` |
-| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL` |
-| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL` |
-| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, top-19 |
-| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top` |
-| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck` |
-| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), about 2,300 of them hold buffers (see Open) | top-19 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | sign-off runs, top-19 |
+| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-3 |
+| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-3 |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | rel-3 |
+| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, rel-3 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | rel-3 |
+| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL`, rel-3 |
+| Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-3 |
+| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL`, rel-3 |
+| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-3 |
+| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-3 |
+| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, rel-3 |
+| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-3 |
+| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-3 |
+| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), 2,278 of them hold buffers (see Open) | rel-3 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | rel-3 |
 
 ## Open
 
-- **LVS wells at the top.** Sign-off's top run of run 19 listed the
-  partitions' 1,602 n-wells as untied. The cause was the project's flow, not
-  the command: the top placed the platform's RVT tap while both partitions
-  place the LVT one, and the top's wells item credits only the tap master
-  that the top's database places. With run 19's taps swapped to the LVT
-  master, wells passed (7 of 7 LVS items). The top's flow now places the LVT
-  tap, the pending row and the own stand-in check are gone, and the next
-  full run shows the result (runs/top_routing.rst, LVS wells).
 - **Timing views at the top.** A partition's view holds one delay an
   arc, close to its latest path, so the top derates the views' arcs early
   by 0.86. `make view-arcs` reads a single-register output at 0.864 of its
   arc or more, but an output behind several registers can be earlier still
   (a lane's rd_ready at 0.71 at SS). Flat timing, which now reads one
   stitched SPEF with both wires of every boundary net, judges those paths,
-  and every one meets it in run 19.
+  and every one meets it in run rel-3.
 - **Top clock against the partitions** (target of the clock check, not a
   sign-off item). The taps and the partition pins are balanced at FF and
   SS together, and the top's register skew is at most 57.6 ps (run 19;
@@ -79,19 +73,19 @@ review or a failing test.
   corners; runs/top_routing.rst gives the figures. Sign-off's port skew
   (31.3 ps against 47.15 ps) and flat timing across every boundary pass.
   `make test-check-targets` therefore fails its good-input case for the
-  top's clock, while every bad input fails as it should (19 of 20).
-- **make signoff** runs end to end from an empty build and ends with 3
-  of 22 steps failed, each a miss above: the top's LVS wells row, its
-  partition pins at 33.8 ps and the same figure in the targets check's
-  test. Its run on a clean clone built and signed off both partitions at
-  commit bd3cbc8 and was started again twice in the same build as the
-  top's flow changed; the last start, at 16a091c, reused the partitions and
-  the top's placement and rebuilt the top from its tree, with a routed DEF
-  identical to run 19's (runs/top_routing.rst, make signoff).
+  top's clock, while every bad input fails as it should (19 of 20). Both
+  stand in signoff/pending (psr_top_clock_pins, test_check_targets_good),
+  and they are the two failed steps of run rel-3.
 - **Top size.** The top has 15,641 standard cells against a plan of about
-  10,000: about 2,300 hold buffers (2,002 after the tree, 21 after global
-  route, 255 in the ECO's timing round), the pin stage and the composer's
-  answer queues.
+  10,000, 2,278 of them hold buffers (2,002 after the tree, 21 after
+  global route, 255 in the ECO's timing round), besides the pin stage and
+  the composer's answer queues. `make hold-classes` sorts them: 1,204 on
+  the render inputs, whose hold budget is zero from the registers' mean
+  arrival, 527 on scan hops within one clock leaf and 415 on the lanes'
+  read data. No class has a cause that the tree, the scan order or the
+  placement removes, and a lower hold margin after the tree saved 4 to 7%
+  of them for up to 34 ps of setup and 2.9 ps of hold
+  (runs/top_hold_buffers.rst).
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** At the top, 26 of 30 mutants are caught (19 of
@@ -100,8 +94,11 @@ review or a failing test.
   explains under Surviving mutants. In the full draw they are a bit of the
   commit queue's word_done feeding the arbiter's commit request, the reset
   term of the status hold registers' clear, the arbiter's scanout_first
-  inverted (a read that wins after two lost grants is reached by no input,
-  and the order of a read and a commit that meet is free) and the CRC
+  inverted (a waiting line's first read that meets a commit would show
+  it at the ports, but no base run makes that meeting; the better test
+  must extend an existing run, because the ECO revision's bench already
+  holds the twelve runs that sign-off allows, and it is not written yet)
+  and the CRC
   engine's reset load. In the control draw it is the hash bank's turn
   after a compare read. Line and branch coverage is 99.4% and 99.0%. The
   branches left are the reset synchronizers' test-mode bypass, a
