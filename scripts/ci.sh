@@ -47,8 +47,10 @@ for level in psr_top psr_lane psr_hash; do
 done
 
 # Bench the ECO revision, and each ECO alone at the top, on the patched
-# sources. The revision's configurations run from its own folder, and the
-# lock is compared from here, where the locked limits are found.
+# sources. The revision's configurations run from its own folder. Their
+# limits are compared with the lock from here, where the locked limits lie
+# beside the checkout, together with the design check on the base tree,
+# because a run that judges nothing fails where there is no lock.
 eco_bench() {
     local revision="$1" config="$2"
     (cd "build/eco/sources/${revision}" && verdict run "signoff/${config}.toml" --only design,bench \
@@ -57,7 +59,7 @@ eco_bench() {
 
 step "ECO sources" make eco-sources
 for level in psr_top psr_lane psr_hash; do
-    step "${level}_eco lock" verdict run "signoff/${level}_eco.toml" --only lock --out "build/ci/${level}_eco-lock"
+    step "${level}_eco lock" verdict run "signoff/${level}_eco.toml" --only lock,design --out "build/ci/${level}_eco-lock"
 done
 for revision in a b; do
     step "ECO ${revision} alone, psr_top design, bench" eco_bench "$revision" psr_top_eco
