@@ -169,9 +169,10 @@ The whole sign-off is:
 It rebuilds both partitions and the top to GDS, runs `signoff run` on each
 level into build/signoff/LEVEL, then the project's own checks and their
 tests on bad inputs, and prints a summary. It fails unless every level is at
-`SIGNOFF PASS` and every own check passes. A run from an empty build takes
-about four hours at four threads a flow, most of it in the partitions'
-and the top's detailed routing and the three sign-off runs.
+`SIGNOFF PASS` and every own check passes. The two partitions build and
+sign off side by side. A run from an empty build took 3 h 15 min at four
+threads a flow (run rel-3), most of it in the lane's and the top's
+detailed routing and the top's sign-off.
 
 Other targets:
 
