@@ -570,29 +570,14 @@ foreach name [lsort -unique $touched] {
 }
 utl::info FLW 967 "Rerouting [llength $nets] nets: [lmap net $nets {$net getName}]"
 
-# Reroute the scan enable nets as well
-# The router takes up every routed net of the lane again, and stopped on
-# flop SE pins under the M5 straps that had no access point (DRT-1231),
-# net3026 first and net3011 once that was rerouted, on nets that the change
-# never touched. Each such stop costs a route of the whole lane, so every
-# scan enable net gets a fresh route. Scan enable is held by case analysis
-# in both modes, so its wires time nothing.
-set enables {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {[string match SDFH* [[$inst getMaster] getName]] && [$iterm getNet] ne "NULL"} {
-    set net [$iterm getNet]
-    if {[lsearch -exact $nets $net] < 0 && [lsearch -exact $enables $net] < 0} {
-      lappend enables $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-utl::info FLW 969 "Rerouting [llength $enables] scan enable nets"
-global_route -end_incremental
+# Reroute the nets that end inside an M2 pin between M3 tracks
 source $::env(PSR_ROOT)/flow/psr_lane/eco_route.tcl
+set stranded [eco_stranded_nets $nets]
+foreach net $stranded {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 969 "Rerouting [llength $stranded] nets that end inside an M2 pin"
+global_route -end_incremental
 eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_arbiter_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_arbiter_antennas.log
 
