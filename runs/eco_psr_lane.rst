@@ -91,33 +91,109 @@ over its pin in the same place. Seven nets gained a pin elsewhere and are
 rerouted: credits_low_n, credits_low_next, credits_low_next_n, net2986,
 net3104, spare_0_low and spare_in[0].
 
-The detailed router takes up every routed net of the lane again, not only
-the seven, and it stopped three times on a pin that no ECO net reaches::
+The detailed router takes up every net of the lane again in its first
+three passes, as in the base's own route, and it stopped on pins of nets
+that the change never touched::
 
    [ERROR DRT-1231] Pin u_store.g_row\[7\].row\[43\]$_DFF_P_/SE does not have access point
    [ERROR DRT-1231] Pin u_store.g_row\[6\].row\[32\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_store.g_row\[12\].row\[14\]$_DFF_P_/D does not have access point
 
-Both are flop SE pins, whose M2 shapes run under the M5 straps. Destroying
-the first pin's net (net3026) let the route pass it, and it then stopped on
-the second (net3011), about eight minutes a stop. Dropping the guides of
-every untouched net did not help, because the router takes up the routed
-nets without their guides as well. The session now reroutes all 97 scan
-enable nets with the seven, which both modes hold by case analysis, and
-keeps the retry for a stop on any other pin.
+The D, SE and SI pins of SDFHx1 have M2 shapes, and at each of these pins
+the base route ended an M2 wire inside the pin shape between two M3
+tracks. net3026, for example, enters the SE pin of g_row[7].row[43] from
+the west and ends at x = 35.910 um, 5 nm inside the shape, where the
+nearest M3 tracks are at 35.901 and 35.937 um. The router finds no access
+point for such an end and stops the whole route.
+
+Two other explanations were tested and ruled out. The router's pin access
+on the changed layout differs from the base's (13,329 groups and 10,099
+access points, against 13,353 and 10,090), because 40 cells are gone. With
+the pin access taken before the change, which reproduces the base's
+figures exactly, and the route run with -no_pin_access, the route stopped
+on the same SE pin. Dropping the guides of the untouched nets did not help
+either.
+
+The ECO now finds, before the route, every net with an M2 wire point that
+lies inside an M2 pin shape off the M3 tracks (FLW-0976), destroys its
+wires and routes it with the change. On the base layout these are 24 nets,
+net3026, net3011 and net2797 among them::
+
+   [INFO FLW-0976] net3026 ends inside u_store.g_row\[7\].row\[43\]$_DFF_P_/SE between M3 tracks, at 35.910, 136.035
+   [INFO FLW-0969] Rerouting 24 nets that end inside an M2 pin
+
+Rerouting the scan enable nets alone gets past the SE pins but not past
+the D pin. A route costs 40 to 50 minutes at four threads however few nets
+change, because each of the first three passes covers the whole die.
+
+.. list-table:: Detailed routes of ECO a
+   :header-rows: 1
+
+   * - Rerouted with the seven nets
+     - Violations after passes 0, 1 and 2
+     - Result
+   * - none
+     - (stopped in pass 0)
+     - DRT-1231 at g_row[7].row[43]/SE after 3 minutes
+   * - the 97 scan enable nets
+     - 2,896, 828
+     - DRT-1231 at g_row[12].row[14]/D in pass 2, after 36 minutes
+   * - the 12 scan enable nets that end inside an SE pin
+     - 1,018, 660
+     - DRT-1231 at g_row[12].row[14]/D in pass 2, after 30 minutes
+   * - the 24 nets that end inside an M2 pin
+     - 1,040, 660, 665
+     - no violation and no antenna violation after 7 passes, 42 minutes
+
+Timing after the route
+----------------------
+
+The extraction and the repair session then ran on the routed change. Its
+slack on the ECO's own extraction, with the flow constraints read again as
+sign-off reads them, is within 2.4 ps of the base's, and the repair found
+nothing to mend at its margins (8 ps of hold, 10 ps of setup)::
+
+   Before the repair, slow corner: setup WNS 25.0 ps, TNS 0.0 ps, hold WNS 24.5 ps, TNS 0.0 ps
+   Before the repair, fast corner: setup WNS 215.0 ps, TNS 0.0 ps, hold WNS 8.3 ps, TNS 0.0 ps
+   [INFO FLW-0970] Repair changed 0 cells:
+
+.. list-table:: Slack before and after the ECO, in ps
+   :header-rows: 1
+
+   * - Check
+     - Base (its own extraction)
+     - ECO a after the route
+   * - setup, slow corner
+     - 22.6
+     - 25.0
+   * - hold, slow corner
+     - 24.8
+     - 24.5
+   * - setup, fast corner
+     - 217.3
+     - 215.0
+   * - hold, fast corner
+     - 8.5
+     - 8.3
+
+The routed change still holds 14 of the 24 nets with an M2 wire end inside
+an M2 pin off the M3 tracks, net3026 again at 35.910, 136.035 um, so the
+router writes such ends itself. A trial of the repair session with the same
+search before its route found these 14 nets and began to reroute them,
+although the repair changed no cell. It was stopped for lack of time.
 
 Open
 ----
 
-- The route of the change with the scan enable nets was stopped by hand
-  after 26 minutes of detailed routing, without a result, so the repair on
-  the extracted layout, the finishing, the views, the scan flush and the
-  sign-off run of the ECO lane are not done, and no slack after the ECO is
-  measured. The stage runs them in order once the route ends. Whether the
-  scan enable reroute avoids every DRT-1231 stop, and how long it takes,
-  is the next thing to learn.
+- The repair session in the repository still routes the lane again with
+  only the nets of changed cells, so its route can meet the same stops.
+  It needs the same search before its route, or no route at all when it
+  changes no cell, as here. Neither has run to the end, so the finishing,
+  the views, the scan flush and the sign-off run of the ECO lane are not
+  done.
 - The frozen table keeps ports, clock tree, pins, pin order, outline and
   placement, and freezes M6 and V5, which hold the lane's top straps and
-  their vias and only 319 um of signal wire. Whether the rerouted nets
+  their vias and only 319 um of signal wire. Whether the 31 rerouted nets
   leave M6 alone is not checked yet.
 - The sign-off configuration is run from a tree that ``make eco-sources``
   builds. The bench of the ECO revision was not run on this netlist.

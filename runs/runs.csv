@@ -48,3 +48,5 @@ top-21,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO 
 top-22,da240dc,psr_top,sign-off slack and clocks after the two-round routed ECO (repair after the tree to a 5 ps hold margin),8.2,0,2.5,0,,,,top_hold_buffers.rst
 lane-eco-a-1,b74ffc5,psr_lane,ECO a change on the routed base (equivalence passed and the route stopped on DRT-1231 at net3026),,,,,,,,eco_psr_lane.rst
 lane-eco-a-2,b74ffc5,psr_lane,ECO a change with its seven nets and the 97 scan enable nets rerouted (stopped by hand in detailed route),,,,,,,,eco_psr_lane.rst
+lane-eco-a-3,b74ffc5,psr_lane,ECO a route with its seven nets and the 97 scan enable nets (stopped on DRT-1231 at g_row[12].row[14]/D in the third pass),,,,,,,,eco_psr_lane.rst
+lane-eco-a-4,889f886,psr_lane,ECO a route with its seven nets and the 24 nets that end inside an M2 pin (ECO extraction before the repair),25.0,0,8.3,,0,,,eco_psr_lane.rst
