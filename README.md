@@ -117,11 +117,12 @@ review or a failing test.
   bench of each ECO alone and of both on the patched sources, and every
   ECO run fails on the base RTL (Verification, ECO revision). ECO a is a
   make stage on the routed lane (`make eco-revision-psr_lane`): its change
-  is equivalent to the patched RTL and its frozen table lists the 41 cells
-  that it adds and removes, but its route, repair and sign-off are not
-  finished (runs/eco_psr_lane.rst). The hash partition and the top are not
-  built as ECO revisions yet, so their signoff/*_eco.toml name results
-  that do not exist.
+  is equivalent to the patched RTL, adds 1 cell and removes 40, and its
+  reroute ends with no DRC violation (setup +25.0 ps, hold +8.3 ps on the
+  ECO's own extraction), but its repair round, finishing, views and
+  sign-off have not run yet (runs/eco_psr_lane.rst). The hash partition
+  and the top are not built as ECO revisions yet, so their
+  signoff/*_eco.toml name results that do not exist.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
