@@ -71,24 +71,38 @@ foreach inst [$block getInsts] {
 utl::info FLW 970 "Repair changed [llength $changed] cells: [lmap inst $changed {$inst getName}]"
 
 # Reroute the nets of every changed cell
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+# A repair that changes no cell keeps the routed layout as it is: a route
+# of the same layout would only meet again the wire ends inside M2 pins
+# that the router writes itself. Otherwise the nets that end inside an M2
+# pin between M3 tracks are routed again with those of the changed cells,
+# as in the change's own route.
+source $::env(PSR_ROOT)/flow/psr_lane/eco_route.tcl
+if {[llength $changed] == 0} {
+  utl::info FLW 973 "Repair changed no cell, so the routed layout is kept"
+} else {
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
     }
   }
-}
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 971 "Rerouting [llength $nets] nets"
+  set stranded [eco_stranded_nets $nets]
+  foreach net $stranded {
     odb::dbWire_destroy [$net getWire]
   }
+  utl::info FLW 969 "Rerouting [llength $stranded] nets that end inside an M2 pin"
+  global_route -end_incremental
+  eco_detailed_route $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_drc.rpt
 }
-utl::info FLW 971 "Rerouting [llength $nets] nets"
-global_route -end_incremental
-source $::env(PSR_ROOT)/flow/psr_lane/eco_route.tcl
-eco_detailed_route $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_antennas.log
 
 # Fill the rows again
