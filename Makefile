@@ -238,4 +238,6 @@ test-flat-timing:
 -include scripts/xcheck.mk
 -include scripts/targets.mk
 -include scripts/eco.mk
+-include scripts/eco_hash.mk
+-include scripts/eco_top.mk
 -include scripts/handoff.mk
