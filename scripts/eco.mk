@@ -15,6 +15,10 @@ test-eco-sites: final-psr_lane
 # Copies of the sources with the ECO patches applied, in build/eco/sources
 ECO_SOURCES ?= $(BUILD)/eco/sources
 
+# The stage that makes the copies. A caller that made them already, and
+# runs several ECO stages side by side, sets it empty.
+ECO_SOURCES_STAGE ?= eco-sources
+
 .PHONY: eco-sources
 eco-sources:
 	$(ROOT)/scripts/eco_sources.sh --out $(ECO_SOURCES)
@@ -47,7 +51,7 @@ eco_lane_run = $(ECO_LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/psr_lane/$(1).tcl RU
 
 .PHONY: eco-synth-psr_lane eco-revision-psr_lane eco-views-psr_lane eco-scan-flush-psr_lane
 
-eco-synth-psr_lane: eco-sources
+eco-synth-psr_lane: $(ECO_SOURCES_STAGE)
 	@$(STAGE) --label "psr_lane ECO synthesis" --stamp $(ECO_LANE_STAMPS)/synth \
 	    --inputs $(ECO_LANE_RTL) flow/psr_lane/config.mk flow/common/partition.mk \
 	        constraints/psr_lane_flow.sdc constraints/psr_lane_func.sdc \
@@ -101,3 +105,28 @@ eco-scan-flush-psr_lane: eco-revision-psr_lane
 .PHONY: test-eco-bench
 test-eco-bench:
 	$(ROOT)/scripts/test_eco_bench.sh
+
+# Own checks of the ECO revision
+# The targets, flat timing and four-state checks run on the ECO results
+# in build/eco. The ECO keeps the base's placement, so utilization is
+# judged on the base's placed database, where the specification defines it.
+ECO_RESULTS = $(BUILD)/eco/$(1)/results/asap7/$(1)/base
+
+.PHONY: eco-check-targets-psr_lane eco-check-targets-psr_hash eco-check-targets-psr_top eco-flat-timing eco-xcheck
+
+eco-check-targets-psr_lane eco-check-targets-psr_hash: eco-check-targets-%:
+	$(CHECK_TARGETS) $* --threads $(TARGETS_THREADS) --db $(call ECO_RESULTS,$*)/6_final.odb \
+	    --placed $($*_RESULTS)/3_place.odb
+
+eco-check-targets-psr_top:
+	$(CHECK_TARGETS) psr_top --threads $(TARGETS_THREADS) --db $(call ECO_RESULTS,psr_top)/6_final.odb \
+	    --placed $(call scan_results,psr_top)/3_place.odb \
+	    --partition-db psr_lane=$(call ECO_RESULTS,psr_lane)/6_final.odb \
+	    --partition-db psr_hash=$(call ECO_RESULTS,psr_hash)/6_final.odb
+
+eco-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD)/eco --out $(BUILD)/eco/flat_timing
+
+# The four-state simulation reads the patched RTL of the revision tree
+eco-xcheck:
+	$(ECO_SOURCES)/ab/scripts/xcheck.sh --work $(BUILD)/eco/xcheck

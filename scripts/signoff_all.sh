@@ -27,18 +27,28 @@ step() {
     fi
 }
 
-# Run signoff on one level, on a pinned number of cores, and keep its verdict
+# Run signoff on one configuration, on a pinned number of cores, and keep its verdict
 # Only SIGNOFF PASS counts as a pass. OPEN means that every miss is on the
-# pending list, which still leaves the level unsigned.
-level() {
-    local level="$1" cores="$2"
-    signoff run "signoff/${level}.toml" -j "$cores" --out "$out/${level}"
+# pending list, which still leaves the level unsigned. The ECO revision's
+# configurations run from its own source tree, whose build link leads back
+# here.
+configuration() {
+    local name="$1" cores="$2" tree="$3" report="$4"
+    (cd "$tree" && signoff run "signoff/${name}.toml" -j "$cores" --out "$report")
     local verdict
     verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
-        "$out/${level}/report.json" 2>/dev/null || echo "none")
+        "$report/report.json" 2>/dev/null || echo "none")
     echo "verdict: ${verdict}"
-    echo "      ${level}: ${verdict}" >> "$summary"
+    echo "      ${name}: ${verdict}" >> "$summary"
     [ "$verdict" = "PASS" ]
+}
+
+level() {
+    configuration "$1" "$2" . "$out/$1"
+}
+
+eco_level() {
+    configuration "$1_eco" "$2" build/eco/sources/ab "$PWD/build/eco/signoff/$1"
 }
 
 # Build the partitions to GDS with their views
@@ -51,22 +61,40 @@ for level in psr_lane psr_hash; do
 done
 wait
 
-# Sign off the partitions, whose runs the top's levels check reads
-step "psr_lane sign-off" level psr_lane 6 &
-step "psr_hash sign-off" level psr_hash 6 &
+# Apply the ECO patches to copies of the sources
+# Later make runs leave the copies be, because several of them run side by
+# side.
+step "ECO sources" make eco-sources
+eco_make="make ECO_SOURCES_STAGE="
+
+# Sign off the partitions and build the top, with both partitions' ECO
+# revisions beside them
+step "psr_lane sign-off" level psr_lane 3 &
+step "psr_hash sign-off" level psr_hash 3 &
+step "psr_lane ECO to GDS" sh -c "${eco_make} eco-revision-psr_lane && ${eco_make} eco-views-psr_lane" &
+step "psr_hash ECO to GDS" sh -c "${eco_make} eco-revision-psr_hash && ${eco_make} eco-views-psr_hash" &
+step "psr_top to GDS" make final-psr_top
 wait
 
-# Build and sign off the top on the partitions' final views
-step "psr_top to GDS" make final-psr_top
-step "psr_top sign-off" level psr_top 8
+# Sign off the top and the ECO partitions, and build the top's ECO revision
+step "psr_top sign-off" level psr_top 6 &
+step "psr_lane ECO sign-off" eco_level psr_lane 3 &
+step "psr_hash ECO sign-off" eco_level psr_hash 3 &
+step "psr_top ECO to GDS" ${eco_make} eco-revision-psr_top
+wait
+step "psr_top ECO sign-off" eco_level psr_top 8
 
 # Run the project's own checks of what sign-off does not measure
 step "flat timing" make flat-timing
+step "ECO flat timing" ${eco_make} eco-flat-timing
 for level in psr_lane psr_hash psr_top; do
     step "${level} targets" make "check-targets-${level}"
+    step "${level} ECO targets" ${eco_make} "eco-check-targets-${level}"
     step "${level} scan flush" make "scan-flush-${level}"
+    step "${level} ECO scan flush" ${eco_make} "eco-scan-flush-${level}"
 done
 step "four-state simulation" make xcheck
+step "ECO four-state simulation" ${eco_make} eco-xcheck
 
 # Show that each own check fails on a bad input
 step "targets check fails on bad inputs" make test-check-targets
@@ -77,6 +105,9 @@ step "flat timing fails on a slow chain" make test-flat-timing
 # List where the ECO design-in sits, and show that a missing spare fails
 step "ECO sites" make eco-sites
 step "ECO sites check fails on a missing spare" make test-eco-sites
+
+# Show that each ECO bench run fails on the base RTL
+step "ECO runs fail on the base" make test-eco-bench
 
 # Steps run in the background count their failures in a subshell, so the
 # summary decides
@@ -89,4 +120,4 @@ if [ "$failed" -ne 0 ]; then
     echo "make signoff: ${failed} steps failed"
     exit 1
 fi
-echo "make signoff: every level at SIGNOFF PASS and every own check passed"
+echo "make signoff: both revisions at SIGNOFF PASS at every level and every own check passed"
