@@ -46,6 +46,30 @@ WAIT_LINES = 0x15
 RING_IDLE = 0x16
 COPY_RESET = 0x17
 STATUS_POLL = 0x18
+ARBITER_HOLD = 0x20
+ARBITER_TRIAL = 0x21
+ARBITER_CHECK = 0x22
+
+# Trial series checks, as the testbench numbers them
+FIND_MEETING = 0
+
+# Trial offsets are absolute or relative to the meeting
+ABSOLUTE = 0
+FROM_MEETING = 1
+
+# Three lines spend the credits of DSI_DEPTH 3, so the line after them waits
+# for the credits that the bench returns
+ARBITER_DEPTH = 3
+
+# Offsets of the first credit from the last beat of the trial tile, in
+# cycles. The first read of line 3 meets the commit of tile 0 at about 16.
+FIND_OFFSETS = range(8, 22)
+REPEAT_OFFSETS = range(-1, 2)
+
+# Waiting lines whose first reads go to lane 0 banks 0 and 1, lane 1 banks
+# 2 and 3, lane 2 banks 0 and 1, lane 3 banks 2 and 3 and lane 0 banks 2
+# and 3
+MEETING_LINES = (3, 7, 11, 15, 19, 23, 27, 31, 35, 39)
 
 READ_EXACT = 0
 READ_ZERO_OR = 1
@@ -866,11 +890,25 @@ def run_malformed(run, rng):
     run.settle()
     run.scan(0, 15)
     run.read_status()
+
+    # Skip indices after a pause of one cycle and of two, so that one of the
+    # skipped tiles starts an odd number of cycles after the tile before it
+    for k in range(m.LANES):
+        start = k + 4 * rng.randrange(2, 10)
+        run.tiles(k, [start], other)
+        run.op(k, start + 12, other[start + 12], delay=1)
+        run.op(k, start + 24, other[start + 24], delay=2)
+        run.tiles(k, [start + 28], base)
+    opener(run, base)
+    run.phase()
+    run.settle()
+    run.scan(0, 15)
+    run.read_status()
     run.end()
 
 
 def run_credits(run, rng):
-    limit = 45
+    limit = m.COLUMNS * 5
     base = random_pictures(rng, limit)
     whole(run, limit, base)
     opener(run, base)
@@ -909,6 +947,7 @@ def run_credits(run, rng):
     run.wait_lines(3)
     run.display(False)
     run.scan_idle(600)
+    meeting_checks(run, rng)
     run.end()
 
 
@@ -1070,6 +1109,87 @@ def rectangle_checks(run, rng):
         run.phase()
     run.settle()
     run.read_status()
+
+
+def close_streams(run, skip=None):
+    """End every stream's frame with its highest tile, a malformed jump after the first time."""
+    for k in range(m.LANES):
+        if k != skip:
+            run.op(k, m.HIGHEST[k], 0)
+
+
+def arbiter_trial(run, line, column, old, new, offset, credits=1, gaps=(1, 1), relative=ABSOLUTE, jump=0):
+    """One commit of a tile against its read in a line that waits for its credit.
+
+    The tile in the given column of the line's tile row changes its picture
+    from old to new. Lines up to the waiting one are scanned with their
+    credits returned at once, and then the bench holds the credits, returns
+    the first one offset cycles after the tile's last beat and up to two
+    more at the given gaps. jump is the picture of the malformed tile that
+    puts the stream just before the trial tile.
+    """
+    index = m.COLUMNS * (line // 8) + column
+    stream = index % m.LANES
+    run.emit(ARBITER_HOLD, 1, (line - ARBITER_DEPTH, 8))
+    run.display(True)
+    run.wait_lines(line)
+    run.emit(ARBITER_TRIAL, column, (offset & 0xFF, 8), (relative, 16), (credits, 18),
+             (gaps[0], 21), (gaps[1], 25), (old, 29), (new, 37), (line, 45))
+
+    # Jump to the tile before the trial tile, unless the trial tile starts the stream
+    if index >= m.LANES:
+        run.op(stream, index - m.LANES, jump)
+    run.op(stream, index, new)
+    run.op(stream, m.HIGHEST[stream], 0)
+    close_streams(run, skip=stream)
+    run.phase()
+    run.wait_lines(1)
+    run.display(False)
+    run.emit(ARBITER_HOLD, 0)
+    run.scan_idle(20)
+    run.wait_streams()
+    run.wait_done()
+
+
+def apart(run, first, second, line):
+    """Whether two pictures differ in both beats of their tile in the given line."""
+    half, row = (line % 8) // 4, line % 4
+    old = m.encode_tile(run.pictures[first], run.core.candidates)
+    new = m.encode_tile(run.pictures[second], run.core.candidates)
+    return all(m.decode_row(old[block], row) != m.decode_row(new[block], row) for block in (2 * half, 2 * half + 1))
+
+
+def meeting_checks(run, rng):
+    """A waiting line's first read against the commit of its tile, on ten of the sixteen lane banks.
+
+    A commit and a read meet on a bank at one offset of the credit only.
+    The commit wins, so that trial shows the new picture with dsi_sol one
+    cycle late. The first series finds the meeting on lane 0. Each later
+    line puts its first read on another lane or bank and repeats the
+    meeting's offset and its two neighbours. Two credits back to back keep
+    the count at two in the ECO revision as well, where the commit then
+    also wins.
+    """
+    run.write(0x02, ARBITER_DEPTH)
+    run.dsi(1)
+    close_streams(run)
+    run.phase()
+    run.wait_streams()
+    run.wait_done()
+    for number, line in enumerate(MEETING_LINES):
+        index = m.COLUMNS * (line // 8)
+        old = run.core.shown[index]
+        new = rng.randrange(PICTURES)
+        while partner_of(new) is not None or not apart(run, old, new, line):
+            new = rng.randrange(PICTURES)
+        if number == 0:
+            offsets, relative = FIND_OFFSETS, ABSOLUTE
+        else:
+            offsets, relative = REPEAT_OFFSETS, FROM_MEETING
+        for offset in offsets:
+            arbiter_trial(run, line, 0, old, new, offset, credits=2, relative=relative)
+            old, new = new, old
+        run.emit(ARBITER_CHECK, FIND_MEETING)
 
 
 RUNS = (

@@ -33,38 +33,28 @@
        "+test=collisions",
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1083,6 +1083,190 @@
+@@ -1203,6 +1203,147 @@
  )
  
  
 +# ECO a: scanout reads below two credits
 +
-+ARBITER_HOLD = 0x20
-+ARBITER_TRIAL = 0x21
-+ARBITER_CHECK = 0x22
 +CADENCE = 0x23
 +
-+# Sweep checks, as the testbench numbers them
-+FIND_MEETING = 0
++# Further trial series checks
 +NEAR_MEETING = 1
 +COUNT_RISE = 2
 +COLUMN_REFERENCE = 3
 +COLUMN_SHIFT = 4
 +COUNT_DROP = 5
 +
-+# Trial offsets are absolute, or relative to the meeting or to a column's reference sweep
-+ABSOLUTE = 0
-+FROM_MEETING = 1
++# Trial offsets relative to a column's reference sweep
 +FROM_REFERENCE = 2
 +
-+# Lines 0 to 2 spend the three credits of DSI_DEPTH 3, so line 3 waits for the
-+# credits that the bench returns
-+ARBITER_DEPTH = 3
++# Lines 0 to 2 spend the three credits, so line 3 waits
 +WAITING_ROW = 3
 +
-+# Offsets of the first credit from the last beat of the trial tile, in
-+# cycles. The first read of line 3 meets the commit of tile 0 at about 16.
-+FIND_OFFSETS = range(8, 22)
++# Offsets around the meeting and gaps of the second credit
 +NEAR_OFFSETS = range(-2, 3)
 +RISE_GAPS = range(1, 9)
 +
@@ -90,8 +80,7 @@
 +    """Pictures of tile band 0, and the second picture that each tile alternates with."""
 +
 +    def __init__(self, run, rng):
-+        self.library = run.pictures
-+        self.candidates = run.core.candidates
++        self.run = run
 +        self.current = random_pictures(rng, m.COLUMNS)
 +        self.other = {}
 +        for index in range(m.COLUMNS):
@@ -102,9 +91,7 @@
 +
 +    def apart(self, first, second):
 +        """Whether two pictures differ in every beat of the waiting line."""
-+        old = m.encode_tile(self.library[first], self.candidates)
-+        new = m.encode_tile(self.library[second], self.candidates)
-+        return all(m.decode_row(old[block], WAITING_ROW) != m.decode_row(new[block], WAITING_ROW) for block in (0, 1))
++        return apart(self.run, first, second, WAITING_ROW)
 +
 +    def swap(self, index):
 +        old = self.current[index]
@@ -112,41 +99,11 @@
 +        return old, self.current[index]
 +
 +
-+def close_streams(run, skip=None):
-+    """End every stream's frame with its highest tile, a malformed jump after the first time."""
-+    for k in range(m.LANES):
-+        if k != skip:
-+            run.op(k, m.HIGHEST[k], 0)
-+
-+
-+def arbiter_trial(run, band, column, offset, credits=1, gaps=(1, 1), relative=ABSOLUTE):
-+    """One commit of tile column of band 0 against its read in waiting line 3.
-+
-+    The trial tile changes its picture, and the bench returns the first
-+    credit offset cycles after the tile's last beat, with up to two more at
-+    the given gaps.
-+    """
-+    stream = column % m.LANES
++def band_trial(run, band, column, offset, credits=1, gaps=(1, 1), relative=ABSOLUTE):
++    """One commit of tile column of band 0 against its read in waiting line 3."""
 +    old, new = band.swap(column)
-+    run.emit(ARBITER_HOLD, 1)
-+    run.display(True)
-+    run.wait_lines(ARBITER_DEPTH)
-+    run.emit(ARBITER_TRIAL, column, (offset & 0xFF, 8), (relative, 16), (credits, 18),
-+             (gaps[0], 21), (gaps[1], 25), (old, 29), (new, 37))
-+
-+    # Jump to the tile before the trial tile, unless the trial tile starts the stream
-+    if column >= m.LANES:
-+        run.op(stream, column - m.LANES, band.current[column - m.LANES])
-+    run.op(stream, column, new)
-+    run.op(stream, m.HIGHEST[stream], 0)
-+    close_streams(run, skip=stream)
-+    run.phase()
-+    run.wait_lines(1)
-+    run.display(False)
-+    run.emit(ARBITER_HOLD, 0)
-+    run.scan_idle(20)
-+    run.wait_streams()
-+    run.wait_done()
++    jump = band.current[column - m.LANES] if column >= m.LANES else 0
++    arbiter_trial(run, WAITING_ROW, column, old, new, offset, credits, gaps, relative, jump)
 +
 +
 +def run_eco_arbiter(run, rng):
@@ -161,28 +118,28 @@
 +
 +    # Find the meeting with two credits, where the commit wins in both revisions
 +    for offset in FIND_OFFSETS:
-+        arbiter_trial(run, band, 0, offset, credits=2)
++        band_trial(run, band, 0, offset, credits=2)
 +    run.emit(ARBITER_CHECK, FIND_MEETING)
 +
 +    # One credit and three credits around the meeting, in turn
 +    for offset in NEAR_OFFSETS:
-+        arbiter_trial(run, band, 0, offset, credits=1, relative=FROM_MEETING)
-+        arbiter_trial(run, band, 0, offset, credits=3, relative=FROM_MEETING)
++        band_trial(run, band, 0, offset, credits=1, relative=FROM_MEETING)
++        band_trial(run, band, 0, offset, credits=3, relative=FROM_MEETING)
 +    run.emit(ARBITER_CHECK, NEAR_MEETING)
 +
 +    # Move the second credit of a pair across the meeting
 +    for gap in RISE_GAPS:
-+        arbiter_trial(run, band, 0, 0, credits=2, gaps=(gap, 1), relative=FROM_MEETING)
++        band_trial(run, band, 0, 0, credits=2, gaps=(gap, 1), relative=FROM_MEETING)
 +    run.emit(ARBITER_CHECK, COUNT_RISE)
 +
 +    # Meetings on later reads of the line, first with the count kept at two
 +    # or more, then with the line's first beat taking it from two to one
 +    for column in DROP_COLUMNS:
 +        for offset in DROP_WINDOW:
-+            arbiter_trial(run, band, column, offset - read_delay(column), credits=3, relative=FROM_MEETING)
++            band_trial(run, band, column, offset - read_delay(column), credits=3, relative=FROM_MEETING)
 +        run.emit(ARBITER_CHECK, COLUMN_REFERENCE, (column, 8))
 +        for offset in (-1, 0, 1):
-+            arbiter_trial(run, band, column, offset, credits=2, relative=FROM_REFERENCE)
++            band_trial(run, band, column, offset, credits=2, relative=FROM_REFERENCE)
 +        run.emit(ARBITER_CHECK, COLUMN_SHIFT, (column, 8), (count_advance(), 16))
 +    run.emit(ARBITER_CHECK, COUNT_DROP)
 +
@@ -226,60 +183,35 @@
      with open(os.path.join(folder, "pictures.hex"), "w") as out:
 --- a/tb/psr_top_tb.sv
 +++ b/tb/psr_top_tb.sv
-@@ -488,6 +488,381 @@
- 
-     assign dsi_credit = credit;
- 
-+    // ECO a: arbiter trials and a transmitter of fixed cadence
-+    localparam logic [7:0] OP_ARBITER_HOLD  = 8'h20;
-+    localparam logic [7:0] OP_ARBITER_TRIAL = 8'h21;
-+    localparam logic [7:0] OP_ARBITER_CHECK = 8'h22;
+@@ -492,8 +492,14 @@
+     localparam logic [7:0] OP_ARBITER_HOLD  = 8'h20;
+     localparam logic [7:0] OP_ARBITER_TRIAL = 8'h21;
+     localparam logic [7:0] OP_ARBITER_CHECK = 8'h22;
 +    localparam logic [7:0] OP_CADENCE       = 8'h23;
-+
+ 
+-    localparam int FIND_MEETING = 0;
 +    localparam int FIND_MEETING     = 0;
 +    localparam int NEAR_MEETING     = 1;
 +    localparam int COUNT_RISE       = 2;
 +    localparam int COLUMN_REFERENCE = 3;
 +    localparam int COLUMN_SHIFT     = 4;
 +    localparam int COUNT_DROP       = 5;
-+
-+    localparam int TRIALS = 64;
-+    localparam int WAITING_LINE = 3;
-+
-+    // The transmitter returns no credit of its own accord while credit_hold is set
-+    logic        credit_hold = 1'b0;
-+
-+    // Trial in flight
-+    logic        trial_armed = 1'b0;
-+    logic        trial_tile = 1'b0;
-+    logic        trial_planned = 1'b0;
-+    logic        trial_watching = 1'b0;
-+    int unsigned trial_column = 0;
-+    int          trial_offset = 0;
-+    int unsigned trial_credits = 0;
-+    int unsigned trial_gaps [2];
-+    logic [7:0]  trial_old;
-+    logic [7:0]  trial_new;
-+    int unsigned trial_last = 0;
-+    int unsigned plan [3];
-+    int unsigned plan_sent = 0;
-+    int unsigned trial_beat = 0;
-+    int unsigned trial_sol = 0;
-+    int unsigned trial_old_beats = 0;
-+    int unsigned trial_new_beats = 0;
-+
-+    // Results of the series in progress
-+    int unsigned trials = 0;
-+    int          result_offset [TRIALS];
+ 
+     localparam int TRIALS = 64;
+ 
+@@ -527,12 +533,29 @@
+     // Results of the series in progress
+     int unsigned trials = 0;
+     int          result_offset [TRIALS];
 +    int unsigned result_gap [TRIALS];
 +    int unsigned result_credits [TRIALS];
-+    int unsigned result_latency [TRIALS];
-+    logic        result_new [TRIALS];
-+
-+    // Findings that later series build on
-+    int          meeting = 0;
+     int unsigned result_latency [TRIALS];
+     logic        result_new [TRIALS];
+ 
+     // Findings that later series build on
+     int          meeting = 0;
 +    int unsigned base_latency = 0;
-+    logic        meeting_found = 1'b0;
+     logic        meeting_found = 1'b0;
 +    int          rise_gap = 0;
 +    int          switch_reference [64];
 +    int unsigned drop_columns = 0;
@@ -294,116 +226,31 @@
 +    int unsigned cadence_credit = 0;
 +    int unsigned cadence_latency = 0;
 +    int unsigned cadence_lines = 0;
-+
-+    // Arm a trial from its control word
-+    task automatic arbiter_arm(input logic [63:0] word);
-+        trial_column = int'(word[5:0]);
-+        trial_offset = int'($signed(word[15:8]));
-+        trial_credits = int'(word[20:18]);
-+        trial_gaps[0] = int'(word[24:21]);
-+        trial_gaps[1] = int'(word[28:25]);
-+        trial_old = word[36:29];
-+        trial_new = word[44:37];
-+        if (word[17:16] != 2'd0 && !meeting_found) begin
-+            fail("trial relative to a meeting that was not found");
-+        end
-+        if (word[17:16] == 2'd1) begin
-+            trial_offset += meeting;
+ 
+     // Arm a trial from its control word
+     task automatic arbiter_arm(input logic [63:0] word);
+@@ -550,6 +573,8 @@
+         end
+         if (word[17:16] == 2'd1) begin
+             trial_offset += meeting;
 +        end else if (word[17:16] == 2'd2) begin
 +            trial_offset += switch_reference[trial_column];
-+        end
-+        trial_armed = 1'b1;
-+    endtask
-+
-+    // Return credits and watch the waiting line, within the transmitter's cycle
-+    // Credits are planned at the trial tile's first beat, fifteen cycles
-+    // before its last, so that a credit can also come before the last beat.
-+    task automatic arbiter_credits();
-+        int unsigned stream;
-+        logic [95:0] old_data;
-+        logic [95:0] new_data;
-+        stream = trial_column % 4;
-+        if (trial_armed && render_valid[stream] && render_ready[stream]
-+                && render_tile[stream] == 11'(trial_column)) begin
-+            trial_armed = 1'b0;
-+            trial_tile = 1'b1;
-+            trial_planned = 1'b1;
-+            trial_last = cycle + 15;
-+            plan[0] = 32'(int'(trial_last) + trial_offset);
-+            plan[1] = plan[0] + trial_gaps[0];
-+            plan[2] = plan[1] + trial_gaps[1];
-+            plan_sent = 0;
-+            if (plan[0] <= cycle + 1) begin
-+                fail($sformatf("credit offset %0d lies before the trial tile", trial_offset));
-+            end
-+        end
-+        if (trial_tile && cycle == trial_last) begin
-+            trial_tile = 1'b0;
-+            if (!(render_valid[stream] && render_ready[stream] && render_last[stream])) begin
-+                fail($sformatf("last beat of trial tile %0d not taken fifteen cycles after its first", trial_column));
-+            end
-+        end
-+
-+        // Return each credit for a line that has drained
-+        if (trial_planned && plan_sent < trial_credits && cycle + 1 == plan[plan_sent]) begin
-+            if (complete == 0) begin
-+                fail("planned credit with no complete line in the buffer");
-+            end else begin
-+                complete--;
-+                occupancy--;
-+                credit <= 1'b1;
-+            end
-+            plan_sent++;
-+            if (plan_sent == 1) begin
-+                trial_watching = 1'b1;
-+                trial_sol = 0;
-+            end
-+            if (plan_sent == trial_credits) begin
-+                trial_planned = 1'b0;
-+            end
-+        end
-+
-+        // Take the waiting line's latency and the trial column's two beats
-+        if (trial_watching && dsi_valid) begin
-+            if (trial_sol == 0) begin
-+                if (!dsi_sol || line != WAITING_LINE) begin
-+                    fail($sformatf("beat of line %0d before the waiting line started", line));
-+                end
-+                trial_sol = cycle;
-+                trial_beat = 0;
-+                trial_old_beats = 0;
-+                trial_new_beats = 0;
-+            end
-+            if (trial_beat / 2 == trial_column) begin
-+                old_data = decoded[{trial_old, 2'(trial_beat % 2), 2'(WAITING_LINE % 4)}];
-+                new_data = decoded[{trial_new, 2'(trial_beat % 2), 2'(WAITING_LINE % 4)}];
-+                if (dsi_data === old_data) begin
-+                    trial_old_beats++;
-+                end else if (dsi_data === new_data) begin
-+                    trial_new_beats++;
-+                end else begin
-+                    fail($sformatf("line %0d beat %0d shows neither picture %0d nor %0d", line, trial_beat, trial_old, trial_new));
-+                end
-+            end
-+            if (trial_beat == 2 * trial_column + 1) begin
-+                trial_watching = 1'b0;
-+                if (trial_old_beats == 1) begin
-+                    fail($sformatf("tile %0d shows one beat of each picture", trial_column));
-+                end
-+                if (trials < TRIALS) begin
-+                    result_offset[trials] = trial_offset;
+         end
+         trial_armed = 1'b1;
+     endtask
+@@ -633,6 +658,8 @@
+                 end
+                 if (trials < TRIALS) begin
+                     result_offset[trials] = trial_offset;
 +                    result_gap[trials] = trial_gaps[0];
 +                    result_credits[trials] = trial_credits;
-+                    result_latency[trials] = trial_sol - plan[0];
-+                    result_new[trials] = trial_new_beats == 2;
-+                    $display("[%0d] trial %0d: column %0d, %0d credits, offset %0d, gap %0d: dsi_sol %0d cycles after the credit, %s picture",
-+                        cycle, trials, trial_column, trial_credits, trial_offset, trial_gaps[0],
-+                        trial_sol - plan[0], trial_new_beats == 2 ? "new" : "old");
-+                    trials++;
-+                end
-+            end
-+            trial_beat++;
-+        end
+                     result_latency[trials] = trial_sol - plan[0];
+                     result_new[trials] = trial_new_beats == 2;
+                     $display("[%0d] trial %0d: line %0d column %0d, %0d credits, offset %0d, gap %0d: dsi_sol %0d cycles after the credit, %s picture",
+@@ -643,19 +670,72 @@
+             end
+             trial_beat++;
+         end
 +
 +        // Drain at a fixed cadence once the buffer is full of complete lines
 +        if (cadence_period != 0) begin
@@ -453,54 +300,40 @@
 +        cadence_started = 1'b0;
 +        cadence_waiting = 1'b0;
 +        credit_hold = period != 0;
-+    endtask
-+
-+    // Check a series of trials
+     endtask
+ 
+     // Check a series of trials
+-    task automatic arbiter_check(input int kind);
 +    task automatic arbiter_check(input int kind, input int column, input int advance);
-+        int unsigned lowest;
-+        int          late;
+         int unsigned lowest;
+         int          late;
 +        int          switch_offset;
 +        int          flip;
 +        int          delay;
 +        logic        commit_won;
-+        lowest = 32'hFFFF_FFFF;
-+        for (int n = 0; n < int'(trials); n++) begin
-+            if (result_latency[n] < lowest) begin
-+                lowest = result_latency[n];
-+            end
-+        end
+         lowest = 32'hFFFF_FFFF;
+         for (int n = 0; n < int'(trials); n++) begin
+             if (result_latency[n] < lowest) begin
+                 lowest = result_latency[n];
+             end
+         end
+-        if (trials == 0) begin
 +        if (trials == 0 && kind != COUNT_DROP) begin
-+            fail("no trial recorded");
-+        end
-+
-+        case (kind)
-+            FIND_MEETING: begin
-+                // The commit wins, so its read is one cycle late at the meeting
-+                late = 0;
-+                for (int n = 0; n < int'(trials); n++) begin
-+                    if (result_latency[n] == lowest + 1) begin
-+                        late++;
-+                        meeting = result_offset[n];
-+                    end else if (result_latency[n] != lowest) begin
-+                        fail($sformatf("trial %0d: dsi_sol %0d cycles after the credit", n, result_latency[n]));
-+                    end
-+                end
-+                if (late != 1) begin
-+                    fail($sformatf("%0d trials with a late first read, expected exactly one", late));
-+                end
+             fail("no trial recorded");
+         end
+ 
+@@ -674,6 +754,7 @@
+                 if (late != 1) begin
+                     fail($sformatf("%0d trials with a late first read, expected exactly one", late));
+                 end
 +                base_latency = lowest;
-+                meeting_found = late == 1;
-+                if (meeting_found && (meeting == result_offset[0] || meeting == result_offset[trials - 1])) begin
-+                    fail("the meeting lies at the end of the sweep");
-+                end
-+                for (int n = 0; n < int'(trials); n++) begin
-+                    if (result_new[n] != (result_offset[n] >= meeting)) begin
-+                        fail($sformatf("trial %0d at offset %0d shows the %s picture", n, result_offset[n],
-+                            result_new[n] ? "new" : "old"));
-+                    end
-+                end
-+                $display("meeting at credit offset %0d, dsi_sol %0d cycles after an undisturbed credit", meeting, lowest);
-+            end
+                 meeting_found = late == 1;
+                 if (meeting_found && (meeting == result_offset[0] || meeting == result_offset[trials - 1])) begin
+                     fail("the meeting lies at the end of the sweep");
+@@ -686,6 +767,103 @@
+                 end
+                 $display("meeting at credit offset %0d, dsi_sol %0d cycles after an undisturbed credit", meeting, lowest);
+             end
 +            NEAR_MEETING: begin
 +                // Below two credits the read wins the meeting, at two or more the commit
 +                for (int n = 0; n < int'(trials); n++) begin
@@ -598,47 +431,18 @@
 +                    $display("the read wins from column %0d on", drop_column[flip]);
 +                end
 +            end
-+            default: begin
-+                fail($sformatf("unknown trial check %0d", kind));
-+            end
-+        endcase
-+        trials = 0;
-+    endtask
-+
-     function automatic logic [95:0] expected_beat(input int unsigned y, input int unsigned position,
-                                                   output logic known);
-         int unsigned tile;
-@@ -531,11 +906,13 @@
-                 end else begin
-                     drain_timer--;
-                 end
--            end else if (complete > 0) begin
-+            end else if (complete > 0 && !credit_hold) begin
-                 draining = 1'b1;
-                 drain_timer = tx_period + (tx_jitter != 0 ? $urandom_range(tx_jitter) : 0);
+             default: begin
+                 fail($sformatf("unknown trial check %0d", kind));
              end
- 
-+            arbiter_credits();
-+
-             // Aligned credits wait for the cycle in which the next line can follow without a gap
-             if (held_credits > 0 && (!tx_align || cycle + 1 == last_start + LINE_BEATS
-                     || (!in_line && cycle + 1 > last_start + LINE_BEATS))) begin
-@@ -1003,6 +1380,18 @@
-                 OP_STATUS_POLL: begin
-                     status_poll(word[15:0], word[27:16], word[43:28], word[55:44]);
+@@ -1220,7 +1398,10 @@
+                     arbiter_arm(word);
                  end
-+                OP_ARBITER_HOLD: begin
-+                    credit_hold = word[0];
-+                end
-+                OP_ARBITER_TRIAL: begin
-+                    arbiter_arm(word);
-+                end
-+                OP_ARBITER_CHECK: begin
+                 OP_ARBITER_CHECK: begin
+-                    arbiter_check(int'(word[7:0]));
 +                    arbiter_check(int'(word[7:0]), int'(word[15:8]), int'(word[23:16]));
 +                end
 +                OP_CADENCE: begin
 +                    cadence(int'(word[15:0]));
-+                end
+                 end
                  OP_CORE_RESET: begin
                      delay = word[31:16] + (word[47:32] != 0 ? $urandom_range(word[47:32]) : 0);
-                     wait_clk(delay);
