@@ -53,13 +53,83 @@ Runs
    * - malformed
      - A short tile after a mid-tile reset, a misplaced last, an index that
        changes within a tile, indices of the wrong stream, out of range and
-       out of order, and their error counts.
+       out of order, and their error counts. Two tiles on each stream skip
+       an index after a pause of one cycle and of two, so that one of them
+       starts an odd number of cycles after the tile before it.
    * - credits
-     - Slow transmitters with depths 1 and 2, display_on off and on, and
-       the placement of dsi_sol and dsi_sof.
+     - Slow transmitters with depths 1 and 2, display_on off and on, the
+       placement of dsi_sol and dsi_sof, and a commit meeting the first
+       read of a line that waits for its credit on ten lane banks (see
+       Meetings at a lane bank).
+
+The seven runs take 2.6 s together on one thread. The longest is credits
+at 0.76 s, within the 2 s that design.json allows each run.
 
 The sign-off tool also draws mutants of the RTL at every level and
 measures line and branch coverage over all runs.
+
+Meetings at a lane bank
+-----------------------
+
+When a commit and a scanout read meet on a lane bank, the commit wins (see
+Order of events that can meet in the Interface), because no read has lost
+two grants in a row there (see Cases not yet covered). The meeting shows at the
+ports when the read is the first one of a line that has waited for its
+credit. The composer is the same in both revisions, so, as Interface, ECO
+revision explains, that read lies on the path to the line's first beat and
+dsi_sol comes one cycle late when the read loses. The line then shows the
+tile's new picture.
+
+Run credits makes such meetings in trials. Each trial sets DSI_DEPTH to 3,
+lets the lines before the waiting line drain at once and holds the credits
+of the last three, so that the waiting line starts only on credits that the
+bench returns. One tile in column 0 of the waiting line's tile row changes
+its picture, and the bench returns two credits back to back, the first at a
+planned offset from that tile's last beat. It records the cycles from the
+first credit to dsi_sol and the picture that the line shows in column 0.
+Over a sweep of offsets exactly one trial must be one cycle late and show
+the new picture, earlier trials must show the old picture and later ones
+the new. The cycle of the meeting itself is not seen at the ports, so the
+first sweep finds it over 14 offsets (8 to 21, the meeting is at 16), and
+every later line repeats the meeting's offset and its two neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waiting line
+     - Tile of its first read
+     - Lane
+     - Bank
+   * - 3 (the full sweep)
+     - 0
+     - 0
+     - 0
+   * - 7
+     - 0
+     - 0
+     - 1
+   * - 11, 15
+     - 45
+     - 1
+     - 2, 3
+   * - 19, 23
+     - 90
+     - 2
+     - 0, 1
+   * - 27, 31
+     - 135
+     - 3
+     - 2, 3
+   * - 35, 39
+     - 180
+     - 0
+     - 2, 3
+
+The other six lane banks serve a waiting line's first read from line 43
+on. Every trial scans the lines before its waiting line at one beat per
+cycle, so those banks are left out to keep the run within its time. Two
+credits keep the count at two in the ECO revision as well, where the
+commit then also wins, so the run passes on both revisions.
 
 Checks of the project's own
 ---------------------------
@@ -154,9 +224,9 @@ ECO revision
 
 The ECO testbench is the base testbench with five runs added. Each ECO
 brings its runs as a patch of its own (eco/a/bench.patch and
-eco/b/bench.patch) to the testbench, the generator, the generated vectors
-and the bench's plusargs in design.json and in the partitions'
-descriptions. Either patch applies to the base alone, and the two apply in
+eco/b/bench.patch) to the testbench, the generator and the bench's
+plusargs in design.json and in the partitions' descriptions, and ``make
+eco-sources`` generates each revision's vectors. Either patch applies to the base alone, and the two apply in
 either order. The ECO runs drive and check the top's ports only, like the
 base runs. On the ECO revision every run passes, and each ECO run fails on
 the base revision as the table below gives.
@@ -167,7 +237,8 @@ the ECO revision requests a forced frame, so b's patch expects the answer
 on the base revision as well.
 
 The winner at a lane bank shows at the ports in the two ways that
-Interface, ECO revision gives, and run eco_arbiter uses both. Every trial
+Interface, ECO revision gives, and run eco_arbiter uses both. Its trials are
+those of Meetings at a lane bank, all on line 3. Every trial
 sets DSI_DEPTH to 3, lets lines 0 to 2 take the three credits and makes line
 3 wait for the credits that the bench returns at planned cycles. Meanwhile
 one tile of band 0 changes its picture, with its last beat placed a given
@@ -286,7 +357,8 @@ they are simulated without delays.
      - ``script cycle 8: answer 0000, expected 8000``, then second frames
        that are not forced.
 
-The twelve runs take 3.5 s of simulation together. These checks are
+The twelve runs take 4.7 s together on one thread, and none takes more
+than 0.75 s. These checks are
 specified but cannot be made at the ports:
 
 .. list-table::
@@ -317,51 +389,109 @@ specified but cannot be made at the ports:
 Surviving mutants
 -----------------
 
-Sign-off's draw leaves five mutants alive at psr_top. The full draw catches
-26 of 30 and the control draw 19 of 20, above the tool's bars. Four of the
-five change nothing that the Interface defines at the ports, so no test of
-the ports can catch them. The fifth shows only in a case that no base run
-reaches, as its row gives.
+Sign-off draws its mutants at each level separately, in the level's own
+RTL (at psr_lane in u_lane0 only). The figures below come from ``signoff
+run signoff/LEVEL.toml --only lock,design,bench,mutants`` on the current
+runs. Three mutants that survived run rel-3 are now caught, eight survive,
+and every level stays above the tool's bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Full draw
+     - Control draw
+     - Caught by the new stimulus
+   * - psr_lane
+     - 30 of 30
+     - 19 of 20
+     - The commit queue's busy inverted (credits)
+   * - psr_hash
+     - 28 of 30
+     - 19 of 20
+     - has_previous loaded inverted outside reset (malformed and
+       credits)
+   * - psr_top
+     - 27 of 30
+     - 19 of 20
+     - scanout_first inverted in the read grant of lane 3, bank 3
+       (credits)
+
+The inverted busy stops the commit queue's clock while the queue still
+owes a write, so the commit keeps asking for its banks and a waiting
+line's first read loses two grants and comes two cycles late. The mutant
+has_previous is cleared at every first beat and flips in every other cycle,
+so a skipped index is accepted when its tile starts an odd number of cycles
+after the tile before it. The inverted scanout_first lets the read win
+every meeting, so no trial of line 31 comes late.
+
+The survivors change nothing that the Interface defines at the ports, so
+no test of the ports can catch them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it is not seen at the ports
+   * - rd_data_valid stuck at 1 in the scanout decoder's busy
+       (psr_lane_decoder, control draw of psr_lane)
+     - The decoder's clock gate stays open. The registers with a reset or
+       a load enable take the same values as with the gate. The others (the
+       request's bank and row, the numerators, the palette and rd_data)
+       keep loading while no answer is on its way, and are read only while
+       a valid bit is set, except rd_data, which is a lane output and
+       changes while rd_data_valid is low. The top's read port writes an
+       answer entry only on rd_data_valid, and in reset, when every entry
+       loads rd_data. The gate is open in reset in both cases, and within
+       the 16 cycles of the shortest reset the decoder's pipeline reaches
+       the same values, so every entry, and dsi_data in every cycle, is the
+       same.
+   * - Bit 0 of the next turn stuck at 0 in hash bank 1, the turn updated
+       in every cycle without a compare read in hash bank 0 (psr_hash,
+       control draw), and the turn updated in every cycle in hash bank 0
+       (psr_top, control draw) (psr_hash_bank)
+     - The turn only sets the order in which streams that wait on one bank
+       together are read. Each mutant changes only which waiting stream is
+       chosen first, and a chosen stream is read as soon as the port is
+       free. The order shows at the ports only if a
+       compare read misses its decision, and that tile is then reported
+       changed, which the Specification allows for any tile (Hash store
+       and decisions). With well-formed tiles each other stream takes at
+       most one compare read and one update of the bank while a tile's 16
+       beats last, so the read arrives in time in any order. A flood of
+       short malformed tiles on the other streams can delay a read past its
+       decision in the base RTL as well, so no outcome can be required
+       there.
+   * - The index check stuck at true in the compare request of stream 2
+       (psr_hash_check, psr_hash)
+     - A tile whose index fails the check at its first beat still gets its
+       compare read, as the Specification describes for every tile. The
+       read cannot change that tile's decision, because a malformed tile
+       reports unchanged and queues no update whatever its slot holds. It
+       only takes a cycle of the bank's port. A malformed tile of 16 beats
+       adds no more reads than a well-formed one, and a flood of short
+       ones can at worst make another tile's read late, which reports that
+       tile changed as the Specification allows.
    * - Bit 1 of ``~word_done`` stuck at 1 in the commit request of the
-       commit queue (psr_lane_commit)
+       commit queue (psr_lane_commit, psr_top)
      - The second word's request would stay up only after that word was
        written while the first word lost its bank to a scanout read. A
-       read wins over a commit only after two lost grants in a row, which
-       no input reaches (see Cases not yet covered).
+       read wins over a commit only after two lost grants in a row, and a
+       commit never asks for one bank in two consecutive cycles, so both
+       words are always written in one cycle (see Cases not yet covered).
    * - rst_n stuck at 0 in the clear of the status hold registers
-       (psr_top_status)
-     - The hold registers are then cleared whenever the request is seen
-       low, in reset or not. The ring node copies them only on an
-       acknowledge. Outside reset, the first acknowledge after a low
-       request always comes with a new capture, so a copy never sees the
-       cleared value.
-   * - scanout_first inverted in the read grant of the lane arbiter
-       (psr_lane_arbiter)
-     - A scanout read then wins every collision with a commit, and the
-       commit follows in the next cycle. Away from a line's first read this
-       only decides whether a line shows the tile before or after its
-       commit, which is free (see Order of events that can meet in the
-       Interface). The first read of a line that waited for its credit does
-       show it, because dsi_sol then keeps its latency, and run eco_arbiter
-       of the ECO testbench finds its meetings that way. The base testbench
-       has no such run.
-   * - The reset load of the CRC register stuck off (psr_hash_crc)
+       (psr_top_status, psr_top)
+     - The hold registers are then also cleared outside reset whenever the
+       core sees the copy request low. The next request that the core
+       sees high is taken with a new capture, because the same low request
+       armed it. Only a core reset that starts in the cycle of that capture
+       stops it, and then the first copy after the reset shows the cleared
+       registers, where the base RTL shows the snapshot from before the
+       reset. Both are allowed: the core's status is zero after the reset,
+       and the copy registers may show either status until the change
+       reaches them within 20 ring cycles (Register ring in the Interface).
+       Run resets sweeps a core reset over the handshake and accepts both.
+   * - The reset load of the CRC register stuck off (psr_hash_crc, psr_top)
      - The engine takes all ones in place of its state at every tile's
        first beat, and the first beat after a reset always starts a tile,
        so the reset value is never used.
-   * - The compare-read turn of a hash bank updated in every cycle
-       (psr_hash_bank)
-     - The turn only sets the order in which waiting streams are read. The
-       order shows at the ports only if a compare read misses its
-       decision. With well-formed tiles each other stream takes at most
-       one compare read or one update of the bank while a tile's 16 beats
-       last, so the read arrives in time in either order. A flood of short
-       malformed tiles on the other streams can delay a read past its
-       decision, and the tile is then reported changed, which the
-       Specification allows, so no outcome can be required there.

@@ -88,23 +88,24 @@ review or a failing test.
   (runs/top_hold_buffers.rst).
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
-- **Surviving mutants.** At the top, 26 of 30 mutants are caught (19 of
-  20 in control), above sign-off's bars. The five survivors change nothing
-  that the interface defines at the ports, as the verification guide
-  explains under Surviving mutants. In the full draw they are a bit of the
-  commit queue's word_done feeding the arbiter's commit request, the reset
-  term of the status hold registers' clear, the arbiter's scanout_first
-  inverted (a waiting line's first read that meets a commit would show
-  it at the ports, but no base run makes that meeting; the better test
-  must extend an existing run, because the ECO revision's bench already
-  holds the twelve runs that sign-off allows, and it is not written yet)
-  and the CRC
-  engine's reset load. In the control draw it is the hash bank's turn
-  after a compare read. Line and branch coverage is 99.4% and 99.0%. The
-  branches left are the reset synchronizers' test-mode bypass, a
-  display_on rise while a line is active in the composer, one arm of the
-  commit queue's word_done and the condition of the index stage's own
-  pending-slot check.
+- **Surviving mutants.** With the extended credits and malformed runs,
+  `signoff run --only lock,design,bench,mutants` catches 30 of 30 mutants
+  at psr_lane, 28 of 30 at psr_hash and 27 of 30 at psr_top, and 19 of 20
+  in control at each level, above sign-off's bars. The meetings of a
+  commit with a waiting line's first read in the credits run, and the
+  skipped indices after pauses of one and two cycles in the malformed run,
+  catch three mutants that survived run rel-3. The eight survivors change
+  nothing that the interface defines at the ports, as the verification
+  guide explains under Surviving mutants: the scanout decoder's clock gate
+  held open, the order of compare reads at a hash bank (three draws), a
+  compare read for a tile whose index fails its check, a bit of the commit
+  queue's word_done feeding the commit request, the reset term of the
+  status hold registers' clear and the CRC engine's reset load. Line and
+  branch coverage at the top is 99.4% and 99.0%, the same with the
+  extended runs as in run rel-3. The branches left are the reset
+  synchronizers' test-mode bypass, a display_on rise while a line is
+  active in the composer, one arm of the commit queue's word_done and the
+  condition of the index stage's own pending-slot check.
 - **Compare reads under a flood of short tiles.** A cycle model of one hash
   bank's arbitration shows that two streams sending 2-beat malformed tiles
   a cycle apart can hold off a third stream's compare read for as long as
