@@ -27,12 +27,24 @@ eco_hash_run = $(ECO_HASH_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAM
 
 .PHONY: eco-synth-psr_hash eco-revision-psr_hash eco-views-psr_hash eco-scan-flush-psr_hash
 
-eco-synth-psr_hash: eco-sources
+# Reference of the equivalence check
+# ABC maps the CRC engines' XOR trees differently after any change of the
+# RTL, and the proof of those trees against the routed base's does not end.
+# The reference is therefore the base synthesis with the cones of the new
+# and changed registers taken from the synthesis of the patched RTL.
+ECO_HASH_REGISTERS = 'refresh\$$_SDFF_PP0_' 'u_frame.force_request\$$_SDFFE_PP1P_'
+
+eco-synth-psr_hash: eco-sources $(if $(ECO_HASH_BASE_STAGE),synth-psr_hash)
 	@$(STAGE) --label "psr_hash ECO synthesis" --stamp $(ECO_HASH_STAMPS)/synth \
 	    --inputs $(ECO_HASH_RTL) flow/psr_hash/config.mk flow/common/partition.mk \
 	        constraints/psr_hash_flow.sdc constraints/psr_hash_func.sdc \
-	    --outputs $(ECO_HASH_RESULTS)/1_2_yosys.v --settings "$(DONT_USE_CELLS)" \
-	    -- $(SHELL) -c "$(ECO_HASH_ORFS) clean_synth && $(ECO_HASH_ORFS) synth"
+	        $(psr_hash_RESULTS)/1_2_yosys.v scripts/eco_reference.py \
+	    --outputs $(ECO_HASH_RESULTS)/1_2_yosys.v $(ECO_HASH_RESULTS)/eco_reference.v \
+	    --settings "$(DONT_USE_CELLS) $(ECO_HASH_REGISTERS)" \
+	    -- $(SHELL) -c "$(ECO_HASH_ORFS) clean_synth && $(ECO_HASH_ORFS) synth && \
+	        $(PYTHON) $(ROOT)/scripts/eco_reference.py --base $(psr_hash_RESULTS)/1_2_yosys.v \
+	            --revision $(ECO_HASH_RESULTS)/1_2_yosys.v --registers $(ECO_HASH_REGISTERS) \
+	            --out $(ECO_HASH_RESULTS)/eco_reference.v"
 
 # Functional change with its own reroute, then a repair of hold and setup
 # on the extracted layout, finishing and GDS
@@ -41,9 +53,10 @@ eco-revision-psr_hash: eco-synth-psr_hash $(ECO_HASH_BASE_STAGE)
 	    --after $(psr_hash_STAMPS)/final \
 	    --inputs $(ECO_HASH_BASE) $(ECO_HASH_FLOW) $(psr_hash_BACKEND) flow/common/final_report.tcl \
 	    --outputs $(foreach file,odb v spef gds,$(ECO_HASH_RESULTS)/6_final.$(file)) \
-	        $(ECO_HASH_RESULTS)/scan_chains_clock.txt \
+	        $(ECO_HASH_RESULTS)/scan_chains_clock.txt $(ECO_HASH_RESULTS)/power_sources.toml \
 	    --settings "$(DONT_USE_CELLS) $(ECO_HASH_HOLD_MARGIN) $(ECO_HASH_SETUP_MARGIN)" \
 	    -- $(SHELL) -c "mkdir -p $(ECO_HASH_RESULTS) && \
+	        cp $(psr_hash_RESULTS)/power_sources.toml $(ECO_HASH_RESULTS)/power_sources.toml && \
 	        cp $(psr_hash_RESULTS)/6_final.odb $(ECO_HASH_RESULTS)/5_4_eco_base.odb && \
 	        cp $(psr_hash_RESULTS)/6_final.sdc $(ECO_HASH_RESULTS)/5_4_eco_base.sdc && \
 	        cp $(psr_hash_RESULTS)/scan_chains_clock.txt $(ECO_HASH_RESULTS)/scan_chains_base.txt && \

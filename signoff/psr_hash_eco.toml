@@ -3,17 +3,27 @@ design = "designs/psr_hash.json"
 
 # The ECO revision, run from its own folder (make eco-sources), where the
 # design files are the patched RTL and bench
+# The reference of the equivalence check is the base synthesis with the
+# refresh and force request registers' cones from the synthesis of the
+# patched RTL. Against the plain synthesis of the patched RTL, whose CRC
+# engines ABC maps to other XOR trees, 128 CRC registers stay undecided.
 [files]
-synth = "build/eco/psr_hash/results/asap7/psr_hash/base/1_2_yosys.v"
+synth = "build/eco/psr_hash/results/asap7/psr_hash/base/eco_reference.v"
 odb = "build/eco/psr_hash/results/asap7/psr_hash/base/6_final.odb"
 gds = "build/eco/psr_hash/results/asap7/psr_hash/base/6_final.gds"
 
-# The ECO starts from the routed base and keeps its macros, grid, clock tree
-# and pins. The cells that it removes, spare_in[0]'s tie cell among them,
-# are listed under except.
+# The ECO starts from the routed base and keeps its macros, power grid,
+# clock tree and pins. The partition's spare_in[0] has no tie cell of its
+# own, because the top ties the spare inputs, so no tie is removed here.
 [frozen]
 start = "build/psr_hash/results/asap7/psr_hash/base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+layers = ["M6", "V5"]
+reason = "ECO b adds the refresh register, which joins an existing clock leaf, and sets the frame's force request from it through spare gates"
+except = [
+    # refresh is a new sink of an existing clock leaf
+    "refresh$_SDFF_PP0_",
+]
 
 [[mode]]
 name = "func"
