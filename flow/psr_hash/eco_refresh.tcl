@@ -100,10 +100,10 @@ if {$force eq "NULL" || $reset eq "NULL"} {
 set force_next [[$force findITerm D] getNet]
 utl::info FLW 980 "[$force getName] at [microns [centre $force]] takes its next state from [$force_next getName]"
 
-# Find a spare group for each pair of gates
+# Find a spare group for each set of gates
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_(nand2x1|invx1)$} [$inst getName] -> group kind]} {
+  if {[regexp {^spare_(\d+)_(nand2x1|invx1|bufx2)$} [$inst getName] -> group kind]} {
     dict set spares $group $kind $inst
   }
 }
@@ -111,15 +111,16 @@ proc port_centre {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc nearest_spare {point} {
+proc nearest_spare {kinds point} {
   set best ""
   dict for {group gates} $::spares {
-    if {[dict size $gates] != 2} {
-      continue
-    }
     set free 1
-    dict for {kind gate} $gates {
-      set output [output_net $gate Y]
+    foreach kind $kinds {
+      if {![dict exists $gates $kind]} {
+        set free 0
+        continue
+      }
+      set output [output_net [dict get $gates $kind] Y]
       if {$output ne "NULL" && [llength [loads $output]]} {
         set free 0
       }
@@ -127,27 +128,28 @@ proc nearest_spare {point} {
     if {!$free} {
       continue
     }
-    set length [distance [centre [dict get $gates nand2x1]] $point]
+    set length [distance [centre [dict get $gates [lindex $kinds 0]]] $point]
     if {$best eq "" || $length < $best_length} {
       set best $group
       set best_length $length
     }
   }
   if {$best eq ""} {
-    error "eco_refresh: no spare group has a free NAND2 and inverter"
+    error "eco_refresh: no spare group has a free $kinds"
   }
   set gates [dict get $::spares $best]
-  dict for {kind gate} $gates {
-    $gate setDoNotTouch 0
+  foreach kind $kinds {
+    [dict get $gates $kind] setDoNotTouch 0
   }
   return $gates
 }
 
 # Take the groups nearest the pin and nearest the force request
-set refresh_gates [nearest_spare [port_centre {spare_in[0]}]]
+set refresh_gates [nearest_spare {nand2x1 invx1 bufx2} [port_centre {spare_in[0]}]]
 set refresh_nand [dict get $refresh_gates nand2x1]
 set refresh_inverter [dict get $refresh_gates invx1]
-set force_gates [nearest_spare [centre $force]]
+set port_buffer [dict get $refresh_gates bufx2]
+set force_gates [nearest_spare {nand2x1 invx1} [centre $force]]
 set force_nand [dict get $force_gates nand2x1]
 set force_inverter [dict get $force_gates invx1]
 
@@ -268,15 +270,21 @@ if {$spare_in eq "NULL"} {
   set spare_in [new_net {spare_in[0]}]
   [$block findBTerm {spare_in[0]}] connect $spare_in
 }
+
+# Buffer the pin as every other input is, with the group's spare buffer
+set spare_in_buffered [new_net spare_in_buffered]
+attach [$port_buffer findITerm A] $spare_in
+[$port_buffer findITerm Y] connect $spare_in_buffered
+
 set refresh_next_n [new_net refresh_next_n]
 set refresh_next [new_net refresh_next]
-attach [$refresh_nand findITerm A] $spare_in
+attach [$refresh_nand findITerm A] $spare_in_buffered
 attach [$refresh_nand findITerm B] $reset_n
 [$refresh_nand findITerm Y] connect $refresh_next_n
 attach [$refresh_inverter findITerm A] $refresh_next_n
 [$refresh_inverter findITerm Y] connect $refresh_next
 [$flop findITerm D] connect $refresh_next
-utl::info FLW 983 "[$refresh_nand getName] and [$refresh_inverter getName] load $register from spare_in\[0\] and [$reset_n getName]"
+utl::info FLW 983 "[$port_buffer getName], [$refresh_nand getName] and [$refresh_inverter getName] load $register from spare_in\[0\] and [$reset_n getName]"
 
 # Set the force request after the take when refresh is high
 # The new next state is the base's OR refresh, a NAND2 of the base's
@@ -289,7 +297,7 @@ attach [$force_nand findITerm A] $force_base_n
 attach [$force_nand findITerm B] $refresh_n
 [$force_nand findITerm Y] connect $force_request_next
 attach [$force findITerm D] $force_request_next
-foreach gate [list $refresh_nand $refresh_inverter $force_nand $force_inverter] {
+foreach gate [list $port_buffer $refresh_nand $refresh_inverter $force_nand $force_inverter] {
   $gate setDoNotTouch 1
 }
 utl::info FLW 984 "[$force_inverter getName] and [$force_nand getName] set [$force getName] from [$force_next getName] and refresh_n"
