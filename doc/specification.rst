@@ -570,8 +570,9 @@ refresh_pulse drives a buffered net of about 200 um down the channel west of
 the hash partition to spare_in[0] on its south edge. That path is a
 partition input like any other, with the same budgets as the lane input of
 ECO a, and it is timed at SS and FF. Inside the hash partition, refresh
-stands beside the force request, about 100 um from the pin, on its clock
-leaf. The request and the acknowledge cross between the clocks under the
+stands about 31 um from the pin, beside spare group 1, which gives its pin
+buffer and its reset gates, on the clock leaf of its neighbours. Its output
+runs about 75 um north to group 3 beside the force request. The request and the acknowledge cross between the clocks under the
 existing bound of 943 ps in each direction, without hold, so the constraints
 do not change.
 
@@ -603,8 +604,8 @@ With both ECOs the top changes about 40 cells and no partition more than 30,
 against the limit of 300 at each level. The registers are new cells, because
 the spare groups hold none. The gates come from the spare group nearest to
 each change: the top's south group beside the credit count for ECO a, the
-lane's group 0 beside the arbiters, and the hash partition's group 3 beside
-the force request. For ECO b the nearest group is the top's north group,
+lane's group 0 beside the arbiters, and the hash partition's group 1 beside
+spare_in[0] and group 3 beside the force request. For ECO b the nearest group is the top's north group,
 which stands in the north channel above the hash partition, about 50 um from
 the ring node's registers. It holds 11 gates (two each of NAND2, NOR2 and
 INV, and one each of BUF, AOI21, OAI21, AO22 and XOR2), and ECO b needs

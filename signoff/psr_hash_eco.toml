@@ -23,6 +23,11 @@ reason = "ECO b adds the refresh register, which joins an existing clock leaf, a
 except = [
     # refresh is a new sink of an existing clock leaf
     "refresh$_SDFF_PP0_",
+    # A signal net that the change never touched. The detailed router
+    # reworked its wire at (42.6, 59.0) um, 2 um east of the new M5 run of
+    # refresh_n to the force request, with a jog on M6 and two vias to it.
+    # The grid's M6 straps and their vias keep their shapes.
+    "_10951_",
 ]
 
 [[mode]]
