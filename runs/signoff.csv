@@ -12,6 +12,19 @@ psr_hash,setup_slack_ns,0.04248
 psr_hash,synth_cells,15421
 psr_hash,timed_endpoints,9788
 psr_hash,wire_length_um,139329
+psr_hash_eco,bench_frame_cycles,8120
+psr_hash_eco,cell_area_um2,2401.03
+psr_hash_eco,core_area_um2,7962.31
+psr_hash_eco,die_area_um2,8441.47
+psr_hash_eco,excepted_endpoints,0
+psr_hash_eco,exceptions,4
+psr_hash_eco,hold_slack_ns,0.010011
+psr_hash_eco,period_ns,0.943
+psr_hash_eco,power_mw,14.5965
+psr_hash_eco,setup_slack_ns,0.042367
+psr_hash_eco,synth_cells,15433
+psr_hash_eco,timed_endpoints,9792
+psr_hash_eco,wire_length_um,139476
 psr_lane,bench_frame_cycles,8120
 psr_lane,cell_area_um2,3373.59
 psr_lane,core_area_um2,12093.7
