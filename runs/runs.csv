@@ -53,3 +53,5 @@ lane-eco-a-4,889f886,psr_lane,ECO a route with its seven nets and the 24 nets th
 rel-3,da240dc,psr_lane,make signoff from an empty build: sign-off,22.6,0,8.5,0,0,3373.6,,make_signoff.rst
 rel-3,da240dc,psr_hash,make signoff from an empty build: sign-off,42.5,0,10.0,0,0,2400.7,,make_signoff.rst
 rel-3,da240dc,psr_top,make signoff from an empty build: sign-off,15.4,0,3.3,0,0,2312.5,,make_signoff.rst
+hash-eco-b-1,4423a05,psr_hash,ECO b change and route with its repair round on the ECO extraction (sign-off failed port_buffers on spare_in[0] and frozen M6 on _10951_),42.7,0,10.0,,0,,,eco_psr_hash.rst
+hash-eco-b-2,3b5d37e,psr_hash,ECO b sign-off with spare_in[0] buffered (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,eco_psr_hash.rst

@@ -120,9 +120,15 @@ review or a failing test.
   is equivalent to the patched RTL, adds 1 cell and removes 40, and its
   reroute ends with no DRC violation (setup +25.0 ps, hold +8.3 ps on the
   ECO's own extraction), but its repair round, finishing, views and
-  sign-off have not run yet (runs/eco_psr_lane.rst). The hash partition
-  and the top are not built as ECO revisions yet, so their
-  signoff/*_eco.toml name results that do not exist.
+  sign-off have not run yet (runs/eco_psr_lane.rst). ECO b on the hash
+  partition (`make eco-revision-psr_hash`) adds 1 register and rewires 5
+  spare gates, and it is at `SIGNOFF PASS` (setup +42.4 ps, hold
+  +10.0 ps, run eco-b-2 in runs/eco_psr_hash.rst). Its equivalence
+  reference is the base synthesis with the cones of the two changed
+  registers from the patched RTL's synthesis, because against the plain
+  resynthesis the CRC engines stay undecided. The top is not built as an
+  ECO revision yet, so signoff/psr_top_eco.toml names results that do not
+  exist.
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -191,6 +197,8 @@ Other targets:
 | make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
 | make eco-revision-psr_lane, make eco-views-psr_lane | ECO a on a copy of the routed lane, to GDS and views in build/eco/psr_lane |
 | make eco-scan-flush-psr_lane | Shift simulation of every chain of the ECO lane's netlist |
+| make eco-revision-psr_hash, make eco-views-psr_hash | ECO b on a copy of the routed hash partition, to GDS and views in build/eco/psr_hash |
+| make eco-scan-flush-psr_hash | Shift simulation of every chain of the ECO hash partition's netlist |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
 | make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
