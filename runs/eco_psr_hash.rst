@@ -12,9 +12,9 @@ setup on the extracted layout. The last two are the lane's own
 result then goes through the base's finishing to GDS. ``make
 eco-views-psr_hash`` writes its LEF and one Liberty file per corner into
 build/eco/psr_hash/views, and ``make eco-scan-flush-psr_hash`` shifts every
-chain of the ECO netlist. You run them with ``ECO_HASH_BASE_STAGE=`` empty
-when the routed base already exists. Run eco-b-2 below is the one that was
-signed off.
+chain of the ECO netlist. You run them with ``ECO_HASH_BASE_STAGE=``
+empty when the routed base already exists. Run hash-eco-b-2 below is the
+one that was signed off.
 
 Functional change
 -----------------
@@ -85,7 +85,7 @@ one base cell swept). Every other register then has its base synthesis,
 whose RTL the patch does not change. Sign-off's rtl check compares the
 final netlist with the patched RTL itself, by proof for everything but the
 CRC state, whose 127 points rest on 20,000 random cycles as in the base.
-In run eco-b-2::
+In run hash-eco-b-2::
 
    PASS  equiv        6 of 6 items passed, 42 s
            note: compared only with scan_en = 0, test_mode = 0
@@ -136,7 +136,7 @@ paths have this slack:
 Sign-off
 --------
 
-The first route (run eco-b-1) failed two sign-off items::
+The first route (run hash-eco-b-1) failed two sign-off items::
 
    FAIL  electrical   12 of 13 items passed, 44 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: spare_in[0]
@@ -155,10 +155,10 @@ the frozen layers hold.
 The frozen check counts the change as 1 cell added, 0 removed, 0 resized
 and 0 moved, against the limit of 300, with 60 nets rerouted (the 31 above
 and the neighbours that the detailed router reworked). The five spare gates
-keep their places and only change their connections. The first full run
-of eco-b-2 failed only its record item, because runs/signoff.csv had no row
-for psr_hash_eco. After one run with ``--record`` and the commit of its rows,
-the run into build/eco/signoff/psr_hash gave::
+keep their places and only change their connections. The first full run of
+hash-eco-b-2 failed only its record item, because runs/signoff.csv had no
+row for psr_hash_eco. After one run with ``--record`` and the commit of its
+rows, the run into build/eco/signoff/psr_hash gave::
 
    SIGNOFF PASS psr_hash_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
@@ -167,7 +167,7 @@ the run into build/eco/signoff/psr_hash gave::
 
    * - Figure
      - Base (run rel-3)
-     - ECO b (run eco-b-2)
+     - ECO b (run hash-eco-b-2)
    * - setup, func, SS / TT / FF (ps)
      - 42.5 / 152.3 / 192.2
      - 42.4 / 152.2 / 192.1

@@ -123,7 +123,7 @@ review or a failing test.
   sign-off have not run yet (runs/eco_psr_lane.rst). ECO b on the hash
   partition (`make eco-revision-psr_hash`) adds 1 register and rewires 5
   spare gates, and it is at `SIGNOFF PASS` (setup +42.4 ps, hold
-  +10.0 ps, run eco-b-2 in runs/eco_psr_hash.rst). Its equivalence
+  +10.0 ps, run hash-eco-b-2 in runs/eco_psr_hash.rst). Its equivalence
   reference is the base synthesis with the cones of the two changed
   registers from the patched RTL's synthesis, because against the plain
   resynthesis the CRC engines stay undecided. The top is not built as an
