@@ -60,17 +60,19 @@ eco-synth-psr_lane: $(ECO_SOURCES_STAGE)
 
 # Functional change with its own reroute, then a repair of hold and setup
 # on the extracted layout, finishing and GDS
+# The grid is frozen, so the base's power sources serve the ECO.
 eco-revision-psr_lane: eco-synth-psr_lane $(ECO_LANE_BASE_STAGE)
 	@$(STAGE) --label "psr_lane ECO revision" --stamp $(ECO_LANE_STAMPS)/revision \
 	    --after $(psr_lane_STAMPS)/final \
 	    --inputs $(ECO_LANE_BASE) $(ECO_LANE_FLOW) $(psr_lane_BACKEND) flow/common/final_report.tcl \
 	    --outputs $(foreach file,odb v spef gds,$(ECO_LANE_RESULTS)/6_final.$(file)) \
-	        $(ECO_LANE_RESULTS)/scan_chains_clock.txt \
+	        $(ECO_LANE_RESULTS)/scan_chains_clock.txt $(ECO_LANE_RESULTS)/power_sources.toml \
 	    --settings "$(DONT_USE_CELLS) $(ECO_LANE_HOLD_MARGIN) $(ECO_LANE_SETUP_MARGIN)" \
 	    -- $(SHELL) -c "mkdir -p $(ECO_LANE_RESULTS) && \
 	        cp $(psr_lane_RESULTS)/6_final.odb $(ECO_LANE_RESULTS)/5_4_eco_base.odb && \
 	        cp $(psr_lane_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_4_eco_base.sdc && \
 	        cp $(psr_lane_RESULTS)/scan_chains_clock.txt $(ECO_LANE_RESULTS)/scan_chains_base.txt && \
+	        cp $(psr_lane_RESULTS)/power_sources.toml $(ECO_LANE_RESULTS)/power_sources.toml && \
 	        $(call eco_lane_run,eco_arbiter,5_5_eco_arbiter) ECO_INPUT=5_4_eco_base.odb \
 	            ECO_SDC=5_4_eco_base.sdc ECO_CHAINS=$(ECO_LANE_RESULTS)/scan_chains_base.txt \
 	            ECO_CHANGE=5_5_eco_change.odb ECO_OUTPUT=5_5_eco_arbiter.odb && \

@@ -34,7 +34,7 @@ eco_hash_run = $(ECO_HASH_ORFS) run RUN_SCRIPT=$(ROOT)/flow/$(1).tcl RUN_LOG_NAM
 # and changed registers taken from the synthesis of the patched RTL.
 ECO_HASH_REGISTERS = 'refresh\$$_SDFF_PP0_' 'u_frame.force_request\$$_SDFFE_PP1P_'
 
-eco-synth-psr_hash: eco-sources $(if $(ECO_HASH_BASE_STAGE),synth-psr_hash)
+eco-synth-psr_hash: $(ECO_SOURCES_STAGE) $(if $(ECO_HASH_BASE_STAGE),synth-psr_hash)
 	@$(STAGE) --label "psr_hash ECO synthesis" --stamp $(ECO_HASH_STAMPS)/synth \
 	    --inputs $(ECO_HASH_RTL) flow/psr_hash/config.mk flow/common/partition.mk \
 	        constraints/psr_hash_flow.sdc constraints/psr_hash_func.sdc \

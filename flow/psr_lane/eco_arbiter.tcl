@@ -355,7 +355,7 @@ close $channel
 # Find a spare group for each gate that the change needs
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_(nand2x1|invx1)$} [$inst getName] -> group kind]} {
+  if {[regexp {^spare_(\d+)_(nand2x1|invx1|bufx2)$} [$inst getName] -> group kind]} {
     dict set spares $group $kind $inst
   }
 }
@@ -418,11 +418,14 @@ foreach iterm $inverse {
 
 # Load credits_low from spare_in[0] while the lane is out of reset
 # Its D is spare_in[0] and not reset, a spare NAND2 and inverter on the
-# nearest net of the reset register's inverted output. The group is the
-# one with the shortest way from the pin to the register.
-set gates [nearest_spare {nand2x1 invx1} [list [centre $flop] [port_centre {spare_in[0]}]]]
+# nearest net of the reset register's inverted output. The pin reaches the
+# NAND2 through the group's spare buffer, as every other input reaches its
+# logic through a buffer. The group is the one with the shortest way from
+# the pin to the register.
+set gates [nearest_spare {nand2x1 invx1 bufx2} [list [centre $flop] [port_centre {spare_in[0]}]]]
 set nand [dict get $gates nand2x1]
 set inverter [dict get $gates invx1]
+set buffer [dict get $gates bufx2]
 set reset [$block findInst {reset$_DFF_P_}]
 if {$reset eq "NULL"} {
   error "eco_arbiter: the reset register is missing"
@@ -444,17 +447,21 @@ while {[llength $frontier]} {
   }
 }
 set spare_in [[$block findBTerm {spare_in[0]}] getNet]
+set spare_in_buffered [new_net spare_in_buffered]
 set next_n [new_net credits_low_next_n]
 set next [new_net credits_low_next]
-attach [$nand findITerm A] $spare_in
+attach [$buffer findITerm A] $spare_in
+[$buffer findITerm Y] connect $spare_in_buffered
+attach [$nand findITerm A] $spare_in_buffered
 attach [$nand findITerm B] $reset_n
 [$nand findITerm Y] connect $next_n
 attach [$inverter findITerm A] $next_n
 [$inverter findITerm Y] connect $next
 [$flop findITerm D] connect $next
+$buffer setDoNotTouch 1
 $nand setDoNotTouch 1
 $inverter setDoNotTouch 1
-utl::info FLW 965 "[$nand getName] and [$inverter getName] load $register from spare_in\[0\] and [$reset_n getName]"
+utl::info FLW 965 "[$buffer getName], [$nand getName] and [$inverter getName] load $register from spare_in\[0\] and [$reset_n getName]"
 
 # Remove the lost-grant registers and the logic that only they read
 # A cell goes once none of its outputs has a load, unless it had none in
