@@ -2,6 +2,11 @@ include = ["signoff/psr_top.limits.toml", "signoff/psr_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# Folders of the ECO partitions, whose views and GDS the top reads
+[vars]
+lane = "build/eco/psr_lane"
+hash = "build/eco/psr_hash"
+
 # The ECO revision, run from its own folder (make eco-sources), where the
 # design files are the patched RTL and bench
 [files]
@@ -16,6 +21,26 @@ gds = "build/eco/psr_top/results/asap7/psr_top/base/6_final.gds"
 start = "build/psr_top/results/asap7/psr_top/base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
+reason = "ECO a adds credits_low to the composer and drives the lanes' spare_in[0] from it; ECO b adds the forced refresh handshake and answers force_changed in CTRL bit 15, and drives the hash partition's spare_in[0] from refresh_pulse"
+except = [
+    # New registers of ECO a and ECO b, each a new sink of an existing
+    # clock leaf of its own clock
+    "u_composer.credits_low$_SDFF_PN0_",
+    "u_ring_node.force_changed$_SDFF_PN0_",
+    "u_ring_node.refresh_request$_SDFFE_PP0P_",
+    "u_ring_node.u_refresh_acknowledge_sync.stage1$_DFF_P_",
+    "u_ring_node.u_refresh_acknowledge_sync.q$_DFF_P_",
+    "u_refresh_request_sync.stage1$_DFF_P_",
+    "u_refresh_request_sync.q$_DFF_P_",
+    "refresh_acknowledge$_SDFF_PN0_",
+    "refresh_pulse$_SDFF_PN0_",
+    # Tie cells of the spare inputs that now carry credits_low (lanes) and
+    # refresh_pulse (hash partition)
+    "u_lane0_7", "u_lane1_11", "u_lane2_15", "u_lane3_19", "u_hash_3",
+    # The old read cone of ring_tx_data[15], replaced by one that answers
+    # force_changed for CTRL
+    "_19104_", "_19105_", "_19106_", "_19107_", "_19108_",
+]
 
 [[mode]]
 name = "func"
@@ -30,15 +55,15 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "psr_lane"
-lef = "build/eco/psr_lane/views/psr_lane.lef"
-gds = "build/eco/psr_lane/results/asap7/psr_lane/base/6_final.gds"
-lib = { SS = "build/eco/psr_lane/views/psr_lane_slow.lib", TT = "build/eco/psr_lane/views/psr_lane_typical.lib", FF = "build/eco/psr_lane/views/psr_lane_fast.lib" }
+lef = "$lane/views/psr_lane.lef"
+gds = "$lane/results/asap7/psr_lane/base/6_final.gds"
+lib = { SS = "$lane/views/psr_lane_slow.lib", TT = "$lane/views/psr_lane_typical.lib", FF = "$lane/views/psr_lane_fast.lib" }
 
 [[macro]]
 name = "psr_hash"
-lef = "build/eco/psr_hash/views/psr_hash.lef"
-gds = "build/eco/psr_hash/results/asap7/psr_hash/base/6_final.gds"
-lib = { SS = "build/eco/psr_hash/views/psr_hash_slow.lib", TT = "build/eco/psr_hash/views/psr_hash_typical.lib", FF = "build/eco/psr_hash/views/psr_hash_fast.lib" }
+lef = "$hash/views/psr_hash.lef"
+gds = "$hash/results/asap7/psr_hash/base/6_final.gds"
+lib = { SS = "$hash/views/psr_hash_slow.lib", TT = "$hash/views/psr_hash_typical.lib", FF = "$hash/views/psr_hash_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
