@@ -21,7 +21,7 @@ ECO_TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(ECO_TOP_LANE_VIEWS)/ps
         $(ECO_TOP_HASH_VIEWS)/psr_hash_$(corner).lib) \
     $(ECO_TOP_LANE_VIEWS)/psr_lane.lef $(ECO_TOP_HASH_VIEWS)/psr_hash.lef
 ECO_TOP_FLOW = $(addprefix flow/psr_top/,eco_credits.tcl eco_refresh.tcl eco_cone.tcl eco_extract.tcl \
-    eco_repair.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
+    eco_repair.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
     flow/psr_lane/eco_route.tcl constraints/psr_top_func.sdc
 ECO_TOP_BASE = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc scan_chains.txt power_sources.toml)
 
@@ -44,9 +44,10 @@ eco-synth-psr_top: eco-sources
 	    -- $(SHELL) -c "$(ECO_TOP_ORFS) clean_synth && $(ECO_TOP_ORFS) synth"
 
 # Functional change of ECO a, then of ECO b, each with its own reroute,
-# then the base's two repair rounds on the extracted layout, finishing and
-# GDS. The design round reads the markers of the route before it from
-# 5_route_drc.rpt, so ECO b's markers are copied there.
+# then the base's two repair rounds on the extracted layout, finishing, GDS
+# and a report of the new paths at both corners. The design round reads the
+# markers of the route before it from 5_route_drc.rpt, so ECO b's markers
+# are copied there.
 eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITION_STAGES)
 	@$(STAGE) --label "psr_top ECO revision" --stamp $(ECO_TOP_STAMPS)/final.done \
 	    --after $(ECO_TOP_STAMPS)/synth \
@@ -74,7 +75,8 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	        $(call eco_top_run,eco_extract,5_9_eco_extract) ECO_INPUT=5_8_eco_design.odb ECO_SPEF=5_9_eco.spef && \
 	        $(call eco_top_run,eco_repair,5_10_eco_timing) ECO_ROUND=timing ECO_INPUT=5_8_eco_design.odb \
 	            ECO_SPEF=5_9_eco.spef ECO_OUTPUT=5_route.odb && \
-	        $(ECO_TOP_ORFS) do-finish && $(ECO_TOP_ORFS) do-gds"
+	        $(ECO_TOP_ORFS) do-finish && $(ECO_TOP_ORFS) do-gds && \
+	        $(call eco_top_run,eco_paths,6_eco_paths)"
 
 # LEF and one Liberty file per corner, written by the top's own rules
 eco-views-psr_top: eco-revision-psr_top

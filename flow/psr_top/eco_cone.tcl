@@ -164,24 +164,184 @@ proc eco_copy_net {name} {
         return $net
     }
 
+    # Reuse a gate of the database that computes the same
+    set inputs {}
+    foreach {input value} $::eco_pins($cell) {
+        if {[[$db_master findMTerm $input] getIoType] eq "INPUT"} {
+            lappend inputs $input [eco_copy_net $value]
+        }
+    }
+    set same [eco_same_gate $master $inputs]
+    if {$same ne "NULL"} {
+        set net [[$same findITerm $pin] getNet]
+        dict set eco_copied $name $net
+        lappend ::eco_reused [$same getName]
+        return $net
+    }
+
     # Copy a gate, or take over a spare of the same cell
     set inst [eco_take_spare $master]
     if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block $db_master "$::eco_prefix[incr ::eco_count]"]
+        $inst setLocation {*}$::eco_anchor
+        $inst setPlacementStatus PLACED
         lappend ::eco_added $inst
     }
     set net [odb::dbNet_create $block "$::eco_prefix[incr ::eco_count]_net"]
     eco_touch $net
     dict set eco_copied $name $net
     eco_connect [$inst findITerm $pin] $net
-    foreach {input value} $::eco_pins($cell) {
-        set mterm [$db_master findMTerm $input]
-        if {[$mterm getIoType] eq "INPUT"} {
-            eco_connect [$inst findITerm $input] [eco_copy_net $value]
-        }
+    foreach {input source} $inputs {
+        eco_connect [$inst findITerm $input] [eco_near $source $::eco_anchor]
     }
     lappend ::eco_gates $inst
     return $net
+}
+
+# Give the net ahead of any buffers
+proc eco_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set input [[$driver getInst] findITerm A]
+        if {[$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+    return $net
+}
+
+# List a net and every net that buffers and inverters copy from it, each
+# with its polarity
+proc eco_copies {net} {
+    set copies {}
+    set frontier [list [list $net 0]]
+    set seen {}
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] current parity
+        set frontier [lrange $frontier 1 end]
+        if {[lsearch -exact $seen $current] >= 0 || [llength $seen] > 400} {
+            continue
+        }
+        lappend seen $current
+        lappend copies $current $parity
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set kind [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $kind] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend frontier [list [[$inst findITerm Y] getNet] [expr {[string match INV* $kind] ? !$parity : $parity}]]
+            }
+        }
+    }
+    return $copies
+}
+
+# Take the copy of a net whose driver is nearest a point
+# Reset and test nets are trees of buffers and inverters from a few roots,
+# and a new load on a trunk slows every branch behind it. A cone therefore
+# reads the nearest branch, through a new inverter where that branch has
+# the other polarity, which costs it 10 um of distance.
+proc eco_near {net point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[$net getFirstOutput] eq "NULL" || [$net isSpecial]} {
+        return $net
+    }
+    set best $net
+    set best_parity 0
+    set best_distance [eco_distance [eco_centre [[$net getFirstOutput] getInst]] $point]
+    foreach {copy parity} [eco_copies $net] {
+        set driver [$copy getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set distance [expr {[eco_distance [eco_centre [$driver getInst]] $point] + $parity * 10 * $dbu}]
+        if {$distance < $best_distance} {
+            set best $copy
+            set best_parity $parity
+            set best_distance $distance
+        }
+    }
+    if {!$best_parity} {
+        return $best
+    }
+    set key [$best getName]
+    if {![dict exists $::eco_inverters $key]} {
+        set block [ord::get_db_block]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] \
+            "$::eco_prefix[incr ::eco_count]"]
+        lassign $point x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        lappend ::eco_added $inverter
+        set output [odb::dbNet_create $block "$::eco_prefix[incr ::eco_count]_net"]
+        eco_connect [$inverter findITerm A] $best
+        eco_connect [$inverter findITerm Y] $output
+        dict set ::eco_inverters $key $output
+    }
+    return [dict get $::eco_inverters $key]
+}
+
+# Find a gate of the same kind whose inputs read the same nets
+# Buffers ahead of an input do not matter, so every net is compared by its
+# root, and Vt and drive strength are left out of the kind.
+proc eco_kind {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} kind
+    regsub {x[0-9]+(p[0-9]+)?f?$} $kind {} kind
+    return $kind
+}
+
+# Inputs of one group can be swapped, as A and B of a NAND2 or A1 and A2
+# of an AO21, so the signature sorts the roots within each group.
+proc eco_signature {kind inputs} {
+    set groups [dict create]
+    foreach {pin net} $inputs {
+        if {[regexp {^(AND|OR|NAND|NOR|XOR|XNOR)[0-9]} $kind]} {
+            set group all
+        } elseif {[regexp {^(AO|OA|AOI|OAI)[0-9]} $kind]} {
+            set group [string index $pin 0]
+        } else {
+            set group $pin
+        }
+        dict lappend groups $group [eco_root $net]
+    }
+    set signature {}
+    foreach group [lsort [dict keys $groups]] {
+        lappend signature $group [lsort [dict get $groups $group]]
+    }
+    return $signature
+}
+
+proc eco_same_gate {master inputs} {
+    set kind [eco_kind $master]
+    set wanted [eco_signature $kind $inputs]
+    foreach {copy parity} [eco_copies [eco_root [lindex $inputs 1]]] {
+        if {$parity} {
+            continue
+        }
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [eco_kind [[$inst getMaster] getName]] ne $kind
+                || [lsearch -exact $::eco_added $inst] >= 0 || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set others {}
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                    lappend others [[$other getMTerm] getName] [$other getNet]
+                }
+            }
+            if {[eco_signature $kind $others] eq $wanted} {
+                return $inst
+            }
+        }
+    }
+    return "NULL"
 }
 
 # Find the spare gates that are still free
@@ -356,41 +516,6 @@ proc eco_add_register {name target} {
     return $register
 }
 
-# Give a new gate a place among the cells that it connects
-proc eco_place_gates {} {
-    set block [ord::get_db_block]
-    for {set pass 0} {$pass < 4} {incr pass} {
-        foreach inst $::eco_gates {
-            if {[$inst getPlacementStatus] ne "NONE" && [lsearch -exact $::eco_added $inst] < 0} {
-                continue
-            }
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set other_inst [$other getInst]
-                    if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
-                        continue
-                    }
-                    set box [$other getBBox]
-                    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-                    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-                    incr count
-                }
-            }
-            if {$count} {
-                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-                $inst setPlacementStatus PLACED
-            }
-        }
-    }
-}
-
 # Remove the gates that the change left without loads
 # Registers, partitions, ties, spares and clock loads stay.
 proc eco_sweep {} {
@@ -498,6 +623,8 @@ proc eco_copy_cones {netlist registers partition_pins prefix} {
     set ::eco_gates {}
     set ::eco_new_registers {}
     set ::eco_used_spares {}
+    set ::eco_reused {}
+    set ::eco_inverters [dict create]
     set ::eco_reach [expr {40 * $dbu}]
     eco_read_netlist $netlist
     eco_find_spares
@@ -555,25 +682,27 @@ proc eco_copy_cones {netlist registers partition_pins prefix} {
         set ::eco_anchor [eco_centre $register]
         foreach {pin value} $eco_pins($name) {
             if {$pin eq "D"} {
-                eco_connect [$register findITerm D] [eco_copy_net $value]
+                eco_connect [$register findITerm D] [eco_near [eco_copy_net $value] $::eco_anchor]
             }
         }
     }
     set ties {}
+    set points {}
     foreach {partition pin} $partition_pins {
-        set inst [$block findInst $partition]
-        set iterm [$inst findITerm $pin]
-        set box [$iterm getBBox]
-        set ::eco_anchor [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set box [[[$block findInst $partition] findITerm $pin] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach {partition pin} $partition_pins {
+        set iterm [[$block findInst $partition] findITerm $pin]
+        set ::eco_anchor [eco_mean $points]
         set old [$iterm getNet]
-        eco_connect $iterm [eco_copy_net [dict get $eco_pins($partition) $pin]]
+        eco_connect $iterm [eco_near [eco_copy_net [dict get $eco_pins($partition) $pin]] $::eco_anchor]
         if {$old ne "NULL" && [$old getFirstOutput] ne "NULL"
             && [string match TIE* [[[[$old getFirstOutput] getInst] getMaster] getName]]
             && [llength [$old getITerms]] == 1} {
             lappend ties [[$old getFirstOutput] getInst]
         }
     }
-    eco_place_gates
 
     # Remove the spare input ties that drive nothing now, then dead logic
     set removed {}
@@ -586,6 +715,8 @@ proc eco_copy_cones {netlist registers partition_pins prefix} {
     }
     set removed [concat $removed [eco_sweep]]
     set ::eco_removed $removed
+    utl::info FLW 953 "ECO $prefix reused [llength [lsort -unique $::eco_reused]] gates of the database:\
+        [join [lsort -unique $::eco_reused] {, }]"
     utl::info FLW 949 "ECO $prefix added [llength $::eco_added] cells, took [llength $::eco_used_spares] spares\
         ([join [lmap inst $::eco_used_spares {$inst getName}] {, }]) and removed [llength $removed]\
         ([join $removed {, }])"
