@@ -26,11 +26,13 @@ foreach {label selection} $paths {
         foreach check {max min} {
             set found [find_timing_paths {*}[lmap term $selection {
                 expr {[string match -* $term] ? $term : [get_pins $term]}
-            }] -path_delay $check -corner $corner -group_path_count 4 -endpoint_path_count 1]
+            }] -path_delay $check -corner $corner -group_path_count 4 -endpoint_path_count 1 -unconstrained]
             foreach path $found {
-                set line [format "%s, %s corner, %s: %s to %s, slack %.1f ps" $label $corner \
-                    [expr {$check eq "max" ? "setup" : "hold"}] [get_full_name [$path startpoint]] \
-                    [get_full_name [$path endpoint]] [sta::time_sta_ui [$path slack]]]
+                set slack [expr {[$path is_unconstrained] ? "none (unconstrained)" \
+                    : [format "%.1f ps" [sta::time_sta_ui [$path slack]]]}]
+                set line [format "%s, %s corner, %s: %s to %s, arrival %.1f ps, slack %s" $label $corner \
+                    [expr {$check eq "max" ? "setup" : "hold"}] [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path data_arrival_time]] $slack]
                 puts $line
                 puts $report $line
             }
