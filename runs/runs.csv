@@ -53,3 +53,7 @@ lane-eco-a-4,889f886,psr_lane,ECO a route with its seven nets and the 24 nets th
 rel-3,da240dc,psr_lane,make signoff from an empty build: sign-off,22.6,0,8.5,0,0,3373.6,,make_signoff.rst
 rel-3,da240dc,psr_hash,make signoff from an empty build: sign-off,42.5,0,10.0,0,0,2400.7,,make_signoff.rst
 rel-3,da240dc,psr_top,make signoff from an empty build: sign-off,15.4,0,3.3,0,0,2312.5,,make_signoff.rst
+top-eco-ab-1,6537ae6,psr_top,ECO a and b with cones copied gate for gate: ECO extraction before the design round (stopped),-120.6,-23854.4,-1.7,,,,,eco_psr_top.rst
+top-eco-ab-2,6537ae6,psr_top,ECO a and b reusing gates in their own pin order (uncommitted trial): ECO extraction before the design round (stopped),-40.7,-1136.8,-1.7,,,,,eco_psr_top.rst
+top-eco-ab-3,eb74af2,psr_top,ECO a and b to GDS on the base partitions' views: flow extraction,15.3,0,5.0,,0,,,eco_psr_top.rst
+top-eco-ab-3,a6f1018,psr_top,ECO a and b on the base partitions' views: sign-off (FAIL on levels and record),15.3,0,3.4,0,0,2320.6,,eco_psr_top.rst

@@ -2,10 +2,13 @@ include = ["signoff/psr_top.limits.toml", "signoff/psr_top.power.toml"]
 design = "design.json"
 patience = 4
 
-# Folders of the ECO partitions, whose views and GDS the top reads
+# Folders of the ECO partitions, whose views and GDS the top reads, and of
+# their sign-off runs, which the levels check reads
 [vars]
 lane = "build/eco/psr_lane"
 hash = "build/eco/psr_hash"
+lane_signoff = "build/eco/signoff/psr_lane"
+hash_signoff = "build/eco/signoff/psr_hash"
 
 # The ECO revision, run from its own folder (make eco-sources), where the
 # design files are the patched RTL and bench
@@ -62,12 +65,14 @@ name = "psr_lane"
 lef = "$lane/views/psr_lane.lef"
 gds = "$lane/results/asap7/psr_lane/base/6_final.gds"
 lib = { SS = "$lane/views/psr_lane_slow.lib", TT = "$lane/views/psr_lane_typical.lib", FF = "$lane/views/psr_lane_fast.lib" }
+report = "$lane_signoff/report.json"
 
 [[macro]]
 name = "psr_hash"
 lef = "$hash/views/psr_hash.lef"
 gds = "$hash/results/asap7/psr_hash/base/6_final.gds"
 lib = { SS = "$hash/views/psr_hash_slow.lib", TT = "$hash/views/psr_hash_typical.lib", FF = "$hash/views/psr_hash_fast.lib" }
+report = "$hash_signoff/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,266 @@
+ECO a and b on the routed top
+=============================
+
+Both functional ECOs are built on the routed and signed-off base top by
+``make eco-revision-psr_top``, at four threads. The stage synthesizes the
+patched top RTL (revision ab of ``make eco-sources``) with the top's own
+settings, which gives the reference of the equivalence check, and runs on a
+copy of the base's 6_final.odb: ECO a (flow/psr_top/eco_credits.tcl) and
+ECO b (flow/psr_top/eco_refresh.tcl), each a session with its own reroute,
+then the base's two repair rounds (slew, then hold and setup) on the
+extracted layout, finishing, GDS and a report of the new paths
+(flow/psr_top/eco_paths.tcl). ``make eco-scan-flush-psr_top`` shifts every
+chain of the ECO netlist.
+
+The run recorded here (top-eco-ab-3) read the base partitions' views and
+merged their GDS, because the ECO lane's views did not exist yet. The stage
+names the ECO partitions' views and GDS by default, so the next run reads
+them.
+
+Functional change
+-----------------
+
+No tool computes the patch, so each ECO copies the D cones of its registers
+and of the partition inputs it drives from the patched netlist into the
+database (flow/psr_top/eco_cone.tcl). A cone is walked back to registers,
+partitions and ports, whose names match. Each gate of the cone is first
+looked for in the database, as a gate of the same kind whose inputs read
+the same nets ahead of any buffers. A gate that is found is reused, a free
+spare of the same cell within 40 um stands in for a missing one, and only
+the rest are new cells. Each new register joins the chain of its clock
+after the nearest flop on an ungated leaf of that clock and takes that
+flop's clock leaf and scan enable::
+
+   [INFO FLW-0946] u_composer.credits_low$_SDFF_PN0_ joins chain 20 after u_composer.credits\[2\]$_DFFE_PP_ on clknet_3_2_0_clk_tap_south_2_clk
+   [INFO FLW-0953] ECO eco_credits_ reused 1 gates of the database: _14808_
+   [INFO FLW-0949] ECO eco_credits_ added 2 cells, took 1 spares (spare_south_4) and removed 4 (u_lane0_7, u_lane1_11, u_lane2_15, u_lane3_19)
+   [INFO FLW-0946] u_refresh_request_sync.stage1$_DFF_P_ joins chain 20 after g_stream\[2\].u_pin.hash_data\[44\]$_SDFFE_PN0P_ on clknet_leaf_19_clk_tap_north_2_clk
+   [INFO FLW-0946] u_ring_node.force_changed$_SDFF_PN0_ joins chain 21 after u_ring_node.ring_tx_data\[11\]$_SDFFE_PN0P_ on clknet_2_1__leaf_ring_tap_vertical_2_clk
+   [INFO FLW-0949] ECO eco_refresh_ added 34 cells, took 2 spares (spare_south_5, spare_south_2) and removed 6 (u_hash_3, _19108_, _19106_, _19107_, _19105_, _19104_)
+
+ECO a adds credits_low and one AND4 that reads the three upper credit bits
+and the composer's reset. The spare inverter spare_south_4 drives the four
+lanes' spare_in[0] from its QN, and the four tie cells of those inputs are
+removed. ECO b adds the eight registers of the handshake, 26 gates of their
+cones and of the new read cone of u_ring_node.ring_tx_data[15], which
+answers force_changed for CTRL, and takes two spare gates. It removes the
+hash partition's tie cell and the five gates that only the old read cone
+used. The 23 reused gates are the ring node's decode and the core reset's
+test bypass.
+
+.. list-table:: Chains of the ECO netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Base
+     - ECO
+   * - 20
+     - clk
+     - 2,900
+     - 2,905
+   * - 21
+     - ring_clk
+     - 108
+     - 112
+
+Neither synchronizer's first stage ends a chain. The shift simulation of
+the ECO netlist passed, with the base partitions' netlists::
+
+   ok    chain 21: scan_in[21] to scan_out[21], marker after 112 cycles, not inverted, 112 flops in order
+   scan_flush: psr_top PASS, 22 chains, 23705 flops
+
+Equivalence and frozen
+----------------------
+
+Sign-off's equivalence with the patched RTL's synthesis passed on the
+database of the change before any rerouting, and again on the final
+database::
+
+   PASS  equiv        6 of 6 items passed, 26 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[20], scan_out[21]
+
+The frozen table (signoff/psr_top_eco.toml) keeps ports, clock tree, pins,
+pin order, outline, placement and the M8 and M9 grid. Its exceptions are
+the nine new registers, the five spare input ties, the five gates of the
+old read cone, and eight cells that the repair rounds resized and the
+legalizer shifted by at most 0.6 um. The last group was found by the first
+full sign-off run::
+
+   FAIL  frozen       8 of 9 items passed, 72 s
+           fail placement: 8 changes: _10869_ (was 176.904 194.67 MX, is 176.85 194.67 MX), place3170 (was 226.26 187.92 R0, is 226.314 188.46 R0), spare_south_4 (was 201.69 5.67 MX, is 201.528 5.67 MX), ...
+
+Cause and fix of the reset path
+-------------------------------
+
+The first two trials missed setup on the core reset's tree. In the first,
+the copied cones read the reset synchronizers' outputs through new copies
+of the test bypass, placed between their inputs, so the stage2 register of
+u_core_reset drove a long new wire::
+
+   Before the ECO's design round, slow corner: setup WNS -120.6 ps, TNS -23854.4 ps, hold WNS -1.7 ps, TNS -15.8 ps
+
+In the second, gates of the database were reused, but the bypass's NOR2
+reads its inputs in the other pin order, so the AO21 behind it was copied
+again onto the same register output (64.8 ps to 97.8 ps of clock to
+output), and new gates sat at the mean of their loads, 66 um from the
+reset trunk that they read::
+
+   Before the ECO's design round, slow corner: setup WNS -40.7 ps, TNS -1136.8 ps, hold WNS -1.7 ps, TNS -15.3 ps
+
+The fix compares the inputs of symmetric gates as a set, places every new
+gate at the register that its cone feeds, and makes a cone read the
+nearest copy of a buffered net, through a new inverter where that copy has
+the other polarity. The reset path then read 15.6 ps, as in the base.
+
+Reroute and repair
+------------------
+
+.. list-table:: Changes at the top
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Nets rerouted
+     - Route
+   * - ECO a
+     - 2 added, 1 spare used, 4 removed
+     - 11, and 9 that end inside an M2 pin
+     - 189 violations after the first pass, 0 after the fourth
+   * - ECO b
+     - 34 added, 2 spares used, 6 removed
+     - 69, and 1 that ends inside an M2 pin
+     - 495 violations after the first pass, 0 after the sixth
+   * - Design round
+     - 45 changed: 25 buffers added, 14 resized, 17 wire buffers made BUFx6f
+     - 71
+     - 0 violations
+   * - Timing round
+     - 4 hold buffers added
+     - 8
+     - 0 violations
+
+The design round found 129 slew violations at its 25% margin, most of them
+on nets that the change did not touch. The stage took 31 minutes. Its last
+session, the report of the new paths, stopped on a method that OpenSTA
+lacks, and it was run again alone on the final database after the fix.
+
+.. list-table:: Slack on the flow's own extraction, in ps
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO a and b
+   * - setup, slow corner
+     - 15.4
+     - 15.3
+   * - hold, slow corner
+     - 5.5
+     - 5.5
+   * - setup, fast corner
+     - 228.3
+     - 228.6
+   * - hold, fast corner
+     - 4.9
+     - 5.0
+
+New paths
+---------
+
+.. list-table:: New paths of the ECO, slack in ps
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slow corner
+     - Fast corner
+   * - refresh_request to u_refresh_request_sync.stage1
+     - 943 ps bound
+     - 742.0
+     - 846.8
+   * - refresh_acknowledge to u_refresh_acknowledge_sync.stage1
+     - 943 ps bound
+     - 541.4
+     - 729.1
+   * - refresh_pulse to u_hash/spare_in[0] (ECO hash views)
+     - setup
+     - 598.7
+     - 774.6
+   * - refresh_pulse to u_hash/spare_in[0] (ECO hash views)
+     - hold
+     - 97.7
+     - 11.3
+   * - credits_low to u_lane0..3/spare_in[0] (base lane views)
+     - none
+     - arrival 877.0 to 915.6
+     - arrival 504.5 to 539.3
+
+The base lane's view has no check at spare_in[0], which the base lane does
+not read, so the credits_low path is unconstrained in this run. The
+refresh_pulse rows come from the same report with the ECO hash partition's
+views, which existed by then.
+
+Sign-off
+--------
+
+The full sign-off of the final database ran from revision ab's tree with the
+base partitions' views, GDS and sign-off runs (``-D lane=build/psr_lane -D
+hash=build/psr_hash``, 19 minutes). Every check of the design passed, and
+two checks of the project's records failed::
+
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  frozen       9 of 9 items passed, 45 s
+   PASS  crossings    7 of 7 items passed, 43 s
+   PASS  slack        36 of 36 items passed, 38 s
+   PASS  drc          3 of 3 items passed, 1102 s
+   PASS  lvs          7 of 7 items passed, 482 s
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail psr_lane: build/signoff/psr_lane/report.json says PASS, but changed since: rtl/psr_hash.sv, rtl/psr_hash_frame.sv, rtl/psr_lane.sv, ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for psr_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL psr_top_eco (not signed off): 30 passed; failed: levels, record; not applicable: lock, antenna
+
+levels fails because the base partitions were signed off on the base RTL.
+It can pass only on the ECO partitions' own sign-off runs, which the
+configuration now names (build/eco/signoff/psr_lane and psr_hash). record
+needs a run with ``--record`` whose row is committed, and none was made.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Base (rel-3)
+     - ECO a and b
+   * - setup slack, SS (func)
+     - 15.4 ps
+     - 15.3 ps
+   * - hold slack, FF (func)
+     - 3.3 ps
+     - 3.4 ps
+   * - cells added, removed, resized, moved
+     -
+     - 65, 10, 19, 8
+   * - nets rerouted
+     -
+     - 188
+   * - cell area
+     - 2,312.5 um2
+     - 2,320.6 um2
+
+The 65 added cells are the 36 of the two changes and the 29 buffers of the
+repair rounds, so 73 cells were added or moved at the top.
+
+Open
+----
+
+- The run read the base partitions' views and merged their GDS. The ECO
+  revision must be built again with the ECO lane's and hash partition's
+  views, which checks the credits_low path into the lanes, and signed off
+  with them. Its repair can resize other cells, so the frozen table's last
+  group of exceptions must then be read again from the run.
+- The top is not at SIGNOFF PASS: levels and record fail as above.
+- The stage's stamp was not written, because its last session failed, so
+  ``make eco-revision-psr_top`` runs the whole stage again.
+- The bench of the ECO revision ran on this netlist only as sign-off's gate
+  simulation.

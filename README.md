@@ -121,8 +121,13 @@ review or a failing test.
   reroute ends with no DRC violation (setup +25.0 ps, hold +8.3 ps on the
   ECO's own extraction), but its repair round, finishing, views and
   sign-off have not run yet (runs/eco_psr_lane.rst). The hash partition
-  and the top are not built as ECO revisions yet, so their
-  signoff/*_eco.toml name results that do not exist.
+  is not built as an ECO revision yet, so its signoff/psr_hash_eco.toml
+  names results that do not exist. Both ECOs are a make stage on the
+  routed top (`make eco-revision-psr_top`), equivalent to the patched RTL,
+  with 65 cells added (36 of them by the change) and 8 moved by at most
+  0.6 um. That run read the base partitions' views, because the ECO lane's
+  views did not exist yet, so it is not the delivered revision, and its
+  sign-off fails levels and record only (runs/eco_psr_top.rst).
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -191,6 +196,8 @@ Other targets:
 | make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
 | make eco-revision-psr_lane, make eco-views-psr_lane | ECO a on a copy of the routed lane, to GDS and views in build/eco/psr_lane |
 | make eco-scan-flush-psr_lane | Shift simulation of every chain of the ECO lane's netlist |
+| make eco-revision-psr_top, make eco-views-psr_top | ECO a and b on a copy of the routed top, on the ECO partitions' views, to GDS and views in build/eco/psr_top |
+| make eco-scan-flush-psr_top | Shift simulation of every chain of the ECO top's netlist with the ECO partitions' netlists |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
 | make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
