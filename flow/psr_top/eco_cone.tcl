@@ -194,7 +194,6 @@ proc eco_copy_net {name} {
     foreach {input source} $inputs {
         eco_connect [$inst findITerm $input] [eco_near $source $::eco_anchor]
     }
-    lappend ::eco_gates $inst
     return $net
 }
 
@@ -620,7 +619,6 @@ proc eco_copy_cones {netlist registers partition_pins prefix} {
     set ::eco_touched [dict create]
     set ::eco_copied [dict create]
     set ::eco_added {}
-    set ::eco_gates {}
     set ::eco_new_registers {}
     set ::eco_used_spares {}
     set ::eco_reused {}
