@@ -55,3 +55,7 @@ rel-3,da240dc,psr_hash,make signoff from an empty build: sign-off,42.5,0,10.0,0,
 rel-3,da240dc,psr_top,make signoff from an empty build: sign-off,15.4,0,3.3,0,0,2312.5,,make_signoff.rst
 hash-eco-b-1,4423a05,psr_hash,ECO b change and route with its repair round on the ECO extraction (sign-off failed port_buffers on spare_in[0] and frozen M6 on _10951_),42.7,0,10.0,,0,,,eco_psr_hash.rst
 hash-eco-b-2,3b5d37e,psr_hash,ECO b sign-off with spare_in[0] buffered (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,eco_psr_hash.rst
+top-eco-ab-1,6537ae6,psr_top,ECO a and b with cones copied gate for gate: ECO extraction before the design round (stopped),-120.6,-23854.4,-1.7,,,,,eco_psr_top.rst
+top-eco-ab-2,6537ae6,psr_top,ECO a and b reusing gates in their own pin order (uncommitted trial): ECO extraction before the design round (stopped),-40.7,-1136.8,-1.7,,,,,eco_psr_top.rst
+top-eco-ab-3,eb74af2,psr_top,ECO a and b to GDS on the base partitions' views: flow extraction,15.3,0,5.0,,0,,,eco_psr_top.rst
+top-eco-ab-3,a6f1018,psr_top,ECO a and b on the base partitions' views: sign-off (FAIL on levels and record),15.3,0,3.4,0,0,2320.6,,eco_psr_top.rst

@@ -127,9 +127,12 @@ review or a failing test.
   +10.0 ps, run hash-eco-b-2 in runs/eco_psr_hash.rst). Its equivalence
   reference is the base synthesis with the cones of the two changed
   registers from the patched RTL's synthesis, because against the plain
-  resynthesis the CRC engines stay undecided. The top is not built as an
-  ECO revision yet, so signoff/psr_top_eco.toml names results that do not
-  exist.
+  resynthesis the CRC engines stay undecided. Both ECOs are a make stage
+  on the routed top (`make eco-revision-psr_top`), equivalent to the
+  patched RTL, with 65 cells added (36 of them by the change) and 8 moved
+  by at most 0.6 um. That run read the base partitions' views, because the
+  ECO lane's views did not exist yet, so it is not the delivered revision,
+  and its sign-off fails levels and record only (runs/eco_psr_top.rst).
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -200,6 +203,8 @@ Other targets:
 | make eco-scan-flush-psr_lane | Shift simulation of every chain of the ECO lane's netlist |
 | make eco-revision-psr_hash, make eco-views-psr_hash | ECO b on a copy of the routed hash partition, to GDS and views in build/eco/psr_hash |
 | make eco-scan-flush-psr_hash | Shift simulation of every chain of the ECO hash partition's netlist |
+| make eco-revision-psr_top, make eco-views-psr_top | ECO a and b on a copy of the routed top, on the ECO partitions' views, to GDS and views in build/eco/psr_top |
+| make eco-scan-flush-psr_top | Shift simulation of every chain of the ECO top's netlist with the ECO partitions' netlists |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
 | make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
