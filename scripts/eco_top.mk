@@ -36,7 +36,7 @@ eco_top_run = $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/psr_top/$(1).tcl RUN_L
 
 .PHONY: eco-synth-psr_top eco-revision-psr_top eco-views-psr_top eco-scan-flush-psr_top
 
-eco-synth-psr_top: eco-sources
+eco-synth-psr_top: $(ECO_SOURCES_STAGE)
 	@$(STAGE) --label "psr_top ECO synthesis" --stamp $(ECO_TOP_STAMPS)/synth \
 	    --inputs $(ECO_TOP_RTL) flow/psr_top/config.mk flow/psr_top/flow.sdc constraints/psr_top_func.sdc \
 	        $(ECO_TOP_LANE_VIEWS)/psr_lane_slow.lib $(ECO_TOP_HASH_VIEWS)/psr_hash_slow.lib \
