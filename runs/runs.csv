@@ -50,6 +50,8 @@ lane-eco-a-1,b74ffc5,psr_lane,ECO a change on the routed base (equivalence passe
 lane-eco-a-2,b74ffc5,psr_lane,ECO a change with its seven nets and the 97 scan enable nets rerouted (stopped by hand in detailed route),,,,,,,,eco_psr_lane.rst
 lane-eco-a-3,b74ffc5,psr_lane,ECO a route with its seven nets and the 97 scan enable nets (stopped on DRT-1231 at g_row[12].row[14]/D in the third pass),,,,,,,,eco_psr_lane.rst
 lane-eco-a-4,889f886,psr_lane,ECO a route with its seven nets and the 24 nets that end inside an M2 pin (ECO extraction before the repair),25.0,0,8.3,,0,,,eco_psr_lane.rst
+lane-eco-a-5,8d2f2c9,psr_lane,ECO a finished with its repair round kept the routed layout: sign-off (FAIL on port_buffers at spare_in[0] and frozen M6/V5),25.0,0,8.3,0,0,3368.0,,eco_psr_lane.rst
+lane-eco-a-6,fc8ba3b,psr_lane,ECO a with spare_in[0] buffered: sign-off (SIGNOFF PASS),24.9,0,8.2,0,0,3368.1,,eco_psr_lane.rst
 rel-3,da240dc,psr_lane,make signoff from an empty build: sign-off,22.6,0,8.5,0,0,3373.6,,make_signoff.rst
 rel-3,da240dc,psr_hash,make signoff from an empty build: sign-off,42.5,0,10.0,0,0,2400.7,,make_signoff.rst
 rel-3,da240dc,psr_top,make signoff from an empty build: sign-off,15.4,0,3.3,0,0,2312.5,,make_signoff.rst

@@ -30,6 +30,20 @@ except = [
     "_28503_", "_28504_", "_28505_", "_28506_", "_28507_", "_28508_",
     "_30793_", "_30794_", "_30795_", "_30796_", "_30797_", "_30798_",
     "_30799_", "_30800_", "_30801_", "_30802_", "_30803_", "_30804_",
+    # Nets that the change never touched, whose M6 wires and V5 vias the
+    # detailed router reworked while it routed the change's nets beside
+    # them (13 of them are clock nets below the tree's buffers, whose
+    # cells, places and sinks stay as they were). The grid's M6 straps and
+    # their vias keep their shapes.
+    "_00540_", "_01545_", "_02587_", "_03243_", "_03846_", "_10241_", "_10347_", "_15926_",
+    "net2588", "net2610", "net2654", "net2848", "net2971", "u_store.g_row[4].row_enable",
+    "clknet_0_decoder_clk_clone6", "clknet_0_index_clk_clone11",
+    "clknet_0_u_codes.g_entry[1].g_block[3].code_clk", "clknet_0_u_codes.g_entry[1].g_block[3].code_clk_clone1",
+    "clknet_0_u_codes.g_entry[2].g_block[2].code_clk", "clknet_0_u_codes.g_entry[2].g_block[3].code_clk_clone1",
+    "u_codes.g_entry[2].g_block[2].code_clk_clone1",
+    "clknet_0_u_store.g_row[4].row_clk", "clknet_0_u_store.g_row[5].row_clk_clone1",
+    "clknet_0_u_store.g_row[8].row_clk_clone1", "clknet_0_u_store.g_row[11].row_clk_clone1",
+    "clknet_0_u_store.g_row[13].row_clk_clone1", "clknet_0_u_store.g_row[15].row_clk",
 ]
 
 [[mode]]
