@@ -276,6 +276,12 @@ Open items
   malformed tiles a cycle apart can hold off a third stream's compare read
   for as long as they go on. The tile is then reported changed, which the
   specification allows. It was not seen at the ports.
-* The ECO revision is not built yet. Until its databases, views and
-  sign-off runs exist, ``make handoff-eco`` and ``make handoff`` list the
-  missing views and fail.
+* Every level of the ECO revision is at ``SIGNOFF PASS`` in runs of its
+  own, but not yet in one full run from an empty build, and its top
+  misses the same clock target as the base, because the clock tree is
+  frozen (34.0 ps against 25 ps).
+* The hash partition's ECO netlist is proved by the equivalence check
+  against the base synthesis with the cones of its two changed registers
+  from the patched RTL's synthesis, and by the rtl check against the
+  patched RTL, in which 127 CRC compare points rest on random runs as in
+  the base.

@@ -12,10 +12,11 @@ extracted layout, finishing, GDS and a report of the new paths
 (flow/psr_top/eco_paths.tcl). ``make eco-scan-flush-psr_top`` shifts every
 chain of the ECO netlist.
 
-The run recorded here (top-eco-ab-3) read the base partitions' views and
+The first full run (top-eco-ab-3) read the base partitions' views and
 merged their GDS, because the ECO lane's views did not exist yet. The stage
-names the ECO partitions' views and GDS by default, so the next run reads
-them.
+names the ECO partitions' views and GDS by default, and run top-eco-ab-4
+(flow of commit 52f0095) read them and is at ``SIGNOFF PASS``, as given at
+the end.
 
 Functional change
 -----------------
@@ -251,16 +252,78 @@ needs a run with ``--record`` whose row is committed, and none was made.
 The 65 added cells are the 36 of the two changes and the 29 buffers of the
 repair rounds, so 73 cells were added or moved at the top.
 
+Run on the ECO partitions
+-------------------------
+
+Run top-eco-ab-4 built the stage again from the routed base with the ECO
+lane's and hash partition's views and GDS (``make eco-revision-psr_top``,
+27 minutes at four threads). The two changes made the same cells as
+before. Their reroutes ended with no violation, the design round changed
+47 cells and rerouted 73 nets, and the timing round added 4 hold buffers::
+
+   Before the ECO's design round, slow corner: setup WNS -81.2 ps, TNS -232.3 ps, hold WNS 4.4 ps, TNS 0.0 ps
+   [INFO FLW-0980] ECO changed 47 cells
+   Before the ECO's timing round, fast corner: setup WNS 228.6 ps, TNS 0.0 ps, hold WNS -4.0 ps, TNS -4.0 ps
+   [INFO FLW-0989] 0 endpoints short of 5.0 ps of hold after the repair
+   Final, functional mode, slow corner: setup WNS 14.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+   Final, functional mode, fast corner: setup WNS 228.6 ps, TNS 0.0 ps, hold WNS 5.0 ps, TNS 0.0 ps
+
+The ECO lane's view checks spare_in[0], so the credits_low path into the
+lanes is timed in this run. The worst of the four lanes::
+
+   credits_low, slow corner, setup: u_composer.credits_low$_SDFF_PN0_/QN to u_lane0/spare_in[0], arrival 985.1 ps, slack 400.1 ps
+   credits_low, fast corner, hold: u_composer.credits_low$_SDFF_PN0_/QN to u_lane2/spare_in[0], arrival 435.0 ps, slack 33.3 ps
+   refresh_pulse, fast corner, hold: refresh_pulse$_SDFF_PN0_/QN to u_hash/spare_in[0], arrival 388.9 ps, slack 12.2 ps
+
+Sign-off ran from revision ab's tree with the ECO partitions' sign-off
+runs (build/eco/signoff/psr_lane and psr_hash), whose levels check then
+passed, and wrote the record rows::
+
+   PASS  crossings    7 of 7 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  frozen       9 of 9 items passed, 62 s
+   PASS  drc          3 of 3 items passed, 1110 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS psr_top_eco: 31 passed; not applicable: lock, antenna, record
+   figures: cells_added=67 cells_removed=10 cells_resized=19 cells_moved=8 nets_rerouted=190
+
+.. list-table:: Sign-off of the base and ECO tops, in ps
+   :header-rows: 1
+
+   * - Check
+     - Base (run rel-3)
+     - ECO a and b (run top-eco-ab-4)
+   * - setup, SS (func)
+     - +15.4
+     - +14.8
+   * - hold, FF (func)
+     - +3.3
+     - +3.4
+   * - static drop
+     - 1.64%
+     - 1.64%
+   * - cell area
+     - 2,312.5 um2
+     - 2,320.8 um2
+
+67 cells are added and 8 moved at the top, 75 against the limit of 300.
+The same frozen table as in run top-eco-ab-3 passed, so the repair
+resized and moved the same cells.
+
+The own checks on the ECO revision: ``make eco-scan-flush-psr_top`` shifts
+22 chains of 23,678 flops through the ECO top and partitions, with chain 20
+at 2,905 flops and chain 21 at 112. ``make eco-flat-timing`` meets setup
+and hold in both modes at both corners (func +14.8 ps setup at SS, +5.0 ps
+hold at FF). ``make eco-check-targets-psr_top`` passes channels, SLVT and
+pins, and misses the clock target as the base does (partition pins within
+34.0 ps of due against 25 ps), because the ECO keeps the base's clock tree.
+That miss stands in signoff/pending (psr_top_eco_clock_pins).
+
 Open
 ----
 
-- The run read the base partitions' views and merged their GDS. The ECO
-  revision must be built again with the ECO lane's and hash partition's
-  views, which checks the credits_low path into the lanes, and signed off
-  with them. Its repair can resize other cells, so the frozen table's last
-  group of exceptions must then be read again from the run.
-- The top is not at SIGNOFF PASS: levels and record fail as above.
-- The stage's stamp was not written, because its last session failed, so
-  ``make eco-revision-psr_top`` runs the whole stage again.
-- The bench of the ECO revision ran on this netlist only as sign-off's gate
-  simulation.
+- The clock target of the partition pins is missed as in the base
+  revision (34.0 ps against 25 ps).
+- Runs top-eco-ab-3 and top-eco-ab-4 rest on partition views, as the base
+  does. Flat timing of the ECO revision covers the paths inside the
+  partitions.

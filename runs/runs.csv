@@ -61,3 +61,5 @@ top-eco-ab-1,6537ae6,psr_top,ECO a and b with cones copied gate for gate: ECO ex
 top-eco-ab-2,6537ae6,psr_top,ECO a and b reusing gates in their own pin order (uncommitted trial): ECO extraction before the design round (stopped),-40.7,-1136.8,-1.7,,,,,eco_psr_top.rst
 top-eco-ab-3,eb74af2,psr_top,ECO a and b to GDS on the base partitions' views: flow extraction,15.3,0,5.0,,0,,,eco_psr_top.rst
 top-eco-ab-3,a6f1018,psr_top,ECO a and b on the base partitions' views: sign-off (FAIL on levels and record),15.3,0,3.4,0,0,2320.6,,eco_psr_top.rst
+top-eco-ab-4,52f0095,psr_top,ECO a and b to GDS on the ECO partitions' views: flow extraction,14.8,0,5.0,,0,,,eco_psr_top.rst
+top-eco-ab-4,52f0095,psr_top,ECO a and b on the ECO partitions' views: sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,eco_psr_top.rst

@@ -61,7 +61,8 @@ def views(level, work, signoff):
 
 
 def final_stamp(work):
-    for name in ["final.done", "final"]:
+    # The partitions' ECO stages end in stamps/revision
+    for name in ["final.done", "final", "revision"]:
         path = os.path.join(work, "stamps", name)
         if os.path.isfile(path):
             return path
@@ -83,7 +84,8 @@ def check_level(level, work, signoff, items):
     # Check that the final stage is complete
     stamp = final_stamp(work)
     if stamp is None:
-        missing.append(f"final stamp: {show(os.path.join(work, 'stamps', 'final.done'))} or stamps/final")
+        missing.append(f"final stamp: {show(os.path.join(work, 'stamps', 'final.done'))}, stamps/final "
+                       "or stamps/revision")
     else:
         for suffix in ["odb", "gds", "v", "spef"]:
             path = os.path.join(results, f"6_final.{suffix}")

@@ -23,6 +23,13 @@ target (see Open), so that run ends with 2 of its 20 steps failed, both
 listed in signoff/pending. Every figure below comes from run rel-3 unless a row names
 another run.
 
+**ECO revision.** ECO a (lane arbiter) and ECO b (forced refresh) are
+built as scripted stages on the routed databases, and each level of the
+ECO revision is at `SIGNOFF PASS` in runs of its own (lane-eco-a-6,
+hash-eco-b-2, top-eco-ab-4), but not yet in one `make signoff` from an
+empty build. The ECO top misses the same clock target as the base, since
+its clock tree is frozen. The table under ECO revision gives the figures.
+
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
@@ -50,6 +57,32 @@ review or a failing test.
 | Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-3 |
 | Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), 2,278 of them hold buffers (see Open) | rel-3 |
 | Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | rel-3 |
+
+## ECO revision
+
+Each ECO is a make stage on a copy of the routed base database, with its
+own reroute, extraction and timing repair (runs/eco_psr_lane.rst,
+runs/eco_psr_hash.rst, runs/eco_psr_top.rst). Macros, power grid, clock
+tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them. Each
+level ran on its own, not yet in one `make signoff`.
+
+| Figure | psr_lane (ECO a) | psr_hash (ECO b) | psr_top (ECO a and b) |
+|---|---|---|---|
+| Run | lane-eco-a-6 | hash-eco-b-2 | top-eco-ab-4 |
+| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| Setup at SS, hold at FF | +24.9 / +8.2 ps | +42.4 / +10.0 ps | +14.8 / +3.4 ps |
+| Same in the base (rel-3) | +22.6 / +8.5 ps | +42.5 / +10.0 ps | +15.4 / +3.3 ps |
+| Cells added, removed, resized, moved | 1, 40, 0, 0 | 1, 0, 0, 0 | 67, 10, 19, 8 |
+| Nets rerouted (frozen check) | 528 | 60 | 190 |
+| Equivalence with the patched RTL | equiv 6 of 6 | equiv 6 of 6, on a mixed reference (see Open) | equiv 6 of 6 |
+| Static IR drop | 0.91% | 0.68% | 1.64% |
+| Scan chains (make eco-scan-flush-LEVEL) | 1,152, 1,150, 1,147, 1,152 flops | 564, 564, 564, 565 flops | 22 chains, 23,678 flops from the top pins |
+| Own targets (make eco-check-targets-LEVEL) | 4 of 4 | 4 of 4 | 3 of 4, clock pins within 34.0 ps (target 25 ps) |
+
+Flat timing of the ECO revision (`make eco-flat-timing`) meets setup and
+hold in both modes at both corners (func setup +14.8 ps at SS, hold
++5.0 ps at FF), and the four-state simulation of the patched RTL
+(`make eco-xcheck`) passes in both reset orders.
 
 ## Open
 
@@ -112,27 +145,25 @@ review or a failing test.
   they go on. That tile is then reported changed, which the specification
   allows, but the reads are not taken in turn then. It was seen in the
   model only, not at the ports, and the RTL is frozen.
-- The ECO revisions (a and b) are specified (Specification and Interface,
+- **ECO revision.** ECO a and b are specified (Specification and Interface,
   ECO revision, reviewed in the design review's ECO table), and their RTL
-  and bench changes stand as patches in eco/a and eco/b. CI runs the
-  bench of each ECO alone and of both on the patched sources, and every
-  ECO run fails on the base RTL (Verification, ECO revision). ECO a is a
-  make stage on the routed lane (`make eco-revision-psr_lane`): its change
-  is equivalent to the patched RTL, adds 1 cell and removes 40, and its
-  reroute ends with no DRC violation (setup +25.0 ps, hold +8.3 ps on the
-  ECO's own extraction), but its repair round, finishing, views and
-  sign-off have not run yet (runs/eco_psr_lane.rst). ECO b on the hash
-  partition (`make eco-revision-psr_hash`) adds 1 register and rewires 5
-  spare gates, and it is at `SIGNOFF PASS` (setup +42.4 ps, hold
-  +10.0 ps, run hash-eco-b-2 in runs/eco_psr_hash.rst). Its equivalence
-  reference is the base synthesis with the cones of the two changed
-  registers from the patched RTL's synthesis, because against the plain
-  resynthesis the CRC engines stay undecided. Both ECOs are a make stage
-  on the routed top (`make eco-revision-psr_top`), equivalent to the
-  patched RTL, with 65 cells added (36 of them by the change) and 8 moved
-  by at most 0.6 um. That run read the base partitions' views, because the
-  ECO lane's views did not exist yet, so it is not the delivered revision,
-  and its sign-off fails levels and record only (runs/eco_psr_top.rst).
+  and bench changes stand as patches in eco/a and eco/b. Every ECO bench
+  run fails on the base RTL (Verification, ECO revision). The levels of
+  the ECO revision were signed off in runs of their own, and
+  `make signoff` now builds and signs off both revisions, but it has not
+  run whole with the ECO stages. The hash partition's equivalence
+  reference is the base synthesis with the cones of its two changed
+  registers taken from the patched RTL's synthesis, because against the
+  plain resynthesis of the patched RTL 128 CRC registers stay undecided
+  (ABC maps the CRC engines' XOR trees differently after any RTL change).
+  The rtl check compares the ECO netlist with the patched RTL itself, with
+  127 CRC compare points resting on random runs as in the base
+  (runs/eco_psr_hash.rst). In the lane, the detailed router reworked the
+  M6 wires of 27 untouched nets, 13 of them clock nets below the tree's
+  buffers; the tree's cells, places and sinks are kept, and the frozen
+  table lists these nets with that reason (runs/eco_psr_lane.rst). The
+  ECO top's clock reaches the partition pins within 34.0 ps of due
+  against 25 ps, as in the base (signoff/pending, psr_top_eco_clock_pins).
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -177,13 +208,17 @@ The whole sign-off is:
 
     make signoff
 
-It rebuilds both partitions and the top to GDS, runs `signoff run` on each
-level into build/signoff/LEVEL, then the project's own checks and their
-tests on bad inputs, and prints a summary. It fails unless every level is at
-`SIGNOFF PASS` and every own check passes. The two partitions build and
-sign off side by side. A run from an empty build took 3 h 15 min at four
-threads a flow (run rel-3), most of it in the lane's and the top's
-detailed routing and the top's sign-off.
+It rebuilds both partitions and the top to GDS and then the ECO revision
+of every level, runs `signoff run` on each configuration (base into
+build/signoff/LEVEL, ECO from the tree of `make eco-sources` into
+build/eco/signoff/LEVEL), then the project's own checks on both revisions
+and their tests on bad inputs, and prints a summary. It fails unless both
+revisions are at `SIGNOFF PASS` at every level and every own check passes.
+The partitions' ECO stages run beside the base top. A base-only run from an
+empty build took 3 h 15 min at four threads a flow (run rel-3), most of it
+in the lane's and the top's detailed routing and the top's sign-off. The
+ECO stages took 59 min (lane), 14 min (hash partition) and 27 min (top) at
+four threads in runs of their own.
 
 Other targets:
 
@@ -205,6 +240,7 @@ Other targets:
 | make eco-scan-flush-psr_hash | Shift simulation of every chain of the ECO hash partition's netlist |
 | make eco-revision-psr_top, make eco-views-psr_top | ECO a and b on a copy of the routed top, on the ECO partitions' views, to GDS and views in build/eco/psr_top |
 | make eco-scan-flush-psr_top | Shift simulation of every chain of the ECO top's netlist with the ECO partitions' netlists |
+| make eco-check-targets-LEVEL, make eco-flat-timing, make eco-xcheck | The own target, flat timing and four-state checks on the ECO revision |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
 | make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
