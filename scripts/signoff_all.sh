@@ -82,29 +82,39 @@ step "psr_lane ECO sign-off" eco_level psr_lane 3 &
 step "psr_hash ECO sign-off" eco_level psr_hash 3 &
 step "psr_top ECO to GDS" ${eco_make} eco-revision-psr_top
 wait
-step "psr_top ECO sign-off" eco_level psr_top 8
 
 # Run the project's own checks of what sign-off does not measure
-step "flat timing" make flat-timing
+# The base revision's checks run beside the ECO top's sign-off.
+base_checks() {
+    step "flat timing" make flat-timing
+    for level in psr_lane psr_hash psr_top; do
+        step "${level} targets" make "check-targets-${level}"
+        step "${level} scan flush" make "scan-flush-${level}"
+    done
+    step "four-state simulation" make xcheck
+
+    # Show that each own check fails on a bad input
+    step "targets check fails on bad inputs" make test-check-targets
+    step "scan flush fails on a broken chain" make test-scan-flush
+    step "four-state check fails on a fault" make test-xcheck
+    step "flat timing fails on a slow chain" make test-flat-timing
+
+    # List where the ECO design-in sits, and show that a missing spare fails
+    step "ECO sites" make eco-sites
+    step "ECO sites check fails on a missing spare" make test-eco-sites
+}
+
+step "psr_top ECO sign-off" eco_level psr_top 8 &
+base_checks &
+wait
+
+# Run the same checks on the ECO revision
 step "ECO flat timing" ${eco_make} eco-flat-timing
 for level in psr_lane psr_hash psr_top; do
-    step "${level} targets" make "check-targets-${level}"
     step "${level} ECO targets" ${eco_make} "eco-check-targets-${level}"
-    step "${level} scan flush" make "scan-flush-${level}"
     step "${level} ECO scan flush" ${eco_make} "eco-scan-flush-${level}"
 done
-step "four-state simulation" make xcheck
 step "ECO four-state simulation" ${eco_make} eco-xcheck
-
-# Show that each own check fails on a bad input
-step "targets check fails on bad inputs" make test-check-targets
-step "scan flush fails on a broken chain" make test-scan-flush
-step "four-state check fails on a fault" make test-xcheck
-step "flat timing fails on a slow chain" make test-flat-timing
-
-# List where the ECO design-in sits, and show that a missing spare fails
-step "ECO sites" make eco-sites
-step "ECO sites check fails on a missing spare" make test-eco-sites
 
 # Show that each ECO bench run fails on the base RTL
 step "ECO runs fail on the base" make test-eco-bench
