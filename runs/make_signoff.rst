@@ -132,6 +132,35 @@ The faults check still passed, since the planted fault
 A later fault that needs a built file must name it under needs. The release runs took about 10, 9 and 27 minutes (lane,
 hash partition, top), most of it in drc.
 
+ECO revision's steps on run rel-3's build
+-----------------------------------------
+
+Run eco-trial-1 took the ECO revision's steps of ``make signoff`` from an
+empty ECO folder, on the clean clone of run rel-3 brought to commit
+1be3bdd, whose base stages were kept because their inputs had not
+changed. The steps ran as scripts/signoff_all.sh runs them, at four
+threads a flow, from 04:02 to about 06:10 UTC::
+
+   pass  ECO sources                                3 s
+   pass  psr_hash ECO to GDS                      932 s
+   pass  psr_lane ECO to GDS                     3096 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS   713 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS   783 s
+   pass  psr_top ECO to GDS                      2005 s
+   pass  psr_top ECO sign-off    psr_top_eco: PASS   1342 s
+
+The netlists and parasitics of all three ECO levels are the same, byte
+for byte apart from the SPEF's date, as those of runs lane-eco-a-6,
+hash-eco-b-2 and top-eco-ab-4 in the project's own build, so the stages
+repeat from an empty ECO folder. ``signoff run --release`` on those three
+runs' results passed at every level (psr_lane_eco 30 passed, psr_hash_eco
+30 passed, psr_top_eco 32 passed, each with nothing open).
+
+The whole ``make signoff`` with both revisions has not run from an empty
+build yet. From these times it should take about 3 h 50 min, because the
+partitions' ECO stages run beside the base top and the base revision's own
+checks beside the ECO top's sign-off.
+
 Open after this run
 -------------------
 

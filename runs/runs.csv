@@ -63,3 +63,6 @@ top-eco-ab-3,eb74af2,psr_top,ECO a and b to GDS on the base partitions' views: f
 top-eco-ab-3,a6f1018,psr_top,ECO a and b on the base partitions' views: sign-off (FAIL on levels and record),15.3,0,3.4,0,0,2320.6,,eco_psr_top.rst
 top-eco-ab-4,52f0095,psr_top,ECO a and b to GDS on the ECO partitions' views: flow extraction,14.8,0,5.0,,0,,,eco_psr_top.rst
 top-eco-ab-4,52f0095,psr_top,ECO a and b on the ECO partitions' views: sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,eco_psr_top.rst
+eco-trial-1,1be3bdd,psr_lane,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),24.9,0,8.2,0,0,3368.1,,make_signoff.rst
+eco-trial-1,1be3bdd,psr_hash,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,make_signoff.rst
+eco-trial-1,1be3bdd,psr_top,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,make_signoff.rst

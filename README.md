@@ -64,7 +64,12 @@ Each ECO is a make stage on a copy of the routed base database, with its
 own reroute, extraction and timing repair (runs/eco_psr_lane.rst,
 runs/eco_psr_hash.rst, runs/eco_psr_top.rst). Macros, power grid, clock
 tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them. Each
-level ran on its own, not yet in one `make signoff`.
+level ran on its own, and the ECO steps of `make signoff` then rebuilt all
+three from an empty ECO folder on run rel-3's build (run eco-trial-1,
+commit 1be3bdd) with the same netlists and parasitics and `SIGNOFF PASS`
+at every level (runs/make_signoff.rst). `signoff run --release` passed on
+each ECO configuration. The whole `make signoff` with both revisions has
+not run from an empty build yet.
 
 | Figure | psr_lane (ECO a) | psr_hash (ECO b) | psr_top (ECO a and b) |
 |---|---|---|---|
@@ -217,8 +222,9 @@ revisions are at `SIGNOFF PASS` at every level and every own check passes.
 The partitions' ECO stages run beside the base top. A base-only run from an
 empty build took 3 h 15 min at four threads a flow (run rel-3), most of it
 in the lane's and the top's detailed routing and the top's sign-off. The
-ECO stages took 59 min (lane), 14 min (hash partition) and 27 min (top) at
-four threads in runs of their own.
+ECO stages took 52 min (lane), 16 min (hash partition) and 33 min (top) at
+four threads in run eco-trial-1, so a whole run should take about 3 h 50
+min.
 
 Other targets:
 
