@@ -139,7 +139,7 @@ Run eco-trial-1 took the ECO revision's steps of ``make signoff`` from an
 empty ECO folder, on the clean clone of run rel-3 brought to commit
 1be3bdd, whose base stages were kept because their inputs had not
 changed. The steps ran as scripts/signoff_all.sh runs them, at four
-threads a flow, from 04:02 to about 06:10 UTC::
+threads a flow, from 04:02 to 06:05 UTC::
 
    pass  ECO sources                                3 s
    pass  psr_hash ECO to GDS                      932 s
@@ -148,6 +148,19 @@ threads a flow, from 04:02 to about 06:10 UTC::
    pass  psr_lane ECO sign-off   psr_lane_eco: PASS   783 s
    pass  psr_top ECO to GDS                      2005 s
    pass  psr_top ECO sign-off    psr_top_eco: PASS   1342 s
+   pass  ECO flat timing                          383 s
+   pass  psr_lane, psr_hash ECO targets, scan flush  178 s
+   FAIL  psr_top ECO targets                      124 s
+   pass  psr_top ECO scan flush                   168 s
+   pass  ECO four-state simulation                  9 s
+   FAIL  ECO runs fail on the base                  1 s
+
+The ECO top's targets miss only the clock target of the partition pins
+(34.0 ps against 25 ps, pending row psr_top_eco_clock_pins). The test of
+the ECO runs on the base RTL stopped because it wrote its log into
+build/ci, which only CI makes. It now makes the folder, and run alone on
+that build it passed with every one of the five ECO runs failing on the
+base RTL.
 
 The netlists and parasitics of all three ECO levels are the same, byte
 for byte apart from the SPEF's date, as those of runs lane-eco-a-6,

@@ -30,6 +30,7 @@ done
 }
 
 # Run the bench, which must fail
+mkdir -p "$(dirname "$out")"
 (cd "$copy" && signoff run signoff/psr_top_eco.toml --only bench --out "$out" > "$out.log" 2>&1)
 if [ ! -f "$out/report.json" ]; then
     tail -n 20 "$out.log"
