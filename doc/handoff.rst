@@ -263,11 +263,12 @@ Estimates
 Open items
 ----------
 
-* Every level of the base revision is at ``SIGNOFF PASS`` in one full
-  run from an empty build, but the design is not signed off, because the
-  top delivers the partition clock pins within 33.8 ps of their due time
-  against the project's target of 25 ps. Sign-off's port skew and flat
-  timing across every boundary pass. SOURCES gives the verdict that each
+* Every level of both revisions is at ``SIGNOFF PASS`` in one
+  ``make signoff`` from an empty build (release 1.0, run rel-1.0), but the
+  design is not signed off, because the top delivers the partition clock
+  pins within 33.8 ps of their due time against the project's target of
+  25 ps (34.0 ps in the ECO revision, whose clock tree is frozen).
+  Sign-off's port skew and flat timing across every boundary pass. SOURCES gives the verdict that each
   folder was built with.
 * The top has 15,641 standard cells against a plan of about 10,000, 2,278
   of them hold buffers.
@@ -276,10 +277,6 @@ Open items
   malformed tiles a cycle apart can hold off a third stream's compare read
   for as long as they go on. The tile is then reported changed, which the
   specification allows. It was not seen at the ports.
-* Every level of the ECO revision is at ``SIGNOFF PASS`` in runs of its
-  own, but not yet in one full run from an empty build, and its top
-  misses the same clock target as the base, because the clock tree is
-  frozen (34.0 ps against 25 ps).
 * The hash partition's ECO netlist is proved by the equivalence check
   against the base synthesis with the cones of its two changed registers
   from the patched RTL's synthesis, and by the rtl check against the

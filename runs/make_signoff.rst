@@ -1,6 +1,169 @@
 make signoff from an empty build
 ================================
 
+Release 1.0 (run rel-1.0)
+-------------------------
+
+Run rel-1.0 is one ``make signoff`` on a clean clone of commit ded4829,
+with build/ a link to an empty folder, started once and not restarted. The
+clone sat beside the locked limits, so every base run compared them. Each
+flow ran at four threads, sign-off at the cores that scripts/signoff_all.sh
+gives each step, and from 08:15 the release runs of the finished levels
+ran beside it at three and four cores. It started at 07:45:11 UTC and
+ended at 12:31:03 UTC, 4 h 46 min in all::
+
+   pass  psr_hash to GDS                                1599 s
+   pass  psr_lane to GDS                                5525 s
+   pass  ECO sources                                       5 s
+   pass  psr_hash sign-off       psr_hash: PASS         1018 s
+   pass  psr_lane sign-off       psr_lane: PASS         1095 s
+   pass  psr_hash ECO to GDS                            1528 s
+   pass  psr_top to GDS                                 4419 s
+   pass  psr_lane ECO to GDS                            4984 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS     1303 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS     1424 s
+   pass  psr_top sign-off        psr_top: PASS          2382 s
+   pass  psr_top ECO to GDS                             3207 s
+   pass  flat timing                                     521 s
+   pass  psr_lane targets                                 67 s
+   pass  psr_lane scan flush                              68 s
+   pass  psr_hash targets                                 52 s
+   pass  psr_hash scan flush                              47 s
+   FAIL  psr_top targets                                 144 s
+   pass  psr_top scan flush                              224 s
+   pass  four-state simulation                            10 s
+   FAIL  targets check fails on bad inputs               346 s
+   pass  psr_top ECO sign-off    psr_top_eco: PASS      1600 s
+   pass  scan flush fails on a broken chain              149 s
+   pass  four-state check fails on a fault                50 s
+   pass  flat timing fails on a slow chain               430 s
+   pass  ECO sites                                        10 s
+   pass  ECO sites check fails on a missing spare         23 s
+   pass  ECO flat timing                                 560 s
+   pass  psr_lane ECO targets                             66 s
+   pass  psr_lane ECO scan flush                          73 s
+   pass  psr_hash ECO targets                             77 s
+   pass  psr_hash ECO scan flush                          53 s
+   FAIL  psr_top ECO targets                             155 s
+   pass  psr_top ECO scan flush                          260 s
+   pass  ECO four-state simulation                        11 s
+   pass  ECO runs fail on the base                        35 s
+   make signoff: 3 steps failed
+
+Every level of both revisions is at ``SIGNOFF PASS``. The three failed
+steps are the project's own clock target at the partition pins of the
+base top (33.8 ps against 25 ps) and of the ECO top (34.0 ps), and the
+good-input case of that check's test, which reads the base top. Each is
+listed in signoff/pending. The flows took longer than in run rel-3
+(psr_top to GDS 4,419 s against 3,270 s), because the partitions' ECO
+stages, their sign-off and the release runs shared the 15 cores with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS), hold (FF)
+     - IR drop
+     - Power
+     - Placed cells
+     - Clock latency, skew, port skew
+   * - psr_lane
+     - PASS, 30 passed (frozen, antenna, levels, faults not applicable)
+     - +22.6 ps, +8.5 ps
+     - 0.91%
+     - 22.6 mW
+     - 20,471
+     - 221.7 ps, 32.5 ps, 21.3 ps
+   * - psr_lane, ECO a
+     - PASS, 30 passed (lock, antenna, levels, faults not applicable)
+     - +24.9 ps, +8.2 ps
+     - 0.91%
+     - 22.5 mW
+     - 20,432
+     - 222.2 ps, 32.4 ps, 21.2 ps
+   * - psr_hash
+     - PASS, 30 passed (frozen, antenna, levels, faults not applicable)
+     - +42.5 ps, +10.0 ps
+     - 0.68%
+     - 14.6 mW
+     - 15,923
+     - 222.4 ps, 53.4 ps, 32.7 ps
+   * - psr_hash, ECO b
+     - PASS, 30 passed (lock, antenna, levels, faults not applicable)
+     - +42.4 ps, +10.0 ps
+     - 0.68%
+     - 14.6 mW
+     - 15,924
+     - 222.6 ps, 53.3 ps, 32.7 ps
+   * - psr_top
+     - PASS, 32 passed (frozen, antenna not applicable)
+     - +15.4 ps, +3.3 ps
+     - 1.64%
+     - 113.2 mW
+     - 15,641
+     - 606.4 ps, 57.6 ps, 31.3 ps
+   * - psr_top, ECO a and b
+     - PASS, 32 passed (lock, antenna not applicable)
+     - +14.8 ps, +3.4 ps
+     - 1.64%
+     - 113.2 mW
+     - 15,698
+     - 606.4 ps, 57.6 ps, 31.3 ps
+
+The ECO configurations ran from the patched tree in build/eco/sources/ab,
+where no locked limits lie beside the tree, so their lock item reads "not
+applicable". ``signoff run signoff/LEVEL_eco.toml --only lock`` in the
+clone passed for each of the three. The ECO levels' frozen check found no
+change to ports, pins, pin order, outline, placement or clock tree beyond
+the listed exceptions, and counted 1, 40, 0 and 0 cells added, removed,
+resized and moved in the lane (528 nets rerouted), 1, 0, 0, 0 in the hash
+partition (60 nets) and 67, 10, 19, 8 at the top (190 nets). The figures
+of every level equal those of runs rel-3, lane-eco-a-6, hash-eco-b-2 and
+top-eco-ab-4, apart from the top's mutant score, which the extended bench
+runs raised from 86.7% to 90.0% (27 of 30).
+
+Own checks of run rel-1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO revision
+   * - Flat timing
+     - pass: func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF)
+     - pass: func setup +14.8 ps (SS), hold +5.0 ps (FF); shift hold +5.0 ps (FF)
+   * - psr_lane targets
+     - pass: utilization 47.7%, SLVT 8.7%, 238 pins, insertion 197.8 ps, skew 32.5 ps
+     - pass: utilization 47.7%, SLVT 8.7%, 238 pins, insertion 198.2 ps, skew 32.4 ps
+   * - psr_hash targets
+     - pass: utilization 45.9%, SLVT 23.4%, 550 pins, insertion 190.5 ps, skew 53.4 ps
+     - pass: utilization 45.9%, SLVT 23.4%, 550 pins, insertion 190.6 ps, skew 53.3 ps
+   * - psr_top targets
+     - FAIL: channels (11.904 um widest), SLVT (0%) and pins (670) pass; partition pins within 33.8 ps of due against 25 ps, register skew 57.6 ps against 80 ps
+     - FAIL: the same, partition pins within 34.0 ps of due
+   * - Scan flush
+     - pass: 4,608 and 2,256 flops in the partitions, 22 chains and 23,696 flops from the top's pins
+     - pass: 4,601 and 2,257 flops in the partitions, 22 chains and 23,678 flops from the top's pins
+   * - Four-state simulation
+     - pass in both reset orders
+     - pass in both reset orders
+   * - Tests on bad inputs
+     - scan flush, four-state, flat timing and ECO sites pass; the targets check's test passes 19 of 20 and fails its good-input case on the same 33.8 ps
+     - each of the 5 ECO bench runs fails on the base RTL
+
+``signoff run signoff/NAME.toml --release`` ran once on each of the six
+levels' results of this run, into folders of their own, the ECO ones from
+build/eco/sources/ab. Every one is at ``SIGNOFF PASS`` under the release
+bars, with the same items and figures as the plain run. ``make handoff``
+on the clone then assembled 18 files for each level of both revisions,
+each folder complete with its SHA256SUMS, and ``sha256sum -c`` passed in
+all six.
+
+Base revision (run rel-3)
+-------------------------
+
 Run rel-3 is one ``make signoff`` on a clean clone of commit da240dc, with
 build/ a link to an empty folder, started once and not restarted. Each
 flow ran at four threads (NUM_CORES and TOP_THREADS at their defaults), the
@@ -34,7 +197,7 @@ own clock target at the top and the same figure in the good-input case of
 that check's test, both listed in signoff/pending.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +251,7 @@ takes in LVT beside the LVT taps. Its slack, skew and power figures equal
 run top-19's.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +276,7 @@ Own checks
      - pass
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/NAME.toml --release`` ran once on each level's final
 results of this run, into folders of their own. The partitions are at
@@ -174,8 +337,8 @@ build yet. From these times it should take about 3 h 50 min, because the
 partitions' ECO stages run beside the base top and the base revision's own
 checks beside the ECO top's sign-off.
 
-Open after this run
--------------------
+Open after run rel-3
+--------------------
 
 * The top's clock to its partition pins misses the project's 25 ps target
   at 33.8 ps (pending row psr_top_clock_pins, three attempts recorded in

@@ -66,3 +66,9 @@ top-eco-ab-4,52f0095,psr_top,ECO a and b on the ECO partitions' views: sign-off 
 eco-trial-1,1be3bdd,psr_lane,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),24.9,0,8.2,0,0,3368.1,,make_signoff.rst
 eco-trial-1,1be3bdd,psr_hash,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,make_signoff.rst
 eco-trial-1,1be3bdd,psr_top,ECO steps of make signoff on run rel-3's build: ECO sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,make_signoff.rst
+rel-1.0,ded4829,psr_lane,make signoff from an empty build: sign-off (SIGNOFF PASS),22.6,0,8.5,0,0,3373.6,,make_signoff.rst
+rel-1.0,ded4829,psr_lane,make signoff from an empty build: ECO a sign-off (SIGNOFF PASS),24.9,0,8.2,0,0,3368.1,,make_signoff.rst
+rel-1.0,ded4829,psr_hash,make signoff from an empty build: sign-off (SIGNOFF PASS),42.5,0,10.0,0,0,2400.7,,make_signoff.rst
+rel-1.0,ded4829,psr_hash,make signoff from an empty build: ECO b sign-off (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,make_signoff.rst
+rel-1.0,ded4829,psr_top,make signoff from an empty build: sign-off (SIGNOFF PASS),15.4,0,3.3,0,0,2312.5,,make_signoff.rst
+rel-1.0,ded4829,psr_top,make signoff from an empty build: ECO a and b sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,make_signoff.rst

@@ -12,28 +12,52 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Status: every level is at `SIGNOFF PASS`, but the design is not signed
-off,** because one of the project's own targets is missed. psr_lane,
-psr_hash and psr_top reach `SIGNOFF PASS` in one `make signoff` from an
-empty build, run rel-3 on a clean clone of commit da240dc (3 h 15 min,
-runs/make_signoff.rst). The top is routed at 943 ps with no DRC violation,
-meets setup and hold in both modes at every corner, and its GDS holds the
-partitions' GDS. The top's clock at the partition pins misses its 25 ps
-target (see Open), so that run ends with 2 of its 20 steps failed, both
-listed in signoff/pending. Every figure below comes from run rel-3 unless a row names
-another run.
-
-**ECO revision.** ECO a (lane arbiter) and ECO b (forced refresh) are
-built as scripted stages on the routed databases, and each level of the
-ECO revision is at `SIGNOFF PASS` in runs of its own (lane-eco-a-6,
-hash-eco-b-2, top-eco-ab-4), but not yet in one `make signoff` from an
-empty build. The ECO top misses the same clock target as the base, since
-its clock tree is frozen. The table under ECO revision gives the figures.
+**Release 1.0 is not signed off**, because one of the project's own
+targets is missed. Release 1.0 is the design of commit ded4829. One
+`make signoff` on a clean clone of that commit, from an empty build and
+not restarted (run rel-1.0, 4 h 46 min, runs/make_signoff.rst), built
+psr_lane, psr_hash and psr_top of both revisions to GDS, the base and the
+ECO revision with ECO a (lane arbiter) and ECO b (forced refresh). Each of
+the six levels is at `SIGNOFF PASS` in that run and again under
+`signoff run --release`. The top's clock reaches the partition pins
+within 33.8 ps of due (34.0 ps in the ECO revision) against the project's
+target of 25 ps, missed after three attempts, so the run ends with 3 of
+its 36 steps failed, each listed in signoff/pending and under Open. Every
+figure below comes from run rel-1.0 unless a row names another run.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test.
+
+## Release 1.0
+
+| Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
+|---|---|---|---|---|---|---|
+| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 32 passed | `SIGNOFF PASS`, 32 passed |
+| `signoff run --release` | pass | pass | pass | pass | pass | pass |
+| Setup at SS, hold at FF | +22.6 / +8.5 ps | +24.9 / +8.2 ps | +42.5 / +10.0 ps | +42.4 / +10.0 ps | +15.4 / +3.3 ps | +14.8 / +3.4 ps |
+| Static IR drop | 0.91% | 0.91% | 0.68% | 0.68% | 1.64% | 1.64% |
+| Power in the workload | 22.6 mW | 22.5 mW | 14.6 mW | 14.6 mW | 113.2 mW | 113.2 mW |
+| Placed cells | 20,471 | 20,432 | 15,923 | 15,924 | 15,641 | 15,698 |
+| Clock latency, skew, port skew | 221.7, 32.5, 21.3 ps | 222.2, 32.4, 21.2 ps | 222.4, 53.4, 32.7 ps | 222.6, 53.3, 32.7 ps | 606.4, 57.6, 31.3 ps | 606.4, 57.6, 31.3 ps |
+| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass |
+| Mutants caught (all, control) | 100%, 95% | 100%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | 90.0%, 95% |
+| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100%, 100% | 100%, 100% | 99.4%, 99.0% | 99.6%, 99.3% |
+| Equivalence (registers proved) | 4,608 of 4,608 | 4,601 of 4,601 | 2,256 of 2,256 | 2,257 of 2,257, on a mixed reference (see Open) | 3,012 of 3,012 | 3,021 of 3,021 |
+| Cells added, removed, resized, moved | no ECO | 1, 40, 0, 0 | no ECO | 1, 0, 0, 0 | no ECO | 67, 10, 19, 8 |
+| Nets rerouted | no ECO | 528 | no ECO | 60 | no ECO | 190 |
+| Scan flush (make scan-flush-LEVEL, make eco-scan-flush-LEVEL) | 4 chains, 4,608 flops | 4 chains, 4,601 flops | 4 chains, 2,256 flops | 4 chains, 2,257 flops | 22 chains, 23,696 flops from the top pins | 22 chains, 23,678 flops from the top pins |
+| Own targets (make check-targets-LEVEL, make eco-check-targets-LEVEL) | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | 3 of 4, clock pins within 33.8 ps of due (target 25 ps) | 3 of 4, clock pins within 34.0 ps of due (target 25 ps) |
+
+The ECO configurations run from the patched tree that `make eco-sources`
+writes into the build folder, where the locked limits are not found, so
+their lock item reads "not applicable". `signoff run --only lock` on each
+ECO configuration in the checkout passes. Flat timing and the four-state
+simulation pass on both revisions (func setup +15.4 ps at SS and hold
++5.1 ps at FF in the base, +14.8 ps and +5.0 ps in the ECO revision).
+`make handoff` on the same build assembled every view of both revisions,
+each level's folder complete with its SHA-256 sums (see Hand-off).
 
 ## Targets and results
 
@@ -42,52 +66,36 @@ review or a failing test.
 | Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload |
 | Scanout | one beat per cycle | no pause inside a line in any run | bench, all runs |
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
-| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-3 |
-| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-3 |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | rel-3 |
-| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, rel-3 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | rel-3 |
-| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL`, rel-3 |
-| Top channels | at most 12 um, 2:1 die | 10.8 to 11.9 um, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-3 |
-| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL`, rel-3 |
-| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-3 |
-| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-3 |
-| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, rel-3 |
-| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-3 |
-| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-3 |
-| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), 2,278 of them hold buffers (see Open) | rel-3 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | rel-3 |
+| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-1.0 |
+| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-1.0 |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | rel-1.0 |
+| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, rel-1.0 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | rel-1.0 |
+| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL`, rel-1.0 |
+| Top channels | at most 12 um, 2:1 die | widest 11.9 um, 0 of 16 channels over, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-1.0 |
+| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL`, rel-1.0 |
+| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-1.0 |
+| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-1.0 |
+| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, rel-1.0 |
+| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-1.0 |
+| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-1.0 |
+| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), 2,278 of them hold buffers (see Open) | rel-1.0 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | rel-1.0 |
 
 ## ECO revision
 
 Each ECO is a make stage on a copy of the routed base database, with its
 own reroute, extraction and timing repair (runs/eco_psr_lane.rst,
 runs/eco_psr_hash.rst, runs/eco_psr_top.rst). Macros, power grid, clock
-tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them. Each
-level ran on its own, and the ECO steps of `make signoff` then rebuilt all
-three from an empty ECO folder on run rel-3's build (run eco-trial-1,
-commit 1be3bdd) with the same netlists and parasitics and `SIGNOFF PASS`
-at every level (runs/make_signoff.rst). `signoff run --release` passed on
-each ECO configuration. The whole `make signoff` with both revisions has
-not run from an empty build yet.
-
-| Figure | psr_lane (ECO a) | psr_hash (ECO b) | psr_top (ECO a and b) |
-|---|---|---|---|
-| Run | lane-eco-a-6 | hash-eco-b-2 | top-eco-ab-4 |
-| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| Setup at SS, hold at FF | +24.9 / +8.2 ps | +42.4 / +10.0 ps | +14.8 / +3.4 ps |
-| Same in the base (rel-3) | +22.6 / +8.5 ps | +42.5 / +10.0 ps | +15.4 / +3.3 ps |
-| Cells added, removed, resized, moved | 1, 40, 0, 0 | 1, 0, 0, 0 | 67, 10, 19, 8 |
-| Nets rerouted (frozen check) | 528 | 60 | 190 |
-| Equivalence with the patched RTL | equiv 6 of 6 | equiv 6 of 6, on a mixed reference (see Open) | equiv 6 of 6 |
-| Static IR drop | 0.91% | 0.68% | 1.64% |
-| Scan chains (make eco-scan-flush-LEVEL) | 1,152, 1,150, 1,147, 1,152 flops | 564, 564, 564, 565 flops | 22 chains, 23,678 flops from the top pins |
-| Own targets (make eco-check-targets-LEVEL) | 4 of 4 | 4 of 4 | 3 of 4, clock pins within 34.0 ps (target 25 ps) |
-
-Flat timing of the ECO revision (`make eco-flat-timing`) meets setup and
-hold in both modes at both corners (func setup +14.8 ps at SS, hold
-+5.0 ps at FF), and the four-state simulation of the patched RTL
-(`make eco-xcheck`) passes in both reset orders.
+tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them. Run
+rel-1.0 built the ECO revision of every level within the same
+`make signoff` as the base, with the same slack, cell and ECO figures as
+the levels' own ECO runs (lane-eco-a-6, hash-eco-b-2, top-eco-ab-4). The
+table under Release 1.0 gives its figures beside the base's. Flat timing
+of the ECO revision (`make eco-flat-timing`) meets setup and hold in both
+modes at both corners (func setup +14.8 ps at SS, hold +5.0 ps at FF),
+and the four-state simulation of the patched RTL (`make eco-xcheck`)
+passes in both reset orders.
 
 ## Open
 
@@ -97,7 +105,7 @@ hold in both modes at both corners (func setup +14.8 ps at SS, hold
   arc or more, but an output behind several registers can be earlier still
   (a lane's rd_ready at 0.71 at SS). Flat timing, which now reads one
   stitched SPEF with both wires of every boundary net, judges those paths,
-  and every one meets it in run rel-3.
+  and every one meets it in run rel-1.0.
 - **Top clock against the partitions** (target of the clock check, not a
   sign-off item). The taps and the partition pins are balanced at FF and
   SS together, and the top's register skew is at most 57.6 ps (run 19;
@@ -112,8 +120,9 @@ hold in both modes at both corners (func setup +14.8 ps at SS, hold
   (31.3 ps against 47.15 ps) and flat timing across every boundary pass.
   `make test-check-targets` therefore fails its good-input case for the
   top's clock, while every bad input fails as it should (19 of 20). Both
-  stand in signoff/pending (psr_top_clock_pins, test_check_targets_good),
-  and they are the two failed steps of run rel-3.
+  stand in signoff/pending (psr_top_clock_pins, test_check_targets_good).
+  With the ECO top's same miss (psr_top_eco_clock_pins), they are the
+  three failed steps of run rel-1.0.
 - **Top size.** The top has 15,641 standard cells against a plan of about
   10,000, 2,278 of them hold buffers (2,002 after the tree, 21 after
   global route, 255 in the ECO's timing round), besides the pin stage and
@@ -127,9 +136,9 @@ hold in both modes at both corners (func setup +14.8 ps at SS, hold
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** With the extended credits and malformed runs,
-  `signoff run --only lock,design,bench,mutants` catches 30 of 30 mutants
-  at psr_lane, 28 of 30 at psr_hash and 27 of 30 at psr_top, and 19 of 20
-  in control at each level, above sign-off's bars. The meetings of a
+  sign-off in run rel-1.0 catches 30 of 30 mutants at psr_lane, 28 of 30
+  at psr_hash and 27 of 30 at psr_top, and 19 of 20 in control at each
+  level, above sign-off's bars, in both revisions. The meetings of a
   commit with a waiting line's first read in the credits run, and the
   skipped indices after pauses of one and two cycles in the malformed run,
   catch three mutants that survived run rel-3. The eight survivors change
@@ -139,8 +148,8 @@ hold in both modes at both corners (func setup +14.8 ps at SS, hold
   compare read for a tile whose index fails its check, a bit of the commit
   queue's word_done feeding the commit request, the reset term of the
   status hold registers' clear and the CRC engine's reset load. Line and
-  branch coverage at the top is 99.4% and 99.0%, the same with the
-  extended runs as in run rel-3. The branches left are the reset
+  branch coverage at the top is 99.4% and 99.0% in run rel-1.0, as in
+  run rel-3 before the extended runs. The branches left are the reset
   synchronizers' test-mode bypass, a display_on rise while a line is
   active in the composer, one arm of the commit queue's word_done and the
   condition of the index stage's own pending-slot check.
@@ -153,10 +162,8 @@ hold in both modes at both corners (func setup +14.8 ps at SS, hold
 - **ECO revision.** ECO a and b are specified (Specification and Interface,
   ECO revision, reviewed in the design review's ECO table), and their RTL
   and bench changes stand as patches in eco/a and eco/b. Every ECO bench
-  run fails on the base RTL (Verification, ECO revision). The levels of
-  the ECO revision were signed off in runs of their own, and
-  `make signoff` now builds and signs off both revisions, but it has not
-  run whole with the ECO stages. The hash partition's equivalence
+  run fails on the base RTL (Verification, ECO revision). Run rel-1.0
+  built and signed off both revisions in one `make signoff`. The hash partition's equivalence
   reference is the base synthesis with the cones of its two changed
   registers taken from the patched RTL's synthesis, because against the
   plain resynthesis of the patched RTL 128 CRC registers stay undecided
@@ -219,12 +226,11 @@ build/signoff/LEVEL, ECO from the tree of `make eco-sources` into
 build/eco/signoff/LEVEL), then the project's own checks on both revisions
 and their tests on bad inputs, and prints a summary. It fails unless both
 revisions are at `SIGNOFF PASS` at every level and every own check passes.
-The partitions' ECO stages run beside the base top. A base-only run from an
-empty build took 3 h 15 min at four threads a flow (run rel-3), most of it
-in the lane's and the top's detailed routing and the top's sign-off. The
-ECO stages took 52 min (lane), 16 min (hash partition) and 33 min (top) at
-four threads in run eco-trial-1, so a whole run should take about 3 h 50
-min.
+The partitions' ECO stages run beside the base top. From an empty build
+it took 4 h 46 min at four threads a flow (run rel-1.0), with the release
+runs of the finished levels beside it, most of it in the lane's and the
+top's detailed routing, the lane's ECO reroute and the two tops'
+sign-off.
 
 Other targets:
 
