@@ -331,7 +331,8 @@ module psr_lane #(
         .read_request   (read_request),
         .read_address   (read_address),
         .read_grant     (read_grant),
-        .read_data      (read_data)
+        .read_data      (read_data),
+        .test_mode      (test_mode)
     );
 
     // Decode scanout reads

@@ -12,7 +12,9 @@ module psr_lane_banks (
     input  logic [3:0]           read_request,
     input  logic [7:0]           read_address,
     output logic [3:0]           read_grant,
-    output logic [3:0][127:0]    read_data
+    output logic [3:0][127:0]    read_data,
+
+    input  logic                 test_mode
 );
 
     // Build one arbiter and SRAM per bank
@@ -29,16 +31,18 @@ module psr_lane_banks (
             .read_grant     (read_grant[b])
         );
 
-        assign enable = commit_grant[b] || read_grant[b];
+        // Enable from the requests, since the arbiter grants one whenever either asks
+        assign enable = commit_request[b] || read_request[b];
         assign address = commit_grant[b] ? commit_address : read_address;
 
         psr_sram u_sram (
-            .clk   (clk),
-            .ce    (enable),
-            .we    (commit_grant[b]),
-            .addr  (address),
-            .wdata (commit_word[b % 2]),
-            .rdata (read_data[b])
+            .clk     (clk),
+            .test_en (test_mode),
+            .ce      (enable),
+            .we      (commit_grant[b]),
+            .addr    (address),
+            .wdata   (commit_word[b % 2]),
+            .rdata   (read_data[b])
         );
     end
 
