@@ -141,7 +141,8 @@ module psr_hash (
         .update_word   (update_word),
         .update_crc    (update_crc),
         .compare_valid (compare_valid),
-        .compare_slot  (compare_slot)
+        .compare_slot  (compare_slot),
+        .test_mode     (test_mode)
     );
 
     // Frame accumulators and status

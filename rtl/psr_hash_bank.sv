@@ -14,7 +14,8 @@ module psr_hash_bank #(
     output logic [3:0]       compare_grant,
     output logic [3:0]       compare_capture,
     output logic [127:0]     read_data,
-    output logic [3:0]       merge_clear
+    output logic [3:0]       merge_clear,
+    input  logic             test_mode
 );
 
     logic         read_issued;
@@ -40,6 +41,7 @@ module psr_hash_bank #(
     logic         ce;
     logic [7:0]   address;
     logic [127:0] sram_data;
+    logic         read_clk;
 
     // Hold an update while the same word waits for its merge, so that merge never needs a bypass
     always_comb begin
@@ -111,12 +113,13 @@ module psr_hash_bank #(
     end
 
     psr_sram u_sram (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (merge_valid),
-        .addr  (address),
-        .wdata (merged),
-        .rdata (sram_data)
+        .clk     (clk),
+        .test_en (test_mode),
+        .ce      (ce),
+        .we      (merge_valid),
+        .addr    (address),
+        .wdata   (merged),
+        .rdata   (sram_data)
     );
 
     // Access pipeline
@@ -146,10 +149,15 @@ module psr_hash_bank #(
     end
 
     // Register the read data at the macro pins
-    always_ff @(posedge clk) begin
-        if (read_issued) begin
-            read_data <= sram_data;
-        end
+    psr_clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_issued),
+        .test_en (test_mode),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= sram_data;
     end
 
 endmodule

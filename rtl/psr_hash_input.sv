@@ -3,6 +3,7 @@
 module psr_hash_input (
     input  logic        clk,
     input  logic        reset,
+    input  logic        test_mode,
     input  logic        in_valid,
     output logic        in_ready,
     input  logic [95:0] in_data,
@@ -27,12 +28,16 @@ module psr_hash_input (
     logic        main_load;
     logic        skid_load;
     logic        skid_valid_next;
+    logic        main_fill;
+    logic        main_clk;
+    logic        skid_clk;
 
     // Handshakes
     assign accept = in_valid & in_ready;
     assign main_load = ~main_valid | out_ready;
     assign skid_load = accept & ~main_load;
     assign skid_valid_next = (skid_valid & ~main_load) | skid_load;
+    assign main_fill = main_load & (skid_valid | accept);
 
     // Control
     always_ff @(posedge clk) begin
@@ -50,21 +55,33 @@ module psr_hash_input (
     end
 
     // Main register, fed from the skid entry first
-    always_ff @(posedge clk) begin
-        if (main_load) begin
-            main_data <= skid_valid ? skid_data : in_data;
-            main_tile <= skid_valid ? skid_tile : in_tile;
-            main_last <= skid_valid ? skid_last : in_last;
-        end
+    // It loads only when a beat enters, and holds while empty, to save the
+    // clock of 108 flops in idle cycles. Its data is read only with out_valid.
+    psr_clock_gate u_main_gate (
+        .clk     (clk),
+        .enable  (main_fill),
+        .test_en (test_mode),
+        .gclk    (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+        main_data <= skid_valid ? skid_data : in_data;
+        main_tile <= skid_valid ? skid_tile : in_tile;
+        main_last <= skid_valid ? skid_last : in_last;
     end
 
     // Skid entry
-    always_ff @(posedge clk) begin
-        if (skid_load) begin
-            skid_data <= in_data;
-            skid_tile <= in_tile;
-            skid_last <= in_last;
-        end
+    psr_clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (skid_load),
+        .test_en (test_mode),
+        .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= in_data;
+        skid_tile <= in_tile;
+        skid_last <= in_last;
     end
 
     assign out_valid = main_valid;

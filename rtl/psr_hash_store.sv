@@ -9,7 +9,8 @@ module psr_hash_store (
     input  logic [3:0][8:0]  update_word,
     input  logic [3:0][31:0] update_crc,
     output logic [3:0]       compare_valid,
-    output logic [3:0][31:0] compare_slot
+    output logic [3:0][31:0] compare_slot,
+    input  logic             test_mode
 );
 
     logic [3:0]           compare_fresh;
@@ -55,7 +56,8 @@ module psr_hash_store (
             .compare_grant   (compare_grant[b]),
             .compare_capture (compare_capture[b]),
             .read_data       (read_data[b]),
-            .merge_clear     (merge_clear[b])
+            .merge_clear     (merge_clear[b]),
+            .test_mode       (test_mode)
         );
     end
 
@@ -101,9 +103,22 @@ module psr_hash_store (
             if (request_valid[k]) begin
                 compare_word[k] <= request_word[k];
             end
-            if (compare_capture[0][k] | compare_capture[1][k]) begin
-                compare_slot[k] <= compare_capture[0][k] ? read_data[0][32*k +: 32] : read_data[1][32*k +: 32];
-            end
+        end
+
+        logic slot_enable;
+        logic slot_clk;
+
+        assign slot_enable = compare_capture[0][k] | compare_capture[1][k];
+
+        psr_clock_gate u_slot_gate (
+            .clk     (clk),
+            .enable  (slot_enable),
+            .test_en (test_mode),
+            .gclk    (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            compare_slot[k] <= compare_capture[0][k] ? read_data[0][32*k +: 32] : read_data[1][32*k +: 32];
         end
 
         // Update queue, one entry per stream
@@ -117,11 +132,18 @@ module psr_hash_store (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (update_valid[k]) begin
-                pending_word[k] <= update_word[k];
-                pending_crc[k] <= update_crc[k];
-            end
+        logic pending_clk;
+
+        psr_clock_gate u_pending_gate (
+            .clk     (clk),
+            .enable  (update_valid[k]),
+            .test_en (test_mode),
+            .gclk    (pending_clk)
+        );
+
+        always_ff @(posedge pending_clk) begin
+            pending_word[k] <= update_word[k];
+            pending_crc[k] <= update_crc[k];
         end
 
         // Arm the check once reset has acted

@@ -50,6 +50,7 @@ module psr_hash_stream #(
     psr_hash_input u_input (
         .clk       (clk),
         .reset     (reset),
+        .test_mode (test_mode),
         .in_valid  (in_valid),
         .in_ready  (in_ready),
         .in_data   (in_data),
