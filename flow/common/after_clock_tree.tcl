@@ -42,12 +42,13 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from two
-# levels above the nearest leaf that clocks registers straight from clk, so
-# it leads the registers by about one buffer. On a register leaf its 25 fF
-# pin made it up to 90 ps later than the registers. The lead covers most of
-# its 50 ps hold time, and its read paths have hundreds of ps to spare.
+# Hang each SRAM clock gate on the register tree
+# Each gate is placed beside its SRAM's clock pin and driven from two levels
+# above the nearest leaf that clocks registers straight from clk, so that
+# the SRAM leads the registers by about one stage. On a register leaf its
+# 25 fF pin made it up to 90 ps later than the registers. The lead covers
+# most of its 50 ps hold time, and its read paths have hundreds of ps to
+# spare.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -62,10 +63,10 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "no register is clocked straight from clk"
 }
-set index 0
-foreach name $::sram_clock_pins {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [iterm_centre $iterm] x y
+foreach pair $::sram_clock_gates {
+  lassign $pair gate_name sram_name
+  set gate [$block findInst $gate_name]
+  lassign [iterm_centre [[$block findInst $sram_name] findITerm clk]] x y
   set best ""
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
@@ -88,22 +89,12 @@ foreach name $::sram_clock_pins {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_sram_$index]
-  set sram_net [odb::dbNet_create $block clock_sram_net_$index]
-  $sram_net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $parent
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $sram_net
-    }
-  }
-  $iterm connect $sram_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Hung %s/clk on %s from %s, %.1f um from its register" $name [$buffer getName] \
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "Hung %s/clk through %s on %s, %.1f um from its register" $sram_name $gate_name \
     [$parent getName] [dbu_to_um $best_distance]]
-  incr index
 }
 connect_supplies
 detailed_placement
@@ -174,9 +165,14 @@ if {$::env(CTS_SNAPSHOTS)} {
   write_db $::env(RESULTS_DIR)/4_1_before_repair.odb
 }
 
-# Repair hold at the fast corner and setup at the slow one
+# Repair setup at the slow corner, then hold at the fast one
+# Hold repair may use the kit's delay cell, which the platform's *xp*
+# pattern bars. One HB4xp67 gives about the delay of three BUFx2.
 set ::env(SETUP_SLACK_MARGIN) $::env(PSR_SETUP_MARGIN)
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,20 +6,29 @@ source $::env(PSR_ROOT)/flow/common/floorplan.tcl
 # estimate of 51 ohm/um gives a deeper tree than routing needs.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off clk while the tree is built. The tree builder
-# would give them a macro tree of their own, clocked well before the
-# registers. They are hung on the register tree afterwards.
-set ::sram_clock_pins {}
+# Take the SRAM clock gates off clk while the tree is built
+# Each SRAM has a clock gate of its own in front of its clock pin. The tree
+# builder would give the gates a macro tree of their own, clocked well
+# before the registers. They are hung on the register tree afterwards.
+set ::sram_clock_gates {}
 foreach inst [sram_instances] {
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
+  set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} {
     error "[$inst getName]/clk is not connected"
   }
-  lappend ::sram_clock_pins [$inst getName]
-  $iterm disconnect
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  lappend ::sram_clock_gates [list [$gate getName] [$inst getName]]
+  [$gate findITerm CLK] disconnect
 }
-puts "Disconnected [llength $::sram_clock_pins] SRAM clock pins for the tree"
+puts "Disconnected [llength $::sram_clock_gates] SRAM clock gates for the tree"
 
 # Split large clock gates
 # A gate with more than PSR_GATE_SINKS registers gets clones, and its
