@@ -132,8 +132,8 @@ final-$(1): eco-$(1)
 picture-$(1): final-$(1)
 	@$(STAGE) --label "$(1) routed picture" --stamp $$($(1)_STAMPS)/picture \
 	    --after $$($(1)_STAMPS)/final --inputs flow/common/layout_image.tcl \
-	    --outputs runs/$(1)_route.png \
-	    -- env PSR_IMAGE_DB=$$($(1)_RESULTS)/6_final.odb PSR_IMAGE=runs/$(1)_route.png \
+	    --outputs $$($(1)_DIR)/pictures/$(1)_route.png \
+	    -- env PSR_IMAGE_DB=$$($(1)_RESULTS)/6_final.odb PSR_IMAGE=$$($(1)_DIR)/pictures/$(1)_route.png \
 	        $(OPENROAD) -no_init -exit flow/common/layout_image.tcl
 
 # Abstract and timing views for the top, from the final database once it
@@ -154,8 +154,8 @@ views-$(1): $$($(1)_VIEW_STAGE)-$(1)
 image-$(1): place-$(1)
 	@$(STAGE) --label "$(1) picture" --stamp $$($(1)_STAMPS)/image \
 	    --after $$($(1)_STAMPS)/place --inputs flow/common/layout_image.tcl \
-	    --outputs runs/$(1)_place.png \
-	    -- env PSR_IMAGE_DB=$$($(1)_RESULTS)/3_place.odb PSR_IMAGE=runs/$(1)_place.png \
+	    --outputs $$($(1)_DIR)/pictures/$(1)_place.png \
+	    -- env PSR_IMAGE_DB=$$($(1)_RESULTS)/3_place.odb PSR_IMAGE=$$($(1)_DIR)/pictures/$(1)_place.png \
 	        $(OPENROAD) -no_init -exit flow/common/layout_image.tcl
 
 endef
@@ -234,6 +234,27 @@ test-flat-timing:
 
 
 -include flow/psr_top/top.mk
+
+# Layout pictures
+# A build writes its pictures under build/ only, so the checkout stays
+# clean. This target copies the pictures of the last build into runs/.
+PICTURES = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/pictures/$(level)_place.png \
+    $(BUILD)/$(level)/pictures/$(level)_route.png) \
+    $(TOP_REPORTS)/psr_top_place.png $(TOP_REPORTS)/psr_top_route.png
+
+# Power of each level by class, unit and SRAM, from its sign-off run
+.PHONY: power-breakdown
+power-breakdown:
+	@for level in psr_lane psr_hash psr_top; do \
+	    $(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/$$level $(BUILD)/power/$$level.rst || exit 1; \
+	done
+
+.PHONY: pictures
+pictures:
+	@for picture in $(PICTURES); do \
+	    test -f $$picture || { echo "pictures: $$picture is missing"; exit 1; }; \
+	done
+	cp $(PICTURES) runs/
 -include scripts/scan.mk
 -include scripts/xcheck.mk
 -include scripts/targets.mk

@@ -96,7 +96,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sum
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/check_pins.py $(TOP_MK_DIR)/pins/psr_top.pins $(TOP_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/3_place.png \
 		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
-	convert $(TOP_REPORTS)/3_place.png -resize 900x $(TOP_MK_ROOT)/runs/psr_top_place.png
+	convert $(TOP_REPORTS)/3_place.png -resize 900x $(TOP_REPORTS)/psr_top_place.png
 	touch $@
 
 # First global route and channel report
@@ -146,7 +146,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.sum
 	done
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_ODB=$(TOP_RESULTS)/6_final.odb TOP_PICTURE_PNG=$(TOP_REPORTS)/6_final.png \
 		TOP_PICTURE_PIXELS=1700 $(TOP_OPENROAD) -no_init -exit $(TOP_MK_DIR)/picture.tcl
-	convert $(TOP_REPORTS)/6_final.png -resize 900x $(TOP_MK_ROOT)/runs/psr_top_route.png
+	convert $(TOP_REPORTS)/6_final.png -resize 900x $(TOP_REPORTS)/psr_top_route.png
 	touch $@
 
 # Abstract and timing views
