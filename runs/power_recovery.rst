@@ -1,0 +1,211 @@
+Power recovery
+==============
+
+Sign-off's power item gives one figure for each level of Caruaru-PSR: the
+power of the level's cells at the typical corner (TT), with the activity of
+the workload run (test=workload, mode func, clk at 0.943 ns) annotated on
+every pin. The top's figure also counts each partition copy with the figure
+of that partition's own run. This record splits those figures by class of
+cell and by unit, and keeps the runs that lower them.
+
+Where the power goes (run rel-1.0)
+----------------------------------
+
+Every figure in this section is sign-off's power item at the typical corner
+in the workload run, from run rel-1.0, split by scripts/power_breakdown.py.
+The script reads a level's sign-off folder (report.json, the per-instance
+table of the power item, the final netlist, the activity file and the
+libraries that the power item read) and writes the tables below, with TSVs
+beside them. You can repeat it for one level with::
+
+   python3 scripts/power_breakdown.py build/signoff/psr_lane build/power/psr_lane.rst
+
+The classes are these:
+
+- SRAM, view: the fakeram_256x128 view's own power (internal, switching and
+  leakage).
+- SRAM, limits' adder: the 1.2 mW per SRAM that the limits add
+  (macro_mw.fakeram_256x128). Sign-off's macro_power_mw includes it.
+- Clock tree: every buffer and inverter in the fan-out of a clock port or of
+  a clock gate's output, down to the clock pins of registers, SRAMs and
+  partitions. The tree's load cells, which have no output, count here too.
+- Clock gates: the ICG cells.
+- Flops: every sequential cell.
+- Other logic: the remaining cells.
+- Fill, decap, tap: these draw nothing in this run.
+- Leakage: the leakage of every standard cell. The rows above it hold
+  internal and switching power only.
+
+The script fails when the rows miss report.json's power_mw by more than
+0.1%, when the SRAMs and partition copies miss its macro_power_mw, or when
+an input file or column is missing. In run rel-1.0 the rows agree with both
+figures on every level. The clock, flop and logic groups, each with its own
+leakage, also equal the report's clock_power_mw, sequential_power_mw and
+combinational_power_mw, so the classes match the power item's own grouping:
+
+.. code-block:: text
+
+   power_breakdown: classes add up to 22.554 mW against 22.554 mW
+   power_breakdown: macros 16.756 mW against macro_power_mw 16.756 mW
+   power_breakdown: clock 3.251 mW with leakage, report's clock_power_mw 3.251 mW
+   power_breakdown: flops 1.586 mW with leakage, report's sequential_power_mw 1.586 mW
+   power_breakdown: logic 0.961 mW with leakage, report's combinational_power_mw 0.961 mW
+   power_breakdown: PASS, psr_lane within 0.1 % of power_mw
+
+Registers, clock gates and SRAMs are given to the unit of their
+hierarchical name, the first level below the partition (a generate scope
+takes the instance inside it, as in gen_stream[0].u_stream). Registers of
+the level's own module form the row "(psr_lane module)" and its like. Every
+other cell is given a unit by connectivity. A clock tree cell goes to the
+unit that holds more than half of the clock pins below it. A logic cell goes
+to the unit that holds more than half of the register, clock gate, SRAM and
+partition inputs that it feeds, with the votes averaged through the logic
+in between. A cell whose logic reaches only output ports takes the unit of
+the registers that drive it. A cell without such a majority goes to
+"shared". In the unit tables each cell counts with its leakage, and the
+SRAM column holds the adder as well.
+
+**psr_lane (22.55 mW).**
+
+===================  ======  =====  =======
+Class                Cells   mW     Share %
+===================  ======  =====  =======
+SRAM, view                4  11.96     53.0
+SRAM, limits' adder       4   4.80     21.3
+Clock tree              847   3.11     13.8
+Clock gates             100   0.08      0.3
+Flops                 4,608   1.57      7.0
+Other logic          14,916   0.95      4.2
+Fill, decap, tap     27,466   0.00      0.0
+Leakage              47,937   0.10      0.4
+Total                        22.55    100.0
+===================  ======  =====  =======
+
+==============  ======  =======  ========  ========  ========  ========  =======
+Unit            Cells   SRAM mW  Clock mW  Flops mW  Logic mW  Total mW  Share %
+==============  ======  =======  ========  ========  ========  ========  =======
+u_banks          1,713    16.76      0.16      0.01      0.06     16.98     75.3
+u_decoder        3,008     0.00      0.79      0.48      0.24      1.52      6.7
+u_index          7,964     0.00      0.66      0.40      0.41      1.48      6.5
+u_beat_buffer      961     0.00      0.42      0.27      0.06      0.76      3.4
+u_store          2,189     0.00      0.36      0.11      0.05      0.52      2.3
+u_input          1,400     0.00      0.16      0.10      0.08      0.34      1.5
+11 other units   3,240     0.00      0.69      0.21      0.06      0.96      4.3
+Own cells       20,475    16.76      3.25      1.59      0.96     22.55    100.0
+==============  ======  =======  ========  ========  ========  ========  =======
+
+==============================  =======  ========  ============  ===================  ============  =================
+SRAM                            View mW  Adder mW  ce_in high %  ce_in toggles (M/s)  we_in high %  clk toggles (M/s)
+==============================  =======  ========  ============  ===================  ============  =================
+u_banks.g_bank[0].u_sram.u_ram     2.99       1.2          3.72                 77.2          0.60               2121
+u_banks.g_bank[1].u_sram.u_ram     2.99       1.2          3.70                 77.1          0.60               2121
+u_banks.g_bank[2].u_sram.u_ram     2.98       1.2          3.70                 76.9          0.60               2121
+u_banks.g_bank[3].u_sram.u_ram     2.98       1.2          3.68                 76.4          0.60               2121
+==============================  =======  ========  ============  ===================  ============  =================
+
+The four banks take 16.76 mW, three quarters of the lane, although ce_in
+is high in only 3.7% of the cycles. Of each bank's 2.99 mW, 2.85 mW is the
+view's clock pin energy, which is drawn on every edge of the free-running
+clock (2,121 million toggles a second). The clock tree is next with 3.11 mW,
+twice the flops' 1.57 mW. 4,332 of the 4,608 flops sit behind the lane's
+100 clock gates, and most of those gates stay closed, so only 710 flops draw
+0.5 uW or more. The decoder's gates are open in nearly every cycle and the
+beat buffer has none, so u_decoder, u_index and u_beat_buffer carry 3.76 mW
+between them, most of it in clock tree and flops.
+
+**psr_hash (14.59 mW).**
+
+===================  ======  =====  =======
+Class                Cells   mW     Share %
+===================  ======  =====  =======
+SRAM, view                2   5.97     40.9
+SRAM, limits' adder       2   2.40     16.4
+Clock tree              144   2.41     16.5
+Clock gates               4   0.00      0.0
+Flops                 2,256   2.98     20.4
+Other logic          13,519   0.76      5.2
+Fill, decap, tap     22,524   0.00      0.0
+Leakage              38,447   0.07      0.5
+Total                        14.59    100.0
+===================  ======  =====  =======
+
+======================  ======  =======  ========  ========  ========  ========  =======
+Unit                    Cells   SRAM mW  Clock mW  Flops mW  Logic mW  Total mW  Share %
+======================  ======  =======  ========  ========  ========  ========  =======
+u_store                  4,162     8.37      0.76      0.92      0.07     10.12     69.3
+gen_stream[0].u_stream   2,607     0.00      0.32      0.46      0.19      0.97      6.6
+gen_stream[1].u_stream   2,763     0.00      0.29      0.46      0.19      0.95      6.5
+gen_stream[3].u_stream   2,645     0.00      0.30      0.46      0.19      0.95      6.5
+gen_stream[2].u_stream   2,737     0.00      0.23      0.46      0.18      0.87      6.0
+u_frame                    926     0.00      0.15      0.22      0.01      0.38      2.6
+3 other units               85     0.00      0.36      0.00      0.00      0.36      2.5
+Own cells               15,925     8.37      2.41      2.99      0.82     14.59    100.0
+======================  ======  =======  ========  ========  ========  ========  =======
+
+=======================================  =======  ========  ============  ===================  ============  =================
+SRAM                                     View mW  Adder mW  ce_in high %  ce_in toggles (M/s)  we_in high %  clk toggles (M/s)
+=======================================  =======  ========  ============  ===================  ============  =================
+u_store.gen_bank[0].u_bank.u_sram.u_ram     2.98       1.2          1.80                 38.2          0.60               2121
+u_store.gen_bank[1].u_bank.u_sram.u_ram     2.99       1.2          1.79                 38.0          0.60               2121
+=======================================  =======  ========  ============  ===================  ============  =================
+
+The two hash banks take 8.37 mW with ce_in high in 1.8% of the cycles.
+Unlike the lane, the hash partition clocks nearly every register in every
+cycle. Its 4 clock gates cover 128 flops (32 in each stream), and 2,217 of
+the 2,256 flops draw 0.5 uW or more. The flops (2.98 mW) and the clock tree
+(2.41 mW) together come close to the two banks' view power. The shared row
+(0.36 mW) holds the upper levels of the tree and six leaves whose registers
+belong to more than one unit.
+
+**psr_top (113.22 mW).** The top's power_mw is the sum of its own cells
+(8.41 mW), four psr_lane copies at 22.554 mW each (90.22 mW) and one
+psr_hash copy at 14.595 mW, as the power item's notes state. Its
+macro_power_mw (104.81 mW) is the sum of the copies. The partition
+instances show zero in the top's per-instance table, and the top has no
+SRAM of its own, so all 18 SRAMs count inside the copies.
+
+================  ======  ======  =======
+Class             Cells   mW      Share %
+================  ======  ======  =======
+psr_lane copies        4   90.22     79.7
+psr_hash copy          1   14.59     12.9
+Clock tree           671    4.13      3.6
+Clock gates           16    0.01      0.0
+Flops              3,012    2.35      2.1
+Other logic       11,942    1.91      1.7
+Fill, decap, tap  71,043    0.00      0.0
+Leakage           86,684    0.00      0.0
+Total                     113.22    100.0
+================  ======  ======  =======
+
+==============================  ======  ========  ========  ========  ========  =======
+Unit                            Cells   Clock mW  Flops mW  Logic mW  Total mW  Share %
+==============================  ======  ========  ========  ========  ========  =======
+u_composer                       7,155      1.50      0.73      1.09      3.32      2.9
+shared                             822      1.64      0.00      0.24      1.89      1.7
+g_stream[0..3].u_pin (4 units)   5,342      0.07      1.23      0.16      1.45      1.3
+(psr_top module)                   594      0.33      0.22      0.38      0.93      0.8
+u_status                           590      0.40      0.16      0.00      0.57      0.5
+u_lane0..3, u_hash (5 units)       299      0.15      0.00      0.04      0.19      0.2
+6 other units                      839      0.04      0.03      0.00      0.07      0.1
+Own cells                       15,641      4.14      2.35      1.92      8.41      7.4
+==============================  ======  ========  ========  ========  ========  =======
+
+The copies carry 92.6% of the top's figure. Across the whole block the 18
+SRAMs take 75.4 mW (53.8 mW of view power and 21.6 mW of adder), two thirds
+of the total. Of the top's own 8.41 mW, the clock tree takes 4.13 mW and
+the flops 2.35 mW, with 1,366 of 3,012 flops at 0.5 uW or more. The 880
+pin stage registers of the four render streams run every cycle. Their
+leaves are interleaved along the north edge like the pins, so most of their
+clock tree lands in the shared row. The rows u_lane0 to u_lane3 and u_hash
+hold the top's cells whose loads are mostly one partition's pins, chiefly
+the last clock buffers before each partition.
+
+The SRAM view charges 1.345 pJ of internal energy to its clock pin on every
+rising and falling edge, with no condition on ce_in. In this view a clock
+gate that stops an SRAM's clock therefore saves that whole energy. A real
+SRAM whose clock energy depends on its enable would already save part of it
+inside, so the same gate would save less there. The view exists only at
+the typical corner and is an abstract, so every figure here that rests on
+it is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out of every level.
