@@ -1,4 +1,4 @@
-include = ["signoff/psr_hash.limits.toml", "signoff/psr_hash.power.toml"]
+include = ["signoff/psr_hash.limits.toml", "signoff/psr_hash.power.toml", "signoff/psr_hash.goals.toml"]
 design = "designs/psr_hash.json"
 
 # The ECO revision, run from its own folder (make eco-sources), where the

@@ -1,4 +1,4 @@
-include = ["signoff/psr_lane.limits.toml", "signoff/psr_lane.power.toml"]
+include = ["signoff/psr_lane.limits.toml", "signoff/psr_lane.power.toml", "signoff/psr_lane.goals.toml"]
 design = "designs/psr_lane.json"
 
 [files]

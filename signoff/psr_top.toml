@@ -1,4 +1,4 @@
-include = ["signoff/psr_top.limits.toml", "signoff/psr_top.power.toml"]
+include = ["signoff/psr_top.limits.toml", "signoff/psr_top.power.toml", "signoff/psr_top.goals.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,4 @@
+# Release 1.1 targets of the hash partition, in the workload at 943 ps
+[[goal]]
+figure = "power_mw"
+max = 9.0
