@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work, a second time later, and a third
-time when the two ECOs were specified, by working concrete cases through it.
+The plan was reviewed before design work, a second time later, a third
+time when the two ECOs were specified, and a fourth time for the power and
+area recovery of release 1.1, by working concrete cases through it.
 Every finding below held for the plan as it then stood, except the part of
 T4 that its row names. The table gives the failing case, its severity, what
 the design does about it and the test or run that shows it.
@@ -300,3 +301,60 @@ ECO review
        core side beside the status handshake's core side, about 7 um above
        it.
      - ECO sites, top table (display_on and the north spare group).
+
+Power and area recovery
+-----------------------
+
+The recovery plan of release 1.1 put a clock gate in front of every SRAM,
+gated register groups in the hash partition and in the top's render pin
+stages, rebuilt the partitions' clock trees and let hold repair use the
+kit's delay cells. It was reviewed with the requirements and this
+specification. The cases that held are an SRAM access in the cycle after an
+idle one, back-to-back commits and scanout reads on one lane bank in both
+revisions, the SRAM gates' enable at SS and the SRAMs' hold at FF, shift
+and capture with the SRAMs in test, the four-state check after reset, a
+core reset in mid-traffic, a stopped clk, ECO b on the new base and every
+gated group's load condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The gates planned for the top's render pin stages take their
+       enable from render_valid, whose input budget is 380 ps. The enable
+       reached the same logic's register at 1,252 ps at SS in release 1.0,
+       while a gate's setup at SS is about 78 ps and its clock leads its
+       flops by up to 110 ps, because each stage's 216 flops spread over
+       236 um of the north channel. The gating check would miss by 60 to
+       150 ps.
+     - high
+     - The top's pin stages stay ungated. An enable from registers alone
+       (main_free, or an empty skid entry) is true in nearly every idle
+       cycle and would save nothing.
+     - Setup at SS of psr_top in the release 1.1 sign-off run.
+   * - P2
+     - The SRAM gates need test_mode in psr_lane_banks. A port added beside
+       clk and reset lies inside the context of ECO a's patch, which then
+       fails to apply, and both ECO revisions stop building.
+     - medium
+     - test_mode is the last port of psr_lane_banks and the last connection
+       of u_banks, outside every hunk of ECO a. ECO b applies unchanged.
+     - make eco-sources in CI, and the ECO bench runs on the patched
+       sources.
+   * - P3
+     - A stage that removes every hold buffer that alone keeps the margin
+       without it breaks hold where buffers stand in series. The scan hop
+       dsi_data[88] to dsi_data[87] has five at FF with 24.9 ps of slack,
+       four of which would each leave about 13.5 ps alone, and about
+       -20 ps together. Release 1.0 has 430 such pairs.
+     - medium
+     - A removal stage takes one buffer at a time and times the design
+       again after each, setup on the shared net included.
+     - Hold at FF and setup at SS of psr_top in the release 1.1 sign-off
+       run.

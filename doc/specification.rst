@@ -218,8 +218,31 @@ Clocks and test
 
 Clock gates (ICGx*_ASAP7_75t_R behind psr_clock_gate) gate the tile store,
 the index stage, the commit queue, the scanout decoder, the CRC engines and
-the composer. Their test input is held high by test_mode. Synchronizers use
-psr_sync and SRAMs psr_sram.
+the composer. In the hash partition they also gate each stream's input
+entries, each bank's read data register, each stream's compare slot and
+its update queue entry, each on its own load condition. The main input
+entry loads only when a beat enters it and holds while it is empty. Their
+test input is held high by test_mode. Synchronizers use psr_sync and SRAMs
+psr_sram.
+
+Each SRAM's clock passes through a gate of its own inside psr_sram, enabled
+by the SRAM's chip enable, so the macro is clocked exactly in the cycles
+that access it. A lane bank's enable is commit_request or read_request,
+which equals its old grant term because the arbiter grants one of them
+whenever either is asserted. Between accesses rd_out keeps the last word
+read, and it is used only in the cycle after a read. In shift mode
+test_mode holds the gates open, as the SRAM clock ran before. The SRAM
+view charges the energy of its clock pin on every edge, enabled or not, so
+in this view the gate saves all of it in idle cycles. An SRAM whose clock
+energy depends on its enable would save part of that inside, and the saving
+of the gate would then be smaller.
+
+The tree builder would give the SRAM gates a macro tree of their own,
+clocked well before the registers. The flow takes them off clk while the
+tree is built, then places each beside its SRAM's clock pin and drives it
+from two levels above the nearest register leaf, so the SRAM leads the
+registers by about one stage. That lead covers most of its 50 ps hold
+time.
 
 The top delivers each partition's clock pin about 200 ps early, which is
 the partition's own insertion delay, so interface registers on both sides
