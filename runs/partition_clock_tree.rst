@@ -151,3 +151,100 @@ are in the sign-off record. The rows of each table come from more than one
 placement of the same netlist, because the flow constraints and the SRAM
 positions changed between them (see the routing record), so they compare
 trees rather than identical designs.
+
+Tree power (release 1.1)
+------------------------
+
+In sign-off's power item of run rel-1.0 the lane's tree draws 3.11 mW, twice
+its flops. Runs lane-tree-* repeat the lane's tree stage on the placed
+database of run rel-1.0 with four threads, each with one change to the
+tree builder's arguments, and measure the tree as sign-off does: typical
+corner, placement parasitics, and the workload's activity from run
+rel-1.0, each new tree cell taking the activity of its gate or of clk. Run
+lane-tree-base reproduces rel-1.0's tree exactly (the same database
+checksum) and reads 3.29 mW, against 3.26 mW on the routed layout.
+
+The tree of run lane-tree-base splits as follows:
+
+=====================================  =====  ====
+Part                                   Cells  mW
+=====================================  =====  ====
+Gated leaf buffers (BUFx24, SLVT)        400  1.27
+Gated root buffers (BUFx24, SLVT)        100  0.34
+Ungated trunk above the 100 gates         34  0.97
+Ungated register leaves                   14  0.45
+SRAM clock buffers                         4  0.13
+Dummy loads                              295  0.06
+Clock gates                              100  0.08
+=====================================  =====  ====
+
+The tree builder cuts every gated net into leaves of at most 15 registers
+below one root buffer (CTS-0032), whatever the cluster size, so each gate
+of 48 registers costs one root and four leaves, all of the buffer list's
+largest size. Three quarters of a BUFx24's power is its own internal
+energy, and a gated leaf drives about 12 registers (about 10 fF). The
+sink clustering buffer and the tree buffer set those cells, and a small
+capacitance derate lets the builder use them.
+
+.. list-table:: psr_lane tree variants (placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree mW
+     - Insertion at SS (ps)
+     - Port skew SS (ps)
+     - Hold buffers
+     - Setup SS / hold FF (ps)
+   * - lane-tree-base
+     - none (rel-1.0)
+     - 3.29
+     - 204.4
+     - 11.5
+     - 476
+     - +16.9 / +11.9
+   * - lane-tree-derate03
+     - sink buffer capacitance derate 0.03
+     - 2.83
+     - 195.3
+     - 19.2
+     - 475
+     - +18.1 / +12.0
+   * - lane-tree-tree6f
+     - as derate03, BUFx6f (SLVT) as sink clustering and tree buffer
+     - 2.07
+     - 198.1
+     - 18.5
+     - 357
+     - +20.5 / +12.0
+   * - lane-tree-root6f
+     - as derate03, BUFx6f as sink clustering and root buffer
+     - 1.58
+     - 188.1
+     - 28.1
+     - 429
+     - +22.6 / +11.8
+   * - lane-tree-lvt6f
+     - the whole tree in LVT
+     - 1.80
+     - 214.8
+     - 27.4
+     - 622
+     - +10.7 / +11.7
+
+The flow takes the lane-tree-tree6f settings (PSR_CLOCK_TREE_BUFFER). Run
+lane-tree-root6f saves more, but it leaves the tree 12 ps short of 200 ps
+before routing, and the routed lane of run rel-1.0 came out 6.6 ps below
+its placement estimate, so the routed tree could fall outside the 15 ps
+tolerance, where a root pad would add about 34 ps. LVT buffers saved
+little more and cost 20 to 27 ps of delay and more hold buffers. Port skew
+is the spread of the 28 port registers from their mean, measured by the
+runs' own script, and the clock-pin slew stayed at 37.8 ps or less at TT.
+
+The hash partition's clocks now run mostly through clock gates too (see
+the power record). With its default LVT buffers, the tree of run hash-tree-0
+came to 218 ps at SS, 18 ps above the target, so the hash partition takes
+the lane's SLVT buffer list (run hash-tree-1, 190 ps) and the same BUFx6f
+tree buffer, which gives 178 ps before one root pad brings it to 213 ps
+(run hash-tree-2). The pad leaves room for the few ps that routing took
+off the lane's tree.

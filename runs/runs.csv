@@ -72,3 +72,14 @@ rel-1.0,ded4829,psr_hash,make signoff from an empty build: sign-off (SIGNOFF PAS
 rel-1.0,ded4829,psr_hash,make signoff from an empty build: ECO b sign-off (SIGNOFF PASS),42.4,0,10.0,0,0,2401.0,,make_signoff.rst
 rel-1.0,ded4829,psr_top,make signoff from an empty build: sign-off (SIGNOFF PASS),15.4,0,3.3,0,0,2312.5,,make_signoff.rst
 rel-1.0,ded4829,psr_top,make signoff from an empty build: ECO a and b sign-off (SIGNOFF PASS),14.8,0,3.4,0,0,2320.8,,make_signoff.rst
+lane-tree-base,509bb19,psr_lane,clock tree on rel-1.0's placement (tree 3.29 mW),16.9,0,11.9,,,,,partition_clock_tree.rst
+lane-tree-derate03,509bb19,psr_lane,clock tree on rel-1.0's placement (tree 2.83 mW),18.1,0,12.0,,,,,partition_clock_tree.rst
+lane-tree-tree6f,509bb19,psr_lane,clock tree on rel-1.0's placement (tree 2.07 mW),20.5,0,12.0,,,,,partition_clock_tree.rst
+lane-tree-root6f,509bb19,psr_lane,clock tree on rel-1.0's placement (tree 1.58 mW),22.6,0,11.8,,,,,partition_clock_tree.rst
+lane-tree-lvt6f,509bb19,psr_lane,clock tree on rel-1.0's placement (tree 1.80 mW),10.7,0,11.7,,,,,partition_clock_tree.rst
+hash-tree-0,01b960d,psr_hash,clock tree (218 ps at SS),37.5,0,12.0,,,,,partition_clock_tree.rst
+hash-tree-1,01b960d,psr_hash,clock tree (190 ps at SS),45.6,0,12.0,,,,,partition_clock_tree.rst
+hash-tree-2,01b960d,psr_hash,clock tree (213 ps at SS),41.4,0,12.0,,,,,partition_clock_tree.rst
+top-hb-0,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (1991 BUFx2),-0.2,,9.7,,,,,top_hold_buffers.rst
+top-hb-1,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (1047 HB4xp67),-0.2,,10.0,,,,,top_hold_buffers.rst
+top-hb-2,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (13985 cells),-0.2,,10.0,,,,,top_hold_buffers.rst

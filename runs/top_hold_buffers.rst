@@ -113,3 +113,79 @@ No class has a cause that the clock tree, the scan order or the placement
 can remove, and the count stays. The classes of runs top-21 and top-22 are
 in the same form from ``make hold-classes`` on their databases. Drc, LVS
 and the other sign-off checks were not run on them.
+
+Delay cells (release 1.1)
+-------------------------
+
+The flow's copy of the platform's dont-use list bars every cell that
+matches ``*xp*``, and with it the kit's delay cells HB1xp67 to HB4xp67.
+repair_timing -hold picks its own hold cell (the installed OpenROAD has no
+option to name one), so it used BUFx2, about 12 ps at FF, and a render
+input that needs about 30 ps took three of them. Runs top-hb-* repeat the
+repair after the tree on the clocked database of run rel-1.0, with its 2,002
+hold buffers removed, the hook's clocks and constraints, and four threads.
+With HB4xp67 freed for the hold repair alone, the repair reports
+``HB4xp67_ASAP7_75t_R is the buffer chosen for hold fixing``, whose delay
+is about 38 to 45 ps at FF.
+
+.. list-table:: Hold repair after the tree (placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Hold cells inserted
+     - Placed cells
+     - Setup at SS
+     - Hold at FF / SS
+   * - rel-1.0
+     - 2,002 BUFx2
+     - 15,274
+     - -0.2 ps
+     - +9.8 / +8.8 ps
+   * - top-hb-0 (stock, repeated)
+     - 1,991 BUFx2
+     - 15,263
+     - -0.2 ps
+     - +9.7 / +10.2 ps
+   * - top-hb-1 (HB4xp67 allowed)
+     - 1,047 HB4xp67
+     - 14,319
+     - -0.2 ps
+     - +10.0 / +9.4 ps
+   * - top-hb-2 (as top-hb-1, port buffers behind delay cells removed)
+     - 1,047 + 98 HB4xp67
+     - 13,985
+     - -0.2 ps
+     - +10.0 / +10.0 ps
+
+The setup miss of -0.2 ps is the reset's path into u_lane3/rst_n, which is
+there before the hold repair and is repaired at global route. At global
+route, top-hb-1 held 14,377 cells against 15,338, and 37 endpoints were
+short of the routed ECO's 5 ps margin against 73. Slew repair and setup
+repair, run with the delay cells free and with work to do, used none of
+them. In top-hb-2 each of the 432 render inputs had its delay cell right at
+the pin followed by the port buffer. The delay cell is itself a buffer, so
+the port buffer was removed, and the repair then added 98 more delay cells,
+334 cells fewer in all.
+
+With a delay cell nearly every hold path holds exactly one cell (1,041
+chains for 1,047 cells in top-hb-1), so a stage that removes surplus hold
+cells after routing would find about 48 that keep 5 ps without them, and
+none at 10 ps. The same bookkeeping on the routed top of run rel-1.0 found
+630 of its 2,278 BUFx2 removable at 5 ps, but buffers in series can each
+qualify alone and not together, so such a stage would have to remove one at
+a time and time again after each. The flow therefore frees HB4xp67 for the
+hold repairs after the tree and in the routed ECO's timing round, removes
+the port buffers behind the render inputs' delay cells, and has no removal
+stage. What limits each class then:
+
+* Render inputs (432 cells, about 98 after the port buffers go): the zero
+  hold budget at FF, one cell a pin.
+* Lanes' read data into the composer (296): hold at SS, set by the views'
+  early derate of 0.86. None can go.
+* Scan hops within a clock leaf (249): hold at FF of a direct QN to SI hop
+  with the 8 ps uncertainty, one cell a hop.
+* Other paths (70): hold at FF.
+
+These figures come from placement parasitics and from global route. The
+top's routed figures are in the runs table.
+
