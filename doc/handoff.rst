@@ -244,6 +244,35 @@ The new registers join the existing clock leaves and scan chains, so the
 chain count and the scan pins do not change. Their next values and the
 latencies of the force request are given in Specification, ECO revision.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 keeps every port, pin file, outline, SRAM placement, clock,
+mode and port budget of release 1.0. What changes for chip integration:
+
+* Each SRAM's clock passes through a clock gate of its own (an ICG cell
+  inside psr_sram), enabled by the SRAM's chip enable. The gate stands
+  beside the SRAM's clock pin on the partition's register tree, so the
+  SRAM is clocked only in the cycles that access it. test_mode holds every
+  gate open, so an SRAM test at the SoC level must hold test_mode high or
+  drive the SRAM's enable. rd_out keeps the last word read between
+  accesses.
+* The hash partition gates its input entries, bank read data registers,
+  compare slots and update queue entries, 44 clock gates in all after the
+  flow's split. Their test input is held high by test_mode, as every other
+  gate's.
+* The partitions' clock trees use smaller SLVT buffers. Their insertion
+  delays at SS stay within 15 ps of 200 ps (see Targets in the README),
+  and the top delivers each partition's clock pin by its own view.
+* The top's hold repair uses the kit's delay cell HB4xp67 (RVT).
+* Power in the workload (TT, run s15, not a release run): psr_lane
+  10.27 mW against 22.55 mW in release 1.0, psr_hash 5.89 mW against
+  14.59 mW. The SRAMs' figures rest on their abstract view, which charges
+  the clock pin's energy on every edge with no condition on the enable, so
+  the saving of the SRAM gates is an estimate. An SRAM whose clock energy
+  depends on its enable would save part of it inside, and the gate would
+  then save less.
+
 Estimates
 ---------
 

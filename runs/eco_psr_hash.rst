@@ -205,3 +205,32 @@ Not checked
 - The bench of the ECO revision ran in sign-off through the top's bench
   (bench and gatesim pass), but the whole ECO revision of the top was not
   built here.
+
+ECO b on the gated base (run s15)
+---------------------------------
+
+Release 1.1 gates most of the hash partition's registers, and the first ECO
+build on that base (run hash-eco-b-s15-1) placed refresh beside a bank read
+data register, on a leaf below that register group's clock gate::
+
+   [INFO FLW-0981] refresh$_SDFF_PP0_ placed at 23.220, 29.700 beside u_store.gen_bank\[0\].u_bank.read_data\[61\]$_DFF_P_, clock clknet_2_1__leaf_u_store.gen_bank\[0\].u_bank.read_clk_clone1
+
+refresh then loaded only in the cycles after a bank read. Sign-off caught
+it in equiv (refresh's next state differs from the netlist), rtl, and in
+gatesim, where the runs eco_force, eco_force_rise and eco_force_resets
+failed from every start. Its QN also ran 105 um to the force request's
+spare group, and the spare NAND2's input missed the slew limit at SS
+(0.3228 ns against 0.32 ns).
+
+The stage now takes a hop only on a leaf that clk reaches through buffers
+and inverters alone, and takes the hop nearest the middle of the two spare
+groups, so that the register's D and QN wires share the distance. In run
+hash-eco-b-s15-2 refresh stands on clknet_leaf_23_clk_regs::
+
+   [INFO FLW-0981] refresh$_SDFF_PP0_ placed at 33.804, 88.020 beside u_store.compare_word\[5\]$_DFFE_PP_, clock clknet_leaf_23_clk_regs
+   [INFO FLW-0982] chain 1 scan_in[1] scan_out[1]: refresh$_SDFF_PP0_ joined between u_store.compare_word\[7\]$_DFFE_PP_ and u_store.compare_word\[5\]$_DFFE_PP_
+
+Every check passed except frozen, whose list still named release 1.0's
+reworked net and not the three nets that the router reworked on M6 near
+(8.3, 173.1) um this time. With the list renewed, the whole sign-off of run
+hash-eco-b-s15-2 gave ``SIGNOFF PASS psr_hash_eco: 29 passed``.

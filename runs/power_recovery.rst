@@ -209,3 +209,96 @@ inside, so the same gate would save less there. The view exists only at
 the typical corner and is an abstract, so every figure here that rests on
 it is an estimate. The activity comes from a simulation without cell
 delays, so glitch power is left out of every level.
+
+Recovery (run s15)
+------------------
+
+Run s15 builds the commits of this record from the partitions' synthesis
+to GDS at four threads a flow and signs off every level with
+``signoff run --record``, level by level in the order of
+``make signoff``, from one build folder. It is a trial, not a release run.
+The fixes follow the table above, largest first.
+
+**SRAM clocks.** Each SRAM's clock now passes through a clock gate of its
+own inside psr_sram, enabled by the SRAM's chip enable (Specification,
+Clocks and test). The gate is hung on the register tree where release 1.0
+put each SRAM's clock buffer, so the SRAM still leads its registers by
+about one stage. In the workload the SRAM clock pins toggle 78 million
+times a second in a lane and 38 million in the hash partition, against
+2,121 million with the free-running clock, and each SRAM's view power fell
+from about 2.99 mW to 0.24 mW (lane) and 0.18 mW (hash partition). The
+1.2 mW per SRAM that the limits add stays as it is.
+
+**Registers clocked in every cycle.** The hash partition's input entries,
+bank read data registers, compare slots and update queue entries now load
+through clock gates of their own, 44 gates after the flow splits them to
+48 registers each. The flops' share fell from 2.98 mW to 1.27 mW, and the
+flops that draw 0.5 uW or more from 2,217 to 1,098, most of them the main
+input entries that load on every beat of the workload. The top's render
+pin stages stay ungated, because their gates' enables would come from the
+render pins and miss the gating check at SS (design review, P1).
+
+**Clock trees.** The lane's gated leaves and trunk now use BUFx6f (SLVT)
+in the place of BUFx24, as run lane-tree-tree6f chose
+(runs/partition_clock_tree.rst). The hash partition's tree takes the same
+buffers with the lane's SLVT list, because with most of its registers
+behind gates its LVT tree came to 218 ps.
+
+.. list-table:: Power in the workload (TT), runs rel-1.0 and s15
+   :header-rows: 1
+
+   * - Class
+     - psr_lane rel-1.0
+     - psr_lane s15
+     - psr_hash rel-1.0
+     - psr_hash s15
+   * - SRAM, view
+     - 11.96 mW
+     - 0.95 mW
+     - 5.97 mW
+     - 0.36 mW
+   * - SRAM, limits' adder
+     - 4.80 mW
+     - 4.80 mW
+     - 2.40 mW
+     - 2.40 mW
+   * - Clock tree
+     - 3.11 mW (847 cells)
+     - 1.85 mW (839 cells)
+     - 2.41 mW (144 cells)
+     - 1.02 mW (394 cells)
+   * - Clock gates
+     - 0.08 mW (100)
+     - 0.08 mW (104)
+     - 0.00 mW (4)
+     - 0.03 mW (44)
+   * - Flops
+     - 1.57 mW
+     - 1.58 mW
+     - 2.98 mW
+     - 1.27 mW
+   * - Other logic
+     - 0.95 mW
+     - 0.94 mW
+     - 0.76 mW
+     - 0.73 mW
+   * - Leakage
+     - 0.10 mW
+     - 0.08 mW
+     - 0.07 mW
+     - 0.08 mW
+   * - Total (target)
+     - 22.55 mW
+     - 10.27 mW (12 mW)
+     - 14.59 mW
+     - 5.89 mW (9 mW)
+
+Both partitions are at ``SIGNOFF PASS`` in run s15, with their goals met.
+The lane's setup at SS is +31.7 ps and its hold at FF +9.5 ps (+22.6 and
++8.5 ps in rel-1.0), the hash partition's +41.1 and +10.8 ps (+42.5 and
++10.0 ps). The hash partition has 13,875 placed cells against 15,923,
+because its gated groups lost their hold multiplexers, and the lane 21,187
+against 20,471, most of the difference in hold cells of the new tree. The
+lane's remaining power is mostly the limits' 4.8 mW for its SRAMs, the
+decoder and index stage, whose gates are open in nearly every cycle of the
+workload, and the beat buffer, which has no gate.

@@ -189,3 +189,38 @@ stage. What limits each class then:
 These figures come from placement parasitics and from global route. The
 top's routed figures are in the runs table.
 
+
+Run top-s15-1
+-------------
+
+Run top-s15-1 built the top of release 1.1's first commits on the
+partitions of run s15, with the delay cells freed and the render port
+buffers removed behind them. After the tree it held 14,159 cells with
+2,031 delay cells, against 1,145 in run top-hb-2::
+
+   [INFO RSZ-0032] Inserted 1667 hold buffers.
+   [INFO FLW-0972] Removed 432 port buffers behind delay cells
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+
+The delay cells sat on scan hops into the composer (838), on the lanes'
+read data into the composer (355) and on the render inputs, where 324 of
+the 432 pins took two delay cells. The pin stages' data entries had lost
+their reset term in the same commits, so the render pins reached their
+registers through one gate less and needed more than one delay cell's
+worth of hold. Global route held 14,203 cells without overflow, and
+detailed route ended clean. The routed ECO's design round then resized 114
+cells and added 42 buffers for slew, and its detailed route stayed at 828
+violations from its fourth iteration on, shorts and spacing on M2 to M6 in
+the north channel between x = 100 and 260 um, among the render nets to
+u_lane3 and the hash partition's stream 3::
+
+   [INFO DRT-0199]   Number of violations = 828.
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
+   Short              121     82      0    168      0     24      0    140
+
+The timing round's incremental global route then stopped with GRT-0116
+(congestion), so the run has no final database. The cause was not
+isolated. The render port buffers removed behind the delay cells left each
+pin's delay cell, the weakest buffer of the kit, to drive the net into the
+north channel, and the design round's slew repair worked on those nets, so
+run top-s15-2 keeps the port buffers and the delay cells only.

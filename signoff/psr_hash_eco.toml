@@ -23,11 +23,15 @@ reason = "ECO b adds the refresh register, which joins an existing clock leaf, a
 except = [
     # refresh is a new sink of an existing clock leaf
     "refresh$_SDFF_PP0_",
-    # A signal net that the change never touched. The detailed router
-    # reworked its wire at (42.6, 59.0) um, 2 um east of the new M5 run of
-    # refresh_n to the force request, with a jog on M6 and two vias to it.
-    # The grid's M6 straps and their vias keep their shapes.
-    "_10951_",
+    # Nets that the change never touched, whose M6 wires and V5 vias near
+    # (8.3, 173.1) um the detailed router reworked while it routed the
+    # change's nets: two branches of the stream 1 skid entry's gated clock
+    # below the tree's buffers, whose cells, places and sinks stay as they
+    # were, and one signal net. The grid's M6 straps and their vias keep
+    # their shapes.
+    "clknet_0_gen_stream[1].u_stream.u_input.skid_clk",
+    "clknet_0_gen_stream[1].u_stream.u_input.skid_clk_clone2",
+    "net217",
 ]
 
 [[mode]]

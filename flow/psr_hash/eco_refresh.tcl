@@ -169,11 +169,46 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# Follow a clock net up through buffers and inverters
+# A leaf below a clock gate runs only in the cycles that its gate enables,
+# so the new register must join a leaf that clk reaches through buffers.
+proc ungated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set source [driver $net]
+    if {$source eq ""} {
+      return 0
+    }
+    set inst [$source getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[lindex [loads_of_inst $inst] 0] getNet]
+  }
+  return 0
+}
+
+proc loads_of_inst {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend result $iterm
+    }
+  }
+  return $result
+}
+
 # Find the chain hop for the new register
-# The register joins a hop between two flops of one clock leaf whose QN
-# drives the next SI with no hold buffer between. Its two new hops are then
-# of the same kind as one that held in the base.
-set target [centre $refresh_nand]
+# The register joins a hop between two flops of one ungated clock leaf whose
+# QN drives the next SI with no hold buffer between. Its two new hops are
+# then of the same kind as one that held in the base. The hop nearest the
+# middle of the two spare groups splits the register's two long wires, its
+# D from the group at the pin and its QN to the group at the force request.
+lassign [centre $refresh_nand] refresh_x refresh_y
+lassign [centre $force_nand] force_x force_y
+set target [list [expr {($refresh_x + $force_x) / 2}] [expr {($refresh_y + $force_y) / 2}]]
 set hop ""
 foreach chain $chains {
   lassign $chain header flops
@@ -181,8 +216,9 @@ foreach chain $chains {
     set previous [lindex $flops [expr {$index - 1}]]
     set next [lindex $flops $index]
     set link [output_net $previous QN]
+    set leaf [[$next findITerm CLK] getNet]
     if {$link ne [[$next findITerm SI] getNet]
-        || [[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+        || [[$previous findITerm CLK] getNet] ne $leaf || ![ungated $leaf]} {
       continue
     }
     set length [distance [centre $next] $target]

@@ -399,8 +399,7 @@ puts [exec cat $::env(REPORTS_DIR)/4_partition_clocks.txt]
 
 # Repair setup at the slow corner and hold at the fast corner
 # Hold repair may use the kit's delay cell, which the platform's *xp*
-# pattern bars. One HB4xp67 gives about the delay of three BUFx2, so a
-# render input takes one cell instead of three.
+# pattern bars. One HB4xp67 gives about the delay of three BUFx2.
 estimate_parasitics -placement
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
@@ -408,40 +407,6 @@ if {[catch {repair_timing_helper -hold} message]} {
     utl::warn FLW 971 "Hold repair stopped: $message"
 }
 
-# Drop the port buffer behind a render input's delay cell
-# The delay cell is a buffer at the pin already, so the port buffer after
-# it only adds a cell. Hold is repaired again for the paths that it served.
-set block [ord::get_db_block]
-set redundant {}
-foreach port [$block getBTerms] {
-    if {![string match render* [$port getName]] || [$port getIoType] ne "INPUT"} {
-        continue
-    }
-    set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} {
-        continue
-    }
-    set delay [[lindex $loads 0] getInst]
-    if {![string match HB4xp67* [[$delay getMaster] getName]]} {
-        continue
-    }
-    set next [lmap iterm [[[$delay findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $next] != 1} {
-        continue
-    }
-    set buffer [[lindex $next 0] getInst]
-    if {[string match input* [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]} {
-        lappend redundant [$buffer getName]
-    }
-}
-if {[llength $redundant]} {
-    remove_buffers {*}$redundant
-}
-utl::info FLW 972 "Removed [llength $redundant] port buffers behind delay cells"
-estimate_parasitics -placement
-if {[catch {repair_timing_helper -hold} message]} {
-    utl::warn FLW 971 "Hold repair stopped: $message"
-}
 set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 detailed_placement
 utl::info FLW 970 "Placement violations [check_placement -verbose]"
