@@ -1,43 +1,43 @@
 name,figure,value
 psr_hash,bench_frame_cycles,8120
-psr_hash,cell_area_um2,2400.67
+psr_hash,cell_area_um2,2225.33
 psr_hash,core_area_um2,7962.31
 psr_hash,die_area_um2,8441.47
 psr_hash,excepted_endpoints,0
 psr_hash,exceptions,4
-psr_hash,hold_slack_ns,0.010012
+psr_hash,hold_slack_ns,0.010791
 psr_hash,period_ns,0.943
-psr_hash,power_mw,14.5947
-psr_hash,setup_slack_ns,0.04248
-psr_hash,synth_cells,15421
-psr_hash,timed_endpoints,9788
-psr_hash,wire_length_um,139329
+psr_hash,power_mw,5.89074
+psr_hash,setup_slack_ns,0.041139
+psr_hash,synth_cells,12443
+psr_hash,timed_endpoints,9868
+psr_hash,wire_length_um,130356
 psr_hash_eco,bench_frame_cycles,8120
-psr_hash_eco,cell_area_um2,2401.03
+psr_hash_eco,cell_area_um2,2225.7
 psr_hash_eco,core_area_um2,7962.31
 psr_hash_eco,die_area_um2,8441.47
 psr_hash_eco,excepted_endpoints,0
 psr_hash_eco,exceptions,4
-psr_hash_eco,hold_slack_ns,0.010011
+psr_hash_eco,hold_slack_ns,0.010134
 psr_hash_eco,period_ns,0.943
-psr_hash_eco,power_mw,14.5965
-psr_hash_eco,setup_slack_ns,0.042367
-psr_hash_eco,synth_cells,15433
-psr_hash_eco,timed_endpoints,9792
-psr_hash_eco,wire_length_um,139476
+psr_hash_eco,power_mw,5.89277
+psr_hash_eco,setup_slack_ns,0.040386
+psr_hash_eco,synth_cells,12454
+psr_hash_eco,timed_endpoints,9872
+psr_hash_eco,wire_length_um,130582
 psr_lane,bench_frame_cycles,8120
-psr_lane,cell_area_um2,3373.59
+psr_lane,cell_area_um2,3388.46
 psr_lane,core_area_um2,12093.7
 psr_lane,die_area_um2,12624.2
 psr_lane,excepted_endpoints,0
 psr_lane,exceptions,4
-psr_lane,hold_slack_ns,0.008464
+psr_lane,hold_slack_ns,0.009457
 psr_lane,period_ns,0.943
-psr_lane,power_mw,22.5542
-psr_lane,setup_slack_ns,0.022576
-psr_lane,synth_cells,19090
-psr_lane,timed_endpoints,19942
-psr_lane,wire_length_um,170145
+psr_lane,power_mw,10.2704
+psr_lane,setup_slack_ns,0.0317
+psr_lane,synth_cells,19199
+psr_lane,timed_endpoints,19950
+psr_lane,wire_length_um,173920
 psr_lane_eco,bench_frame_cycles,8120
 psr_lane_eco,cell_area_um2,3368.13
 psr_lane_eco,core_area_um2,12093.7

@@ -220,7 +220,8 @@ u_lane3 and the hash partition's stream 3::
 
 The timing round's incremental global route then stopped with GRT-0116
 (congestion), so the run has no final database. The cause was not
-isolated. The render port buffers removed behind the delay cells left each
-pin's delay cell, the weakest buffer of the kit, to drive the net into the
-north channel, and the design round's slew repair worked on those nets, so
-run top-s15-2 keeps the port buffers and the delay cells only.
+isolated. The one change in the north channel against run rel-1.0, whose
+design round routed clean, is that each render pin's delay cell, the
+weakest buffer of the kit, drove the net into the channel in the place of
+its port buffer, so run top-s15-2 keeps the port buffers and only frees the
+delay cells.
