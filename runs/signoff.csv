@@ -39,18 +39,18 @@ psr_lane,synth_cells,19199
 psr_lane,timed_endpoints,19950
 psr_lane,wire_length_um,173920
 psr_lane_eco,bench_frame_cycles,8120
-psr_lane_eco,cell_area_um2,3368.13
+psr_lane_eco,cell_area_um2,3382.73
 psr_lane_eco,core_area_um2,12093.7
 psr_lane_eco,die_area_um2,12624.2
 psr_lane_eco,excepted_endpoints,0
 psr_lane_eco,exceptions,4
-psr_lane_eco,hold_slack_ns,0.008222
+psr_lane_eco,hold_slack_ns,0.009585
 psr_lane_eco,period_ns,0.943
-psr_lane_eco,power_mw,22.5439
-psr_lane_eco,setup_slack_ns,0.024894
-psr_lane_eco,synth_cells,19085
-psr_lane_eco,timed_endpoints,19914
-psr_lane_eco,wire_length_um,170157
+psr_lane_eco,power_mw,10.2579
+psr_lane_eco,setup_slack_ns,0.03198
+psr_lane_eco,synth_cells,19167
+psr_lane_eco,timed_endpoints,19922
+psr_lane_eco,wire_length_um,173903
 psr_top,bench_frame_cycles,8120
 psr_top,cell_area_um2,2312.49
 psr_top,core_area_um2,78550

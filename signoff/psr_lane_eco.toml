@@ -24,26 +24,29 @@ except = [
     # their clock pins
     "u_banks.g_bank[*].u_arbiter.lost[*]$_SDFFE_PP0P_",
     # Their decode of lost == 2 (half adders) and the inverters of lost[1]
-    "_17863_", "_17864_", "_17865_", "_17866_", "_31959_", "_31960_", "_31971_", "_31974_",
+    "_17990_", "_17991_", "_17992_", "_17993_", "_32174_", "_32175_", "_32178_", "_32179_",
     # Their next-state logic, which only the removed registers read
-    "_28497_", "_28498_", "_28499_", "_28500_", "_28501_", "_28502_",
-    "_28503_", "_28504_", "_28505_", "_28506_", "_28507_", "_28508_",
-    "_30793_", "_30794_", "_30795_", "_30796_", "_30797_", "_30798_",
-    "_30799_", "_30800_", "_30801_", "_30802_", "_30803_", "_30804_",
+    "_28706_", "_28707_", "_28708_", "_28709_", "_28710_", "_28711_", "_28712_",
+    "_28713_", "_28714_", "_28715_", "_28716_", "_28717_", "_28718_", "_28719_",
+    "_31023_", "_31024_", "_31025_", "_31026_", "_31027_", "_31028_",
+    "_31029_", "_31030_", "_31031_", "_31032_", "_31033_", "_31034_",
+    # A delay cell on a scan hop between two removed registers
+    "hold4087",
     # Nets that the change never touched, whose M6 wires and V5 vias the
     # detailed router reworked while it routed the change's nets beside
-    # them (13 of them are clock nets below the tree's buffers, whose
+    # them (15 of them are clock nets below the tree's buffers, whose
     # cells, places and sinks stay as they were). The grid's M6 straps and
     # their vias keep their shapes.
-    "_00540_", "_01545_", "_02587_", "_03243_", "_03846_", "_10241_", "_10347_", "_15926_",
-    "net2588", "net2610", "net2654", "net2848", "net2971", "u_store.g_row[4].row_enable",
-    "clknet_0_decoder_clk_clone6", "clknet_0_index_clk_clone11",
-    "clknet_0_u_codes.g_entry[1].g_block[3].code_clk", "clknet_0_u_codes.g_entry[1].g_block[3].code_clk_clone1",
-    "clknet_0_u_codes.g_entry[2].g_block[2].code_clk", "clknet_0_u_codes.g_entry[2].g_block[3].code_clk_clone1",
-    "u_codes.g_entry[2].g_block[2].code_clk_clone1",
-    "clknet_0_u_store.g_row[4].row_clk", "clknet_0_u_store.g_row[5].row_clk_clone1",
-    "clknet_0_u_store.g_row[8].row_clk_clone1", "clknet_0_u_store.g_row[11].row_clk_clone1",
-    "clknet_0_u_store.g_row[13].row_clk_clone1", "clknet_0_u_store.g_row[15].row_clk",
+    "_00650_", "_01056_", "_01367_", "_01397_", "_02669_", "_02710_", "_08452_", "_12137_",
+    "_12148_", "net2793", "net2849", "u_banks.g_bank[3].address[7]",
+    "clknet_0_commit_clk_clone2", "clknet_0_decoder_clk_clone1", "clknet_0_decoder_clk_clone4",
+    "clknet_0_index_clk_clone13", "clknet_0_index_clk_clone21", "clknet_0_index_clk_clone8",
+    "clknet_0_u_codes.g_entry[0].g_block[3].code_clk_clone1",
+    "clknet_0_u_codes.g_entry[1].g_block[0].code_clk_clone1",
+    "clknet_0_u_codes.g_entry[1].g_block[1].code_clk", "clknet_0_u_codes.g_entry[1].g_block[3].code_clk",
+    "clknet_0_u_codes.g_entry[2].g_block[2].code_clk", "clknet_0_u_store.g_row[1].row_clk",
+    "clknet_0_u_store.g_row[6].row_clk", "clknet_2_0__leaf_u_store.g_row[2].row_clk",
+    "u_codes.g_entry[1].g_block[3].code_clk",
 ]
 
 [[mode]]

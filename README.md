@@ -30,6 +30,55 @@ level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test.
 
+## Release 1.1 in progress (run s15)
+
+The main branch holds the changes for release 1.1, which recovers power
+and the top's area with the same function, ports, pin files, outlines,
+SRAMs, clocks, modes and port budgets (runs/power_recovery.rst). They are
+not released yet: release 1.1 is one `make signoff` from an empty build of
+its commit, and that run has not been made. Trial run s15 built the changed
+levels from one build folder at four threads a flow, in the order of
+`make signoff`, and signed each off with `signoff run --record`. Its
+figures stand beside release 1.0's:
+
+| Level | `signoff run` in run s15 | Power in the workload, 1.0 and s15 (target) | Setup at SS, hold at FF, 1.0 and s15 | Static IR drop, 1.0 and s15 | Placed cells, 1.0 and s15 | Clock latency, skew, port skew in s15 |
+|---|---|---|---|---|---|---|
+| psr_lane | `SIGNOFF PASS`, 29 passed | 22.55, 10.27 mW (12 mW) | +22.6 / +8.5, +31.7 / +9.5 ps | 0.91%, 0.64% | 20,471, 21,187 | 216.0, 37.0, 22.6 ps |
+| psr_lane, ECO a | `SIGNOFF PASS`, 29 passed | 22.5, 10.26 mW (12 mW) | +24.9 / +8.2, +32.0 / +9.6 ps | 0.91%, 0.63% | 20,432, 21,145 | 216.4, 37.3, 22.8 ps |
+| psr_hash | `SIGNOFF PASS`, 29 passed | 14.59, 5.89 mW (9 mW) | +42.5 / +10.0, +41.1 / +10.8 ps | 0.68%, 0.54% | 15,923, 13,875 | 208.2, 25.1, 11.7 ps |
+| psr_hash, ECO b | `SIGNOFF PASS`, 29 passed | 14.6, 5.89 mW (9 mW) | +42.4 / +10.0, +40.4 / +10.1 ps | 0.68%, 0.54% | 15,924, 13,876 | 208.5, 25.3, 12.3 ps |
+| psr_top | not reached: the routed ECO stopped with DRC violations in the north channel (runs top-s15-1 and top-s15-2) | 113.2 mW, not measured (70 mW) | +15.4 / +3.3 ps, not measured | 1.64%, not measured | 15,641, 14,476 after the tree in top-s15-2 (14,000) | not measured |
+| psr_top, ECO a and b | not built | 113.2 mW, not measured (70 mW) | +14.8 / +3.4 ps, not measured | 1.64%, not measured | 15,698, not built | not measured |
+
+The partitions' figures put the chip at about 55 mW in the workload: four
+lanes at 10.27 mW, the hash partition at 5.89 mW and the top's own cells,
+which drew 8.41 mW in release 1.0. That sum is an estimate and not a
+sign-off figure, because no top of run s15 reached its final database.
+The ECO rows are runs hash-eco-b-s15-2 and lane-eco-a-s15. Each added one
+register, and ECO a removed 43 cells of the lane (40 in release 1.0), well
+within the 300 cells allowed.
+
+The changes, each with its figures before and after in its run record:
+
+* Each SRAM's clock passes through a clock gate of its own, enabled by the
+  SRAM's chip enable (Specification, Clocks and test). The SRAM view
+  charges its clock pin's energy on every edge whatever the enable, so in
+  this view the gate saves all of it in idle cycles. An SRAM whose clock
+  energy depends on its enable would save part of it inside, and the gate
+  would then save less, so these figures are estimates.
+* The hash partition gates its input entries, read data registers,
+  compare slots and update queue entries.
+* The partitions' clock trees use BUFx6f (SLVT) for gated leaves and trunk
+  (runs/partition_clock_tree.rst).
+* The top's hold repair may use the kit's delay cell HB4xp67, and the top's
+  render pin stages lost the reset of their data entries
+  (runs/top_hold_buffers.rst).
+* Layout pictures are written under build/, and `make pictures` takes
+  them into runs/, so a build leaves the checkout clean.
+
+Release 1.0 stays buildable from its commit: check out ded4829 in a clean
+clone, link build/ to an empty folder and run `make signoff`.
+
 ## Release 1.0
 
 | Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
@@ -98,6 +147,35 @@ and the four-state simulation of the patched RTL (`make eco-xcheck`)
 passes in both reset orders.
 
 ## Open
+
+- **Release 1.1 is not released, and its top is not built.** Two attempts
+  at the top of run s15 reached detailed routing without violations, and
+  then the routed ECO's design round (slew repair) left 828 and then 2,093
+  DRC violations in the north channel (shorts and spacing on M2 to M6,
+  among top port nets such as scan_in[4], scan_out[7] and dsi_data[83],
+  the render nets to u_lane3 and the supplies), which the incremental
+  router did not clear (runs/top_hold_buffers.rst, runs top-s15-1 and
+  top-s15-2). Run rel-1.0's design round routed clean. Both attempts share
+  the delay cells in the hold repair, the pin stages without their data
+  reset and the new partitions' views, and the cause is not isolated yet.
+  So the chip's power (target 70 mW, about 55 mW estimated from the
+  partitions), the top's own power (at most 8.41 mW) and the top's cells
+  (at most 14,000; 14,476 after the tree in top-s15-2) are not measured,
+  and the ECO top was not built. runs/signoff.csv still holds release
+  1.0's figures for psr_top and psr_top_eco.
+- **Hash partition utilization** (own target, listed in signoff/pending as
+  psr_hash_utilization). With the release 1.0 outline kept, the gated hash
+  partition fills 41.0% of its free core at placement against 46% within
+  2 points, because its clock gates took the hold multiplexers out of about
+  1,100 flops. No logic is added to reach a size.
+- **SRAM gate delay.** The SRAM gate (ICGx2, RVT) took about 81 ps at FF
+  where the buffer it replaced took about 35 ps, so the SRAMs now lag
+  their registers and their inputs took hold cells: 1,176 in the lane
+  against 559 in release 1.0, and 593 in the hash partition against 223
+  (tree stage). At the tree stage of runs lane-gate-b and hash-gate-b, an
+  ICGx4 (SLVT) driven from three levels above the nearest register leaf
+  needed 359 and 191. That setting is not in the flow yet, because no
+  full run of it was signed off with the rest of run s15.
 
 - **Timing views at the top.** A partition's view holds one delay an
   arc, close to its latest path, so the top derates the views' arcs early
@@ -254,6 +332,8 @@ Other targets:
 | make eco-scan-flush-psr_top | Shift simulation of every chain of the ECO top's netlist with the ECO partitions' netlists |
 | make eco-check-targets-LEVEL, make eco-flat-timing, make eco-xcheck | The own target, flat timing and four-state checks on the ECO revision |
 | make hold-classes | The top's hold buffers by class, stage, mode and corner |
+| make power-breakdown | Each level's sign-off power by class, unit and SRAM, in build/power |
+| make pictures | Copies the layout pictures of the last build from build/ into runs/ |
 | make handoff | The hand-off views of both revisions with their SHA-256 sums in build/handoff/REVISION/LEVEL (see Hand-off). make handoff-base and make handoff-eco build one revision, and each fails while a view is missing. |
 
 Make `build/` a link to a folder outside the checkout before a long run.
