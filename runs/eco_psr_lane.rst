@@ -263,3 +263,22 @@ Open
 - The lane's ECO views are written from this database, and the top reads
   them. The path from the top's credits_low into spare_in[0] is judged at
   the top.
+
+ECO a on the gated base (run lane-eco-a-s15)
+--------------------------------------------
+
+Run lane-eco-a-s15 built ECO a on the lane of run s15, whose SRAMs have
+clock gates and whose tree has smaller buffers. The change itself came out
+as in release 1.0::
+
+   [INFO FLW-0962] credits_low$_SDFF_PP0_ placed at 26.352, 26.460 in place of u_banks.g_bank\[2\].u_arbiter.lost\[1\]$_SDFFE_PP0P_, clock clknet_leaf_9_clk_regs
+   [INFO FLW-0966] Removed 43 cells and 47 nets, added credits_low$_SDFF_PP0_
+
+The first sign-off failed only frozen, whose list named release 1.0's
+gate names. The new base was synthesized again, so the lost-grant logic now
+has other names, and a delay cell (hold4087) stood on a scan hop between
+two removed registers. The router also reworked the M6 wires or V5 vias of
+27 untouched nets, 15 of them clock nets below the tree's buffers. With
+the list renewed from the run's start and final layouts, the second
+sign-off gave ``SIGNOFF PASS psr_lane_eco: 29 passed``: 1 cell added, 43
+removed, 536 nets rerouted, setup +32.0 ps at SS and hold +9.6 ps at FF.

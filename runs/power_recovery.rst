@@ -302,3 +302,16 @@ against 20,471, most of the difference in hold cells of the new tree. The
 lane's remaining power is mostly the limits' 4.8 mW for its SRAMs, the
 decoder and index stage, whose gates are open in nearly every cycle of the
 workload, and the beat buffer, which has no gate.
+
+**The SRAM gate's delay.** The SRAM gate of run s15 is the wrapper's
+ICGx2 (RVT), placed where release 1.0 put the SRAM's clock buffer. At FF
+it took about 81 ps from its clock pin to the SRAM, where that buffer took
+about 35 ps, so the SRAMs now trail their registers and their write data
+took hold cells. The lane's hold cells rose from 559 to 1,176, and the hash
+partition's from 223 to 593 after the tree. Runs lane-gate-b and
+hash-gate-b repeated the tree stage with the gate sized to ICGx4 (SLVT) and
+driven from three levels above the nearest register leaf: the SRAM clock
+then came about 8 ps ahead of the registers' mean at FF, and the hold
+repair placed 359 cells in the lane and 191 in the hash partition. The
+flow does not take that setting yet, because it was not signed off with
+the rest of run s15.

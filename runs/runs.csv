@@ -83,3 +83,12 @@ hash-tree-2,01b960d,psr_hash,clock tree (213 ps at SS),41.4,0,12.0,,,,,partition
 top-hb-0,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (1991 BUFx2),-0.2,,9.7,,,,,top_hold_buffers.rst
 top-hb-1,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (1047 HB4xp67),-0.2,,10.0,,,,,top_hold_buffers.rst
 top-hb-2,509bb19,psr_top,hold repair after the tree on rel-1.0's clocked top (13985 cells),-0.2,,10.0,,,,,top_hold_buffers.rst
+s15,52244ea,psr_lane,sign-off (SIGNOFF PASS; 10.27 mW),31.7,0,9.5,0,0,3388.5,,power_recovery.rst
+s15,52244ea,psr_hash,sign-off (SIGNOFF PASS; 5.89 mW),41.1,0,10.8,0,0,2225.3,,power_recovery.rst
+hash-eco-b-s15-1,52244ea,psr_hash,ECO b sign-off (SIGNOFF FAIL: refresh on a gated leaf),,,,,,,,eco_psr_hash.rst
+hash-eco-b-s15-2,e1e65d8,psr_hash,ECO b sign-off (SIGNOFF PASS),40.4,0,10.1,0,0,2225.7,,eco_psr_hash.rst
+lane-eco-a-s15,b0de239,psr_lane,ECO a sign-off (SIGNOFF PASS),32.0,0,9.6,0,0,3382.7,,eco_psr_lane.rst
+lane-gate-b,52244ea,psr_lane,clock tree with ICGx4 SLVT SRAM gates three levels up (359 hold cells),18.9,0,12.1,,,,,power_recovery.rst
+hash-gate-b,52244ea,psr_hash,clock tree with ICGx4 SLVT SRAM gates three levels up (191 hold cells),42.1,0,12.1,,,,,power_recovery.rst
+top-s15-1,eab5d9b,psr_top,routed ECO design round (828 DRC violations; stopped at GRT-0116),,,,0,828,,,top_hold_buffers.rst
+top-s15-2,e1e65d8,psr_top,routed ECO design round (2093 DRC violations),,,,0,2093,,,top_hold_buffers.rst
