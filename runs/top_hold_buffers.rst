@@ -225,3 +225,35 @@ design round routed clean, is that each render pin's delay cell, the
 weakest buffer of the kit, drove the net into the channel in the place of
 its port buffer, so run top-s15-2 keeps the port buffers and only frees the
 delay cells.
+
+Runs top-s15-2 and top-s15-3
+----------------------------
+
+Run top-s15-2 kept the render port buffers and freed only the delay cells.
+It held 14,476 cells after the tree, and its routed ECO's design round again
+stopped short, at 2,093 violations in the north channel, among top port
+nets (scan_in[4], scan_out[7], dsi_data[83]), the render nets and the
+supplies. Its timing round cleared them, and sign-off of the result read::
+
+   fail setup/func/SS: -0.015754 ns (at least 0), u_lane3/in_ready to g_stream[3].u_pin.hash_tile[1]$_DFFE_PP_/D; 27 of 6989 endpoints miss
+   fail slew/func/TT: 116.61 ps (at most 60), u_composer.credits[1]$_DFFE_PP_/CLK; 12 of 3012 pins over
+   fail slew/func/SS: 1 pins over; worst wire6683/A 0.3704 ns (at most 0.32)
+   fail placed_cells: 14688 (at most 14000)
+   fail top_own_power_mw: 8.4777 (at most 8.41)
+
+with the chip at 55.45 mW in the workload (target 70 mW). Its composer
+flop that had lost its pin access was moved by the ECO's route and left
+with a slow clock branch.
+
+Run top-s15-3 is the same top with the flow of release 1.0, BUFx2 hold
+buffers and no delay cells, on the same partitions and RTL. Its routed
+ECO's design round routed clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+So the delay cells are the one change that both failing runs share and
+run top-s15-3 lacks. The kit's xp67 cells, which the platform's dont-use
+list bars, crowd the pin access of their neighbours in the north channel,
+where a routed ECO cannot move the wires of untouched nets. The flow keeps
+BUFx2 for hold, and the top's cell target stays open.
+

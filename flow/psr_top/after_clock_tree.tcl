@@ -398,16 +398,11 @@ close $output
 puts [exec cat $::env(REPORTS_DIR)/4_partition_clocks.txt]
 
 # Repair setup at the slow corner and hold at the fast corner
-# Hold repair may use the kit's delay cell, which the platform's *xp*
-# pattern bars. One HB4xp67 gives about the delay of three BUFx2.
 estimate_parasitics -placement
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 if {[catch {repair_timing_helper -hold} message]} {
     utl::warn FLW 971 "Hold repair stopped: $message"
 }
-
-set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 detailed_placement
 utl::info FLW 970 "Placement violations [check_placement -verbose]"
 estimate_parasitics -placement

@@ -165,9 +165,7 @@ if {$round eq "design"} {
         }
     }
 } else {
-    unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
     repair_timing -hold -hold_margin 5 -verbose
-    set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
     repair_timing -setup -setup_margin 3 -verbose
     mend_hold 5.0 4
 }
