@@ -252,8 +252,9 @@ ECO's design round routed clean::
    [INFO DRT-0199]   Number of violations = 0.
 
 So the delay cells are the one change that both failing runs share and
-run top-s15-3 lacks. The kit's xp67 cells, which the platform's dont-use
-list bars, crowd the pin access of their neighbours in the north channel,
-where a routed ECO cannot move the wires of untouched nets. The flow keeps
-BUFx2 for hold, and the top's cell target stays open.
+run top-s15-3 lacks. How they block the ECO's router was not found. The
+kit's xp67 cells are barred by the platform's dont-use list, and both
+failing runs had flops without a pin access point beside them, which
+run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell
+target stays open.
 
