@@ -254,7 +254,7 @@ ECO's design round routed clean::
 So the delay cells are the one change that both failing runs share and
 run top-s15-3 lacks. How they block the ECO's router was not found. The
 kit's xp67 cells are barred by the platform's dont-use list, and both
-failing runs had flops without a pin access point beside them, which
-run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell
+failing runs had flops whose pins lost their access points in the routed
+ECO (FLW-0985), which run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell
 target stays open.
 
