@@ -264,7 +264,8 @@ mode and port budget of release 1.0. What changes for chip integration:
 * The partitions' clock trees use smaller SLVT buffers. Their insertion
   delays at SS stay within 15 ps of 200 ps (see Targets in the README),
   and the top delivers each partition's clock pin by its own view.
-* The top's hold repair uses the kit's delay cell HB4xp67 (RVT).
+* The partitions' hold repair uses the kit's delay cell HB4xp67 (RVT)
+  besides BUFx2. The top keeps BUFx2.
 * Power in the workload (TT, run s15, not a release run): psr_lane
   10.27 mW against 22.55 mW in release 1.0, psr_hash 5.89 mW against
   14.59 mW. The SRAMs' figures rest on their abstract view, which charges

@@ -70,9 +70,10 @@ The changes, each with its figures before and after in its run record:
   compare slots and update queue entries.
 * The partitions' clock trees use BUFx6f (SLVT) for gated leaves and trunk
   (runs/partition_clock_tree.rst).
-* The top's hold repair may use the kit's delay cell HB4xp67, and the top's
-  render pin stages lost the reset of their data entries
-  (runs/top_hold_buffers.rst).
+* The partitions' hold repair may use the kit's delay cell HB4xp67. At the
+  top it left the routed ECO with DRC violations in the north channel in two
+  runs, so the top keeps BUFx2 (runs/top_hold_buffers.rst). The top's
+  render pin stages lost the reset of their data entries.
 * Layout pictures are written under build/, and `make pictures` takes
   them into runs/, so a build leaves the checkout clean.
 
