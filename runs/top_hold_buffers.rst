@@ -252,7 +252,11 @@ ECO's design round routed clean::
    [INFO DRT-0199]   Number of violations = 0.
 
 So the delay cells are the one change that both failing runs share and
-run top-s15-3 lacks. How they block the ECO's router was not found. The
+run top-s15-3 lacks. Run top-s15-3 ended with 17,468 cells, 4,582 of them
+BUFx2, against 15,641 in release 1.0, because the render pins, with the pin
+stages' data reset gone, reached their registers through one gate less and
+needed more hold delay. That RTL change is undone, so the committed top is
+release 1.0's. How they block the ECO's router was not found. The
 kit's xp67 cells are barred by the platform's dont-use list, and both
 failing runs had flops whose pins lost their access points in the routed
 ECO (FLW-0985), which run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell

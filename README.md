@@ -47,13 +47,13 @@ figures stand beside release 1.0's:
 | psr_lane, ECO a | `SIGNOFF PASS`, 29 passed | 22.5, 10.26 mW (12 mW) | +24.9 / +8.2, +32.0 / +9.6 ps | 0.91%, 0.63% | 20,432, 21,145 | 216.4, 37.3, 22.8 ps |
 | psr_hash | `SIGNOFF PASS`, 29 passed | 14.59, 5.89 mW (9 mW) | +42.5 / +10.0, +41.1 / +10.8 ps | 0.68%, 0.54% | 15,923, 13,875 | 208.2, 25.1, 11.7 ps |
 | psr_hash, ECO b | `SIGNOFF PASS`, 29 passed | 14.6, 5.89 mW (9 mW) | +42.4 / +10.0, +40.4 / +10.1 ps | 0.68%, 0.54% | 15,924, 13,876 | 208.5, 25.3, 12.3 ps |
-| psr_top | not reached: the routed ECO stopped with DRC violations in the north channel (runs top-s15-1 and top-s15-2) | 113.2 mW, not measured (70 mW) | +15.4 / +3.3 ps, not measured | 1.64%, not measured | 15,641, 14,476 after the tree in top-s15-2 (14,000) | not measured |
+| psr_top | `SIGNOFF FAIL` in run top-s15-2: setup -15.8 ps at SS, clock pin slew 116.6 ps, one slew, and the goals below | 113.2, 55.45 mW (70 mW); own cells 8.41, 8.48 mW (8.41 mW) | +15.4 / +3.3, -15.8 / +4.7 ps | 1.64%, 1.75% | 15,641, 14,688 (14,000) | 631.7, 72.8, 44.1 ps |
 | psr_top, ECO a and b | not built | 113.2 mW, not measured (70 mW) | +14.8 / +3.4 ps, not measured | 1.64%, not measured | 15,698, not built | not measured |
 
-The partitions' figures put the chip at about 55 mW in the workload: four
-lanes at 10.27 mW, the hash partition at 5.89 mW and the top's own cells,
-which drew 8.41 mW in release 1.0. That sum is an estimate and not a
-sign-off figure, because no top of run s15 reached its final database.
+The top's row is run top-s15-2, whose hold repair used the kit's delay
+cells. Its power item counts each lane copy at 10.27 mW and the hash
+partition at 5.89 mW, so the chip draws 55.45 mW in the workload, but that
+top is not signed off, and the flow no longer builds it (see Open).
 The ECO rows are runs hash-eco-b-s15-2 and lane-eco-a-s15. Each added one
 register, and ECO a removed 43 cells of the lane (40 in release 1.0), well
 within the 300 cells allowed.
@@ -72,8 +72,7 @@ The changes, each with its figures before and after in its run record:
   (runs/partition_clock_tree.rst).
 * The partitions' hold repair may use the kit's delay cell HB4xp67. At the
   top it left the routed ECO with DRC violations in the north channel in two
-  runs, so the top keeps BUFx2 (runs/top_hold_buffers.rst). The top's
-  render pin stages lost the reset of their data entries.
+  runs, so the top keeps BUFx2 (runs/top_hold_buffers.rst).
 * Layout pictures are written under build/, and `make pictures` takes
   them into runs/, so a build leaves the checkout clean.
 
@@ -149,21 +148,23 @@ passes in both reset orders.
 
 ## Open
 
-- **Release 1.1 is not released, and its top is not built.** Two attempts
-  at the top of run s15 reached detailed routing without violations, and
-  then the routed ECO's design round (slew repair) left 828 and then 2,093
-  DRC violations in the north channel (shorts and spacing on M2 to M6,
-  among top port nets such as scan_in[4], scan_out[7] and dsi_data[83],
-  the render nets to u_lane3 and the supplies), which the incremental
-  router did not clear (runs/top_hold_buffers.rst, runs top-s15-1 and
-  top-s15-2). Run rel-1.0's design round routed clean. Both attempts share
-  the delay cells in the hold repair, the pin stages without their data
-  reset and the new partitions' views, and the cause is not isolated yet.
-  So the chip's power (target 70 mW, about 55 mW estimated from the
-  partitions), the top's own power (at most 8.41 mW) and the top's cells
-  (at most 14,000; 14,476 after the tree in top-s15-2) are not measured,
-  and the ECO top was not built. runs/signoff.csv still holds release
-  1.0's figures for psr_top and psr_top_eco.
+- **Release 1.1 is not released, and no top of it is signed off.** Runs
+  top-s15-1 and top-s15-2 let the top's hold repair use the kit's delay
+  cell HB4xp67. After a clean detailed route, both routed ECOs' design
+  rounds left 828 and 2,093 DRC violations in the north channel, and the
+  sign-off of top-s15-2 missed setup at SS by 15.8 ps, the clock pin slew
+  (116.6 ps) and one slew. Run top-s15-3, the same top with BUFx2, routed
+  clean but needed 4,582 of them, because the pin stages had lost the reset
+  term of their data entries and the render pins then reached their
+  registers through one gate less (runs/top_hold_buffers.rst). Both
+  changes are out of the top again, so the committed top is release 1.0's
+  on the new partitions, and it has not been built yet. The chip's power
+  (55.45 mW in top-s15-2 against 70 mW), the top's own power (at most
+  8.41 mW; 8.48 mW in top-s15-2) and the top's cells (at most 14,000;
+  14,688 in top-s15-2, 17,468 in top-s15-3) are therefore open, the ECO top
+  was not built on the new partitions, and runs/signoff.csv still holds
+  release 1.0's figures for psr_top and psr_top_eco. The top ECO's frozen
+  list names release 1.0's cells and nets and will need renewing.
 - **Hash partition utilization** (own target, listed in signoff/pending as
   psr_hash_utilization). With the release 1.0 outline kept, the gated hash
   partition fills 41.0% of its free core at placement against 46% within
