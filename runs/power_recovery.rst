@@ -315,3 +315,18 @@ then came about 8 ps ahead of the registers' mean at FF, and the hold
 repair placed 359 cells in the lane and 191 in the hash partition. The
 flow does not take that setting yet, because it was not signed off with
 the rest of run s15.
+
+**The top.** No top of run s15 is signed off. The power item of run
+top-s15-2, whose other misses are in runs/top_hold_buffers.rst, counts each
+lane copy with its own run's 10.27 mW and the hash partition with 5.89 mW::
+
+   note: each psr_lane counts with the 10.27 mW of its own run
+   note: each psr_hash counts with the 5.891 mW of its own run
+   fail top_own_power_mw: 8.4777 (at most 8.41)
+
+The chip draws 55.45 mW in that run against 113.22 mW in run rel-1.0 and
+the target of 70 mW. Of the top's own 8.48 mW, the clock tree takes
+4.33 mW, the flops 2.33 mW and the other logic 1.81 mW, against 4.14, 2.35
+and 1.92 mW in rel-1.0. The top's tree and registers were not changed, and
+the committed top is again release 1.0's, so its own share is expected near
+8.41 mW, but that is open until a top of the committed flow is signed off.
