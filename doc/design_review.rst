@@ -354,7 +354,9 @@ gated group's load condition.
        four of which would each leave about 13.5 ps alone, and about
        -20 ps together. Release 1.0 has 430 such pairs.
      - medium
-     - A removal stage takes one buffer at a time and times the design
+     - The flow has no removal stage. With the kit's delay cells nearly
+       every path held one cell, and the delay cells then left the top's
+       routed ECO with DRC violations, so the top keeps BUFx2. A removal
+       stage would have to take one buffer at a time and time the design
        again after each, setup on the shared net included.
-     - Hold at FF and setup at SS of psr_top in the release 1.1 sign-off
-       run.
+     - Runs top-hb-1, top-s15-1 and top-s15-2 (runs/top_hold_buffers.rst).
