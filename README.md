@@ -164,7 +164,11 @@ passes in both reset orders.
   14,688 in top-s15-2, 17,468 in top-s15-3) are therefore open, the ECO top
   was not built on the new partitions, and runs/signoff.csv still holds
   release 1.0's figures for psr_top and psr_top_eco. The top ECO's frozen
-  list names release 1.0's cells and nets and will need renewing.
+  list names release 1.0's cells and nets and will need renewing. Two
+  misses came in both top-s15-2 and top-s15-3, so the delay cells did not
+  cause them: setup at SS from u_lane3/in_ready into the stream 3 pin
+  stage (-15.8 and -31.0 ps) and the clock pin slew of 12 composer
+  registers (116.6 and 117.2 ps at TT). Their cause is not found yet.
 - **Hash partition utilization** (own target, listed in signoff/pending as
   psr_hash_utilization). With the release 1.0 outline kept, the gated hash
   partition fills 41.0% of its free core at placement against 46% within
