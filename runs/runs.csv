@@ -92,3 +92,5 @@ lane-gate-b,52244ea,psr_lane,clock tree with ICGx4 SLVT SRAM gates three levels 
 hash-gate-b,52244ea,psr_hash,clock tree with ICGx4 SLVT SRAM gates three levels up (191 hold cells),42.1,0,12.1,,,,,power_recovery.rst
 top-s15-1,eab5d9b,psr_top,routed ECO design round (828 DRC violations; stopped at GRT-0116),,,,0,828,,,top_hold_buffers.rst
 top-s15-2,e1e65d8,psr_top,routed ECO design round (2093 DRC violations),,,,0,2093,,,top_hold_buffers.rst
+top-s15-2,e1e65d8,psr_top,sign-off (SIGNOFF FAIL: setup; clock slew; slew; goals; 55.45 mW),-15.8,,4.7,0,0,,,top_hold_buffers.rst
+top-s15-3,6963e0e,psr_top,sign-off (SIGNOFF FAIL: setup; hold; clock slew; goals; 55.67 mW; 17463 cells),-31.0,,-4.8,0,0,,,top_hold_buffers.rst

@@ -255,8 +255,19 @@ So the delay cells are the one change that both failing runs share and
 run top-s15-3 lacks. Run top-s15-3 ended with 17,468 cells, 4,582 of them
 BUFx2, against 15,641 in release 1.0, because the render pins, with the pin
 stages' data reset gone, reached their registers through one gate less and
-needed more hold delay. That RTL change is undone, so the committed top is
-release 1.0's. How they block the ECO's router was not found. The
+needed more hold delay. Its sign-off read 55.67 mW for the chip and
+8.70 mW for the top's own cells, no DRC or router violation, and::
+
+   fail setup/func/SS: -0.031003 ns (at least 0), u_lane3/in_ready to g_stream[3].u_pin.hash_tile[3]$_DFFE_PP_/D; 26 of 6989 endpoints miss
+   fail hold/func/FF: -0.0048 ns (at least 0), u_composer.dsi_data[62]$_DFF_P_/QN to u_composer.g_lane[2].u_port.g_entry[0].stored[59]$_DFF_P_/SI
+   fail slew/func/TT: 117.24 ps (at most 60), u_composer.credits[1]$_DFFE_PP_/CLK; 12 of 3012 pins over
+   fail placed_cells: 17463 (at most 14000)
+
+The pin stages' RTL change is undone, so the committed top is release
+1.0's. Its levels item also failed, because that RTL changed while the
+sign-off ran. The setup miss into the stream 3 pin stage and the slew of
+the composer's clock pins came in both top-s15-2 and top-s15-3, with and
+without the delay cells, and their cause is not found yet. How they block the ECO's router was not found. The
 kit's xp67 cells are barred by the platform's dont-use list, and both
 failing runs had flops whose pins lost their access points in the routed
 ECO (FLW-0985), which run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell
