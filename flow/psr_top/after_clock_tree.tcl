@@ -139,6 +139,95 @@ proc tap_arrival {tap} {
     return $result
 }
 
+# Split long leaves
+# In a vertical channel whose registers lie at both ends, the tree builder
+# hung both ends on one leaf net. In run top-s15-3 a leaf of the channel east
+# of u_lane1 spanned 144 um, and its four far registers (u_composer.credits)
+# saw 117 ps of clock slew at TT, against sign-off's 60 ps. A net of the
+# built tree that clocks registers and whose loads span more than 50 um is
+# split at the widest gap between its loads along its longer side. Each part
+# gets a chain of buffers from the driver to its centre, at most 60 um
+# apart, and the part with the shorter chain gets pads at its centre until
+# both chains are equally long, so that both parts keep the same number of
+# stages. The taps are balanced after this.
+proc load_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [$iterm getBBox]] x y
+            lappend points [list $iterm $x $y]
+        }
+    }
+    return $points
+}
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_[lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]]
+set long_nets {}
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set points [load_points $net]
+    set registers [llength [lsearch -all -inline -not [lmap point $points {[[[lindex $point 0] getInst] getMaster] isSequential}] 0]]
+    if {[llength $points] < 2 || $registers == 0} {
+        continue
+    }
+    lassign [span_of $points] dx dy
+    if {$dx + $dy > 50.0} {
+        lappend long_nets $net
+    }
+}
+set split_count 0
+foreach net $long_nets {
+    set points [load_points $net]
+    lassign [span_of $points] dx dy
+    set axis [expr {$dy > $dx ? 2 : 1}]
+    set points [lsort -real -index $axis $points]
+    set gap -1.0
+    set cut 1
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set step [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $index
+        }
+    }
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+    set parts [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
+    set chains {}
+    foreach part $parts {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part])}]
+        set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        lappend chains [list $centre_x $centre_y [expr {max(1, int(ceil($length / 60.0)))}]]
+    }
+    set stages [tcl::mathfunc::max [lindex $chains 0 2] [lindex $chains 1 2]]
+    foreach part $parts chain $chains part_index {0 1} {
+        lassign $chain centre_x centre_y count
+        set chain_net $net
+        for {set step 1} {$step <= $stages} {incr step} {
+            set along [expr {min($step, $count) / double($count)}]
+            set x [expr {$driver_x + ($centre_x - $driver_x) * $along}]
+            set y [expr {$driver_y + ($centre_y - $driver_y) * $along}]
+            set chain_net [clock_buffer [$net getName]_split_${part_index}_$step $split_master [list $x $y] $chain_net]
+        }
+        foreach point $part {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $chain_net
+        }
+    }
+    incr split_count
+    utl::info FLW 958 [format "Split leaf %s (%d loads over %.1f um) at a gap of %.1f um, %d stages a part" \
+        [$net getName] [llength $points] [expr {$dx + $dy}] $gap $stages]
+}
+utl::info FLW 959 "Split $split_count clock nets whose loads spanned more than 50 um"
+
 # Balance the clock taps
 # Taps far along the channels come later, so the others get pad buffers
 # ahead of their tap buffer. The targets are the latest tap's arrivals at
@@ -398,8 +487,16 @@ close $output
 puts [exec cat $::env(REPORTS_DIR)/4_partition_clocks.txt]
 
 # Repair setup at the slow corner and hold at the fast corner
+# Setup keeps a margin for routing. From global route to the routed layout,
+# the top lost 13 ps of setup in run rel-1.0, 22 ps in top-s15-2 and 48 ps in
+# top-s15-3 (u_lane3/in_ready into its pin stage's load enable), more than
+# the routed ECO's round won back (-31.0 ps at sign-off in top-s15-3). Hold
+# repair runs without it, so that the margin does not stop hold buffers on
+# paths of little setup slack.
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
 if {[catch {repair_timing_helper -hold} message]} {
     utl::warn FLW 971 "Hold repair stopped: $message"
 }

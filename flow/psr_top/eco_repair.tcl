@@ -165,8 +165,10 @@ if {$round eq "design"} {
         }
     }
 } else {
+    # Setup keeps 10 ps: in run top-s15-3 this round's repair read +7.1 ps
+    # on its estimates, and the rerouted layout -31.0 ps.
     repair_timing -hold -hold_margin 5 -verbose
-    repair_timing -setup -setup_margin 3 -verbose
+    repair_timing -setup -setup_margin 10 -verbose
     mend_hold 5.0 4
 }
 
