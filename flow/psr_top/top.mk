@@ -44,7 +44,12 @@ TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_t
 TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.tcl
 # Hold is repaired to 10 ps after the tree and to 0 ps after global route,
 # where the buffers of a 10 ps margin overflowed the north channel.
-TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0
+# Global route assigns layers by resistance as well as congestion. Without
+# that, run top-s16-a ran the reset's repeaters along the south channel on
+# M2 (92 um from one repeater to the next, 205 ps), and global route began
+# its repair at -184.4 ps of setup over 618 endpoints, against -10.0 ps
+# over 6 with it, from the same clocked database.
+TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0 ENABLE_RESISTANCE_AWARE=1
 TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl
 TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
