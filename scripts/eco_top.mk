@@ -23,7 +23,7 @@ ECO_TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(ECO_TOP_LANE_VIEWS)/ps
 ECO_TOP_FLOW = $(addprefix flow/psr_top/,eco_credits.tcl eco_refresh.tcl eco_cone.tcl eco_extract.tcl \
     eco_repair.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
     flow/psr_lane/eco_route.tcl constraints/psr_top_func.sdc
-ECO_TOP_BASE = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc scan_chains.txt power_sources.toml)
+ECO_TOP_BASE = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc scan_chains_clock.txt power_sources.toml)
 
 # The stage that makes the routed base top. A build whose base top comes
 # from another checkout can set it empty, and so can one whose ECO
@@ -58,7 +58,7 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	        cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/5_4_eco_base.odb && \
 	        cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_4_eco_base.sdc && \
 	        cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_route.sdc && \
-	        cp $(TOP_RESULTS)/scan_chains.txt $(ECO_TOP_RESULTS)/scan_chains_base.txt && \
+	        cp $(TOP_RESULTS)/scan_chains_clock.txt $(ECO_TOP_RESULTS)/scan_chains_base.txt && \
 	        cp $(TOP_RESULTS)/power_sources.toml $(ECO_TOP_RESULTS)/power_sources.toml && \
 	        $(call eco_top_run,eco_credits,5_5_eco_credits) ECO_INPUT=5_4_eco_base.odb ECO_SDC=5_4_eco_base.sdc \
 	            ECO_NETLIST=$(ECO_TOP_RESULTS)/1_2_yosys.v ECO_CHAINS=$(ECO_TOP_RESULTS)/scan_chains_base.txt \

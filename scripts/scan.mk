@@ -17,7 +17,7 @@ scan-flush-psr_hash: final-psr_hash
 # The top keeps the order in which its chains were stitched
 scan-flush-psr_top: final-psr_top final-psr_lane final-psr_hash
 	$(PYTHON) $(SCAN_MK_DIR)/scan_flush.py psr_top --threads $(SCAN_THREADS) --work $(BUILD)/scan/psr_top \
-	    --netlist $(call scan_results,psr_top)/6_final.v --chains $(call scan_results,psr_top)/scan_chains.txt \
+	    --netlist $(call scan_results,psr_top)/6_final.v --chains $(call scan_results,psr_top)/scan_chains_clock.txt \
 	    --lane-netlist $(call scan_results,psr_lane)/6_final.v \
 	    --lane-chains $(call scan_results,psr_lane)/scan_chains_clock.txt \
 	    --hash-netlist $(call scan_results,psr_hash)/6_final.v \

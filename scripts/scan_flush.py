@@ -378,9 +378,9 @@ def main():
     arguments = parser.parse_args()
 
     level = arguments.level
-    # The partitions reorder their chains by clock leaf after the tree, the
-    # top keeps its stitched order
-    chain_name = "scan_chains.txt" if level == "psr_top" else "scan_chains_clock.txt"
+    # Every level reorders its chains by clock leaf after the tree. The ECO
+    # top writes its chains, in that order, to scan_chains.txt.
+    chain_name = "scan_chains_clock.txt"
     netlist = arguments.netlist or os.path.join(default_results(level), "6_final.v")
     chain_file = arguments.chains or os.path.join(default_results(level), chain_name)
     work = os.path.abspath(arguments.work or os.path.join(ROOT, "build", "scan", level))

@@ -486,6 +486,45 @@ dict for {name latency} $latencies {
 close $output
 puts [exec cat $::env(REPORTS_DIR)/4_partition_clocks.txt]
 
+# Order the scan chains by clock leaf
+# The chains were stitched by location before the tree. On the clocked
+# database of run top-s16-b, none of the 1,057 hops between two flops of one
+# leaf was short of hold at FF, while 124 of the 1,949 hops between leaves
+# were, and 276 of them carried hold cells. The partitions' step keeps each
+# chain's flops and groups them by leaf. It writes scan_chains_clock.txt in
+# the partitions' form, which is written again here in the top's, with the
+# clock and the count of each chain. The stitched order stays in
+# scan_chains.txt, so that the tree stage can run again from the placed
+# database.
+source $::env(TOP_ROOT)/flow/common/scan_reorder.tcl
+set chain_clocks [dict create]
+set channel [open $::env(RESULTS_DIR)/scan_chains.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) } $line -> index clock]} {
+        dict set chain_clocks $index $clock
+    }
+}
+close $channel
+set ordered {}
+set channel [open $::env(RESULTS_DIR)/scan_chains_clock.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+)$} $line -> index scan_in scan_out]} {
+        lappend ordered [list $index $scan_in $scan_out {}]
+    } elseif {$line ne ""} {
+        lset ordered end 3 [concat [lindex $ordered end 3] [list $line]]
+    }
+}
+close $channel
+set channel [open $::env(RESULTS_DIR)/scan_chains_clock.txt w]
+foreach chain $ordered {
+    lassign $chain index scan_in scan_out flops
+    puts $channel "chain $index [dict get $chain_clocks $index] $scan_in $scan_out [llength $flops]"
+    foreach flop $flops {
+        puts $channel $flop
+    }
+}
+close $channel
+
 # Repair setup at the slow corner and hold at the fast corner
 # Setup keeps a margin for routing. From global route to the routed layout,
 # the top lost 13 ps of setup in run rel-1.0, 22 ps in top-s15-2 and 48 ps in
@@ -497,9 +536,14 @@ estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) 30
 repair_timing_helper -setup
 set ::env(SETUP_SLACK_MARGIN) 0
+# Hold repair may use the kit's delay cell HB4xp67, which the platform's
+# *xp* pattern bars. One gives about the delay of three BUFx2: run
+# top-s16-a took 1,823 BUFx2 here and run top-s16-b 783 delay cells.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 if {[catch {repair_timing_helper -hold} message]} {
     utl::warn FLW 971 "Hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 detailed_placement
 utl::info FLW 970 "Placement violations [check_placement -verbose]"
 estimate_parasitics -placement

@@ -11,9 +11,14 @@ set_wire_rc -clock -layer M5
 # clusters strung one leaf buffer along a long stretch of channel (leaf
 # buffers of 100 to 130 ps). The tree step reads these arguments after this
 # hook. The root nets get no non-default rule, which the router dropped
-# anyway once the channels filled (GRT-0273).
+# anyway once the channels filled (GRT-0273). The tree below the taps uses
+# BUFx12f and no dummy loads: in run top-s15-3 its 311 BUFx24 drew 2.59 mW
+# of the top's own 8.70 mW in the workload, and 165 dummy loads stood in
+# the leaves.
 set cts_args "-sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
-    -balance_levels -repair_clock_nets -apply_ndr none"
+    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+    -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_R -tree_buf BUFx12f_ASAP7_75t_R"
 
 # Take the partitions off the clock net
 # The tree builder would hang them on its macro tree, balanced by the views'

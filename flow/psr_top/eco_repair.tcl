@@ -104,6 +104,69 @@ proc mend_hold {margin limit} {
     }
 }
 
+# Split the wires whose loads still see too much slew
+# The design round places its buffers on global route estimates. In the ECO
+# revision of run top-s16-c, two of them drove 90 and 110 um of routed
+# wire, and sign-off read 0.42 ns of slew at SS on eco_refresh_43/A against
+# the 0.32 ns limit, with five pins over. The timing round therefore gives
+# each net whose loads exceed the limit on the extracted wires a BUFx6f
+# halfway from its driver to those loads. Partition pins are left out: their
+# views set no limit, and sign-off judges none there. On the final database
+# of that revision, with its extracted parasitics, the step split the five
+# nets of sign-off's five pins and no other.
+proc split_slow_wires {limit_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+    set loads [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * $to_ps}]
+            if {$slew > $limit_ps} {
+                dict lappend loads [$net getName] [list $iterm $pin $slew]
+            }
+        }
+    }
+    set count 0
+    dict for {name entries} $loads {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        set box [$driver getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set xs 0.0
+        set ys 0.0
+        foreach entry $entries {
+            set box [[lindex $entry 0] getBBox]
+            set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+            set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set x [expr {($x0 + $xs / [llength $entries]) / 2.0 / $dbu}]
+        set y [expr {($y0 + $ys / [llength $entries]) / 2.0 / $dbu}]
+        set pins [lmap entry $entries {lindex $entry 1}]
+        insert_buffer -buffer_cell [$master getName] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_slew_$count -net_name eco_slew_$count
+        foreach entry $entries {
+            utl::info FLW 995 [format "%s/%s: %.0f ps of slew, behind eco_slew_%d at (%.1f, %.1f)" \
+                [[[lindex $entry 0] getInst] getName] [[[lindex $entry 0] getMTerm] getName] [lindex $entry 2] $count $x $y]
+        }
+        incr count
+    }
+    return $count
+}
+
 proc centre {box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -167,8 +230,26 @@ if {$round eq "design"} {
 } else {
     # Setup keeps 10 ps: in run top-s15-3 this round's repair read +7.1 ps
     # on its estimates, and the rerouted layout -31.0 ps.
+    # Hold repair may use the delay cell, as after the tree
+    unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
     repair_timing -hold -hold_margin 5 -verbose
-    repair_timing -setup -setup_margin 10 -verbose
+    set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+    # The ECO revision's timing round stopped in run top-s16-c with
+    # RSZ-0074: repair_timing could not build the global route of net2682
+    # (found its route to 1 of its 22 pins), a net that neither the
+    # functional ECO nor the design round had changed, and the same came
+    # without buffering moves. When the repair stops so, the wires of the
+    # nets that it changes are estimated from placement instead, the
+    # extracted parasitics are read again, and it runs once more.
+    if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
+        utl::warn FLW 993 "Setup repair stopped ($message), repairing again with placement estimates for changed nets"
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+        }
+        repair_timing -setup -setup_margin 10 -verbose
+    }
+    utl::info FLW 996 "Split [split_slow_wires 320] wires for slew"
     mend_hold 5.0 4
 }
 

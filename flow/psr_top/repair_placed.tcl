@@ -1,11 +1,11 @@
 # Top timing repair after placement
 
-# Repair setup at the slow corner and hold at the fast corner
-# Both corners are loaded, so each repair sees its own worst corner. Hold is
-# repaired against ideal clocks here and again once the tree is built.
+# Repair setup at the slow corner
+# Hold is repaired once the tree is built. Against ideal clocks here, run
+# top-s16-b took 348 BUFx2 before the tree, and the repair after the tree
+# added its delay cells on top of them.
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
 
 # Legalize the repair buffers
 detailed_placement

@@ -40,7 +40,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_MK_DIR)/floorplan.tcl $(TOP_MK_DIR)/outline.py $(TO
 	$(LANE_VIEWS)/psr_lane_fast.lib $(HASH_VIEWS)/psr_hash_fast.lib
 TOP_PLACE_INPUTS = $(TOP_MK_DIR)/before_global_place.tcl $(TOP_MK_DIR)/post_global_place.tcl $(TOP_MK_DIR)/repair_placed.tcl $(TOP_MK_DIR)/picture.tcl
 TOP_GRT_INPUTS = $(TOP_MK_DIR)/global_route.tcl $(TOP_MK_ROOT)/scripts/channel_report.py
-TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl $(TOP_MK_DIR)/clock_buffers.tcl
+TOP_CTS_INPUTS = $(TOP_MK_DIR)/before_clock_tree.tcl $(TOP_MK_DIR)/after_clock_tree.tcl $(TOP_MK_DIR)/clock_buffers.tcl \
+	$(TOP_MK_ROOT)/flow/common/scan_reorder.tcl
 TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.tcl
 # Hold is repaired to 10 ps after the tree and to 0 ps after global route,
 # where the buffers of a 10 ps margin overflowed the north channel.
