@@ -330,3 +330,25 @@ the target of 70 mW. Of the top's own 8.48 mW, the clock tree takes
 and 1.92 mW in rel-1.0. The top's tree and registers were not changed, and
 the committed top is again release 1.0's, so its own share is expected near
 8.41 mW, but that is open until a top of the committed flow is signed off.
+
+Run top-s16-c is the top of the committed flow (runs/top_routing.rst,
+Release 1.1) on the partitions of run s15. Its sign-off passed the power
+item and the top's own-power goal, and ``scripts/power_breakdown.py`` on
+its sign-off folder gives::
+
+   psr_top: 54.649 mW
+   psr_hash copies       1   5.891     10.8
+   psr_lane copies       4  41.081     75.2
+   clock tree          543   3.440      6.3
+   clock gates          16   0.010      0.0
+   flops              3012   2.362      4.3
+   other logic       10575   1.863      3.4
+   own cells          14146    0.000     3.450     2.363     1.864     7.677     14.0
+
+The chip draws 54.65 mW against 113.22 mW in run rel-1.0 (target 70 mW),
+and the top's own cells 7.68 mW against 8.41 mW. The clock tree fell from
+4.14 mW in rel-1.0 and 4.33 mW in top-s15-2 to 3.44 mW: the tree below the
+taps is built of BUFx12f in the place of BUFx24, without dummy loads. The
+flops and other logic stay near release 1.0's (2.35 and 1.92 mW). The top
+is not yet signed off as a whole, for its cell goal and its flat timing
+(README, Open).

@@ -94,3 +94,8 @@ top-s15-1,eab5d9b,psr_top,routed ECO design round (828 DRC violations; stopped a
 top-s15-2,e1e65d8,psr_top,routed ECO design round (2093 DRC violations),,,,0,2093,,,top_hold_buffers.rst
 top-s15-2,e1e65d8,psr_top,sign-off (SIGNOFF FAIL: setup; clock slew; slew; goals; 55.45 mW),-15.8,,4.7,0,0,,,top_hold_buffers.rst
 top-s15-3,6963e0e,psr_top,sign-off (SIGNOFF FAIL: setup; hold; clock slew; goals; 55.67 mW; 17463 cells),-31.0,,-4.8,0,0,,,top_hold_buffers.rst
+top-s16-a,3797df5,psr_top,global route without resistance-aware layers (repair from -184.4 ps over 618 endpoints),-43.7,,0.6,0,,,,top_routing.rst
+top-s16-ra,3797df5,psr_top,global route of top-s16-a's clocked database with resistance-aware layers,1.8,0,4.2,0,,,,top_routing.rst
+top-s16-a,3797df5,psr_top,sign-off (SIGNOFF FAIL: levels; goals open; 55.50 mW; own 8.53 mW; 15626 cells),14.6,,5.2,0,0,2323.8,,top_routing.rst
+top-s16-c,0638c22,psr_top,sign-off (SIGNOFF FAIL: levels; goals open; 54.65 mW; own 7.68 mW; 14146 cells),12.7,,1.9,0,0,2186.2,,top_routing.rst
+top-s16-d,0638c22,psr_top,sign-off with chains by distance and inputs-only port buffers (SIGNOFF FAIL: electrical; clocks; levels; 13895 cells),,,,0,,,,top_hold_buffers.rst

@@ -267,9 +267,100 @@ The pin stages' RTL change is undone, so the committed top is release
 1.0's. Its levels item also failed, because that RTL changed while the
 sign-off ran. The setup miss into the stream 3 pin stage and the slew of
 the composer's clock pins came in both top-s15-2 and top-s15-3, with and
-without the delay cells, and their cause is not found yet. How they block the ECO's router was not found. The
-kit's xp67 cells are barred by the platform's dont-use list, and both
-failing runs had flops whose pins lost their access points in the routed
-ECO (FLW-0985), which run rel-1.0 never had. The flow keeps BUFx2 for hold, and the top's cell
-target stays open.
+without the delay cells; their causes were found in runs top-s16-* (see
+the top's back-end record, Release 1.1). Both runs with delay cells had
+flops whose pins lost their access points in the routed ECO's design round
+(FLW-0985), which run rel-1.0 never had, and whose timing round cleared
+them. At commit 6963e0e the flow kept BUFx2 for hold; runs top-s16-b to
+top-s16-d below brought the delay cells back.
 
+
+Runs top-s16-a to top-s16-d
+---------------------------
+
+The delay cells came back once the causes of the routed misses were found
+(see the top's back-end record, Release 1.1). Each run below adds its
+changes to the one before it, from the same synthesis and floorplan on the
+partitions of run s15, at four threads; cells are counted at the placed
+database of the tree stage and at the final one, fillers, taps and the
+partitions left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold cells after the tree
+     - Cells after the tree
+     - Final cells
+   * - top-s16-a
+     - release 1.0's BUFx2 hold repair, with the leaf split, setup margin
+       and resistance-aware global route
+     - 348 at placement + 1,823 after the tree (BUFx2)
+     - 15,472
+     - 15,626
+   * - top-s16-b
+     - HB4xp67 freed for the hold repair after the tree and in the routed
+       ECO's timing round; tree of BUFx12f without dummy loads
+     - 348 BUFx2 + 783 HB4xp67
+     - 14,281
+     - not finished (stopped for top-s16-c)
+   * - top-s16-c
+     - no hold repair at placement; scan chains ordered by clock leaf
+     - 901 HB4xp67
+     - 13,967
+     - 14,146
+   * - top-s16-d
+     - leaves chained by distance; port buffers on inputs only
+     - 998 HB4xp67
+     - 13,792
+     - 13,895
+
+**Hold at placement.** The repair after placement works against ideal
+clocks, and its 348 BUFx2 stayed when the repair after the tree added its
+delay cells. Without it, top-s16-c took 901 delay cells after the tree in
+the place of 348 + 783 cells.
+
+**Scan hops.** On the clocked database of top-s16-b (placement parasitics,
+FF, the hold cells of the hops taken out), none of the 1,057 hops between
+two flops of one clock leaf was short of hold, while 124 of the 1,949 hops
+between leaves were, and 276 of those hops carried hold cells. The top
+therefore orders its chains by clock leaf after the tree, as the
+partitions do (scan_chains_clock.txt; the stitched order stays in
+scan_chains.txt). Taken in stitched order, the leaves followed each other
+across the channels: the hops of top-s16-c added up to 16,736 um against
+13,825 um as stitched, and global route put 123 buffers on 58 nets, most
+of them such hops. Run top-s16-d takes the leaves by distance, each from
+flop to nearest flop and on to the leaf with the flop nearest to the last
+one: 8,057 um of hops, 11 of them over 40 um (33 in top-s16-c), and 25
+buffers at global route.
+
+**Output port buffers.** buffer_ports gave every output a buffer, 152
+cells in top-s16-c, though the flops and gates behind most outputs stand
+by their pins. Only the inputs get one now, and repair buffers the output
+nets that need it.
+
+The delay cells again left flops whose pins lost their access points in
+the routed ECO's design round of top-s16-c (FLW-0985, 66 violations after
+the round), and the timing round's reroute cleared them, as in top-s15-2:
+sign-off found no DRC or router violation in top-s16-c.
+
+**The cell target.** Three attempts have now missed 14,000 placed cells
+with a top that sign-off passes otherwise: the delay cells (top-s15-2,
+14,688, which failed setup and slew), the delay cells with the hold repair
+at placement gone and chains by leaf (top-s16-c, 14,146, every item passed
+but the levels item, since mended, and this goal), and top-s16-d, which met
+it at 13,895 cells but failed sign-off's port_buffers item on five
+scan_out ports fed straight from partition pins and its port skew at SS
+(56.9 ps against 47.15 ps). The committed flow is top-s16-c's, and the
+goal stays listed at 14,146 cells. What the next attempt would take from
+top-s16-d: the chains by distance (98 global-route buffers fewer) and port
+buffers on the outputs that sign-off requires them on; the cause of its
+port skew was not found.
+
+What limits each class in top-s16-c (final database): 912 hold cells, of
+which the render inputs take about one delay cell a pin against their
+zero hold budget at FF; 1,112 repair buffers from placement on the long
+channel nets; 616 port buffers; 304 tree buffers and 67 tap and pad
+buffers; 7,624 cells of logic and 3,018 flops from synthesis; 36 spare
+cells for the ECOs.

@@ -857,3 +857,101 @@ tap. The placement of the next top run was identical to run 19's apart
 from the taps' master. The pending row, which had called the item a fault
 of the command, and the project's own stand-in check of the partitions'
 wells are removed.
+
+Release 1.1: the top on the recovered partitions
+------------------------------------------------
+
+Runs top-s16-a to top-s16-d built the top on the partitions of run s15 at
+four threads, from one synthesis and floorplan (``make final-psr_top``, each
+in a build folder of its own). Runs top-s15-2 and top-s15-3 had missed
+setup at SS on the paths from u_lane3/in_ready into its pin stage's load
+enable (-15.8 and -31.0 ps) and clock slew at TT on four composer
+registers (117 ps against 60), with and without delay cells. The causes:
+
+**Clock slew.** In the vertical channel east of u_lane1 the tree builder
+hung registers from both ends of the channel on one leaf net: its driver
+stood at y = 131 um, the four u_composer.credits registers at y = 25 um and
+the ring-ready synchronizer at y = 167 um, 144 um from end to end. The
+tree stage now splits every leaf net that clocks registers and whose loads
+span more than 50 um, at the widest gap between its loads, and gives each
+part an equal chain of buffers from the driver to its centre, 60 um apart
+at most (flow/psr_top/after_clock_tree.tcl, before the taps are balanced).
+It split six leaves on the clocked database of top-s15-3, seven in
+top-s16-a and five in top-s16-d, and sign-off's clocks item passed in
+top-s16-a and top-s16-c.
+
+**Setup after routing.** From global route to the routed layout before the
+ECO, setup fell from +0.9 to -12.5 ps in run rel-1.0, from 0.0 to -21.9 ps
+in top-s15-2 and from +0.7 to -47.6 ps in top-s15-3. The repair after the
+tree now keeps 30 ps of setup margin (hold repair runs without it), and
+the routed ECO's timing round 10 ps. With that margin alone, global route
+of top-s16-a ran the reset's repeaters along the south channel on M2, 92 um
+from one to the next (205 ps at SS), and its repair began at -184.4 ps over
+618 endpoints and ended at -43.7 ps. Global route with resistance-aware
+layer assignment (ENABLE_RESISTANCE_AWARE=1 on the route stage) of the
+same clocked database began at -10.0 ps over 6 endpoints and ended at
++1.8 ps. Before the ECO, the routed layout read -6.5 ps in top-s16-a,
+-16.6 ps in top-s16-c and +9.0 ps in top-s16-d.
+
+**The ECO revision's timing round** stopped in top-s16-c with RSZ-0074:
+repair_timing, rebuffering a net that the functional ECO had rerouted,
+found its global route to 1 of its 22 pins. The round now repairs setup
+again without new buffers when the first repair stops.
+
+Sign-off of the top (``signoff run signoff/psr_top.toml --record``), with
+the partitions' sign-off of run s15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS / hold
+     - Clock slew
+     - Chip / own power (mW)
+     - Placed cells
+     - Verdict
+   * - top-s15-3
+     - -31.0 / -4.8 ps
+     - 117 ps, failed
+     - 55.67 / 8.70
+     - 17,463
+     - FAIL: slack, clocks, goals
+   * - top-s16-a
+     - +14.6 / +5.2 ps
+     - passed
+     - 55.50 / 8.53
+     - 15,626
+     - FAIL: levels; goals open
+   * - top-s16-c
+     - +12.7 / +1.9 ps
+     - passed
+     - 54.65 / 7.68
+     - 14,146
+     - FAIL: levels; goals open
+   * - top-s16-d
+     - passed
+     - port skew 56.9 ps, failed
+     - passed
+     - 13,895
+     - FAIL: electrical, clocks, levels
+
+The levels item failed in each of these runs because the partitions' own
+sign-off runs of run s15 predated a change to the top's pin stage RTL,
+since undone. Both partitions and both partition ECOs were signed off again
+on the same layouts (SIGNOFF PASS, the same figures in runs/signoff.csv).
+The goals item of top-s16-a and top-s16-c failed only under rows of the
+pending list: the cell target in both, and the top's own power in
+top-s16-a. Run top-s16-d (see the hold-buffer record) met the cell target
+but failed two of sign-off's items that its port buffer change touched:
+port_buffers (scan_out[0] to [3] and [7] meet a partition pin with no
+buffer between) and port skew at SS (56.9 ps against 47.15 ps, 23 of 1,026
+port registers, u_status.status_done the latest), as well as one output
+slew (place3180/Y, 0.329 ns).
+
+Commit 0638c22 holds the flow of top-s16-c. It differs from the files that
+built top-s16-c in comments and in two steps of the routed ECO's timing
+round, the repair again on placement estimates after RSZ-0074 and the split
+of slow wires. Neither had work on top-s16-c: its repair finished, and on
+its timing round's input (5_5_eco_design.odb with 5_6_eco.spef) the split
+step finds no load over the limit. The ECO revision of that top was built
+with both steps (run top-s16-c-eco, below).

@@ -14,7 +14,7 @@ scan-flush-psr_hash: final-psr_hash
 	$(PYTHON) $(SCAN_MK_DIR)/scan_flush.py psr_hash --threads $(SCAN_THREADS) --work $(BUILD)/scan/psr_hash \
 	    --netlist $(call scan_results,psr_hash)/6_final.v --chains $(call scan_results,psr_hash)/scan_chains_clock.txt
 
-# The top keeps the order in which its chains were stitched
+# The top orders its chains by clock leaf after the tree, as the partitions do
 scan-flush-psr_top: final-psr_top final-psr_lane final-psr_hash
 	$(PYTHON) $(SCAN_MK_DIR)/scan_flush.py psr_top --threads $(SCAN_THREADS) --work $(BUILD)/scan/psr_top \
 	    --netlist $(call scan_results,psr_top)/6_final.v --chains $(call scan_results,psr_top)/scan_chains_clock.txt \
