@@ -319,6 +319,51 @@ pins, and misses the clock target as the base does (partition pins within
 34.0 ps of due against 25 ps), because the ECO keeps the base's clock tree.
 That miss stands in signoff/pending (psr_top_eco_clock_pins).
 
+Release 1.1 trial (run top-s16-c-eco)
+-------------------------------------
+
+Run top-s16-c-eco built the ECO revision on the base top of run top-s16-c
+and the ECO partitions of run s15 (``make eco-revision-psr_top``, four
+threads, flow of commit 0638c22). Its first build stopped in the timing
+round with RSZ-0074: repair_timing could not build the global route of
+net2682 (route to 1 of its 22 pins), a net that neither change nor the
+design round had touched, and the same came when it ran again without
+buffering moves. The round now repairs setup a second time with the
+changed nets estimated from placement::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2683/Y' and net 'net2682' at grid (218025, 198075): found route to 1 pins, expected 22
+   [WARNING FLW-0993] Setup repair stopped (RSZ-0074), repairing again with placement estimates for changed nets
+   [INFO FLW-0996] Split 4 wires for slew
+
+The frozen list names the cells of this base: the new registers, the
+spare-input ties and the old read cone of ring_tx_data[15] matched as
+before, and the five cells that the legalizer moved along their rows
+(0.05 to 0.27 um) replace release 1.0's resized cells. ``signoff run
+--only frozen`` passed with it (9 of 9) before the full run. Sign-off
+(``signoff run signoff/psr_top_eco.toml --record`` from revision ab's
+tree)::
+
+   PASS  frozen       9 of 9 items passed, 57 s
+   PASS  levels       2 of 2 items passed, 0 s
+   FAIL  electrical   7 of 13 items passed, 42 s
+           fail slew/func/SS: 1 pins over; worst eco_refresh_39/C 0.4255 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 42 s
+           fail setup/func/SS: -0.003445 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/QN to g_stream[0].u_pin.hash_tile[0]$_SDFFE_PN0P_/D; 7 of 7013 endpoints miss, by 0.01213 ns in all
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail placed_cells: 14212 (at most 14000)
+   SIGNOFF FAIL psr_top_eco (not signed off): 28 passed; failed: slack, electrical; open: goals
+
+The chip draws 54.62 mW and the top's own cells 7.69 mW; hold is +4.3 ps.
+The first build's sign-off had read five pins over the slew limit at SS;
+the timing round's split took four of them off. The fifth, eco_refresh_39/C, is fed from x = 228 um across
+u_lane2 to x = 308 um; its buffer was to stand halfway, over u_lane2, and
+the legalizer put it back in the channel beside its driver, so the wire
+stayed. The setup miss is on the reset's fanout, which the repair on
+placement estimates read as met (+14.5 ps) and the rerouted layout as
+-3.4 ps. Both are open: the split must place its buffer in a channel on
+the way, and the top has no swap-only timing stage on its routed database
+as the partitions have.
+
 Open
 ----
 

@@ -99,3 +99,4 @@ top-s16-ra,3797df5,psr_top,global route of top-s16-a's clocked database with res
 top-s16-a,3797df5,psr_top,sign-off (SIGNOFF FAIL: levels; goals open; 55.50 mW; own 8.53 mW; 15626 cells),14.6,,5.2,0,0,2323.8,,top_routing.rst
 top-s16-c,0638c22,psr_top,sign-off (SIGNOFF FAIL: levels; goals open; 54.65 mW; own 7.68 mW; 14146 cells),12.7,,1.9,0,0,2186.2,,top_routing.rst
 top-s16-d,0638c22,psr_top,sign-off with chains by distance and inputs-only port buffers (SIGNOFF FAIL: electrical; clocks; levels; 13895 cells),,,,0,,,,top_hold_buffers.rst
+top-s16-c-eco,0638c22,psr_top,ECO revision sign-off (SIGNOFF FAIL: slack; electrical; goals open; 54.62 mW; 14212 cells),-3.4,,4.3,0,0,2195.3,,eco_psr_top.rst

@@ -67,16 +67,17 @@ psr_top,timed_endpoints,14360
 psr_top,top_own_power_mw,7.67721
 psr_top,wire_length_um,239388
 psr_top_eco,bench_frame_cycles,8120
-psr_top_eco,cell_area_um2,2320.82
+psr_top_eco,cell_area_um2,2195.31
 psr_top_eco,core_area_um2,78550
 psr_top_eco,die_area_um2,79840.1
 psr_top_eco,excepted_endpoints,2548
 psr_top_eco,exceptions,18
-psr_top_eco,hold_slack_ns,0.0034
+psr_top_eco,hold_slack_ns,0.004291
 psr_top_eco,max_delays_ns,24.943
 psr_top_eco,period_ns,0.943
-psr_top_eco,power_mw,113.195
-psr_top_eco,setup_slack_ns,0.014816
+psr_top_eco,power_mw,54.616
+psr_top_eco,setup_slack_ns,-0.003445
 psr_top_eco,synth_cells,11483
 psr_top_eco,timed_endpoints,14407
-psr_top_eco,wire_length_um,242196
+psr_top_eco,top_own_power_mw,7.69179
+psr_top_eco,wire_length_um,242367

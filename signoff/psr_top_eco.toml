@@ -43,10 +43,10 @@ except = [
     # The old read cone of ring_tx_data[15], replaced by one that answers
     # force_changed for CTRL
     "_19104_", "_19105_", "_19106_", "_19107_", "_19108_",
-    # Cells that the repair rounds resized, moved by at most 0.6 um when the
-    # legalizer placed the larger cell (spare_south_4 carries credits_low to
-    # the four lanes and became an INVx4)
-    "_10869_", "place3170", "spare_south_4", "wire5932", "wire5933", "wire5934", "wire5956", "wire5959",
+    # Cells that the legalizer moved along their row, by 0.05 to 0.27 um,
+    # when the repair rounds placed resized or new cells beside them (run
+    # top-s16-c-eco)
+    "_14686_", "wire4916", "wire4918", "wire4919", "wire4921",
 ]
 
 [[mode]]

@@ -48,7 +48,7 @@ the order of `make signoff`, and each level was signed off with
 | psr_hash (run s15) | `SIGNOFF PASS`, 29 passed | 14.59, 5.89 mW (9 mW) | +42.5 / +10.0, +41.1 / +10.8 ps | 0.68%, 0.54% | 15,923, 13,875 | 208.2, 25.1, 11.7 ps |
 | psr_hash, ECO b (hash-eco-b-s15-2) | `SIGNOFF PASS`, 29 passed | 14.6, 5.89 mW (9 mW) | +42.4 / +10.0, +40.4 / +10.1 ps | 0.68%, 0.54% | 15,924, 13,876 | 208.5, 25.3, 12.3 ps |
 | psr_top (top-s16-c) | `SIGNOFF FAIL`: levels (the partitions' runs predated an RTL change, since undone; both were signed off again, PASS), and the cell goal, listed | 113.2, 54.65 mW (70 mW); own cells 8.41, 7.68 mW (8.41 mW) | +15.4 / +3.3, +12.7 / +1.9 ps | 1.64%, 1.56% | 15,641, 14,146 (14,000) | 613.5, 73.8, 44.2 ps |
-| psr_top, ECO a and b | ECO_TOP_ROW |
+| psr_top, ECO a and b (top-s16-c-eco) | `SIGNOFF FAIL`: setup -3.4 ps at SS (7 endpoints, the reset's fanout into stream 0's pin stage), one slew pin (eco_refresh_39/C, 0.43 ns against 0.32 ns), and the cell goal, listed | 113.2, 54.62 mW (70 mW); own cells 7.69 mW | +14.8 / +3.4, -3.4 / +4.3 ps | 1.64%, 1.56% | 15,698, 14,212 (14,000) | 613.5, 73.8, 44.2 ps |
 
 The partitions were signed off again in this session on the same layouts,
 each `SIGNOFF PASS` with the figures above. `make scan-flush-psr_top`
