@@ -264,11 +264,17 @@ mode and port budget of release 1.0. What changes for chip integration:
 * The partitions' clock trees use smaller SLVT buffers. Their insertion
   delays at SS stay within 15 ps of 200 ps (see Targets in the README),
   and the top delivers each partition's clock pin by its own view.
-* The partitions' hold repair uses the kit's delay cell HB4xp67 (RVT)
-  besides BUFx2. The top keeps BUFx2.
-* Power in the workload (TT, run s15, not a release run): psr_lane
+* The partitions' and the top's hold repair use the kit's delay cell
+  HB4xp67 (RVT) besides BUFx2. The top's scan chains follow its clock
+  leaves; the order of each chain is in scan_chains_clock.txt of the top's
+  results, as in the partitions.
+* The top's tree below its taps uses BUFx12f without dummy loads, long
+  leaves are split, and the top is routed with resistance-aware layer
+  assignment.
+* Power in the workload (TT, trial runs, not a release run): psr_lane
   10.27 mW against 22.55 mW in release 1.0, psr_hash 5.89 mW against
-  14.59 mW. The SRAMs' figures rest on their abstract view, which charges
+  14.59 mW (run s15), the whole chip 54.65 mW against 113.2 mW and the
+  top's own cells 7.68 mW against 8.41 mW (run top-s16-c). The SRAMs' figures rest on their abstract view, which charges
   the clock pin's energy on every edge with no condition on the enable, so
   the saving of the SRAM gates is an estimate. An SRAM whose clock energy
   depends on its enable would save part of it inside, and the gate would
@@ -294,12 +300,15 @@ Open items
 ----------
 
 * Every level of both revisions is at ``SIGNOFF PASS`` in one
-  ``make signoff`` from an empty build (release 1.0, run rel-1.0), but the
-  design is not signed off, because the top delivers the partition clock
-  pins within 33.8 ps of their due time against the project's target of
-  25 ps (34.0 ps in the ECO revision, whose clock tree is frozen).
-  Sign-off's port skew and flat timing across every boundary pass. SOURCES gives the verdict that each
-  folder was built with.
+  ``make signoff`` from an empty build (release 1.0, run rel-1.0), so
+  release 1.0 is signed off. One of the project's own targets is a listed
+  miss: the top delivers the partition clock pins within 33.8 ps of their
+  due time against 25 ps (34.0 ps in the ECO revision, whose clock tree is
+  frozen). Sign-off's port skew and flat timing across every boundary
+  pass. SOURCES gives the verdict that each folder was built with.
+* Release 1.1 is not released. Its trial top (run top-s16-c) fails flat
+  timing at SS by 108.8 ps into u_lane3, where long top nets reach the
+  lane's input delay cells with up to 0.67 ns of slew; see the README.
 * The top has 15,641 standard cells against a plan of about 10,000, 2,278
   of them hold buffers.
 * The top's clk chain holds 2,900 flops and sets the shift length.

@@ -50,9 +50,11 @@ the order of `make signoff`, and each level was signed off with
 | psr_top (top-s16-c) | `SIGNOFF FAIL`: levels (the partitions' runs predated an RTL change, since undone; both were signed off again, PASS), and the cell goal, listed | 113.2, 54.65 mW (70 mW); own cells 8.41, 7.68 mW (8.41 mW) | +15.4 / +3.3, +12.7 / +1.9 ps | 1.64%, 1.56% | 15,641, 14,146 (14,000) | 613.5, 73.8, 44.2 ps |
 | psr_top, ECO a and b (top-s16-c-eco) | `SIGNOFF FAIL`: setup -3.4 ps at SS (7 endpoints, the reset's fanout into stream 0's pin stage), one slew pin (eco_refresh_39/C, 0.43 ns against 0.32 ns), and the cell goal, listed | 113.2, 54.62 mW (70 mW); own cells 7.69 mW | +14.8 / +3.4, -3.4 / +4.3 ps | 1.64%, 1.56% | 15,698, 14,212 (14,000) | 613.5, 73.8, 44.2 ps |
 
-The partitions were signed off again in this session on the same layouts,
-each `SIGNOFF PASS` with the figures above. `make scan-flush-psr_top`
-shifts all 22 chains (23,696 flops) of top-s16-c from the top pins.
+Both partitions and both partition ECOs were signed off again on the same
+layouts, each `SIGNOFF PASS` with the figures above. The scan flush of
+top-s16-c (scripts/scan_flush.py, the command of
+`make scan-flush-psr_top`, run without make's stages) shifts all 22
+chains (23,696 flops) from the top pins.
 Flat timing of top-s16-c fails (see Open): setup at SS misses by
 108.8 ps on ten paths into u_lane3, where the top's timing on the views
 passes.
@@ -174,6 +176,18 @@ passes in both reset orders.
   port_buffers item on five scan_out ports and its port skew (56.9 ps
   against 47.15 ps). runs/top_hold_buffers.rst gives what limits each
   class.
+- **ECO revision of the 1.1 trial top** (run top-s16-c-eco,
+  runs/eco_psr_top.rst): frozen, levels, equivalence, DRC and LVS pass,
+  the ECO scan flush (scripts/scan_flush.py on the ECO netlists and
+  chains, the command of `make eco-scan-flush-psr_top`, run without make's
+  stages) shifts all 22 chains (23,678 flops), and sign-off fails two
+  items. Setup misses by 3.4 ps at SS on
+  the reset's fanout into stream 0's pin stage, which the timing round's
+  repair, run again on placement estimates after RSZ-0074, read as met;
+  the top has no swap-only timing stage on its routed database as the
+  partitions have. One slew pin remains (eco_refresh_39/C, 0.43 ns): its
+  wire crosses u_lane2, and the split buffer meant for halfway was
+  legalized back beside its driver.
 - **The top's own power** is 7.68 mW in top-s16-c against 8.41 mW in
   release 1.0, so that goal is met; the chip draws 54.65 mW (target
   70 mW).
