@@ -955,3 +955,43 @@ of slow wires. Neither had work on top-s16-c: its repair finished, and on
 its timing round's input (5_5_eco_design.odb with 5_6_eco.spef) the split
 step finds no load over the limit. The ECO revision of that top was built
 with both steps (run top-s16-c-eco, below).
+
+Flat timing of the 1.1 top
+--------------------------
+
+``make flat-timing`` on top-s16-c (both partitions' and the top's netlists
+with one stitched SPEF) passed hold in both modes and shift setup, and
+missed func setup at SS::
+
+   flat_timing: func slow setup WNS -108.8 ps TNS -342.3 ps, hold WNS 6.5 ps TNS 0.0 ps, FAIL
+   flat_timing: func fast setup WNS 301.9 ps TNS 0.0 ps, hold WNS 6.6 ps TNS 0.0 ps, pass
+   flat_timing: shift slow setup WNS 8945.7 ps TNS 0.0 ps, hold WNS 21.9 ps TNS 0.0 ps, pass
+   flat_timing: shift fast setup WNS 9406.0 ps TNS 0.0 ps, hold WNS 12.9 ps TNS 0.0 ps, pass
+
+The ten failing paths run from the stream 3 pin stage into u_lane3's beat
+buffer. The worst::
+
+   g_stream[3].u_pin.hash_data[13]/QN    120.5   787.1
+   _10989_/Y (INVx3)                      44.6   831.7
+   place3162/Y (BUFx5, 69.7 fF)           90.7   922.4
+   u_lane3/hold3691/Y (HB4xp67)          532.9  1455.3
+   u_lane3/input21/Y (BUFx2)              41.9  1497.1
+   ...                                            -108.8 ps slack
+
+place3162 drives one net to u_lane3's in_data[13] and u_hash's s3_data[13],
+and the lane's hold repair put a delay cell between that pin and the
+lane's input buffer. The wire and the delay cell take 533 ps with the slew
+that reaches the pin. The lane's view carries scalar constraints, taken
+with its own sign-off's driver, a BUFx4 beside the pin, so the top's
+timing on the views saw nothing of it. The timing round's slow-wire split
+leaves partition pins alone for the same reason: their views set no limit.
+
+Run top-s16-e tried the fix at the views: each partition input but the
+clock got a max_transition of 100 ps in all three views (written by the
+view step after write_timing_model), so that the top's repair keeps the
+slew at the pins and sign-off judges it. The top's repair then buffered
+those nets during placement (2,077 buffers in 579 nets, then 658 in 392 and
+117 in 38), and the tree stage ended at 14,981 cells against 13,967 in
+top-s16-c, with 890 hold cells. Global route met setup (+1.8 ps) and hold
+(+1.9 ps). The fix is not in the flow: it costs about 1,000 cells, and its
+routed top was not signed off or timed flat in this session.
