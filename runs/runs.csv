@@ -102,3 +102,4 @@ top-s16-d,0638c22,psr_top,sign-off with chains by distance and inputs-only port 
 top-s16-c-eco,0638c22,psr_top,ECO revision sign-off (SIGNOFF FAIL: slack; electrical; goals open; 54.62 mW; 14212 cells),-3.4,,4.3,0,0,2195.3,,eco_psr_top.rst
 top-s16-c,0638c22,psr_top,flat timing (make flat-timing: func SS setup FAIL; hold and shift pass),-108.8,-342.3,6.5,,,,,top_routing.rst
 top-s16-e,0638c22,psr_top,global route with a 100 ps max_transition on the partition inputs in the views (14981 cells after the tree),1.8,0,1.9,0,,,,top_routing.rst
+top-s16-e,0638c22,psr_top,flat timing with bounded partition input slew (func SS setup FAIL; 15261 cells),-20.3,-29.2,15.1,,,,,top_routing.rst

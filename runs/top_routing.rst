@@ -994,4 +994,18 @@ those nets during placement (2,077 buffers in 579 nets, then 658 in 392 and
 117 in 38), and the tree stage ended at 14,981 cells against 13,967 in
 top-s16-c, with 890 hold cells. Global route met setup (+1.8 ps) and hold
 (+1.9 ps). The fix is not in the flow: it costs about 1,000 cells, and its
-routed top was not signed off or timed flat in this session.
+routed top was not signed off in this session. Its flow closed at +6.1 ps
+of setup and +4.3 ps of hold with 15,261 cells, and ``make flat-timing``'s
+script on its build read::
+
+   flat_timing: func slow setup WNS -20.3 ps TNS -29.2 ps, hold WNS 15.1 ps TNS 0.0 ps, FAIL
+   flat_timing: func fast setup WNS 325.1 ps TNS 0.0 ps, hold WNS 9.5 ps TNS 0.0 ps, pass
+
+The worst path now runs through four BUFx2 that the repair strung to keep
+the slew, and the lane's delay cell still took 115 ps behind them. A bound
+on the slew alone does not make the views' scalar constraints hold: the
+delay cells sit between the lanes' input pins and their input buffers, so
+the lanes' own paths depend on the slew that the top delivers, and the
+views do not. The choice between moving those cells behind the input
+buffers in the partitions and writing the views at the slew that the top
+is held to stays open.

@@ -167,8 +167,10 @@ passes in both reset orders.
   timing passed. Run top-s16-e tried bounding each partition input at
   100 ps of slew in the views (max_transition), so that the top's repair
   keeps it and sign-off judges it: the top's repair then placed about
-  2,850 buffers and the tree stage ended at 14,981 cells. It is not in
-  the flow (runs/top_routing.rst, Flat timing of the 1.1 top).
+  2,850 buffers, the top ended at 15,261 cells, and flat timing still
+  missed setup by 20.3 ps, through the lane's delay cell behind four
+  repair buffers. It is not in the flow (runs/top_routing.rst, Flat
+  timing of the 1.1 top).
 - **Top cell target** (signoff/pending, psr_top:goals:placed_cells):
   14,146 placed cells in top-s16-c against 14,000 (15,641 in release 1.0).
   Three attempts missed it: the delay cells alone (top-s15-2, 14,688),
