@@ -994,7 +994,7 @@ those nets during placement (2,077 buffers in 579 nets, then 658 in 392 and
 117 in 38), and the tree stage ended at 14,981 cells against 13,967 in
 top-s16-c, with 890 hold cells. Global route met setup (+1.8 ps) and hold
 (+1.9 ps). The fix is not in the flow: it costs about 1,000 cells, and its
-routed top was not signed off in this session. Its flow closed at +6.1 ps
+routed top was not signed off. Its flow closed at +6.1 ps
 of setup and +4.3 ps of hold with 15,261 cells, and ``make flat-timing``'s
 script on its build read::
 
