@@ -146,7 +146,7 @@ $(1)_VIEW_STAGE = $$(if $$(wildcard $$($(1)_RESULTS)/6_final.odb),final,place)
 views-$(1): $$($(1)_VIEW_STAGE)-$(1)
 	@$(STAGE) --label "$(1) views" --stamp $$($(1)_STAMPS)/views \
 	    --after $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE) \
-	    --inputs flow/common/write_views.tcl constraints/$(1)_views.sdc constraints/$(1)_func.sdc \
+	    --inputs flow/common/write_views.tcl flow/common/view_tables.py constraints/$(1)_views.sdc constraints/$(1)_func.sdc \
 	    --outputs $$(foreach corner,slow typical fast,$$($(1)_VIEWS)/$(1)_$$(corner).lib) $$($(1)_VIEWS)/$(1).lef \
 	    -- $$(SHELL) -c "$$(call view_corner,$(1),slow) && $$(call view_corner,$(1),typical) && \
 	        $$(call view_corner,$(1),fast)"

@@ -92,7 +92,7 @@ eco_lane_view = $(ECO_LANE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.
 eco-views-psr_lane: eco-revision-psr_lane
 	@$(STAGE) --label "psr_lane ECO views" --stamp $(ECO_LANE_STAMPS)/views \
 	    --after $(ECO_LANE_STAMPS)/revision \
-	    --inputs flow/common/write_views.tcl constraints/psr_lane_views.sdc constraints/psr_lane_func.sdc \
+	    --inputs flow/common/write_views.tcl flow/common/view_tables.py constraints/psr_lane_views.sdc constraints/psr_lane_func.sdc \
 	    --outputs $(foreach corner,slow typical fast,$(ECO_LANE_DIR)/views/psr_lane_$(corner).lib) \
 	        $(ECO_LANE_DIR)/views/psr_lane.lef \
 	    -- $(SHELL) -c "$(call eco_lane_view,slow) && $(call eco_lane_view,typical) && \

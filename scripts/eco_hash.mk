@@ -79,7 +79,7 @@ eco_hash_view = $(ECO_HASH_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.
 eco-views-psr_hash: eco-revision-psr_hash
 	@$(STAGE) --label "psr_hash ECO views" --stamp $(ECO_HASH_STAMPS)/views \
 	    --after $(ECO_HASH_STAMPS)/revision \
-	    --inputs flow/common/write_views.tcl constraints/psr_hash_views.sdc constraints/psr_hash_func.sdc \
+	    --inputs flow/common/write_views.tcl flow/common/view_tables.py constraints/psr_hash_views.sdc constraints/psr_hash_func.sdc \
 	    --outputs $(foreach corner,slow typical fast,$(ECO_HASH_DIR)/views/psr_hash_$(corner).lib) \
 	        $(ECO_HASH_DIR)/views/psr_hash.lef \
 	    -- $(SHELL) -c "$(call eco_hash_view,slow) && $(call eco_hash_view,typical) && \
