@@ -84,6 +84,7 @@ step "psr_hash placement" make place-psr_hash
 step "psr_hash floorplan and scan targets" make check-floorplan-psr_hash
 step "floorplan check fails on a bad pin file" make test-check
 step "partition views" make views-psr_lane views-psr_hash
+step "view tables refuse differing models" scripts/test_view_tables.sh build/psr_lane/views
 
 for level in psr_lane psr_hash psr_top; do
     step "${level} early" make "early-${level}"

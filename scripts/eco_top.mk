@@ -21,7 +21,7 @@ ECO_TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(ECO_TOP_LANE_VIEWS)/ps
         $(ECO_TOP_HASH_VIEWS)/psr_hash_$(corner).lib) \
     $(ECO_TOP_LANE_VIEWS)/psr_lane.lef $(ECO_TOP_HASH_VIEWS)/psr_hash.lef
 ECO_TOP_FLOW = $(addprefix flow/psr_top/,eco_credits.tcl eco_refresh.tcl eco_cone.tcl eco_extract.tcl \
-    eco_repair.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
+    eco_repair.tcl eco_swap.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
     flow/psr_lane/eco_route.tcl constraints/psr_top_func.sdc
 ECO_TOP_BASE = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc scan_chains_clock.txt power_sources.toml)
 
@@ -44,7 +44,7 @@ eco-synth-psr_top: $(ECO_SOURCES_STAGE)
 	    -- $(SHELL) -c "$(ECO_TOP_ORFS) clean_synth && $(ECO_TOP_ORFS) synth"
 
 # Functional change of ECO a, then of ECO b, each with its own reroute,
-# then the base's two repair rounds on the extracted layout, finishing, GDS
+# then the base's two repair rounds and its swap on the extracted layout, finishing, GDS
 # and a report of the new paths at both corners. The design round reads the
 # markers of the route before it from 5_route_drc.rpt, so ECO b's markers
 # are copied there.
@@ -53,7 +53,7 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	    --after $(ECO_TOP_STAMPS)/synth \
 	    --inputs $(ECO_TOP_BASE) $(ECO_TOP_FLOW) $(ECO_TOP_VIEW_FILES) $(ECO_TOP_LANE_GDS) $(ECO_TOP_HASH_GDS) \
 	    --outputs $(foreach file,odb v spef gds,$(ECO_TOP_RESULTS)/6_final.$(file)) $(ECO_TOP_RESULTS)/scan_chains.txt \
-	    --settings "$(TOP_DONT_USE)" \
+	    --settings "$(TOP_DONT_USE) $(TOP_SWAP_SETTINGS)" \
 	    -- $(SHELL) -c "mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_REPORTS) && \
 	        cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/5_4_eco_base.odb && \
 	        cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/5_4_eco_base.sdc && \
@@ -74,7 +74,10 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	            ECO_SPEF=5_7_eco.spef ECO_OUTPUT=5_8_eco_design.odb && \
 	        $(call eco_top_run,eco_extract,5_9_eco_extract) ECO_INPUT=5_8_eco_design.odb ECO_SPEF=5_9_eco.spef && \
 	        $(call eco_top_run,eco_repair,5_10_eco_timing) ECO_ROUND=timing ECO_INPUT=5_8_eco_design.odb \
-	            ECO_SPEF=5_9_eco.spef ECO_OUTPUT=5_route.odb && \
+	            ECO_SPEF=5_9_eco.spef ECO_OUTPUT=5_10_eco_timing.odb && \
+	        $(call eco_top_run,eco_extract,5_11_eco_extract) ECO_INPUT=5_10_eco_timing.odb ECO_SPEF=5_11_eco.spef && \
+	        $(call eco_top_run,eco_swap,5_12_eco_swap) ECO_INPUT=5_10_eco_timing.odb ECO_SPEF=5_11_eco.spef \
+	            ECO_OUTPUT=5_route.odb $(TOP_SWAP_SETTINGS) && \
 	        $(ECO_TOP_ORFS) do-finish && $(ECO_TOP_ORFS) do-gds && \
 	        $(call eco_top_run,eco_paths,6_eco_paths)"
 

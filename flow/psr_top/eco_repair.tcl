@@ -110,15 +110,73 @@ proc mend_hold {margin limit} {
 # wire, and sign-off read 0.42 ns of slew at SS on eco_refresh_43/A against
 # the 0.32 ns limit, with five pins over. The timing round therefore gives
 # each net whose loads exceed the limit on the extracted wires a BUFx6f
-# halfway from its driver to those loads. Partition pins are left out: their
-# views set no limit, and sign-off judges none there. On the final database
-# of that revision, with its extracted parasitics, the step split the five
-# nets of sign-off's five pins and no other.
+# halfway along its way from the driver to those loads. Partition inputs
+# count too, since their views bound the input slew. The halfway point is
+# taken in a channel: a point over a partition was legalized back beside
+# the driver in the ECO revision of run top-s16-c, and eco_refresh_39/C
+# kept 0.43 ns. Points are tried along the straight line and along both
+# L-shaped ways from the driver to the loads, nearest the middle first, and
+# the first that stands 2 um clear of every partition is taken.
+proc clear_of_blocks {x y blocks} {
+    foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 2.0 && $x < $x1 + 2.0 && $y > $y0 - 2.0 && $y < $y1 + 2.0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc channel_point {x0 y0 x1 y1 blocks} {
+    set ways [list [list $x0 $y0 $x1 $y1] \
+        [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+    foreach step {0 1 2 3 4 5 6 7 8} {
+        foreach sign {1 -1} {
+            set fraction [expr {0.5 + $sign * 0.05 * $step}]
+            foreach way $ways {
+                # Walk the way's legs to the fraction of its length
+                set length 0.0
+                for {set i 2} {$i < [llength $way]} {incr i 2} {
+                    set length [expr {$length + abs([lindex $way $i] - [lindex $way [expr {$i - 2}]]) \
+                        + abs([lindex $way [expr {$i + 1}]] - [lindex $way [expr {$i - 1}]])}]
+                }
+                set left [expr {$fraction * $length}]
+                for {set i 2} {$i < [llength $way]} {incr i 2} {
+                    set ax [lindex $way [expr {$i - 2}]]
+                    set ay [lindex $way [expr {$i - 1}]]
+                    set bx [lindex $way $i]
+                    set by [lindex $way [expr {$i + 1}]]
+                    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+                    if {$left <= $leg || $i + 2 >= [llength $way]} {
+                        set t [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
+                        set x [expr {$ax + $t * ($bx - $ax)}]
+                        set y [expr {$ay + $t * ($by - $ay)}]
+                        break
+                    }
+                    set left [expr {$left - $leg}]
+                }
+                if {[clear_of_blocks $x $y $blocks]} {
+                    return [list $x $y]
+                }
+            }
+        }
+    }
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
 proc split_slow_wires {limit_ps} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
     set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
     set loads [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
@@ -129,7 +187,7 @@ proc split_slow_wires {limit_ps} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            if {![$iterm isInputSignal]} {
                 continue
             }
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -144,8 +202,8 @@ proc split_slow_wires {limit_ps} {
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
         set box [$driver getBBox]
-        set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set xs 0.0
         set ys 0.0
         foreach entry $entries {
@@ -153,8 +211,9 @@ proc split_slow_wires {limit_ps} {
             set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
             set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
         }
-        set x [expr {($x0 + $xs / [llength $entries]) / 2.0 / $dbu}]
-        set y [expr {($y0 + $ys / [llength $entries]) / 2.0 / $dbu}]
+        set x1 [expr {$xs / [llength $entries] / $dbu}]
+        set y1 [expr {$ys / [llength $entries] / $dbu}]
+        lassign [channel_point $x0 $y0 $x1 $y1 $blocks] x y
         set pins [lmap entry $entries {lindex $entry 1}]
         insert_buffer -buffer_cell [$master getName] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
             -buffer_name eco_slew_$count -net_name eco_slew_$count

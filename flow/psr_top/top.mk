@@ -51,7 +51,10 @@ TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.
 # its repair at -184.4 ps of setup over 618 endpoints, against -10.0 ps
 # over 6 with it, from the same clocked database.
 TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0 ENABLE_RESISTANCE_AWARE=1
-TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl
+TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl $(TOP_MK_DIR)/eco_swap.tcl
+# The swap after the rounds brings the paths still short of 8 ps of setup
+# on the extracted layout to LVT cells, where each keeps 15 ps of hold.
+TOP_SWAP_SETTINGS = ECO_SWAP_MARGIN=8 ECO_SWAP_HOLD=15
 TOP_FINAL_INPUTS = $(TOP_MK_DIR)/before_final_report.tcl $(TOP_MK_DIR)/final_report.tcl
 
 define top_stamp
@@ -68,7 +71,7 @@ $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS)))
-$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS),$(TOP_SWAP_SETTINGS)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 .PHONY: FORCE synth-psr_top floorplan-psr_top place-psr_top grt-psr_top cts-psr_top route-psr_top \
@@ -128,7 +131,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
 # Two rounds, each of an extraction of the routed layout and a session that
 # repairs on those parasitics, legalizes the changed cells only and reroutes
 # their nets: slew first, then hold and setup on the layout that the slew
-# repair left.
+# repair left. A last extraction and a threshold-voltage swap for setup
+# follow, which move no cell and change no wire.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef
@@ -137,7 +141,11 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
 		ECO_INPUT=5_5_eco_design.odb ECO_SPEF=5_6_eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_7_eco_timing \
-		ECO_ROUND=timing ECO_INPUT=5_5_eco_design.odb ECO_SPEF=5_6_eco.spef ECO_OUTPUT=5_route.odb
+		ECO_ROUND=timing ECO_INPUT=5_5_eco_design.odb ECO_SPEF=5_6_eco.spef ECO_OUTPUT=5_7_eco_timing.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract \
+		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_swap \
+		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_route.odb $(TOP_SWAP_SETTINGS)
 	touch $@
 
 # Final database, extraction, GDS and picture
