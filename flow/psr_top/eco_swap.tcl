@@ -78,7 +78,7 @@ for {set pass 1} {$pass <= 30} {incr pass} {
     set short {}
     foreach path_end $paths {
         set cells {}
-        foreach pin [lreverse [[$path_end path] pins]] {
+        foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output"} {
                 continue
             }
