@@ -795,7 +795,8 @@ proc eco_route_change {report} {
         odb::dbWire_destroy [$net getWire]
     }
     utl::info FLW 951 "Rerouting [llength $stranded] nets that end inside an M2 pin"
-    global_route -end_incremental
+    # Layers by resistance, as the top's own global route assigns them
+    global_route -end_incremental -resistance_aware
     eco_detailed_route $report
     check_antennas -report_file [file rootname $report]_antennas.log
     filler_placement $::env(FILL_CELLS)

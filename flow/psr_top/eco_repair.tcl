@@ -115,8 +115,12 @@ proc mend_hold {margin limit} {
 # taken in a channel: a point over a partition was legalized back beside
 # the driver in the ECO revision of run top-s16-c, and eco_refresh_39/C
 # kept 0.43 ns. Points are tried along the straight line and along both
-# L-shaped ways from the driver to the loads, nearest the middle first, and
-# the first that stands 2 um clear of every partition is taken.
+# L-shaped ways from the driver to the loads, from 30% to 70% of the way
+# nearest the middle first, then from the driver on, and the first that
+# stands 2 um clear of every partition is taken. In the ECO revision of run
+# top-s17-f, the middle of an 80 um wire across u_lane2 had no clear point,
+# the search then took the one nearest the middle, by the load, and the
+# old BUFx2 kept 0.55 ns at the new buffer's input.
 proc clear_of_blocks {x y blocks} {
     foreach box $blocks {
         lassign $box x0 y0 x1 y1
@@ -130,34 +134,38 @@ proc clear_of_blocks {x y blocks} {
 proc channel_point {x0 y0 x1 y1 blocks} {
     set ways [list [list $x0 $y0 $x1 $y1] \
         [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
-    foreach step {0 1 2 3 4 5 6 7 8} {
-        foreach sign {1 -1} {
-            set fraction [expr {0.5 + $sign * 0.05 * $step}]
-            foreach way $ways {
-                # Walk the way's legs to the fraction of its length
-                set length 0.0
-                for {set i 2} {$i < [llength $way]} {incr i 2} {
-                    set length [expr {$length + abs([lindex $way $i] - [lindex $way [expr {$i - 2}]]) \
-                        + abs([lindex $way [expr {$i + 1}]] - [lindex $way [expr {$i - 1}]])}]
+    # Near the middle first; where the middle lies over partitions, the
+    # clear point nearest the driver, so that the new buffer drives the
+    # long part of the wire and the old driver only the short one.
+    set fractions {0.5 0.55 0.45 0.6 0.4 0.65 0.35 0.7 0.3}
+    foreach step {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
+        lappend fractions [expr {0.05 * $step}]
+    }
+    foreach fraction $fractions {
+        foreach way $ways {
+            # Walk the way's legs to the fraction of its length
+            set length 0.0
+            for {set i 2} {$i < [llength $way]} {incr i 2} {
+                set length [expr {$length + abs([lindex $way $i] - [lindex $way [expr {$i - 2}]]) \
+                    + abs([lindex $way [expr {$i + 1}]] - [lindex $way [expr {$i - 1}]])}]
+            }
+            set left [expr {$fraction * $length}]
+            for {set i 2} {$i < [llength $way]} {incr i 2} {
+                set ax [lindex $way [expr {$i - 2}]]
+                set ay [lindex $way [expr {$i - 1}]]
+                set bx [lindex $way $i]
+                set by [lindex $way [expr {$i + 1}]]
+                set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+                if {$left <= $leg || $i + 2 >= [llength $way]} {
+                    set t [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
+                    set x [expr {$ax + $t * ($bx - $ax)}]
+                    set y [expr {$ay + $t * ($by - $ay)}]
+                    break
                 }
-                set left [expr {$fraction * $length}]
-                for {set i 2} {$i < [llength $way]} {incr i 2} {
-                    set ax [lindex $way [expr {$i - 2}]]
-                    set ay [lindex $way [expr {$i - 1}]]
-                    set bx [lindex $way $i]
-                    set by [lindex $way [expr {$i + 1}]]
-                    set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
-                    if {$left <= $leg || $i + 2 >= [llength $way]} {
-                        set t [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
-                        set x [expr {$ax + $t * ($bx - $ax)}]
-                        set y [expr {$ay + $t * ($by - $ay)}]
-                        break
-                    }
-                    set left [expr {$left - $leg}]
-                }
-                if {[clear_of_blocks $x $y $blocks]} {
-                    return [list $x $y]
-                }
+                set left [expr {$left - $leg}]
+            }
+            if {[clear_of_blocks $x $y $blocks]} {
+                return [list $x $y]
             }
         }
     }
@@ -365,7 +373,9 @@ foreach net $nets {
     }
 }
 utl::info FLW 981 "Rerouting [llength $nets] nets"
-global_route -end_incremental
+# Layers by resistance as in the flow's global route: in the ECO revision of
+# run top-s17-f, a BUFx6f drove a rerouted 74 um wire into 0.34 ns of slew.
+global_route -end_incremental -resistance_aware
 
 # Route, moving the cells whose pins lose their access points
 # An ECO route can stop on a pin with no access point (DRT-1231), on a cell
