@@ -145,7 +145,12 @@ proc tap_arrival {tap} {
 # of u_lane1 spanned 144 um, and its four far registers (u_composer.credits)
 # saw 117 ps of clock slew at TT, against sign-off's 60 ps. A net of the
 # built tree that clocks registers and whose loads span more than 50 um is
-# split at the widest gap between its loads along its longer side. Each part
+# split at the widest gap between its loads along its longer side, if that
+# gap is 40 um or more: the leaf then clocks two groups apart. A leaf along
+# a row of pin registers is kept whole. In run top-s17-f, such a leaf of 16
+# pin registers on the north edge (69 um, widest gap 16 um) was split, the
+# extra stage put its registers 47.8 ps after the mean of the port
+# registers, and sign-off's port skew (47.15 ps) failed. Each part
 # gets a chain of buffers from the driver to its centre, at most 60 um
 # apart, and the part with the shorter chain gets pads at its centre until
 # both chains are equally long, so that both parts keep the same number of
@@ -197,6 +202,11 @@ foreach net $long_nets {
             set cut $index
         }
     }
+    if {$gap < 40.0} {
+        utl::info FLW 957 [format "Kept leaf %s (%d loads over %.1f um): its widest gap is %.1f um" \
+            [$net getName] [llength $points] [expr {$dx + $dy}] $gap]
+        continue
+    }
     lassign [centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
     set parts [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
     set chains {}
@@ -226,7 +236,7 @@ foreach net $long_nets {
     utl::info FLW 958 [format "Split leaf %s (%d loads over %.1f um) at a gap of %.1f um, %d stages a part" \
         [$net getName] [llength $points] [expr {$dx + $dy}] $gap $stages]
 }
-utl::info FLW 959 "Split $split_count clock nets whose loads spanned more than 50 um"
+utl::info FLW 959 "Split $split_count clock nets whose loads spanned more than 50 um with a gap of 40 um or more"
 
 # Balance the clock taps
 # Taps far along the channels come later, so the others get pad buffers
