@@ -223,7 +223,9 @@ stitch_broken no_clock_net "$work/no_clock_net.spef" "has no net at port clk"
 result $? "the stitch fails on the missing port net" "$work/no_clock_net.log"
 
 echo "Stitching a truncated hash SPEF"
-head -c $(($(stat -c %s "$hash_spef") / 2)) "$hash_spef" > "$work/truncated.spef"
+# Cut at a line boundary, so that the file ends between two lines of a net
+# (a cut inside a line fails on that line instead, as in run s18)
+head -n $(($(wc -l < "$hash_spef") / 2)) "$hash_spef" > "$work/truncated.spef"
 stitch_broken truncated "$work/truncated.spef" "the file ends inside \*D_NET"
 result $? "the stitch fails on the truncated file" "$work/truncated.log"
 
