@@ -43,10 +43,10 @@ except = [
     # The old read cone of ring_tx_data[15], replaced by one that answers
     # force_changed for CTRL
     "_19104_", "_19105_", "_19106_", "_19107_", "_19108_",
-    # Cells that the legalizer moved along their row, by 0.05 to 0.27 um,
-    # when the repair rounds placed resized or new cells beside them (run
-    # top-s16-c-eco)
-    "_14686_", "wire4916", "wire4918", "wire4919", "wire4921",
+    # Cells that the legalizer moved by 0.05 to 0.27 um, along their row or
+    # to the next row, when the repair rounds placed resized or new cells
+    # beside them (run s18)
+    "wire6136", "wire6137", "wire6144", "wire6156", "wire6157",
 ]
 
 [[mode]]
