@@ -1,6 +1,92 @@
 make signoff from an empty build
 ================================
 
+Trial of release 1.1 (run s18)
+------------------------------
+
+Run s18 is one ``make signoff`` on a clean clone of commit 65a68a3, with
+build/ a link to an empty folder, started once and not restarted, beside
+the locked limits. It is a trial, not the release: it started at 07:46:58
+UTC and ended at 13:18:26 UTC (5 h 31 min) with 8 of its 36 steps failed::
+
+   pass  psr_hash to GDS                                3752 s
+   pass  psr_lane to GDS                                8633 s
+   pass  ECO sources                                       4 s
+   pass  psr_hash sign-off       psr_hash: PASS          923 s
+   pass  psr_lane sign-off       psr_lane: PASS         1079 s
+   pass  psr_hash ECO to GDS                            2685 s
+   pass  psr_top to GDS                                 4550 s
+   pass  psr_lane ECO to GDS                            4694 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS      994 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS     1159 s
+   FAIL  psr_top sign-off        psr_top: FAIL          2055 s
+   pass  psr_top ECO to GDS                             3346 s
+   pass  flat timing                                     495 s
+   pass  psr_lane targets                                 58 s
+   pass  psr_lane scan flush                              61 s
+   FAIL  psr_hash targets                                 47 s
+   pass  psr_hash scan flush                              42 s
+   FAIL  psr_top targets                                 125 s
+   pass  psr_top scan flush                              153 s
+   pass  four-state simulation                             8 s
+   FAIL  targets check fails on bad inputs               388 s
+   pass  scan flush fails on a broken chain              138 s
+   FAIL  psr_top ECO sign-off    psr_top_eco: FAIL      1565 s
+   pass  four-state check fails on a fault                53 s
+   FAIL  flat timing fails on a slow chain               385 s
+   pass  ECO sites                                         9 s
+   pass  ECO sites check fails on a missing spare         17 s
+   pass  ECO flat timing                                 531 s
+   pass  psr_lane ECO targets                             59 s
+   pass  psr_lane ECO scan flush                          74 s
+   FAIL  psr_hash ECO targets                             47 s
+   pass  psr_hash ECO scan flush                          48 s
+   FAIL  psr_top ECO targets                             165 s
+   pass  psr_top ECO scan flush                          263 s
+   pass  ECO four-state simulation                        11 s
+   pass  ECO runs fail on the base                        34 s
+   make signoff: 8 steps failed
+
+The partitions and their ECO revisions are at ``SIGNOFF PASS`` with the
+figures of run s15 (the flows repeat exactly at four threads): psr_lane
+10.27 mW, 21,187 placed cells, setup +31.7 ps at SS and hold +9.5 ps at FF;
+psr_hash 5.89 mW, 13,875 cells, +41.1 / +10.8 ps. The failed steps:
+
+* **psr_top sign-off**: clocks failed on port skew at SS, 51.3 ps against
+  47.15 ps (g_stream[0].u_pin.hash_valid at 672.3 ps against a mean of
+  621 ps, 2 of 1,027 port registers over), and goals is open on the
+  listed cell target (14,511 placed cells against 14,000). Every other
+  item passed: setup +13.6 ps at SS, hold +3.5 ps at FF, static IR drop
+  1.62%, 54.71 mW for the chip and 7.73 mW for the top's own cells. The
+  register's leaf, clknet_leaf_20_clk_tap_north_2_clk (7 loads over
+  60.4 um), was split at a 40.9 um gap, and the split's BUFx6f stage
+  (35.9 ps at SS) put its registers after the others (the top's back-end
+  record, Views with input slew tables and the partitions' derates).
+* **psr_top ECO sign-off**: the same port skew (54.0 ps), the open cell
+  target (14,573), and frozen, whose list of cells that the legalizer
+  moves named those of run top-s16-c-eco. The list now names the five
+  cells that moved in this run (wire6136, wire6137, wire6144, wire6156,
+  wire6157), and ``signoff run signoff/psr_top_eco.toml --only frozen`` on
+  this run's ECO revision passes with it. Setup (+10.5 ps), hold, the
+  electrical item and every other item passed.
+* **flat timing fails on a slow chain**: 7 of its 8 cases passed; the
+  truncated SPEF was cut at half its bytes, inside a line, so the stitch
+  failed on that line instead of at the end of a net, and the case asked
+  for the latter message. The case now cuts at a line boundary, and
+  ``make test-flat-timing`` on this run's build passes 8 of 8.
+* **psr_hash targets** and its ECO twin: the listed utilization (41.0%
+  against 46%, signoff/pending psr_hash_utilization).
+* **psr_top targets**, its ECO twin, and the good case of the targets
+  check's own test: the listed clock pin target, 44.8 ps of due against
+  25 ps (psr_top_clock_pins), and in this run also the register skew,
+  89.2 ps at SS against the check's 80 ps, which the split leaves'
+  extra stage causes as it does the port skew.
+
+Flat timing passes on both revisions with the derate-corrected views: func
+setup +14.7 ps at SS and hold +6.7 ps at FF on the base (run top-s17-f had
+missed setup by 10.6 ps), +10.5 ps and +6.7 ps on the ECO revision; shift
+passes.
+
 Release 1.0 (run rel-1.0)
 -------------------------
 

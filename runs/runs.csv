@@ -103,3 +103,10 @@ top-s16-c-eco,0638c22,psr_top,ECO revision sign-off (SIGNOFF FAIL: slack; electr
 top-s16-c,0638c22,psr_top,flat timing (make flat-timing: func SS setup FAIL; hold and shift pass),-108.8,-342.3,6.5,,,,,top_routing.rst
 top-s16-e,0638c22,psr_top,global route with a 100 ps max_transition on the partition inputs in the views (14981 cells after the tree),1.8,0,1.9,0,,,,top_routing.rst
 top-s16-e,0638c22,psr_top,flat timing with bounded partition input slew (func SS setup FAIL; 15261 cells),-20.3,-29.2,15.1,,,,,top_routing.rst
+top-s17-f,aa129cc,psr_top,sign-off on views with input slew tables (SIGNOFF FAIL: clocks port skew 47.83 ps; levels; goals open; own 7.67 mW; 14507 cells),10.6,,5.9,0,0,,,top_routing.rst
+top-s17-f,aa129cc,psr_top,flat timing on views without the partitions' derates (func SS setup FAIL; hold and shift pass),-10.6,-33.4,,,,,,top_routing.rst
+top-s17-f-eco,aa129cc,psr_top,ECO revision sign-off (SIGNOFF FAIL: frozen; electrical; clocks port skew 47.85 ps),12.1,,,,,,,top_routing.rst
+s18,65a68a3,psr_top,make signoff sign-off (SIGNOFF FAIL: clocks port skew 51.3 ps; goals open; 54.71 mW; own 7.73 mW; 14511 cells),13.6,,3.5,0,0,2218.1,,make_signoff.rst
+s18,65a68a3,psr_top,ECO revision sign-off in make signoff (SIGNOFF FAIL: frozen list of top-s16-c-eco; clocks port skew 54.0 ps; goals open; 14573 cells),10.5,,1.9,0,0,2227.3,,make_signoff.rst
+s18,65a68a3,psr_top,flat timing with derate-corrected views (make flat-timing: pass in both modes),14.7,0,6.7,,,,,make_signoff.rst
+s18,65a68a3,psr_top,ECO flat timing (make eco-flat-timing: pass in both modes),10.5,0,6.7,,,,,make_signoff.rst

@@ -1009,3 +1009,78 @@ the lanes' own paths depend on the slew that the top delivers, and the
 views do not. The choice between moving those cells behind the input
 buffers in the partitions and writing the views at the slew that the top
 is held to stays open.
+
+Views with input slew tables and the partitions' derates
+---------------------------------------------------------
+
+The views of run top-s16-c gave each partition input scalar setup and hold
+constraints, taken at the slew of the partition's own sign-off driver. The
+views now hold them as tables over the pin's transition, written at eight
+input slews from 5 to 320 ps, with 320 ps, the standard cells' own
+default_max_transition, as each data input's max_transition, so that the
+top's repair keeps the slew at every partition pin within the range of the
+table and sign-off judges it (the record of the partitions' views, Input
+slew tables).
+
+Run top-s17-f (flow of commit aa129cc, the partitions of run s15 with
+views of commit c874f7f) built the top on those views at four threads. Its
+timing round and the threshold-voltage swap of the routed timing stage
+(flow/psr_top/eco_swap.tcl, which found no path under its 8 ps margin)
+closed at +10.6 ps of setup at SS and +5.9 ps of hold at FF, and sign-off
+(``signoff run signoff/psr_top.toml --record``) failed three items: the
+port skew at SS (47.83 ps against 47.15 ps), levels (the partitions' sign-off
+folders were not linked into that build) and the cell goal, listed
+(14,507 placed cells). The power item passed, with 7.67 mW of the top's
+own cells. ``make flat-timing``'s script on that build missed setup at SS
+by 10.6 ps (TNS -33.4 ps) on g_stream[3].u_pin.hash_data[4] into u_lane3's
+beat buffer, where the top's timing on the views read +10.6 ps; hold and
+shift passed.
+
+**The derates.** The difference of about 21 ps between the view and flat
+timing on that path is the partition's on-chip variation:
+write_timing_model leaves the constraints' timing derates out of the
+model. A lane model written with the 5% derates and one written without
+any were equal, while the derated path from in_data[4] to its beat buffer
+register had 30 ps less slack than the plain one. The view step now adds,
+to each input's setup and hold constraint, the difference between the
+input's worst constraint with the partition's derates and without them,
+found from its paths at three of the slews and interpolated for the
+others (the record of the partitions' views, The partitions' derates).
+
+**Port skew.** The port skew of top-s17-f came from the leaf split after
+the tree: the north leaf clknet_leaf_13_clk_tap_north_0 spans 69 um, but
+its widest gap between loads is 16 um, and its split put ten port
+registers 47.8 ps late at SS. The tree stage now splits a long leaf only
+where its widest gap is 40 um or more (commit 65a68a3), and otherwise keeps
+it (FLW-0957).
+
+**Its ECO revision** (run top-s17-f-eco, the ECO views without the derate
+correction) met setup at SS (+12.1 ps) and failed three items: frozen,
+because the list of cells that the legalizer moves beside resized cells
+named those of run top-s16-c-eco, while five other cells moved by 0.27 um
+in this run (the list is renewed from each base run that the release
+takes); electrical, on two pins, a split buffer that the legalizer put
+next to its load over a partition (eco_slew_06194/A, 0.546 ns) and a
+rerouted 74 um wire (wire6184/A, 0.344 ns); and the port skew of its base.
+The routed ECO's slew split now takes its point in a channel, 2 um clear
+of the partitions, and the incremental global routes of the ECO assign
+layers by resistance (commit d02a780).
+
+**Run s18** (one ``make signoff`` on a clean clone of commit 65a68a3, the
+make signoff record) kept the north leaf of top-s17-f whole (FLW-0957, 16
+loads over 71.1 um, widest gap 27.2 um) and split three others. Global
+route met setup at +0.2 ps, the routed timing round closed at +13.6 ps of
+setup at SS and +6.7 ps of hold at FF, and the swap found no path under
+its margin. Flat timing passed in both modes (func setup +14.7 ps at SS,
+hold +6.7 ps at FF), so the views' derate correction closes the gap of
+top-s17-f. Sign-off failed the port skew again, 51.3 ps at SS against
+47.15 ps, on two registers of the split leaf
+clknet_leaf_20_clk_tap_north_2_clk (7 loads over 60.4 um, split at a gap
+of 40.9 um): g_stream[0].u_pin.hash_valid sees its clock at 721.0 ps in a
+hold path at SS, through clkbuf_leaf_20_clk_tap_north_2_clk and then the
+split's BUFx6f (35.9 ps). The split adds one stage to each part of a leaf,
+and a part that holds port registers comes that much after the mean. The
+fix that follows is to give each part a copy of the leaf's own driver,
+fed from the driver's input, in place of a stage below it, so that the
+split keeps the number of stages; it is not written yet. The top has
+14,511 placed cells (the cell target stays listed).

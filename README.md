@@ -30,7 +30,7 @@ level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test.
 
-## Release 1.1 in progress (runs s15 and top-s16-c)
+## Release 1.1 in progress (runs s15, top-s16-c and s18)
 
 The main branch holds the changes for release 1.1, which recovers power
 and the top's area with the same function, ports, pin files, outlines,
@@ -58,6 +58,23 @@ chains (23,696 flops) from the top pins.
 Flat timing of top-s16-c fails (see Open): setup at SS misses by
 108.8 ps on ten paths into u_lane3, where the top's timing on the views
 passes.
+
+**Run s18**, one `make signoff` on a clean clone of commit 65a68a3 from an
+empty build (5 h 31 min, runs/make_signoff.rst, Trial of release 1.1),
+built both revisions of every level. Both partitions and both partition
+ECOs are at `SIGNOFF PASS` with the figures of run s15 above. Flat timing
+now passes on both revisions (func setup +14.7 ps at SS and hold +6.7 ps
+at FF on the base, +10.5 ps and +6.7 ps on the ECO revision), since the
+partitions' views hold their input constraints as tables over the pin's
+slew with the partitions' derates (runs/partition_views.rst). The top
+(14,511 placed cells, 54.71 mW, own cells 7.73 mW, setup +13.6 ps, hold
++3.5 ps, IR drop 1.62%) and its ECO revision (14,573 cells, 54.67 mW,
+setup +10.5 ps) are at `SIGNOFF FAIL` on sign-off's port skew at SS,
+51.3 ps and 54.0 ps against 47.15 ps, from the extra buffer stage of a
+split clock leaf that holds port registers (see Open), with the cell goal
+open and listed. The ECO revision also failed frozen on a list of cells
+moved by the legalizer that named an older run's cells; the list now
+names this run's, and frozen passes with it on this run's ECO revision.
 
 The changes, each with its figures before and after in its run record:
 
@@ -156,23 +173,23 @@ passes in both reset orders.
 
 - **Release 1.1 is not released.** No `make signoff` of its commit has run,
   so every 1.1 figure above comes from trial runs.
-- **Flat timing of the 1.1 top** (`make flat-timing`, run top-s16-c):
-  setup at SS misses by 108.8 ps (TNS 342 ps) on ten paths from the
-  stream 3 pin stage into u_lane3's beat buffer; hold and shift pass. The
-  top's nets reach the lanes' in_data pins with up to 0.67 ns of slew at
-  SS, and the delay cells that the lane's hold repair put right at those
-  pins then take up to 533 ps with the wire before them. The lane's view
-  holds scalar constraints taken with a BUFx4 at the pin, so the top's own
-  timing on the views passes. Release 1.0's lanes had BUFx2 there and flat
-  timing passed. Run top-s16-e tried bounding each partition input at
-  100 ps of slew in the views (max_transition), so that the top's repair
-  keeps it and sign-off judges it: the top's repair then placed about
-  2,850 buffers, the top ended at 15,261 cells, and flat timing still
-  missed setup by 20.3 ps, through the lane's delay cell behind four
-  repair buffers. It is not in the flow (runs/top_routing.rst, Flat
-  timing of the 1.1 top).
+- **Port skew of the 1.1 top** (run s18, sign-off's clocks item): 51.3 ps
+  at SS against 47.15 ps in the base, 54.0 ps in the ECO revision. The
+  tree stage splits a clock leaf whose loads span more than 50 um at a gap
+  of 40 um or more, and each part gets a buffer stage below the leaf's
+  driver; the split leaf clknet_leaf_20_clk_tap_north_2_clk holds port
+  registers, which then come 35.9 ps later at SS. The fix to follow gives
+  each part a copy of the leaf's driver instead of a stage below it; it is
+  not written or run yet (runs/top_routing.rst). The same stage puts the
+  top's register skew at 89.2 ps at SS against the clock check's 80 ps.
+- **Flat timing of the 1.1 top** passes in run s18 (see above). Runs
+  top-s16-c (-108.8 ps) and top-s17-f (-10.6 ps) had missed setup at SS on
+  lane inputs, because the views held scalar input constraints taken at
+  the partition's own driver, and then without the partitions' derates
+  (runs/top_routing.rst, runs/partition_views.rst).
 - **Top cell target** (signoff/pending, psr_top:goals:placed_cells):
-  14,146 placed cells in top-s16-c against 14,000 (15,641 in release 1.0).
+  14,511 placed cells in run s18 and 14,146 in top-s16-c against 14,000
+  (15,641 in release 1.0).
   Three attempts missed it: the delay cells alone (top-s15-2, 14,688),
   with the hold repair at placement dropped and the chains ordered by
   leaf (top-s16-c), and top-s16-d, which reached 13,895 with chains by
@@ -180,20 +197,15 @@ passes in both reset orders.
   port_buffers item on five scan_out ports and its port skew (56.9 ps
   against 47.15 ps). runs/top_hold_buffers.rst gives what limits each
   class.
-- **ECO revision of the 1.1 trial top** (run top-s16-c-eco,
-  runs/eco_psr_top.rst): frozen, levels, equivalence, DRC and LVS pass,
-  the ECO scan flush (scripts/scan_flush.py on the ECO netlists and
-  chains, the command of `make eco-scan-flush-psr_top`, run without make's
-  stages) shifts all 22 chains (23,678 flops), and sign-off fails two
-  items. Setup misses by 3.4 ps at SS on
-  the reset's fanout into stream 0's pin stage, which the timing round's
-  repair, run again on placement estimates after RSZ-0074, read as met;
-  the top has no swap-only timing stage on its routed database as the
-  partitions have. One slew pin remains (eco_refresh_39/C, 0.43 ns): its
-  wire crosses u_lane2, and the split buffer meant for halfway was
-  legalized back beside its driver.
-- **The top's own power** is 7.68 mW in top-s16-c against 8.41 mW in
-  release 1.0, so that goal is met; the chip draws 54.65 mW (target
+- **ECO revision of the 1.1 trial top.** Run top-s16-c-eco missed setup
+  by 3.4 ps at SS and kept one slew pin, and run top-s17-f-eco kept two
+  slew pins; the routed timing stage now ends with a threshold-voltage
+  swap, and its slew splits sit in the channels (runs/top_routing.rst). In
+  run s18 the ECO revision passes setup (+10.5 ps), hold, electrical,
+  equivalence, DRC and LVS, and fails the port skew of its base and the
+  frozen list named above, since renewed (runs/make_signoff.rst).
+- **The top's own power** is 7.73 mW in run s18 against 8.41 mW in
+  release 1.0, so that goal is met; the chip draws 54.71 mW (target
   70 mW).
 - **Hash partition utilization** (own target, listed in signoff/pending as
   psr_hash_utilization). With the release 1.0 outline kept, the gated hash
