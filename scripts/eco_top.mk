@@ -71,9 +71,11 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	        cp $(ECO_TOP_REPORTS)/5_6_eco_refresh_drc.rpt $(ECO_TOP_REPORTS)/5_route_drc.rpt && \
 	        $(call eco_top_run,eco_extract,5_7_eco_extract) ECO_INPUT=5_6_eco_refresh.odb ECO_SPEF=5_7_eco.spef && \
 	        $(call eco_top_run,eco_repair,5_8_eco_design) ECO_ROUND=design ECO_INPUT=5_6_eco_refresh.odb \
+	            ECO_BASE_ODB=5_4_eco_base.odb \
 	            ECO_SPEF=5_7_eco.spef ECO_OUTPUT=5_8_eco_design.odb && \
 	        $(call eco_top_run,eco_extract,5_9_eco_extract) ECO_INPUT=5_8_eco_design.odb ECO_SPEF=5_9_eco.spef && \
 	        $(call eco_top_run,eco_repair,5_10_eco_timing) ECO_ROUND=timing ECO_INPUT=5_8_eco_design.odb \
+	            ECO_BASE_ODB=5_4_eco_base.odb \
 	            ECO_SPEF=5_9_eco.spef ECO_OUTPUT=5_10_eco_timing.odb && \
 	        $(call eco_top_run,eco_extract,5_11_eco_extract) ECO_INPUT=5_10_eco_timing.odb ECO_SPEF=5_11_eco.spef && \
 	        $(call eco_top_run,eco_swap,5_12_eco_swap) ECO_INPUT=5_10_eco_timing.odb ECO_SPEF=5_11_eco.spef \

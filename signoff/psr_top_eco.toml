@@ -19,7 +19,8 @@ gds = "build/eco/psr_top/results/asap7/psr_top/base/6_final.gds"
 
 # The ECO starts from the routed base and keeps its macros, grid, clock tree
 # and pins. The cells that it removes, the spare inputs' tie cells among
-# them, are listed under except.
+# them, are listed under except. Its repair rounds keep every other base
+# cell in place (flow/psr_top/eco_repair.tcl).
 [frozen]
 start = "build/psr_top/results/asap7/psr_top/base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
@@ -43,10 +44,6 @@ except = [
     # The old read cone of ring_tx_data[15], replaced by one that answers
     # force_changed for CTRL
     "_19104_", "_19105_", "_19106_", "_19107_", "_19108_",
-    # Cells that the legalizer moved by 0.05 to 0.27 um, along their row or
-    # to the next row, when the repair rounds placed resized or new cells
-    # beside them (run s18)
-    "wire6136", "wire6137", "wire6144", "wire6156", "wire6157",
 ]
 
 [[mode]]

@@ -150,11 +150,14 @@ proc tap_arrival {tap} {
 # a row of pin registers is kept whole. In run top-s17-f, such a leaf of 16
 # pin registers on the north edge (69 um, widest gap 16 um) was split, the
 # extra stage put its registers 47.8 ps after the mean of the port
-# registers, and sign-off's port skew (47.15 ps) failed. Each part
-# gets a chain of buffers from the driver to its centre, at most 60 um
-# apart, and the part with the shorter chain gets pads at its centre until
-# both chains are equally long, so that both parts keep the same number of
-# stages. The taps are balanced after this.
+# registers, and sign-off's port skew (47.15 ps) failed. The part nearest
+# the leaf's driver stays on it, and the other part gets a copy of the
+# driver, fed from the driver's own input net and placed at the part's
+# centre, so that both parts keep the leaf's number of stages. In run s18
+# each part had instead a chain of a buffer below the driver; that extra
+# stage put a split leaf's seven port registers 35.9 ps later at SS, and
+# sign-off's port skew failed at 51.3 ps. A leaf whose driver is not a
+# buffer keeps the chain. The taps are balanced after this.
 proc load_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -207,13 +210,37 @@ foreach net $long_nets {
             [$net getName] [llength $points] [expr {$dx + $dy}] $gap]
         continue
     }
-    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] driver_x driver_y
+    set driver [[$net getFirstOutput] getInst]
+    lassign [centre [$driver getBBox]] driver_x driver_y
     set parts [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]]
-    set chains {}
+    set centres {}
     foreach part $parts {
         set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part])}]
         set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part])}]
-        set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        lappend centres [list $centre_x $centre_y [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]
+    }
+    set driver_input [$driver findITerm A]
+    if {[string match BUF* [[$driver getMaster] getName]] && $driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+        # The far part moves to a copy of the driver
+        set far [expr {[lindex $centres 1 2] > [lindex $centres 0 2] ? 1 : 0}]
+        lassign [lindex $centres $far] centre_x centre_y
+        set copy_net [clock_buffer [$net getName]_split_$far [$driver getMaster] [list $centre_x $centre_y] [$driver_input getNet]]
+        foreach point [lindex $parts $far] {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr split_count
+        utl::info FLW 958 [format "Split leaf %s (%d loads over %.1f um) at a gap of %.1f um: %d loads on a copy of %s (%s) %.1f um from it" \
+            [$net getName] [llength $points] [expr {$dx + $dy}] $gap [llength [lindex $parts $far]] [$driver getName] \
+            [[$driver getMaster] getName] [lindex $centres $far 2]]
+        continue
+    }
+    # A driver that is not a buffer: each part gets a chain of buffers from
+    # the driver to its centre, at most 60 um apart, equally long for both
+    set chains {}
+    foreach centre $centres {
+        lassign $centre centre_x centre_y length
         lappend chains [list $centre_x $centre_y [expr {max(1, int(ceil($length / 60.0)))}]]
     }
     set stages [tcl::mathfunc::max [lindex $chains 0 2] [lindex $chains 1 2]]

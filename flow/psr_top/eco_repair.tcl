@@ -47,6 +47,26 @@ proc report_slack {label} {
 }
 report_slack "Before the ECO's $round round"
 
+# The base's cells, in the ECO revision
+# Sign-off's frozen check compares the ECO revision with the routed base and
+# counts every base cell that moved or was removed. In run s18 the design
+# round strengthened five base wire buffers for far loads, on nets that the
+# functional ECO had not changed, and the legalizer then moved them beside
+# their neighbours. ECO_BASE_ODB names the routed base; its cells then stay
+# where they are (see below), and setup repair removes none of them.
+set base_cells [dict create]
+set ::keep_base_options {}
+if {[info exists ::env(ECO_BASE_ODB)]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(RESULTS_DIR)/$::env(ECO_BASE_ODB)
+    foreach inst [[[$base_db getChip] getBlock] getInsts] {
+        dict set base_cells [$inst getName] 1
+    }
+    odb::dbDatabase_destroy $base_db
+    set ::keep_base_options {-skip_buffer_removal}
+    utl::info FLW 970 "[dict size $base_cells] cells of the routed base keep their places"
+}
+
 # Note every cell as it stands
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -308,19 +328,69 @@ if {$round eq "design"} {
     # without buffering moves. When the repair stops so, the wires of the
     # nets that it changes are estimated from placement instead, the
     # extracted parasitics are read again, and it runs once more.
-    if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
+    if {[catch {repair_timing -setup -setup_margin 10 {*}$::keep_base_options -verbose} message]} {
         utl::warn FLW 993 "Setup repair stopped ($message), repairing again with placement estimates for changed nets"
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
         }
-        repair_timing -setup -setup_margin 10 -verbose
+        repair_timing -setup -setup_margin 10 {*}$::keep_base_options -verbose
     }
     utl::info FLW 996 "Split [split_slow_wires 320] wires for slew"
     mend_hold 5.0 4
 }
 
-# Legalize the new and resized cells only
+# Keep the base's resized cells in place
+# A base cell that the round resized keeps its new size only where that fits
+# at its place, inside the core and clear of every cell that stays; else it
+# gets its size back, as the base signed it off. New cells give way to it.
+if {[dict size $base_cells]} {
+    set core [$block getCoreArea]
+    set held {}
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set entry [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            lappend held $entry
+        } elseif {[dict exists $base_cells $name]} {
+            lappend resized $inst
+        }
+    }
+    set kept 0
+    set restored 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $resized] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set fits [expr {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}]
+        if {$fits} {
+            foreach entry $held {
+                lassign $entry other ox0 oy0 ox1 oy1
+                if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+                    set fits 0
+                    break
+                }
+            }
+        }
+        if {$fits} {
+            lappend held [list $name $x0 $y0 $x1 $y1]
+            incr kept
+        } else {
+            set new_master [[$inst getMaster] getName]
+            $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+            utl::info FLW 971 "$name: $new_master does not fit at its place, back to [[$inst getMaster] getName]"
+            incr restored
+        }
+    }
+    utl::info FLW 972 "Base cells resized in place: $kept kept, $restored restored"
+}
+
+# Legalize the new cells, and the resized ones that are not the base's
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -331,6 +401,9 @@ foreach inst [$block getInsts] {
         }
     } elseif {![[$inst getMaster] isBlock]} {
         lappend changed $inst
+        if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 
