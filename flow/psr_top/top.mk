@@ -121,8 +121,25 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sum
 	touch $@
 
 # Global route with repair, detailed route and filler cells
+# The stock step's repair after the first route can stop with GRT-0183
+# (heap underflow during 3D maze routing), a fault of the router's
+# incremental maze with resistance-aware layer assignment: in run s19,
+# repair_design stopped so on a scan net that it had just buffered, from the
+# south channel across u_lane1 to the north channel. Setting the router
+# back to plain assignment for the repairs alone did not help, and a full
+# route after the stop failed with GRT-0171. The same clocked database
+# routed and repaired without resistance-aware assignment (setup +0.5 ps
+# at SS after the step's repair). So where the step stops with GRT-0183,
+# its log is kept as 5_1_grt_resistance_aware.log and the route runs again
+# from the clocked database without it.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
-	$(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(TOP_MK_DIR)/fastroute.tcl $(TOP_ROUTE_SETTINGS)
+	rm -f $(TOP_LOGS)/5_1_grt_resistance_aware.log
+	$(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(TOP_MK_DIR)/fastroute.tcl $(TOP_ROUTE_SETTINGS) || \
+	    { grep -q 'GRT-0183' $(TOP_LOGS)/5_1_grt.log && \
+	      mv $(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_1_grt_resistance_aware.log && \
+	      echo "psr_top: global route stopped with GRT-0183, routing again without resistance-aware layer assignment" && \
+	      $(TOP_ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(TOP_MK_DIR)/fastroute.tcl $(TOP_ROUTE_SETTINGS) \
+	          ENABLE_RESISTANCE_AWARE=0; }
 	$(TOP_OPENROAD) -python $(TOP_MK_ROOT)/scripts/channel_report.py $(TOP_RESULTS)/5_1_grt.odb \
 		--out $(TOP_REPORTS)/channels_route.txt
 	touch $@
