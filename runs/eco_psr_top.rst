@@ -364,6 +364,36 @@ placement estimates read as met (+14.5 ps) and the rerouted layout as
 the way, and the top has no swap-only timing stage on its routed database
 as the partitions have.
 
+Base cells in place (release 1.1)
+---------------------------------
+
+The frozen list of run s18 named five base wire buffers (wire6136,
+wire6137, wire6144, wire6156, wire6157) that the design round had
+strengthened to BUFx6f for loads 43 to 51 um away, on nets that neither
+change had touched, and that the legalizer then moved by up to 0.27 um
+beside their neighbours. Such a list holds only for the base run that
+made it. The repair rounds of the ECO revision now read the routed base
+(ECO_BASE_ODB, the copy 5_4_eco_base.odb) and keep every base cell in
+place: a base cell that a round resizes keeps its new master only where
+that fits at its place, inside the core and clear of every cell that
+stays, and otherwise gets its base master back (FLW-0971); every base
+cell is held while the new cells are legalized; and setup repair runs
+with -skip_buffer_removal, so that no base buffer goes (commit b7d26b1).
+The frozen list now names only the two changes' cells.
+
+The rounds were tried on the ECO revision of run s18 (its
+5_6_eco_refresh.odb, flow of commit b7d26b1, four threads). The design
+round restored the five wire buffers, which sign-off had passed as BUFx2
+in the base, and kept three other base cells' new sizes::
+
+   [INFO FLW-0970] 86489 cells of the routed base keep their places
+   [INFO FLW-0971] wire6136: BUFx6f_ASAP7_75t_R does not fit at its place, back to BUFx2_ASAP7_75t_L
+   ...
+   [INFO FLW-0972] Base cells resized in place: 3 kept, 5 restored
+
+The timing round then kept all 23 of its threshold-voltage swaps of base
+cells (same footprint), added no hold buffer and split one wire for slew.
+
 Open
 ----
 
