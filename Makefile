@@ -6,6 +6,17 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 NUM_CORES ?= 4
+
+# Threads of each partition's flow
+# The flows repeat exactly at a fixed thread count, which is part of each
+# stage's settings. The lane is the longest flow of make signoff (8,633 s
+# to GDS at four threads in run s18, two hours of it in detailed routing,
+# while the hash partition beside it ends after 3,752 s), so it takes eight.
+# At eight threads (run lane8-s19) the lane's detailed route took 48 min,
+# and its final DEF, and that of its ECO revision, were byte for byte those
+# of run s18 at four.
+psr_lane_THREADS ?= 8
+psr_hash_THREADS ?= 4
 STAGE := $(PYTHON) $(ROOT)/flow/common/stage.py
 
 PARTITIONS := psr_lane psr_hash
@@ -44,9 +55,9 @@ $(1)_DIR ?= $(BUILD)/$(1)
 $(1)_RESULTS = $$($(1)_DIR)/results/asap7/$(1)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk PSR_ROOT=$(ROOT) WORK_HOME=$$($(1)_DIR) \
-    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+    NUM_CORES=$$($(1)_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
     PSR_RTL='$$(abspath $$($(1)_RTL))' VERILOG_TOP_PARAMS='$$($(1)_PARAMS)'
-$(1)_SETTINGS = $(DONT_USE_CELLS) $$($(1)_PARAMS)
+$(1)_SETTINGS = $(DONT_USE_CELLS) $$($(1)_PARAMS) threads=$$($(1)_THREADS)
 $(1)_STAMPS = $$($(1)_DIR)/stamps
 
 .PHONY: synth-$(1) floorplan-$(1) globalplace-$(1) place-$(1) check-$(1) check-floorplan-$(1) image-$(1)

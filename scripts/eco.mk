@@ -28,13 +28,16 @@ eco-sources:
 # reference of the equivalence check. The routed ECO runs on a copy of the
 # routed base lane and ends in the same finishing and views as the base.
 ECO_THREADS := 4
+# The lane's ECO reroutes a lane, as long a route as the lane's own, and
+# takes the lane's threads (see psr_lane_THREADS)
+ECO_LANE_THREADS := $(psr_lane_THREADS)
 ECO_LANE_DIR = $(BUILD)/eco/psr_lane
 ECO_LANE_RESULTS = $(ECO_LANE_DIR)/results/asap7/psr_lane/base
 ECO_LANE_STAMPS = $(ECO_LANE_DIR)/stamps
 ECO_LANE_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SOURCES)/ab/rtl/%,$(psr_lane_RTL))
 ECO_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(ROOT)/flow/psr_lane/config.mk PSR_ROOT=$(ROOT) WORK_HOME=$(ECO_LANE_DIR) \
-    NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' PSR_RTL='$(ECO_LANE_RTL)'
+    NUM_CORES=$(ECO_LANE_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' PSR_RTL='$(ECO_LANE_RTL)'
 ECO_LANE_FLOW = $(addprefix flow/psr_lane/,eco_arbiter.tcl eco_route.tcl eco_extract.tcl eco_repair.tcl)
 ECO_LANE_BASE = $(addprefix $(psr_lane_RESULTS)/,6_final.odb 6_final.sdc scan_chains_clock.txt)
 
@@ -67,7 +70,7 @@ eco-revision-psr_lane: eco-synth-psr_lane $(ECO_LANE_BASE_STAGE)
 	    --inputs $(ECO_LANE_BASE) $(ECO_LANE_FLOW) $(psr_lane_BACKEND) flow/common/final_report.tcl \
 	    --outputs $(foreach file,odb v spef gds,$(ECO_LANE_RESULTS)/6_final.$(file)) \
 	        $(ECO_LANE_RESULTS)/scan_chains_clock.txt $(ECO_LANE_RESULTS)/power_sources.toml \
-	    --settings "$(DONT_USE_CELLS) $(ECO_LANE_HOLD_MARGIN) $(ECO_LANE_SETUP_MARGIN)" \
+	    --settings "$(DONT_USE_CELLS) $(ECO_LANE_HOLD_MARGIN) $(ECO_LANE_SETUP_MARGIN) threads=$(ECO_LANE_THREADS)" \
 	    -- $(SHELL) -c "mkdir -p $(ECO_LANE_RESULTS) && \
 	        cp $(psr_lane_RESULTS)/6_final.odb $(ECO_LANE_RESULTS)/5_4_eco_base.odb && \
 	        cp $(psr_lane_RESULTS)/6_final.sdc $(ECO_LANE_RESULTS)/5_4_eco_base.sdc && \
