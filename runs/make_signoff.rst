@@ -1,6 +1,81 @@
 make signoff from an empty build
 ================================
 
+Trial of release 1.1 on run s18's partitions (run s19)
+------------------------------------------------------
+
+Run s19 is ``make signoff`` of commit b04cde5 in the checkout of run s18,
+with build/ a link to a copy of run s18's build. It is a trial of the
+top's changes, not the release, which is one ``make signoff`` from an
+empty build. The stages compare their inputs' content (flow/common/stage.py),
+and every input of the partitions' stages and of their ECO revisions was
+unchanged, so those kept run s18's results; the top ran again from its
+clock tree stage, then the top's ECO revision, every sign-off and every
+own check. Its first start (on commit b7d26b1, 15:21 UTC) stopped in the
+top's global route with the router's GRT-0183 (the top's back-end record,
+Split leaves on a copy of their driver); the run named here started at
+18:05:06 UTC on commit b04cde5. Its steps up to the ECO revision's
+sign-off::
+
+   pass  psr_hash sign-off       psr_hash: PASS          959 s
+   pass  psr_lane sign-off       psr_lane: PASS         1056 s
+   pass  psr_top to GDS                                 4201 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS     1853 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS     2103 s
+   FAIL  psr_top sign-off        psr_top: FAIL          2798 s
+   pass  psr_top ECO to GDS                             3243 s
+   pass  flat timing                                     357 s
+   pass  psr_lane targets                                 43 s
+   FAIL  psr_hash targets                                 33 s
+   FAIL  psr_top targets                                 106 s
+   pass  psr_top scan flush                              144 s
+   pass  four-state simulation                             7 s
+   FAIL  targets check fails on bad inputs               265 s
+   pass  scan flush fails on a broken chain               94 s
+   pass  four-state check fails on a fault                29 s
+         psr_top ECO sign-off    psr_top_eco: FAIL
+
+* **psr_top**: 30 items passed. Sign-off's port skew passes at 39.1 ps at
+  SS against 47.15 ps (51.3 ps in run s18), 0 of 1,027 port registers
+  over, so the split onto a copy of the leaf's driver closes it. Setup
+  +15.5 ps at SS, hold +3.2 ps at FF, static IR drop 1.50%, clock slew
+  40.1 ps at TT, no slew pin over, DRC and LVS pass; the chip draws
+  54.66 mW and the top's own cells 7.68 mW. The goals item is open on the
+  listed cell target, 14,637 placed cells against 14,000. Record failed:
+  the cell area (2,232.9 um2) lay 2.1% over runs/signoff.csv, which held
+  run top-s16-c's figures; ``signoff run signoff/psr_top.toml --only
+  placement,routing,power,slack,goals --record`` on this build renewed
+  them.
+* **psr_top ECO revision**: 30 items passed: frozen with the list of the
+  two changes alone (0 changes outside it; the repair rounds restored five
+  base wire buffers whose new size did not fit, FLW-0971), equivalence
+  (3,021 of 3,021 registers), setup +16.0 ps at SS, hold +3.2 ps at FF,
+  port skew 39.2 ps, electrical, DRC and LVS. Goals is open on the cell
+  target (14,684) and record failed on the cell area and on the setup
+  slack recorded from run top-s16-c-eco (-3.4 ps); the same --record run
+  from the ECO revision's tree renewed them.
+* **Own checks**: flat timing passes (func setup +17.1 ps at SS, hold
+  +4.9 ps at FF). The psr_hash and psr_top targets and the good cases of
+  the targets check's own test fail for the listed utilization and clock
+  pin target: the register skew is 79.0 ps at SS against the check's
+  80 ps, and the partition pins come within 60.6 ps of due (u_hash, early
+  at SS), since the route without resistance-aware layers put the top's
+  registers 15.9 ps later at SS (636.9 ps against 621.0 ps) where the
+  partitions' pins stayed.
+
+The top's route took the fallback of commit b04cde5: the stock step
+stopped with GRT-0183 (log kept as 5_1_grt_resistance_aware.log) and ran
+again without resistance-aware assignment; its repair ended at +0.5 ps of
+setup, the routed timing round at +15.5 ps.
+
+**Lane at eight threads (run lane8-s19).** In a separate clone of commit
+b04cde5 with the lane at eight threads (commit 5e6394c), the lane took
+70 min to GDS and views (144 min at four in run s18; detailed route 48
+min) and its ECO revision 46 min (78 min). Both final DEFs are byte for
+byte run s18's, and both sign-offs pass with run s15's figures (10.27 mW,
++31.7 / +9.5 ps; ECO a 10.26 mW, +32.0 / +9.6 ps). With it, make signoff's
+longest chain is shorter by about 1 h 45 min.
+
 Trial of release 1.1 (run s18)
 ------------------------------
 

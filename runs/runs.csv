@@ -110,3 +110,8 @@ s18,65a68a3,psr_top,make signoff sign-off (SIGNOFF FAIL: clocks port skew 51.3 p
 s18,65a68a3,psr_top,ECO revision sign-off in make signoff (SIGNOFF FAIL: frozen list of top-s16-c-eco; clocks port skew 54.0 ps; goals open; 14573 cells),10.5,,1.9,0,0,2227.3,,make_signoff.rst
 s18,65a68a3,psr_top,flat timing with derate-corrected views (make flat-timing: pass in both modes),14.7,0,6.7,,,,,make_signoff.rst
 s18,65a68a3,psr_top,ECO flat timing (make eco-flat-timing: pass in both modes),10.5,0,6.7,,,,,make_signoff.rst
+s19,b04cde5,psr_top,sign-off in make signoff resumed on run s18's partitions (SIGNOFF FAIL: record of top-s16-c since renewed; goals open; 14637 cells; port skew 39.1 ps),15.5,,3.2,0,0,2232.9,,make_signoff.rst
+s19,b04cde5,psr_top,ECO revision sign-off in make signoff (SIGNOFF FAIL: record of top-s16-c-eco since renewed; goals open; 14684 cells; frozen with the changes' cells alone),16.0,,3.2,0,0,2239.9,,make_signoff.rst
+s19,b04cde5,psr_top,flat timing (make flat-timing: pass in both modes),17.1,0,4.9,,,,,make_signoff.rst
+lane8-s19,b04cde5,psr_lane,sign-off at eight threads (SIGNOFF PASS; final DEF identical to run s18's),31.7,,9.5,,0,3388.5,,make_signoff.rst
+lane8-s19,b04cde5,psr_lane,ECO a sign-off at eight threads (SIGNOFF PASS; final DEF identical to run s18's),32.0,,9.6,,0,3382.7,,make_signoff.rst

@@ -52,32 +52,32 @@ psr_lane_eco,synth_cells,19167
 psr_lane_eco,timed_endpoints,19922
 psr_lane_eco,wire_length_um,173903
 psr_top,bench_frame_cycles,8120
-psr_top,cell_area_um2,2186.24
+psr_top,cell_area_um2,2232.85
 psr_top,core_area_um2,78550
 psr_top,die_area_um2,79840.1
 psr_top,excepted_endpoints,2530
 psr_top,exceptions,18
-psr_top,hold_slack_ns,0.001866
+psr_top,hold_slack_ns,0.003212
 psr_top,max_delays_ns,24.943
 psr_top,period_ns,0.943
-psr_top,power_mw,54.6494
-psr_top,setup_slack_ns,0.012675
+psr_top,power_mw,54.6569
+psr_top,setup_slack_ns,0.015541
 psr_top,synth_cells,11567
 psr_top,timed_endpoints,14360
-psr_top,top_own_power_mw,7.67721
-psr_top,wire_length_um,239388
+psr_top,top_own_power_mw,7.68469
+psr_top,wire_length_um,239421
 psr_top_eco,bench_frame_cycles,8120
-psr_top_eco,cell_area_um2,2195.31
+psr_top_eco,cell_area_um2,2239.94
 psr_top_eco,core_area_um2,78550
 psr_top_eco,die_area_um2,79840.1
 psr_top_eco,excepted_endpoints,2548
 psr_top_eco,exceptions,18
-psr_top_eco,hold_slack_ns,0.004291
+psr_top_eco,hold_slack_ns,0.003229
 psr_top_eco,max_delays_ns,24.943
 psr_top_eco,period_ns,0.943
-psr_top_eco,power_mw,54.616
-psr_top_eco,setup_slack_ns,-0.003445
+psr_top_eco,power_mw,54.6208
+psr_top_eco,setup_slack_ns,0.016038
 psr_top_eco,synth_cells,11483
 psr_top_eco,timed_endpoints,14407
-psr_top_eco,top_own_power_mw,7.69179
-psr_top_eco,wire_length_um,242367
+psr_top_eco,top_own_power_mw,7.69663
+psr_top_eco,wire_length_um,241390

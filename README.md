@@ -30,7 +30,7 @@ level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test.
 
-## Release 1.1 in progress (runs s15, top-s16-c and s18)
+## Release 1.1 in progress (runs s15, top-s16-c, s18 and s19)
 
 The main branch holds the changes for release 1.1, which recovers power
 and the top's area with the same function, ports, pin files, outlines,
@@ -75,6 +75,28 @@ split clock leaf that holds port registers (see Open), with the cell goal
 open and listed. The ECO revision also failed frozen on a list of cells
 moved by the legalizer that named an older run's cells; the list now
 names this run's, and frozen passes with it on this run's ECO revision.
+
+**Run s19**, `make signoff` of commit b04cde5 resumed on run s18's build
+(the partitions' stage inputs were unchanged, so only the top, its ECO
+revision, the sign-offs and the own checks ran again; runs/make_signoff.rst,
+Trial of release 1.1 on run s18's partitions), closes the port skew: the
+tree stage now moves the far part of a long clock leaf onto a copy of the
+leaf's driver instead of a stage below it, and sign-off's port skew reads
+39.1 ps at SS (51.3 ps in run s18). Every sign-off item of the top and
+its ECO revision passes but two: goals, open on the listed cell target
+(14,637 and 14,684 placed cells), and record, whose figures were still
+those of top-s16-c and have been renewed from this run. Top: setup
++15.5 ps at SS, hold +3.2 ps at FF, IR drop 1.50%, 54.66 mW for the chip
+and 7.68 mW for the top's own cells; ECO revision: setup +16.0 ps, hold
++3.2 ps, frozen with only the two changes' cells listed, since the repair
+rounds now keep every base cell in place. Flat timing passes (+17.1 ps
+setup at SS, +4.9 ps hold at FF). The router stopped with GRT-0183 in the
+repair of the stock global route step (a fault of its incremental maze
+with resistance-aware layers); the route stage now routes again without
+resistance-aware assignment where that happens, as it did here
+(runs/top_routing.rst). The lane's flow and its ECO now run at eight
+threads: in run lane8-s19 they gave byte-identical layouts in about half
+the time.
 
 The changes, each with its figures before and after in its run record:
 
@@ -173,23 +195,26 @@ passes in both reset orders.
 
 - **Release 1.1 is not released.** No `make signoff` of its commit has run,
   so every 1.1 figure above comes from trial runs.
-- **Port skew of the 1.1 top** (run s18, sign-off's clocks item): 51.3 ps
-  at SS against 47.15 ps in the base, 54.0 ps in the ECO revision. The
-  tree stage splits a clock leaf whose loads span more than 50 um at a gap
-  of 40 um or more, and each part gets a buffer stage below the leaf's
-  driver; the split leaf clknet_leaf_20_clk_tap_north_2_clk holds port
-  registers, which then come 35.9 ps later at SS. The fix to follow gives
-  each part a copy of the leaf's driver instead of a stage below it; it is
-  not written or run yet (runs/top_routing.rst). The same stage puts the
-  top's register skew at 89.2 ps at SS against the clock check's 80 ps.
-- **Flat timing of the 1.1 top** passes in run s18 (see above). Runs
+- **Port skew of the 1.1 top** was 51.3 ps at SS against 47.15 ps in run
+  s18, from a buffer stage below a split clock leaf that holds port
+  registers; with the far part on a copy of the leaf's driver it passes at
+  39.1 ps in run s19 (runs/top_routing.rst).
+- **The router's GRT-0183.** In run s19 the stock global route step's
+  repair stopped with GRT-0183 (heap underflow during 3D maze routing) on
+  a scan net across u_lane1, with resistance-aware layer assignment; the
+  route stage then routed again without it. That route put the top's
+  registers 15.9 ps later at SS than run s18's, and the partition pins
+  within 60.6 ps of due in the own clock check (below). A route that does
+  not stop keeps resistance-aware assignment.
+- **Flat timing of the 1.1 top** passes in runs s18 and s19 (see above). Runs
   top-s16-c (-108.8 ps) and top-s17-f (-10.6 ps) had missed setup at SS on
   lane inputs, because the views held scalar input constraints taken at
   the partition's own driver, and then without the partitions' derates
   (runs/top_routing.rst, runs/partition_views.rst).
 - **Top cell target** (signoff/pending, psr_top:goals:placed_cells):
-  14,511 placed cells in run s18 and 14,146 in top-s16-c against 14,000
-  (15,641 in release 1.0).
+  14,637 placed cells in run s19, 14,511 in run s18 and 14,146 in
+  top-s16-c against 14,000 (15,641 in release 1.0); 14,684 in the ECO
+  revision of run s19.
   Three attempts missed it: the delay cells alone (top-s15-2, 14,688),
   with the hold repair at placement dropped and the chains ordered by
   leaf (top-s16-c), and top-s16-d, which reached 13,895 with chains by
@@ -201,11 +226,14 @@ passes in both reset orders.
   by 3.4 ps at SS and kept one slew pin, and run top-s17-f-eco kept two
   slew pins; the routed timing stage now ends with a threshold-voltage
   swap, and its slew splits sit in the channels (runs/top_routing.rst). In
-  run s18 the ECO revision passes setup (+10.5 ps), hold, electrical,
-  equivalence, DRC and LVS, and fails the port skew of its base and the
-  frozen list named above, since renewed (runs/make_signoff.rst).
-- **The top's own power** is 7.73 mW in run s18 against 8.41 mW in
-  release 1.0, so that goal is met; the chip draws 54.71 mW (target
+  run s18 the ECO revision passed setup (+10.5 ps), hold, electrical,
+  equivalence, DRC and LVS, and failed the port skew of its base and a
+  frozen list of moved cells that named another run's; in run s19 every
+  item passes but the listed cell target and the record, since renewed
+  (runs/make_signoff.rst, runs/eco_psr_top.rst).
+- **The top's own power** is 7.68 mW in run s19 (7.73 mW in run s18)
+  against 8.41 mW in release 1.0, so that goal is met; the chip draws
+  54.66 mW (54.71 mW in run s18; target
   70 mW).
 - **Hash partition utilization** (own target, listed in signoff/pending as
   psr_hash_utilization). With the release 1.0 outline kept, the gated hash
@@ -356,7 +384,10 @@ The partitions' ECO stages run beside the base top. From an empty build
 it took 4 h 46 min at four threads a flow (run rel-1.0), with the release
 runs of the finished levels beside it, most of it in the lane's and the
 top's detailed routing, the lane's ECO reroute and the two tops'
-sign-off.
+sign-off; run s18, the first trial of release 1.1, took 5 h 31 min. The
+lane's flow and its ECO now run at eight threads (psr_lane_THREADS in the
+Makefile; the others at four), which gave the lane byte-identical layouts
+in 70 and 46 minutes instead of 144 and 78 (run lane8-s19).
 
 Other targets:
 
