@@ -33,7 +33,24 @@ sign-off::
    FAIL  targets check fails on bad inputs               265 s
    pass  scan flush fails on a broken chain               94 s
    pass  four-state check fails on a fault                29 s
-         psr_top ECO sign-off    psr_top_eco: FAIL
+   FAIL  psr_top ECO sign-off    psr_top_eco: FAIL      1169 s
+   pass  flat timing fails on a slow chain               274 s
+   pass  ECO sites                                         6 s
+   pass  ECO sites check fails on a missing spare         15 s
+   pass  ECO flat timing
+   pass  psr_lane ECO targets
+   pass  psr_lane ECO scan flush
+   FAIL  psr_hash ECO targets
+   pass  psr_hash ECO scan flush
+   FAIL  psr_top ECO targets
+   pass  psr_top ECO scan flush
+   pass  ECO four-state simulation
+   pass  ECO runs fail on the base
+   make signoff: 7 steps failed
+
+It ended at 20:47:24 UTC (2 h 42 min). Steps that kept run s18's results
+(the partitions to GDS, the ECO sources and the partitions' ECO
+revisions, 4 to 5 s each) are left out above.
 
 * **psr_top**: 30 items passed. Sign-off's port skew passes at 39.1 ps at
   SS against 47.15 ps (51.3 ps in run s18), 0 of 1,027 port registers
@@ -55,13 +72,15 @@ sign-off::
   slack recorded from run top-s16-c-eco (-3.4 ps); the same --record run
   from the ECO revision's tree renewed them.
 * **Own checks**: flat timing passes (func setup +17.1 ps at SS, hold
-  +4.9 ps at FF). The psr_hash and psr_top targets and the good cases of
+  +4.9 ps at FF; ECO revision +17.2 ps and +5.6 ps). The psr_hash and psr_top targets and the good cases of
   the targets check's own test fail for the listed utilization and clock
   pin target: the register skew is 79.0 ps at SS against the check's
   80 ps, and the partition pins come within 60.6 ps of due (u_hash, early
   at SS), since the route without resistance-aware layers put the top's
   registers 15.9 ps later at SS (636.9 ps against 621.0 ps) where the
-  partitions' pins stayed.
+  partitions' pins stayed (60.5 ps in the ECO revision). The psr_lane
+  targets and every scan flush, four-state check and test of a bad input
+  but the targets check's good cases pass on both revisions.
 
 The top's route took the fallback of commit b04cde5: the stock step
 stopped with GRT-0183 (log kept as 5_1_grt_resistance_aware.log) and ran
