@@ -271,14 +271,17 @@ mode and port budget of release 1.0. What changes for chip integration:
 * The top's tree below its taps uses BUFx12f without dummy loads, long
   leaves are split, and the top is routed with resistance-aware layer
   assignment.
-* Power in the workload (TT, trial runs, not a release run): psr_lane
-  10.27 mW against 22.55 mW in release 1.0, psr_hash 5.89 mW against
-  14.59 mW (run s15), the whole chip 54.65 mW against 113.2 mW and the
-  top's own cells 7.68 mW against 8.41 mW (run top-s16-c). The SRAMs' figures rest on their abstract view, which charges
-  the clock pin's energy on every edge with no condition on the enable, so
-  the saving of the SRAM gates is an estimate. An SRAM whose clock energy
-  depends on its enable would save part of it inside, and the gate would
-  then save less.
+* Power in the workload (TT, release run rel-1.1): psr_lane 10.27 mW
+  against 22.55 mW in release 1.0, psr_hash 5.89 mW against 14.59 mW, the
+  whole chip 54.66 mW against 113.2 mW and the top's own cells 7.68 mW
+  against 8.41 mW. The SRAMs' figures rest on their abstract view, which
+  charges the clock pin's energy on every edge with no condition on the
+  enable, so the saving of the SRAM gates is an estimate. An SRAM whose
+  clock energy depends on its enable would save part of it inside, and
+  the gate would then save less.
+* The top's clock reaches the partition pins within 60.6 ps of their due
+  time in release 1.1 (33.8 ps in release 1.0); sign-off's port skew
+  (39.1 ps against 47.15 ps) and flat timing across every boundary pass.
 
 Estimates
 ---------
@@ -299,18 +302,21 @@ Estimates
 Open items
 ----------
 
-* Every level of both revisions is at ``SIGNOFF PASS`` in one
-  ``make signoff`` from an empty build (release 1.0, run rel-1.0), so
-  release 1.0 is signed off. One of the project's own targets is a listed
-  miss: the top delivers the partition clock pins within 33.8 ps of their
-  due time against 25 ps (34.0 ps in the ECO revision, whose clock tree is
-  frozen). Sign-off's port skew and flat timing across every boundary
-  pass. SOURCES gives the verdict that each folder was built with.
-* Release 1.1 is not released. Its trial top (run top-s16-c) fails flat
-  timing at SS by 108.8 ps into u_lane3, where long top nets reach the
-  lane's input delay cells with up to 0.67 ns of slew; see the README.
-* The top has 15,641 standard cells against a plan of about 10,000, 2,278
-  of them hold buffers.
+* Release 1.1 (commit 5deee87, run rel-1.1): psr_lane, psr_hash and
+  their ECO revisions are at ``SIGNOFF PASS``, also under the release
+  bars. psr_top and its ECO revision pass every sign-off item but the goal
+  of at most 14,000 placed cells (14,637 and 14,684), a listed miss after
+  three attempts, so their verdict is ``SIGNOFF OPEN`` and not signed off;
+  their views are complete and built from the same run. Own targets
+  missed and listed: the top's clock at the partition pins (above) and
+  the hash partition's utilization (41.0% of its free core against 46%).
+  SOURCES gives the verdict that each folder was built with.
+* Release 1.0 (commit ded4829, run rel-1.0) is at ``SIGNOFF PASS`` at
+  every level of both revisions, with one own target listed: the top
+  delivered the partition clock pins within 33.8 ps of their due time
+  against 25 ps (34.0 ps in the ECO revision).
+* The top has 14,637 standard cells in release 1.1 (15,641 in release
+  1.0) against a plan of about 10,000.
 * The top's clk chain holds 2,900 flops and sets the shift length.
 * A cycle model of one hash bank shows that two streams that send 2-beat
   malformed tiles a cycle apart can hold off a third stream's compare read

@@ -1,6 +1,163 @@
 make signoff from an empty build
 ================================
 
+Release 1.1 (run rel-1.1)
+-------------------------
+
+Run rel-1.1 is one ``make signoff`` on a clean clone of commit 5deee87,
+with build/ a link to an empty folder, started once and not restarted. The
+clone sat beside the locked limits and the locked bench, so every base run
+compared them. The lane's flow and its ECO ran at eight threads, the other
+flows at four, sign-off at the cores that scripts/signoff_all.sh gives each
+step, and from 22:32 the release runs of the finished levels ran beside it
+at three to six cores. It started at 21:45:10 UTC and ended at 01:18:16
+UTC, 3 h 33 min in all::
+
+   pass  psr_hash to GDS                                2459 s
+   pass  psr_lane to GDS                                3826 s
+   pass  ECO sources                                       3 s
+   pass  psr_hash sign-off       psr_hash: PASS          812 s
+   pass  psr_lane sign-off       psr_lane: PASS          856 s
+   pass  psr_hash ECO to GDS                            2042 s
+   pass  psr_lane ECO to GDS                            2263 s
+   pass  psr_top to GDS                                 4599 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS      874 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS      930 s
+   FAIL  psr_top sign-off        psr_top: OPEN          1564 s
+   pass  psr_top ECO to GDS                             2026 s
+   pass  flat timing                                     394 s
+   pass  psr_lane targets                                 49 s
+   pass  psr_lane scan flush                              52 s
+   FAIL  psr_hash targets                                 33 s
+   pass  psr_hash scan flush                              33 s
+   FAIL  psr_top targets                                 111 s
+   pass  psr_top scan flush                              137 s
+   pass  four-state simulation                             7 s
+   FAIL  targets check fails on bad inputs               232 s
+   pass  scan flush fails on a broken chain               99 s
+   pass  four-state check fails on a fault                44 s
+   FAIL  psr_top ECO sign-off    psr_top_eco: OPEN      1194 s
+   pass  flat timing fails on a slow chain               299 s
+   pass  ECO sites                                         7 s
+   pass  ECO sites check fails on a missing spare         15 s
+   pass  ECO flat timing                                 387 s
+   pass  psr_lane ECO targets                             42 s
+   pass  psr_lane ECO scan flush                          50 s
+   FAIL  psr_hash ECO targets                             31 s
+   pass  psr_hash ECO scan flush                          31 s
+   FAIL  psr_top ECO targets                              95 s
+   pass  psr_top ECO scan flush                          153 s
+   pass  ECO four-state simulation                         8 s
+   pass  ECO runs fail on the base                        23 s
+   make signoff: 7 steps failed
+
+The seven failed steps are all on listed items (signoff/pending):
+
+* psr_top sign-off and psr_top ECO sign-off: ``SIGNOFF OPEN psr_top (not
+  signed off): 31 passed; open: goals`` (and the same for psr_top_eco). The
+  one goal missed is placed_cells, 14,637 and 14,684 against at most
+  14,000 (psr_top:goals:placed_cells, psr_top_eco:goals:placed_cells). The
+  other goals pass: power_mw 54.657 and 54.621 (at most 70),
+  top_own_power_mw 7.6847 and 7.6966 (at most 8.41), bench_frame_cycles
+  8120 (at most 8200) and die_area_um2 79840 (at most 79840).
+* psr_hash targets and psr_hash ECO targets: utilization 41.0% after
+  placement against 46% within 2 points (psr_hash_utilization).
+* psr_top targets and psr_top ECO targets: register skew 79.0 ps against
+  80 ps passes, but the partition pins come within 60.6 ps (60.5 ps) of
+  due against 25 ps (psr_top_clock_pins, psr_top_eco_clock_pins).
+* targets check fails on bad inputs: 18 of 20 cases; its two good-input
+  cases that fail read the two misses above (test_check_targets_good),
+  and every bad input fails as it should.
+
+The top's route stopped in the stock global route step's repair with
+GRT-0183, as in run s19, and the route stage routed again without
+resistance-aware layer assignment (runs/top_routing.rst). The final DEF of
+every base level is byte-identical to run s19's (psr_lane at eight threads
+against run s18's at four), and so every figure below equals run s19's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (SS), hold (FF)
+     - IR drop
+     - Power
+     - Placed cells
+     - Clock latency, skew, port skew
+   * - psr_lane
+     - PASS, 30 passed (frozen, antenna, levels, faults not applicable)
+     - +31.7 ps, +9.5 ps
+     - 0.64%
+     - 10.27 mW
+     - 21,187
+     - 216.0 ps, 37.0 ps, 22.6 ps
+   * - psr_lane, ECO a
+     - PASS, 30 passed (lock, antenna, levels, faults not applicable)
+     - +32.0 ps, +9.6 ps
+     - 0.63%
+     - 10.26 mW
+     - 21,145
+     - 216.4 ps, 37.3 ps, 22.8 ps
+   * - psr_hash
+     - PASS, 30 passed (frozen, antenna, levels, faults not applicable)
+     - +41.1 ps, +10.8 ps
+     - 0.54%
+     - 5.89 mW
+     - 13,875
+     - 208.2 ps, 25.1 ps, 11.7 ps
+   * - psr_hash, ECO b
+     - PASS, 30 passed (lock, antenna, levels, faults not applicable)
+     - +40.4 ps, +10.1 ps
+     - 0.54%
+     - 5.89 mW
+     - 13,876
+     - 208.5 ps, 25.3 ps, 12.3 ps
+   * - psr_top
+     - OPEN, 31 passed, goals open (frozen, antenna not applicable)
+     - +15.5 ps, +3.2 ps
+     - 1.50%
+     - 54.66 mW (own cells 7.68 mW)
+     - 14,637
+     - 636.9 ps, 79.0 ps, 39.1 ps
+   * - psr_top, ECO a and b
+     - OPEN, 31 passed, goals open (lock, antenna not applicable)
+     - +16.0 ps, +3.2 ps
+     - 1.50%
+     - 54.62 mW (own cells 7.70 mW)
+     - 14,684
+     - 636.9 ps, 79.0 ps, 39.2 ps
+
+Flat timing (``make flat-timing``) passes in both modes at both corners:
+func setup +17.1 ps at SS and hold +4.9 ps at FF, shift hold +4.9 ps at
+FF; on the ECO revision +17.2 ps, +5.6 ps and +6.5 ps. The four-state
+simulation passes in both reset orders on both revisions. The scan flush
+shifts 22 chains of 23,696 flops from the top pins (23,678 in the ECO
+revision), and every partition chain.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran once on each level's
+final results of this run, into folders of their own, the partitions' and
+the base top's beside the run and the ECO top's after it:
+
+* psr_lane, psr_hash, psr_lane_eco and psr_hash_eco: ``SIGNOFF PASS``,
+  30 passed each, with the same items and figures as the plain runs.
+* psr_top: ``SIGNOFF FAIL psr_top (not signed off): 31 passed; failed:
+  goals``. Under the release bars nothing may be open, so the listed
+  placed_cells goal fails.
+* psr_top_eco: ``SIGNOFF FAIL psr_top_eco (not signed off): 31 passed;
+  failed: goals``, on the same goal (14,684 placed cells).
+
+The release runs took about 10 minutes for each partition and 25 for
+each top, most of it in drc.
+
+``make handoff`` on the same build assembled every view of both
+revisions, 18 files a level with their SHA-256 sums; SOURCES records the
+verdict each was built with (PASS for the partitions, OPEN for the tops).
+It wrote the top's views first, about 20 minutes at four threads.
+
 Trial of release 1.1 on run s18's partitions (run s19)
 ------------------------------------------------------
 

@@ -352,3 +352,55 @@ taps is built of BUFx12f in the place of BUFx24, without dummy loads. The
 flops and other logic stay near release 1.0's (2.35 and 1.92 mW). The top
 is not yet signed off as a whole, for its cell goal and its flat timing
 (README, Open).
+
+Release run (run rel-1.1)
+-------------------------
+
+``make power-breakdown`` on the build of run rel-1.1 (``make signoff`` of
+commit 5deee87 from an empty build, runs/make_signoff.rst) reads each
+level's sign-off folder, and each level's rows add up to its power_mw
+within 0.1%. Release 1.0's figures of the first section stand beside::
+
+   psr_lane             cells   mW 1.1   mW 1.0
+   SRAM, view               4    0.953   11.96
+   SRAM, limits' adder      4    4.800    4.80
+   clock tree             839    1.846    3.11
+   clock gates            104    0.080    0.08
+   flops                 4608    1.576    1.57
+   other logic          15636    0.938    0.95
+   leakage                       0.078    0.10
+   total                        10.270   22.55
+
+   psr_hash             cells   mW 1.1   mW 1.0
+   SRAM, view               2    0.362    5.97
+   SRAM, limits' adder      2    2.400    2.40
+   clock tree             394    1.020    2.41
+   clock gates             44    0.026    0.00
+   flops                 2256    1.274    2.98
+   other logic          11181    0.727    0.76
+   leakage                       0.082    0.07
+   total                         5.891   14.59
+
+   psr_top              cells   mW 1.1   mW 1.0
+   psr_hash copies          1    5.891
+   psr_lane copies          4   41.081
+   clock tree             530    3.430    4.14
+   clock gates             16    0.010
+   flops                 3012    2.373    2.35
+   other logic          11079    1.869    1.92
+   own cells            14637    7.685    8.41
+   total                        54.657  113.2
+
+The SRAM gates took the lane's SRAM view power from 11.96 to 0.95 mW and
+the hash partition's from 5.97 to 0.36 mW; the limits' adder of 1.2 mW an
+SRAM stays, since it is a fixed figure of the limits. The view charges its
+clock pin's energy on every edge whatever the enable, so in this view a
+gate that stops the SRAM's clock saves that energy in every idle cycle;
+an SRAM whose clock energy depends on its enable would save part of it
+inside, and the gate would then save less, so the SRAM figures are
+estimates. The lane's tree fell from 3.11 to 1.85 mW, and the hash
+partition's flops, behind the clock gates of their register groups, draw
+1.27 mW. Each target of release 1.1 on power is met in this run: the chip
+54.66 mW (at most 70 mW), psr_lane 10.27 mW (at most 12 mW), psr_hash
+5.89 mW (at most 9 mW) and the top's own cells 7.68 mW (no higher than
+8.41 mW).

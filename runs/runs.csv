@@ -115,3 +115,10 @@ s19,b04cde5,psr_top,ECO revision sign-off in make signoff (SIGNOFF FAIL: record 
 s19,b04cde5,psr_top,flat timing (make flat-timing: pass in both modes),17.1,0,4.9,,,,,make_signoff.rst
 lane8-s19,b04cde5,psr_lane,sign-off at eight threads (SIGNOFF PASS; final DEF identical to run s18's),31.7,,9.5,,0,3388.5,,make_signoff.rst
 lane8-s19,b04cde5,psr_lane,ECO a sign-off at eight threads (SIGNOFF PASS; final DEF identical to run s18's),32.0,,9.6,,0,3382.7,,make_signoff.rst
+rel-1.1,5deee87,psr_lane,make signoff from an empty build: sign-off (SIGNOFF PASS; also under --release),31.7,0,9.5,0,0,3388.5,,make_signoff.rst
+rel-1.1,5deee87,psr_lane,make signoff from an empty build: ECO a sign-off (SIGNOFF PASS; also under --release),32.0,0,9.6,0,0,3382.7,,make_signoff.rst
+rel-1.1,5deee87,psr_hash,make signoff from an empty build: sign-off (SIGNOFF PASS; also under --release),41.1,0,10.8,0,0,2225.3,,make_signoff.rst
+rel-1.1,5deee87,psr_hash,make signoff from an empty build: ECO b sign-off (SIGNOFF PASS; also under --release),40.4,0,10.1,0,0,2225.7,,make_signoff.rst
+rel-1.1,5deee87,psr_top,make signoff from an empty build: sign-off (SIGNOFF OPEN: goals open on the listed cell target; 14637 cells; --release fails on it),15.5,0,3.2,0,0,2232.9,,make_signoff.rst
+rel-1.1,5deee87,psr_top,make signoff from an empty build: ECO a and b sign-off (SIGNOFF OPEN: goals open on the listed cell target; 14684 cells),16.0,0,3.2,0,0,2239.9,,make_signoff.rst
+rel-1.1,5deee87,psr_top,flat timing (make flat-timing and make eco-flat-timing: pass in both modes; ECO +17.2 / +5.6 ps),17.1,0,4.9,,,,,make_signoff.rst

@@ -12,93 +12,88 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Release 1.0 is signed off at every level.** Release 1.0 is the design of
-commit ded4829. One `make signoff` on a clean clone of that commit, from an
-empty build and not restarted (run rel-1.0, 4 h 46 min,
-runs/make_signoff.rst), built psr_lane, psr_hash and psr_top of both
-revisions to GDS, the base and the ECO revision with ECO a (lane arbiter)
-and ECO b (forced refresh). Each of the six levels is at `SIGNOFF PASS` in
-that run and again under `signoff run --release`. One of the project's own
-targets is missed after three attempts: the top's clock reaches the
-partition pins within 33.8 ps of due (34.0 ps in the ECO revision)
-against 25 ps. That is a listed miss (signoff/pending and Open), not a
-sign-off verdict; the run ends with 3 of its 36 steps failed, all for it.
-Every figure below comes from run rel-1.0 unless a row names another run.
+**Release 1.1** is the design of commit 5deee87. One `make signoff` on a
+clean clone of that commit, from an empty build and not restarted (run
+rel-1.1, 3 h 33 min, runs/make_signoff.rst, Release 1.1), built psr_lane,
+psr_hash and psr_top of both revisions to GDS, the base and the ECO
+revision with ECO a (lane arbiter) and ECO b (forced refresh). Release 1.1
+recovers power and the top's area with the function, ports, pin files,
+outlines, SRAMs, clocks, modes and port budgets of release 1.0
+(runs/power_recovery.rst):
+
+- **Power.** In the workload the chip draws 54.66 mW against 113.2 mW
+  in release 1.0 (target 70 mW), psr_lane 10.27 mW against 22.55 mW
+  (12 mW), psr_hash 5.89 mW against 14.59 mW (9 mW), and the top's own
+  cells 7.68 mW against 8.41 mW (no higher than in 1.0).
+- **Partitions.** psr_lane, psr_hash and their ECO revisions are at
+  `SIGNOFF PASS`, and again under `signoff run --release`.
+- **Top.** psr_top and its ECO revision pass every sign-off item but one,
+  the goal of at most 14,000 placed cells: 14,637 and 14,684 placed
+  cells, against 15,641 and 15,698 in release 1.0. Three attempts missed
+  that goal (see Open) and it stands in signoff/pending, so both verdicts
+  are `SIGNOFF OPEN`, which is not signed off, and `signoff run
+  --release`, under which nothing may be open, fails on that goal alone.
+- **Chip.** Flat timing (func setup +17.1 ps at SS, hold +4.9 ps at FF),
+  the four-state simulation and the scan flush of every chain pass on both
+  revisions. The chip holds 113,260 placed cells and 18 SRAMs.
+- **Own targets missed and listed** (signoff/pending): the top's clock
+  reaches the partition pins within 60.6 ps of due against 25 ps, and
+  the hash partition fills 41.0% of its free core against 46% within 2
+  points; the targets check's test fails its good-input cases for the two.
+  The run ends with 7 of its 36 steps failed, all on these listed items
+  and the top's cell goal.
+
+Every figure below comes from run rel-1.1 unless a row names another run.
+Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
+every level of both revisions with one own target listed (see Release
+1.0). Each released design stays buildable from its commit: check out
+ded4829 or 5deee87 in a clean clone, link build/ to an empty folder and
+run `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test.
 
-## Release 1.1 in progress (runs s15, top-s16-c, s18 and s19)
+## Release 1.1
 
-The main branch holds the changes for release 1.1, which recovers power
-and the top's area with the same function, ports, pin files, outlines,
-SRAMs, clocks, modes and port budgets (runs/power_recovery.rst). They are
-not released yet: release 1.1 is one `make signoff` from an empty build of
-its commit, and that run has not been made. Trial run s15 built the
-partitions and top-s16-c the top from one build at four threads a flow, in
-the order of `make signoff`, and each level was signed off with
-`signoff run --record`. Their figures stand beside release 1.0's:
-
-| Level | `signoff run` in the trial | Power in the workload, 1.0 and trial (target) | Setup at SS, hold at FF, 1.0 and trial | Static IR drop, 1.0 and trial | Placed cells, 1.0 and trial | Clock latency, skew, port skew in the trial |
+| Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
 |---|---|---|---|---|---|---|
-| psr_lane (run s15) | `SIGNOFF PASS`, 29 passed | 22.55, 10.27 mW (12 mW) | +22.6 / +8.5, +31.7 / +9.5 ps | 0.91%, 0.64% | 20,471, 21,187 | 216.0, 37.0, 22.6 ps |
-| psr_lane, ECO a (lane-eco-a-s15) | `SIGNOFF PASS`, 29 passed | 22.5, 10.26 mW (12 mW) | +24.9 / +8.2, +32.0 / +9.6 ps | 0.91%, 0.63% | 20,432, 21,145 | 216.4, 37.3, 22.8 ps |
-| psr_hash (run s15) | `SIGNOFF PASS`, 29 passed | 14.59, 5.89 mW (9 mW) | +42.5 / +10.0, +41.1 / +10.8 ps | 0.68%, 0.54% | 15,923, 13,875 | 208.2, 25.1, 11.7 ps |
-| psr_hash, ECO b (hash-eco-b-s15-2) | `SIGNOFF PASS`, 29 passed | 14.6, 5.89 mW (9 mW) | +42.4 / +10.0, +40.4 / +10.1 ps | 0.68%, 0.54% | 15,924, 13,876 | 208.5, 25.3, 12.3 ps |
-| psr_top (top-s16-c) | `SIGNOFF FAIL`: levels (the partitions' runs predated an RTL change, since undone; both were signed off again, PASS), and the cell goal, listed | 113.2, 54.65 mW (70 mW); own cells 8.41, 7.68 mW (8.41 mW) | +15.4 / +3.3, +12.7 / +1.9 ps | 1.64%, 1.56% | 15,641, 14,146 (14,000) | 613.5, 73.8, 44.2 ps |
-| psr_top, ECO a and b (top-s16-c-eco) | `SIGNOFF FAIL`: setup -3.4 ps at SS (7 endpoints, the reset's fanout into stream 0's pin stage), one slew pin (eco_refresh_39/C, 0.43 ns against 0.32 ns), and the cell goal, listed | 113.2, 54.62 mW (70 mW); own cells 7.69 mW | +14.8 / +3.4, -3.4 / +4.3 ps | 1.64%, 1.56% | 15,698, 14,212 (14,000) | 613.5, 73.8, 44.2 ps |
+| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 31 passed, goals open on the listed cell target | `SIGNOFF OPEN`, 31 passed, goals open on the listed cell target |
+| `signoff run --release` | pass | pass | pass | pass | fail: goals, the listed cell target (31 passed) | fail: goals, the listed cell target (31 passed) |
+| Power in the workload (release 1.0; target) | 10.27 mW (22.55; 12) | 10.26 mW (22.5; 12) | 5.89 mW (14.59; 9) | 5.89 mW (14.6; 9) | 54.66 mW, own cells 7.68 mW (113.2 and 8.41; 70 and 8.41) | 54.62 mW, own cells 7.70 mW (113.2 and 8.41; 70 and 8.41) |
+| Setup at SS, hold at FF (release 1.0) | +31.7 / +9.5 ps (+22.6 / +8.5) | +32.0 / +9.6 ps (+24.9 / +8.2) | +41.1 / +10.8 ps (+42.5 / +10.0) | +40.4 / +10.1 ps (+42.4 / +10.0) | +15.5 / +3.2 ps (+15.4 / +3.3) | +16.0 / +3.2 ps (+14.8 / +3.4) |
+| Static IR drop (release 1.0) | 0.64% (0.91%) | 0.63% (0.91%) | 0.54% (0.68%) | 0.54% (0.68%) | 1.50% (1.64%) | 1.50% (1.64%) |
+| Placed cells (release 1.0; target) | 21,187 (20,471) | 21,145 (20,432) | 13,875 (15,923) | 13,876 (15,924) | 14,637 (15,641; 14,000): missed, listed | 14,684 (15,698; 14,000): missed, listed |
+| Clock latency, skew, port skew at SS | 216.0, 37.0, 22.6 ps | 216.4, 37.3, 22.8 ps | 208.2, 25.1, 11.7 ps | 208.5, 25.3, 12.3 ps | 636.9, 79.0, 39.1 ps | 636.9, 79.0, 39.2 ps |
+| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass |
+| Mutants caught (all, control) | 100%, 95% | 100%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | 90.0%, 95% |
+| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100%, 100% | 100%, 100% | 99.4%, 99.0% | 99.6%, 99.3% |
+| Equivalence (next states proved) | 4,612 of 4,612 | 4,605 of 4,605 | 2,258 of 2,258 | 2,259 of 2,259, on a mixed reference (see Open) | 3,012 of 3,012 | 3,021 of 3,021 |
+| Cells added, removed, resized, moved | no ECO | 1, 43, 0, 0 | no ECO | 1, 0, 0, 0 | no ECO | 57, 10, 2, 0 |
+| Nets rerouted | no ECO | 536 | no ECO | 213 | no ECO | 147 |
+| Scan flush (make scan-flush-LEVEL, make eco-scan-flush-LEVEL) | 4 chains, 4,608 flops | 4 chains, 4,601 flops | 4 chains, 2,256 flops | 4 chains, 2,257 flops | 22 chains, 23,696 flops from the top pins | 22 chains, 23,678 flops from the top pins |
+| Own targets (make check-targets-LEVEL, make eco-check-targets-LEVEL) | 4 of 4 | 4 of 4 | 3 of 4, utilization 41.0% (target 46% within 2 points) | 3 of 4, utilization 41.0% | 3 of 4, clock pins within 60.6 ps of due (target 25 ps) | 3 of 4, clock pins within 60.5 ps of due (target 25 ps) |
 
-Both partitions and both partition ECOs were signed off again on the same
-layouts, each `SIGNOFF PASS` with the figures above. The scan flush of
-top-s16-c (scripts/scan_flush.py, the command of
-`make scan-flush-psr_top`, run without make's stages) shifts all 22
-chains (23,696 flops) from the top pins.
-Flat timing of top-s16-c fails (see Open): setup at SS misses by
-108.8 ps on ten paths into u_lane3, where the top's timing on the views
-passes.
+The ECO configurations run from the patched tree that `make eco-sources`
+writes into the build folder, where the locked limits are not found, so
+their lock item reads "not applicable"; `signoff run --only lock` on each
+ECO configuration in the checkout passes. Flat timing passes on both
+revisions (func setup +17.1 ps at SS and hold +4.9 ps at FF on
+the base, +17.2 ps and +5.6 ps on the ECO revision), and so
+does the four-state simulation in both reset orders. `make handoff` on the
+same build assembled every view of both revisions with its SHA-256 sums
+(see Hand-off).
 
-**Run s18**, one `make signoff` on a clean clone of commit 65a68a3 from an
-empty build (5 h 31 min, runs/make_signoff.rst, Trial of release 1.1),
-built both revisions of every level. Both partitions and both partition
-ECOs are at `SIGNOFF PASS` with the figures of run s15 above. Flat timing
-now passes on both revisions (func setup +14.7 ps at SS and hold +6.7 ps
-at FF on the base, +10.5 ps and +6.7 ps on the ECO revision), since the
-partitions' views hold their input constraints as tables over the pin's
-slew with the partitions' derates (runs/partition_views.rst). The top
-(14,511 placed cells, 54.71 mW, own cells 7.73 mW, setup +13.6 ps, hold
-+3.5 ps, IR drop 1.62%) and its ECO revision (14,573 cells, 54.67 mW,
-setup +10.5 ps) are at `SIGNOFF FAIL` on sign-off's port skew at SS,
-51.3 ps and 54.0 ps against 47.15 ps, from the extra buffer stage of a
-split clock leaf that holds port registers (see Open), with the cell goal
-open and listed. The ECO revision also failed frozen on a list of cells
-moved by the legalizer that named an older run's cells; the list now
-names this run's, and frozen passes with it on this run's ECO revision.
+Three trial runs came before the release (runs/make_signoff.rst): run s18
+(a `make signoff` of commit 65a68a3 from an empty build) failed the top's
+port skew at SS from a buffer stage below a split clock leaf; run s19,
+resumed on its partitions, moved the far part of such a leaf onto a copy
+of its driver and closed it. Runs s15 and top-s16-c, each level signed off
+with `signoff run --record`, came before them.
 
-**Run s19**, `make signoff` of commit b04cde5 resumed on run s18's build
-(the partitions' stage inputs were unchanged, so only the top, its ECO
-revision, the sign-offs and the own checks ran again; runs/make_signoff.rst,
-Trial of release 1.1 on run s18's partitions), closes the port skew: the
-tree stage now moves the far part of a long clock leaf onto a copy of the
-leaf's driver instead of a stage below it, and sign-off's port skew reads
-39.1 ps at SS (51.3 ps in run s18). Every sign-off item of the top and
-its ECO revision passes but two: goals, open on the listed cell target
-(14,637 and 14,684 placed cells), and record, whose figures were still
-those of top-s16-c and have been renewed from this run. Top: setup
-+15.5 ps at SS, hold +3.2 ps at FF, IR drop 1.50%, 54.66 mW for the chip
-and 7.68 mW for the top's own cells; ECO revision: setup +16.0 ps, hold
-+3.2 ps, frozen with only the two changes' cells listed, since the repair
-rounds now keep every base cell in place. Flat timing passes (+17.1 ps
-setup at SS, +4.9 ps hold at FF). The router stopped with GRT-0183 in the
-repair of the stock global route step (a fault of its incremental maze
-with resistance-aware layers); the route stage now routes again without
-resistance-aware assignment where that happens, as it did here
-(runs/top_routing.rst). The lane's flow and its ECO now run at eight
-threads: in run lane8-s19 they gave byte-identical layouts in about half
-the time.
-
-The changes, each with its figures before and after in its run record:
+The changes of release 1.1, each with its figures before and after in its
+run record:
 
 * Each SRAM's clock passes through a clock gate of its own, enabled by the
   SRAM's chip enable (Specification, Clocks and test). The SRAM view
@@ -114,17 +109,32 @@ The changes, each with its figures before and after in its run record:
   HB4xp67. The top repairs hold only once its tree is built, orders its
   scan chains by clock leaf, and builds its tree below the taps from
   BUFx12f without dummy loads (runs/top_hold_buffers.rst).
-* The top splits clock leaves that span more than 50 um, keeps 30 ps of
-  setup margin after the tree, routes with resistance-aware layer
-  assignment, and its routed ECO's timing round splits wires whose loads
+* The top splits clock leaves whose loads span more than 50 um by moving
+  the far part onto a copy of the leaf's driver, keeps 30 ps of setup
+  margin after the tree, routes with resistance-aware layer assignment
+  (and routes again without it where the router stops with GRT-0183, as in
+  run rel-1.1), and its routed ECO's timing round splits wires whose loads
   exceed the slew limit (runs/top_routing.rst, Release 1.1).
+* The top's ECO revision keeps every base cell in its place: a repair
+  round may resize a base cell only where the new size fits in place, so
+  the frozen item lists only the two changes' cells
+  (runs/eco_psr_top.rst, Base cells in place).
+* The lane's flow and its ECO run at eight threads (psr_lane_THREADS in
+  the Makefile), which gave byte-identical layouts in about half the time
+  (run lane8-s19).
 * Layout pictures are written under build/, and `make pictures` takes
   them into runs/, so a build leaves the checkout clean.
 
-Release 1.0 stays buildable from its commit: check out ded4829 in a clean
-clone, link build/ to an empty folder and run `make signoff`.
-
 ## Release 1.0
+
+Release 1.0 is the design of commit ded4829. One `make signoff` on a
+clean clone of that commit, from an empty build and not restarted (run
+rel-1.0, 4 h 46 min, runs/make_signoff.rst), built both revisions of every
+level, and each of the six levels is at `SIGNOFF PASS` in that run and
+again under `signoff run --release`. One of the project's own targets was
+missed after three attempts: the top's clock reached the partition pins
+within 33.8 ps of due (34.0 ps in the ECO revision) against 25 ps, and the
+run ended with 3 of its 36 steps failed, all for it.
 
 | Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
 |---|---|---|---|---|---|---|
@@ -155,86 +165,84 @@ each level's folder complete with its SHA-256 sums (see Hand-off).
 
 ## Targets and results
 
+Figures of release 1.1 (run rel-1.1); release 1.0's are in the tables
+above and in runs/make_signoff.rst.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload |
 | Scanout | one beat per cycle | no pause inside a line in any run | bench, all runs |
 | Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
-| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-1.0 |
-| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-1.0 |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +22.6 / +8.5 ps, psr_hash +42.5 / +10.0 ps, psr_top +15.4 / +3.3 ps | rel-1.0 |
-| Flat timing of the whole chip | no miss | func setup +15.4 ps (SS), hold +5.1 ps (FF); shift hold +5.1 ps (FF) | `make flat-timing`, rel-1.0 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.91%, psr_hash 0.68%, psr_top 1.64% | rel-1.0 |
-| Lane and hash utilization | 48%, 46% | 47.7%, 45.9% after placement | `make check-targets-LEVEL`, rel-1.0 |
-| Top channels | at most 12 um, 2:1 die | widest 11.9 um, 0 of 16 channels over, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-1.0 |
-| SLVT share | at most 28% per level | psr_lane 8.7%, psr_hash 23.4%, psr_top 0% | `make check-targets-LEVEL`, rel-1.0 |
-| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-1.0 |
-| Partition insertion delay | about 200 ps | 197.8 ps (lane), 190.5 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-1.0 |
-| Top clock | partition pins early by the partition's insertion delay | register skew at most 57.6 ps (limit 80 ps, every corner); pins within 33.8 ps of due (limit 25 ps): missed after three attempts, see Open | `make check-targets-psr_top`, rel-1.0 |
-| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-1.0 |
-| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-1.0 |
-| Top cells of its own | about 10,000 | 15,641 placed (10,219 logic cells), 2,278 of them hold buffers (see Open) | rel-1.0 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,448 placed cells (95,501 logic cells), 18 SRAMs, 113.2 mW in the workload | rel-1.0 |
+| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-1.1 |
+| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-1.1 |
+| Chip power in the workload | at most 70 mW (113.2 mW in 1.0) | 54.66 mW (54.62 mW in the ECO revision) | rel-1.1 |
+| Partition power | psr_lane at most 12 mW, psr_hash at most 9 mW | 10.27 mW, 5.89 mW (10.26 mW and 5.89 mW with ECO a and b) | rel-1.1 |
+| The top's own power | no higher than in 1.0 (8.41 mW) | 7.68 mW (7.70 mW in the ECO revision) | rel-1.1 |
+| Top placed cells | at most 14,000 (15,641 in 1.0) | 14,637 (14,684 in the ECO revision): missed after three attempts, listed, see Open | rel-1.1 |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +31.7 / +9.5 ps, psr_hash +41.1 / +10.8 ps, psr_top +15.5 / +3.2 ps | rel-1.1 |
+| Flat timing of the whole chip | no miss | func setup +17.1 ps (SS), hold +4.9 ps (FF); shift hold +4.9 ps (FF); ECO revision +17.2 ps, +5.6 ps and +6.5 ps | `make flat-timing`, `make eco-flat-timing`, rel-1.1 |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.64%, psr_hash 0.54%, psr_top 1.50% | rel-1.1 |
+| Lane and hash utilization | 48%, 46% within 2 points | 47.8%; 41.0% after placement: missed, listed, see Open | `make check-targets-LEVEL`, rel-1.1 |
+| Top channels | at most 12 um, 2:1 die | widest 11.9 um, 0 of 16 channels over, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-1.1 |
+| SLVT share | at most 28% per level | psr_lane 8.2%, psr_hash 25.0%, psr_top 0% of the cells (8.5%, 23.7% and 0% of the area) | `make check-targets-LEVEL`, rel-1.1 |
+| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-1.1 |
+| Partition insertion delay | about 200 ps (within 15 ps) | 192.8 ps (lane), 206.3 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-1.1 |
+| Top clock | partition pins early by the partition's insertion delay | register skew at most 79.0 ps (limit 80 ps, every corner); pins within 60.6 ps of due (limit 25 ps): missed, listed, see Open | `make check-targets-psr_top`, rel-1.1 |
+| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-1.1 |
+| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-1.1 |
+| Top cells of its own | about 10,000 | 14,637 placed (10,219 logic cells of synthesis), see Open | rel-1.1 |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,260 placed cells, 18 SRAMs, 54.66 mW in the workload | rel-1.1 |
 
 ## ECO revision
 
 Each ECO is a make stage on a copy of the routed base database, with its
 own reroute, extraction and timing repair (runs/eco_psr_lane.rst,
 runs/eco_psr_hash.rst, runs/eco_psr_top.rst). Macros, power grid, clock
-tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them. Run
-rel-1.0 built the ECO revision of every level within the same
-`make signoff` as the base, with the same slack, cell and ECO figures as
-the levels' own ECO runs (lane-eco-a-6, hash-eco-b-2, top-eco-ab-4). The
-table under Release 1.0 gives its figures beside the base's. Flat timing
-of the ECO revision (`make eco-flat-timing`) meets setup and hold in both
-modes at both corners (func setup +14.8 ps at SS, hold +5.0 ps at FF),
-and the four-state simulation of the patched RTL (`make eco-xcheck`)
-passes in both reset orders.
+tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them, and in
+the top every base cell keeps its place. Run rel-1.1, as run rel-1.0
+before it, built the ECO revision of every level within the same
+`make signoff` as the base; the table under Release 1.1 gives its figures
+beside the base's. Flat timing of the ECO revision (`make eco-flat-timing`)
+meets setup and hold in both modes at both corners (func setup +17.2 ps
+at SS, hold +5.6 ps at FF), and the four-state simulation of the patched
+RTL (`make eco-xcheck`) passes in both reset orders.
 
 ## Open
 
-- **Release 1.1 is not released.** No `make signoff` of its commit has run,
-  so every 1.1 figure above comes from trial runs.
-- **Port skew of the 1.1 top** was 51.3 ps at SS against 47.15 ps in run
-  s18, from a buffer stage below a split clock leaf that holds port
+- **Top cell target** (signoff/pending, psr_top:goals:placed_cells and
+  psr_top_eco:goals:placed_cells): 14,637 placed cells in run rel-1.1
+  (14,684 in the ECO revision) against at most 14,000 (15,641 in release
+  1.0). It is the one item that keeps psr_top and its ECO revision from
+  `SIGNOFF PASS` in release 1.1: both are `SIGNOFF OPEN` on it, and their
+  `signoff run --release` fails on it. Three attempts missed it: the delay
+  cells alone (top-s15-2, 14,688 cells), with the hold repair at placement
+  dropped and the chains ordered by leaf (top-s16-c, 14,146), and
+  top-s16-d, which reached 13,895 with chains by distance and port buffers
+  on the inputs only but failed sign-off's port_buffers item on five
+  scan_out ports and its port skew (56.9 ps against 47.15 ps). Since then
+  the views' input slew tables and derates, which flat timing needs, cost
+  about 360 cells of repair. What remains is about one delay cell a render
+  input for its zero hold budget, 1,112 repair buffers on the channel
+  nets, 616 port buffers, 371 tree, tap and pad buffers, and the logic and
+  flops of synthesis; runs/top_hold_buffers.rst gives what limits each
+  class.
+- **The router's GRT-0183.** In runs s19 and rel-1.1 the stock global
+  route step's repair stopped with GRT-0183 (heap underflow during 3D maze
+  routing) on a scan net across u_lane1, with resistance-aware layer
+  assignment; the route stage then routed again without it, and that route
+  is the released one. It put the top's registers 15.9 ps later at SS than
+  run s18's resistance-aware route, and the partition pins within 60.6 ps
+  of due in the own clock check (below). A route that does not stop keeps
+  resistance-aware assignment.
+- **Port skew of the 1.1 top** was 51.3 ps at SS against 47.15 ps in trial
+  run s18, from a buffer stage below a split clock leaf that holds port
   registers; with the far part on a copy of the leaf's driver it passes at
-  39.1 ps in run s19 (runs/top_routing.rst).
-- **The router's GRT-0183.** In run s19 the stock global route step's
-  repair stopped with GRT-0183 (heap underflow during 3D maze routing) on
-  a scan net across u_lane1, with resistance-aware layer assignment; the
-  route stage then routed again without it. That route put the top's
-  registers 15.9 ps later at SS than run s18's, and the partition pins
-  within 60.6 ps of due in the own clock check (below). A route that does
-  not stop keeps resistance-aware assignment.
-- **Flat timing of the 1.1 top** passes in runs s18 and s19 (see above). Runs
+  39.1 ps in runs s19 and rel-1.1 (runs/top_routing.rst).
+- **Flat timing of the 1.1 top** passes in run rel-1.1. Trial runs
   top-s16-c (-108.8 ps) and top-s17-f (-10.6 ps) had missed setup at SS on
   lane inputs, because the views held scalar input constraints taken at
   the partition's own driver, and then without the partitions' derates
   (runs/top_routing.rst, runs/partition_views.rst).
-- **Top cell target** (signoff/pending, psr_top:goals:placed_cells):
-  14,637 placed cells in run s19, 14,511 in run s18 and 14,146 in
-  top-s16-c against 14,000 (15,641 in release 1.0); 14,684 in the ECO
-  revision of run s19.
-  Three attempts missed it: the delay cells alone (top-s15-2, 14,688),
-  with the hold repair at placement dropped and the chains ordered by
-  leaf (top-s16-c), and top-s16-d, which reached 13,895 with chains by
-  distance and port buffers on the inputs only but failed sign-off's
-  port_buffers item on five scan_out ports and its port skew (56.9 ps
-  against 47.15 ps). runs/top_hold_buffers.rst gives what limits each
-  class.
-- **ECO revision of the 1.1 trial top.** Run top-s16-c-eco missed setup
-  by 3.4 ps at SS and kept one slew pin, and run top-s17-f-eco kept two
-  slew pins; the routed timing stage now ends with a threshold-voltage
-  swap, and its slew splits sit in the channels (runs/top_routing.rst). In
-  run s18 the ECO revision passed setup (+10.5 ps), hold, electrical,
-  equivalence, DRC and LVS, and failed the port skew of its base and a
-  frozen list of moved cells that named another run's; in run s19 every
-  item passes but the listed cell target and the record, since renewed
-  (runs/make_signoff.rst, runs/eco_psr_top.rst).
-- **The top's own power** is 7.68 mW in run s19 (7.73 mW in run s18)
-  against 8.41 mW in release 1.0, so that goal is met; the chip draws
-  54.66 mW (54.71 mW in run s18; target
-  70 mW).
 - **Hash partition utilization** (own target, listed in signoff/pending as
   psr_hash_utilization). With the release 1.0 outline kept, the gated hash
   partition fills 41.0% of its free core at placement against 46% within
@@ -255,38 +263,40 @@ passes in both reset orders.
   arc or more, but an output behind several registers can be earlier still
   (a lane's rd_ready at 0.71 at SS). Flat timing, which now reads one
   stitched SPEF with both wires of every boundary net, judges those paths,
-  and every one meets it in run rel-1.0.
+  and every one meets it in runs rel-1.0 and rel-1.1.
 - **Top clock against the partitions** (target of the clock check, not a
-  sign-off item). The taps and the partition pins are balanced at FF and
-  SS together, and the top's register skew is at most 57.6 ps (run 19;
-  93.4 ps in run 17). The partition pins come within 33.8 ps of due
-  (u_lane2, late at FF) against the check's 25 ps. Three attempts missed
-  it: balance at both corners (run 18, 31.5 ps), the nearest branch
-  repeater for each pin (run 19, 33.8 ps), and the recorded mean register
-  arrival with a choice of three feeds (run 20, 35.3 ps, reverted). A pad
-  buffer's delay doubles from FF to SS, the partitions' own trees grow by
-  1.45 times, and whole pads cannot put a far pin within 25 ps at both
-  corners; runs/top_routing.rst gives the figures. Sign-off's port skew
-  (31.3 ps against 47.15 ps) and flat timing across every boundary pass.
-  `make test-check-targets` therefore fails its good-input case for the
-  top's clock, while every bad input fails as it should (19 of 20). Both
-  stand in signoff/pending (psr_top_clock_pins, test_check_targets_good).
-  With the ECO top's same miss (psr_top_eco_clock_pins), they are the
-  three failed steps of run rel-1.0. In run top-s16-c the pins come within
-  47.3 ps of due (u_lane3, early at SS), and sign-off's port skew reads
-  44.2 ps against 47.15 ps.
-- **Top size.** The top has 15,641 standard cells against a plan of about
-  10,000, 2,278 of them hold buffers (2,002 after the tree, 21 after
-  global route, 255 in the ECO's timing round), besides the pin stage and
-  the composer's answer queues. `make hold-classes` sorts them: 1,204 on
-  the render inputs, whose hold budget is zero from the registers' mean
-  arrival, 527 on scan hops within one clock leaf and 415 on the lanes'
-  read data. No class has a cause that the tree, the scan order or the
-  placement removes, and a lower hold margin after the tree saved 4 to 7%
-  of them for up to 34 ps of setup and 2.9 ps of hold
-  (runs/top_hold_buffers.rst). In release 1.1's trial (top-s16-c) the
-  delay cells, no hold repair at placement and chains by clock leaf bring
-  the hold cells to 912 and the top to 14,146 cells.
+  sign-off item; signoff/pending psr_top_clock_pins and
+  psr_top_eco_clock_pins). In run rel-1.1 the partition pins come within
+  60.6 ps of due (u_hash, early at SS; 60.5 ps in the ECO revision, whose
+  tree is frozen) against the check's 25 ps, and the top's register skew
+  is 79.0 ps against the check's 80 ps. Sign-off's port skew (39.1 ps
+  against 47.15 ps) and flat timing across every boundary pass. In
+  release 1.0 the pins came within 33.8 ps of due (u_lane2, late at FF)
+  with a register skew of 57.6 ps; three attempts then missed 25 ps:
+  balance at both corners (run 18, 31.5 ps), the nearest branch repeater
+  for each pin (run 19, 33.8 ps), and the recorded mean register arrival
+  with a choice of three feeds (run 20, 35.3 ps, reverted). A pad buffer's
+  delay doubles from FF to SS, the partitions' own trees grow by 1.45
+  times, and whole pads cannot put a far pin within 25 ps at both corners;
+  runs/top_routing.rst gives the figures. Release 1.1 is further off
+  because its route without resistance-aware layers (see GRT-0183 above)
+  put the top's registers 15.9 ps later at SS while the partition pins
+  stayed. `make test-check-targets` therefore fails its good-input case
+  for the top's clock, and one for the hash partition's utilization,
+  while every bad input fails as it should (18 of 20;
+  test_check_targets_good in signoff/pending).
+- **Top size.** The top has 14,637 standard cells in release 1.1 (15,641
+  in 1.0) against a plan of about 10,000; see the cell target above. In
+  release 1.0, 2,278 of them were hold buffers (2,002 after the tree, 21
+  after global route, 255 in the ECO's timing round). `make hold-classes`
+  sorted them: 1,204 on the render inputs, whose hold budget is zero from
+  the registers' mean arrival, 527 on scan hops within one clock leaf and
+  415 on the lanes' read data. No class has a cause that the tree, the
+  scan order or the placement removes, and a lower hold margin after the
+  tree saved 4 to 7% of them for up to 34 ps of setup and 2.9 ps of hold
+  (runs/top_hold_buffers.rst). In release 1.1 the delay cells, no hold
+  repair at placement and chains by clock leaf took the hold cells to
+  about a thousand (912 in trial top-s16-c).
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** With the extended credits and malformed runs,
@@ -306,7 +316,18 @@ passes in both reset orders.
   run rel-3 before the extended runs. The branches left are the reset
   synchronizers' test-mode bypass, a display_on rise while a line is
   active in the composer, one arm of the commit queue's word_done and the
-  condition of the index stage's own pending-slot check.
+  condition of the index stage's own pending-slot check. In run rel-1.1,
+  on the RTL of release 1.1, sign-off draws the same rates (30 of 30,
+  28 of 30 and 27 of 30, 19 of 20 in control) with other draws, one
+  mutant at each level set aside by sign-off: the survivors are the order
+  of compare reads at a hash bank (a bit of the turn register and, in
+  control, at both psr_hash and psr_top, its read_compare condition), a
+  compare read for a tile whose index fails its check, the commit queue's
+  word_done bit, the status hold registers' reset term and the CRC
+  engine's reset load, and in the lane's control draw the decoder's busy
+  term held by rd_data_valid. The bench is locked from release 1.1 on, so
+  a better test for these would change the locked files; they stay listed
+  here.
 - **Compare reads under a flood of short tiles.** A cycle model of one hash
   bank's arbitration shows that two streams sending 2-beat malformed tiles
   a cycle apart can hold off a third stream's compare read for as long as
@@ -316,20 +337,21 @@ passes in both reset orders.
 - **ECO revision.** ECO a and b are specified (Specification and Interface,
   ECO revision, reviewed in the design review's ECO table), and their RTL
   and bench changes stand as patches in eco/a and eco/b. Every ECO bench
-  run fails on the base RTL (Verification, ECO revision). Run rel-1.0
-  built and signed off both revisions in one `make signoff`. The hash partition's equivalence
+  run fails on the base RTL (Verification, ECO revision). Runs rel-1.0
+  and rel-1.1 each built both revisions in one `make signoff`. The hash partition's equivalence
   reference is the base synthesis with the cones of its two changed
   registers taken from the patched RTL's synthesis, because against the
   plain resynthesis of the patched RTL 128 CRC registers stay undecided
   (ABC maps the CRC engines' XOR trees differently after any RTL change).
   The rtl check compares the ECO netlist with the patched RTL itself, with
   127 CRC compare points resting on random runs as in the base
-  (runs/eco_psr_hash.rst). In the lane, the detailed router reworked the
+  (runs/eco_psr_hash.rst). In the lane of release 1.0, the detailed router reworked the
   M6 wires of 27 untouched nets, 13 of them clock nets below the tree's
   buffers; the tree's cells, places and sinks are kept, and the frozen
   table lists these nets with that reason (runs/eco_psr_lane.rst). The
-  ECO top's clock reaches the partition pins within 34.0 ps of due
-  against 25 ps, as in the base (signoff/pending, psr_top_eco_clock_pins).
+  ECO top's clock reaches the partition pins within 60.5 ps of due in
+  release 1.1 (34.0 ps in release 1.0) against 25 ps, as in the base
+  (signoff/pending, psr_top_eco_clock_pins).
 - Every figure that passes through an SRAM rests on its typical-only view,
   derated by 10%, and is an estimate.
 
@@ -380,14 +402,13 @@ build/signoff/LEVEL, ECO from the tree of `make eco-sources` into
 build/eco/signoff/LEVEL), then the project's own checks on both revisions
 and their tests on bad inputs, and prints a summary. It fails unless both
 revisions are at `SIGNOFF PASS` at every level and every own check passes.
-The partitions' ECO stages run beside the base top. From an empty build
-it took 4 h 46 min at four threads a flow (run rel-1.0), with the release
-runs of the finished levels beside it, most of it in the lane's and the
-top's detailed routing, the lane's ECO reroute and the two tops'
-sign-off; run s18, the first trial of release 1.1, took 5 h 31 min. The
-lane's flow and its ECO now run at eight threads (psr_lane_THREADS in the
-Makefile; the others at four), which gave the lane byte-identical layouts
-in 70 and 46 minutes instead of 144 and 78 (run lane8-s19).
+The partitions' ECO stages run beside the base top. The lane's flow and
+its ECO run at eight threads (psr_lane_THREADS in the Makefile), the other
+flows at four. From an empty build it took 3 h 33 min (run rel-1.1), with
+the release runs of the finished levels beside it, most of it in the
+lane's and the top's detailed routing and the two tops' sign-off; release
+1.0, with every flow at four threads, took 4 h 46 min (run rel-1.0).
+`make handoff` then writes the tops' views (about 20 minutes).
 
 Other targets:
 
