@@ -364,3 +364,27 @@ zero hold budget at FF; 1,112 repair buffers from placement on the long
 channel nets; 616 port buffers; 304 tree buffers and 67 tap and pad
 buffers; 7,624 cells of logic and 3,018 flops from synthesis; 36 spare
 cells for the ECOs.
+
+Release top (run rel-1.1)
+-------------------------
+
+``make hold-classes`` on the build of run rel-1.1 (the released top,
+14,637 placed cells) counts 1,072 hold cells::
+
+   class                                     buffers   both FF   func FF   tree    GRT    ECO  surplus
+   render input to pin stage                     529         0       529    434      0     95      103
+   partition to composer                         411         1       410    381      0     30        4
+   partition to top, other                        45        45         0     45      0      0        0
+   scan hop between top registers                 42         8        34     38      1      3        2
+   top to partition, other                        20        20         0     20      0      0        2
+   ring domain                                    17         0        17     17      0      0        3
+   top register to top register                    8         8         0      6      0      2        0
+   total                                        1072                                              114
+
+(The columns of the SS corner and of shift alone are all zero and left
+out here.) Every class is set at FF, most of them in func alone. Surplus
+counts the cells that their path could lose and keep 5 ps of hold, each
+judged alone by its own delay at FF; cells in series can each qualify
+alone and not together, so 114 is an upper bound. Removing them all would
+leave the top at 14,523 cells, still above the goal of 14,000, so a
+removal stage was not added for release 1.1.

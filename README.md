@@ -296,7 +296,13 @@ RTL (`make eco-xcheck`) passes in both reset orders.
   tree saved 4 to 7% of them for up to 34 ps of setup and 2.9 ps of hold
   (runs/top_hold_buffers.rst). In release 1.1 the delay cells, no hold
   repair at placement and chains by clock leaf took the hold cells to
-  about a thousand (912 in trial top-s16-c).
+  1,072 (`make hold-classes` on run rel-1.1): 529 on the render inputs,
+  411 on the partitions' data into the composer, 45 and 20 on other
+  partition boundary paths, 42 on scan hops, 17 in the ring domain and 8
+  between top registers. By each cell's own delay at FF, 114 of them
+  could go and leave their path 5 ps of hold, but cells in series can
+  each qualify alone and not together, so that count is an upper bound
+  and 114 would not bring the top to 14,000 cells.
 - **Shift length.** The top's clk chain holds 2,900 flops, against 1,153 at
   most in a partition, so it sets the shift length.
 - **Surviving mutants.** With the extended credits and malformed runs,
