@@ -337,7 +337,8 @@ gated group's load condition.
      - The top's pin stages stay ungated. An enable from registers alone
        (main_free, or an empty skid entry) is true in nearly every idle
        cycle and would save nothing.
-     - Setup at SS of psr_top in the release 1.1 sign-off run.
+     - Setup at SS of psr_top in the release 1.1 sign-off run (+15.5 ps
+       in run rel-1.1).
    * - P2
      - The SRAM gates need test_mode in psr_lane_banks. A port added beside
        clk and reset lies inside the context of ECO a's patch, which then
@@ -355,8 +356,12 @@ gated group's load condition.
        -20 ps together. Release 1.0 has 430 such pairs.
      - medium
      - The flow has no removal stage. With the kit's delay cells nearly
-       every path held one cell, and the delay cells then left the top's
-       routed ECO with DRC violations, so the top keeps BUFx2. A removal
-       stage would have to take one buffer at a time and time the design
-       again after each, setup on the shared net included.
-     - Runs top-hb-1, top-s15-1 and top-s15-2 (runs/top_hold_buffers.rst).
+       every path holds one cell: the released top's hold repair uses
+       HB4xp67 (1,071 of its 1,072 hold cells in run rel-1.1), with the
+       render inputs' port buffers kept, since delay cells driving the
+       channel nets left the routed ECO of run top-s15-1 with DRC
+       violations. A removal stage would have to take one buffer at a
+       time and time the design again after each, setup on the shared net
+       included.
+     - Runs top-hb-1, top-s15-1, top-s15-2 and rel-1.1
+       (runs/top_hold_buffers.rst).
