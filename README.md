@@ -85,7 +85,7 @@ does the four-state simulation in both reset orders. `make handoff` on the
 same build assembled every view of both revisions with its SHA-256 sums
 (see Hand-off).
 
-Three trial runs came before the release (runs/make_signoff.rst): run s18
+Trial runs came before the release (runs/make_signoff.rst): run s18
 (a `make signoff` of commit 65a68a3 from an empty build) failed the top's
 port skew at SS from a buffer stage below a split clock leaf; run s19,
 resumed on its partitions, moved the far part of such a leaf onto a copy
