@@ -40,6 +40,16 @@ export VERILOG_FILES = $(TOP_ROOT)/rtl/psr_top.sv \
 export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
 export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/psr_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
+# ABC maps the top with the flow's area script (strash, dch, map -B 0.9,
+# then buffering and sizing), not its speed script, which rebuilds the
+# logic five times over for delay (&syn2, &if -g, &synch2, &nf). The top's
+# logic is shallow: its paths are set by the channels, ports and clock
+# tree, not by logic depth. With the speed script the 16:1 scanout
+# multiplexer of the composer took about 31 cells a bit and the top kept
+# 433 of ABC's buffers through placement; with the area script run
+# top-s21-e placed 11,974 cells against 12,964 in run rel-1.1, from the
+# same RTL (runs/top_cells.rst).
+export ABC_AREA = 1
 # The kit's adder map builds counters as ripple chains of half adders (the
 # 16-bit FRAMES count took 800 ps), so ABC maps the adders instead.
 export ADDER_MAP_FILE =
