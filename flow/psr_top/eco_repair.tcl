@@ -70,7 +70,9 @@ if {[info exists ::env(ECO_BASE_ODB)]} {
 # Note every cell as it stands
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
 }
 
 # Mend the hold misses that the repair leaves
@@ -344,6 +346,11 @@ if {$round eq "design"} {
 # A base cell that the round resized keeps its new size only where that fits
 # at its place, inside the core and clear of every cell that stays; else it
 # gets its size back, as the base signed it off. New cells give way to it.
+# Another resized base cell may get its size back after this one is kept,
+# so a new size must also stay clear of the other resized cells' base
+# footprints. In the ECO revision of run rel-1.1b, wire6683 kept its
+# BUFx6f over wire6685's base footprint, wire6685 then went back to its
+# BUFx2 there, and the final placement check stopped the round (DPL-0033).
 if {[dict size $base_cells]} {
     set core [$block getCoreArea]
     set held {}
@@ -361,6 +368,11 @@ if {[dict size $base_cells]} {
             lappend resized $inst
         }
     }
+    set footprints {}
+    foreach inst $resized {
+        set name [$inst getName]
+        lappend footprints [list $name {*}[lindex [dict get $before $name] 2]]
+    }
     set kept 0
     set restored 0
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $resized] {
@@ -369,9 +381,9 @@ if {[dict size $base_cells]} {
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         set fits [expr {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]}]
         if {$fits} {
-            foreach entry $held {
+            foreach entry [concat $held $footprints] {
                 lassign $entry other ox0 oy0 ox1 oy1
-                if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+                if {$other ne $name && $ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
                     set fits 0
                     break
                 }
