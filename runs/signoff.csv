@@ -52,20 +52,20 @@ psr_lane_eco,synth_cells,19167
 psr_lane_eco,timed_endpoints,19922
 psr_lane_eco,wire_length_um,173903
 psr_top,bench_frame_cycles,8120
-psr_top,cell_area_um2,2232.85
+psr_top,cell_area_um2,2141.51
 psr_top,core_area_um2,78550
 psr_top,die_area_um2,79840.1
 psr_top,excepted_endpoints,2530
 psr_top,exceptions,18
-psr_top,hold_slack_ns,0.003212
+psr_top,hold_slack_ns,0.004206
 psr_top,max_delays_ns,24.943
 psr_top,period_ns,0.943
-psr_top,power_mw,54.6569
-psr_top,setup_slack_ns,0.015541
-psr_top,synth_cells,11567
+psr_top,power_mw,54.5155
+psr_top,setup_slack_ns,0.014865
+psr_top,synth_cells,10425
 psr_top,timed_endpoints,14360
-psr_top,top_own_power_mw,7.68469
-psr_top,wire_length_um,239421
+psr_top,top_own_power_mw,7.54331
+psr_top,wire_length_um,257955
 psr_top_eco,bench_frame_cycles,8120
 psr_top_eco,cell_area_um2,2239.94
 psr_top_eco,core_area_um2,78550
