@@ -122,3 +122,14 @@ rel-1.1,5deee87,psr_hash,make signoff from an empty build: ECO b sign-off (SIGNO
 rel-1.1,5deee87,psr_top,make signoff from an empty build: sign-off (SIGNOFF OPEN: goals open on the listed cell target; 14637 cells; --release fails on it),15.5,0,3.2,0,0,2232.9,,make_signoff.rst
 rel-1.1,5deee87,psr_top,make signoff from an empty build: ECO a and b sign-off (SIGNOFF OPEN: goals open on the listed cell target; 14684 cells),16.0,0,3.2,0,0,2239.9,,make_signoff.rst
 rel-1.1,5deee87,psr_top,flat timing (make flat-timing and make eco-flat-timing: pass in both modes; ECO +17.2 / +5.6 ps),17.1,0,4.9,,,,,make_signoff.rst
+top-s21-a,9287fd7,psr_top,global route (RTL variant: composer beat as one AND-OR of sixteen entries; GRT-0116; 13244 cells after the tree),,,,1340,,,,top_cells.rst
+top-s21-b,9287fd7,psr_top,global route (as top-s21-a with ABC_AREA = 1; GRT-0116; 12854 cells after the tree),,,,1074,,,,top_cells.rst
+top-s21-v,9287fd7,psr_top,global placement (GPL_KEEP_OVERFLOW = 0; stopped: 13179 cells placed),,,,,,,,top_cells.rst
+top-s21-e,9287fd7,psr_top,final report (ABC_AREA = 1 on the release 1.1 RTL; 13543 placed cells),14.9,0,4.2,0,0,,,top_cells.rst
+rel-1.1b,ca74869,psr_lane,make signoff from an empty build: sign-off (SIGNOFF PASS; also under --release; as run rel-1.1),31.7,0,9.5,0,0,3388.5,,make_signoff.rst
+rel-1.1b,ca74869,psr_lane,make signoff from an empty build: ECO a sign-off (SIGNOFF PASS; also under --release),32.0,0,9.6,0,0,3382.7,,make_signoff.rst
+rel-1.1b,ca74869,psr_hash,make signoff from an empty build: sign-off (SIGNOFF PASS; also under --release; as run rel-1.1),41.1,0,10.8,0,0,2225.3,,make_signoff.rst
+rel-1.1b,ca74869,psr_hash,make signoff from an empty build: ECO b sign-off (SIGNOFF PASS; also under --release),40.4,0,10.1,0,0,2225.7,,make_signoff.rst
+rel-1.1b,ca74869,psr_top,make signoff from an empty build: sign-off (SIGNOFF FAIL on record alone: figures of run rel-1.1 recorded; 13543 cells; goals pass),14.9,0,4.2,0,0,2141.5,,make_signoff.rst
+rel-1.1b,ca74869,psr_top,make signoff from an empty build: ECO a and b revision stopped (DPL-0033 in the design round; fixed in ee008ad),,,,,,,,make_signoff.rst
+rel-1.1b,ca74869,psr_top,flat timing (make flat-timing: pass in both modes),16.9,0,6.7,,,,,make_signoff.rst
