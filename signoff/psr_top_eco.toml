@@ -42,8 +42,10 @@ except = [
     # refresh_pulse (hash partition)
     "u_lane0_7", "u_lane1_11", "u_lane2_15", "u_lane3_19", "u_hash_3",
     # The old read cone of ring_tx_data[15], replaced by one that answers
-    # force_changed for CTRL
-    "_19104_", "_19105_", "_19106_", "_19107_", "_19108_",
+    # force_changed for CTRL: the cells that ECO b removes from the routed
+    # base (FLW-0949), whose names follow the base's synthesis and
+    # placement
+    "_16825_", "_16826_", "_16827_", "_16828_", "place3971",
 ]
 
 [[mode]]
