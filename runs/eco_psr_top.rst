@@ -394,6 +394,22 @@ in the base, and kept three other base cells' new sizes::
 The timing round then kept all 23 of its threshold-voltage swaps of base
 cells (same footprint), added no hold buffer and split one wire for slew.
 
+The fit test held a new size against the cells that stay and the new
+sizes already kept, but not against the base footprints of the other
+resized cells, which could still get their masters back. On the
+area-mapped top of run rel-1.1b (commit ca74869) the design round
+strengthened 27 base wire buffers; wire6683 kept its BUFx6f, which covers
+the base footprint of wire6685 beside it, and wire6685, whose BUFx6f did
+not fit, went back to its BUFx2 there; wire6708 and wire6710 did the same.
+After the route the placement check stopped the round (DPL-0033, two
+overlaps), and the ECO revision of that run was not built. The fit test
+now counts every other resized base cell's base footprint too (commit
+ee008ad), so a cell that gets its master back always finds its place
+free. On the same base (run rel-1.1c) the design round then reported
+9 kept and 13 restored, against 10 and 12 before: wire6683 and wire6708
+now go back to BUFx2, and wire6710, whose base footprint wire6708 no
+longer covers, keeps its BUFx6f.
+
 Open
 ----
 

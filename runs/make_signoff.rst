@@ -1,6 +1,140 @@
 make signoff from an empty build
 ================================
 
+Release 1.1, next cut (runs rel-1.1b and rel-1.1c)
+--------------------------------------------------
+
+Commit ca74869 maps the top with ABC's area script (runs/top_cells.rst)
+and changes nothing else. Run rel-1.1b is one ``make signoff`` of that
+commit on a clean clone, with build/ a link to an empty folder, beside the
+locked limits and bench, at the thread counts of run rel-1.1. It started
+at 14:30:39 UTC and was stopped at 17:34 UTC, in the base checks, once
+the top's ECO revision had failed::
+
+   pass  psr_hash to GDS                                2577 s
+   pass  psr_lane to GDS                                3998 s
+   pass  ECO sources                                       4 s
+   pass  psr_hash sign-off       psr_hash: PASS         1001 s
+   pass  psr_lane sign-off       psr_lane: PASS         1173 s
+   pass  psr_hash ECO to GDS                            2386 s
+   pass  psr_lane ECO to GDS                            2648 s
+   pass  psr_top to GDS                                 4549 s
+   pass  psr_hash ECO sign-off   psr_hash_eco: PASS      963 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS     1072 s
+   FAIL  psr_top sign-off        psr_top: FAIL          1744 s
+   FAIL  psr_top ECO to GDS                             1968 s
+   FAIL  psr_top ECO sign-off    psr_top_eco: FAIL       233 s
+   pass  flat timing                                     433 s
+   pass  psr_lane targets                                 45 s
+   pass  psr_lane scan flush                              52 s
+   FAIL  psr_hash targets                                 37 s
+   pass  psr_hash scan flush                              36 s
+
+* The partitions and their ECO revisions have the figures of run rel-1.1
+  (same placed cells, power, slack, IR drop and clock figures), and
+  ``signoff run --release`` on each of the four passed (SIGNOFF PASS, 30
+  passed each).
+* psr_top: ``SIGNOFF FAIL psr_top (not signed off): 31 passed; failed:
+  record``. The goals item passed: 13,543 placed cells (at most 14,000),
+  54.515 mW (at most 70), the top's own cells 7.543 mW (at most 8.41),
+  8,120 frame cycles. The record still held run rel-1.1's synthesized
+  cells, cell area and wire length, which the area script moved by 10%,
+  4% and 8%.
+* psr_top ECO to GDS stopped in the ECO revision's design round with
+  DPL-0033: a base wire buffer kept its larger size over another's base
+  footprint (runs/eco_psr_top.rst, Base cells in place), so the ECO top
+  was not built and its sign-off found no layout.
+* flat timing passed on the base: func setup +16.9 ps at SS and hold
+  +6.7 ps at FF, shift hold +9.4 ps at FF. psr_hash targets failed on the
+  listed utilization (41.0%).
+
+Run rel-1.1c continues run rel-1.1b in the same checkout and build. It is
+not a release run, which is one ``make signoff`` from an empty build;
+it carries the next cut's changes to the top's ECO revision and sign-off
+through on rel-1.1b's results, step by step with the targets of
+scripts/signoff_all.sh:
+
+* At commit ee008ad (the mended fit test), ``make final-psr_top
+  eco-sources`` and the top's ECO revision ran from 17:37 to 18:46 UTC.
+  The stages compare their inputs' content, so the partitions kept their
+  results; the base top reran its ECO rounds alone, since they share the
+  changed script, to a final DEF, netlist and database byte-identical to
+  rel-1.1b's. The ECO revision's final report read setup +15.1 ps at SS
+  and hold +5.7 ps at FF.
+* ``signoff run signoff/psr_top.toml --record`` on rel-1.1b's build (a
+  copy of it, at commit ee008ad): SIGNOFF PASS, 31 passed, the record
+  renewed (commit d8c2845). At that commit ``signoff run
+  signoff/psr_top.toml --release``: ``SIGNOFF PASS psr_top: 32 passed``.
+* ``signoff run signoff/psr_top_eco.toml --record`` from the ECO tree:
+  30 passed, failed: frozen, on five removals of ECO b whose names the
+  frozen list held from release 1.1's synthesis (runs/eco_psr_top.rst).
+  Commit f40a9bd names the new base's cells and takes the record's
+  psr_top_eco rows from this run; ``signoff run
+  signoff/psr_top_eco.toml --release`` from the ECO tree of that commit
+  then gave ``SIGNOFF PASS psr_top_eco: 32 passed`` (lock and antenna not
+  applicable; the lock item, run from the checkout with ``--only lock``,
+  passes as in run rel-1.1).
+* The own checks on both revisions::
+
+   FAIL  psr_top targets (run alone)                      listed
+   pass  psr_top scan flush (run alone)
+   FAIL  psr_hash targets                         49 s    listed
+   pass  four-state simulation                    12 s
+   FAIL  targets check fails on bad inputs       339 s    listed, 18 of 20
+   pass  scan flush fails on a broken chain      135 s
+   pass  four-state check fails on a fault        44 s
+   pass  flat timing fails on a slow chain       347 s
+   pass  ECO sites                                10 s
+   pass  ECO sites check fails on a missing spare 23 s
+   pass  ECO flat timing                         450 s
+   pass  psr_lane ECO targets                     53 s
+   pass  psr_lane ECO scan flush                  55 s
+   FAIL  psr_hash ECO targets                     37 s    listed
+   pass  psr_hash ECO scan flush                  34 s
+   FAIL  psr_top ECO targets                     122 s    listed
+   pass  psr_top ECO scan flush                  230 s
+   pass  ECO four-state simulation                 9 s
+   pass  ECO runs fail on the base                31 s
+
+  The failures are the listed ones of run rel-1.1 with new figures: the
+  partition pins come within 46.9 ps of due (46.7 ps in the ECO
+  revision) against 25 ps, at a register skew of 63.1 ps (63.0 ps), and
+  the hash partition fills 41.0% against 46% within 2 points. The
+  targets check's test passes 18 of its 20 cases, its good-input cases
+  for those two misses failing and every bad input failing as it should.
+  ECO flat timing: func setup +19.4 ps at SS, hold +6.6 ps at FF, shift
+  hold +9.1 ps at FF. The scan flush shifts 22 chains of 23,696 flops
+  (23,678 in the ECO revision) from the top pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under --release
+     - Setup (SS), hold (FF)
+     - IR drop
+     - Power
+     - Placed cells
+     - Clock latency, skew, port skew
+   * - psr_top (rel-1.1b, record of d8c2845)
+     - PASS, 32 passed (frozen, antenna not applicable)
+     - +14.9 ps, +4.2 ps
+     - 1.62%
+     - 54.52 mW (own cells 7.54 mW)
+     - 13,543
+     - 613.5 ps, 63.1 ps, 28.4 ps
+   * - psr_top, ECO a and b (rel-1.1c)
+     - PASS, 32 passed (lock, antenna not applicable)
+     - +15.1 ps, +5.7 ps
+     - 1.62%
+     - 54.48 mW (own cells 7.56 mW)
+     - 13,622
+     - 613.7 ps, 63.0 ps, 28.6 ps
+
+The partitions' rows are those of run rel-1.1 below, as rel-1.1b's
+``--release`` runs gave them. The one ``make signoff`` of commit f40a9bd
+from an empty build, which would make this cut the release, has not run.
+
 Release 1.1 (run rel-1.1)
 -------------------------
 

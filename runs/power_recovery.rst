@@ -404,3 +404,25 @@ partition's flops, behind the clock gates of their register groups, draw
 54.66 mW (at most 70 mW), psr_lane 10.27 mW (at most 12 mW), psr_hash
 5.89 mW (at most 9 mW) and the top's own cells 7.68 mW (no higher than
 8.41 mW).
+
+Next cut of release 1.1 (run rel-1.1b)
+--------------------------------------
+
+``make power-breakdown`` on the build of run rel-1.1b (``make signoff`` of
+commit ca74869, whose top is mapped by ABC's area script; the partitions
+are those of run rel-1.1, with the same rows as above) reads the top's
+sign-off folder of that run, whose figures stand although its record item
+failed (runs/make_signoff.rst, Release 1.1, next cut)::
+
+   psr_top              cells  mW rel-1.1b  mW rel-1.1
+   psr_hash copies          1    5.891       5.891
+   psr_lane copies          4   41.081      41.081
+   clock tree             496    3.368       3.430
+   clock gates             16    0.010       0.010
+   flops                 3012    2.360       2.373
+   other logic          10019    1.803       1.869
+   own cells            13543    7.543       7.685
+   total                        54.515      54.657
+
+The area script took 1,060 cells of other logic out of the top and
+0.066 mW with them; the tree, 34 buffers fewer, drew 0.062 mW less.

@@ -133,3 +133,7 @@ rel-1.1b,ca74869,psr_hash,make signoff from an empty build: ECO b sign-off (SIGN
 rel-1.1b,ca74869,psr_top,make signoff from an empty build: sign-off (SIGNOFF FAIL on record alone: figures of run rel-1.1 recorded; 13543 cells; goals pass),14.9,0,4.2,0,0,2141.5,,make_signoff.rst
 rel-1.1b,ca74869,psr_top,make signoff from an empty build: ECO a and b revision stopped (DPL-0033 in the design round; fixed in ee008ad),,,,,,,,make_signoff.rst
 rel-1.1b,ca74869,psr_top,flat timing (make flat-timing: pass in both modes),16.9,0,6.7,,,,,make_signoff.rst
+rel-1.1c,d8c2845,psr_top,sign-off under --release on rel-1.1b's build (SIGNOFF PASS; 13543 cells),14.9,0,4.2,0,0,2141.5,,make_signoff.rst
+rel-1.1c,ee008ad,psr_top,ECO a and b revision on rel-1.1b's build (final report; 13622 cells at sign-off),15.1,0,5.7,0,0,2151.6,,make_signoff.rst
+rel-1.1c,ee008ad,psr_top,ECO flat timing (make eco-flat-timing: pass in both modes),19.4,0,6.6,,,,,make_signoff.rst
+rel-1.1c,f40a9bd,psr_top,ECO a and b sign-off under --release on rel-1.1b's build (SIGNOFF PASS; 13622 cells),15.1,0,5.7,0,0,2151.6,,make_signoff.rst

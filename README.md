@@ -43,6 +43,26 @@ outlines, SRAMs, clocks, modes and port budgets of release 1.0
   The run ends with 7 of its 36 steps failed, all on these listed items
   and the top's cell goal.
 
+**Next cut of release 1.1 (commit f40a9bd; its release run not yet
+made).** The top is now mapped by ABC's area script (flow/psr_top/config.mk,
+runs/top_cells.rst), which places 13,543 of the top's cells (13,622 in
+the ECO revision) against the goal of 14,000. Run rel-1.1b, one `make
+signoff` of commit ca74869 from an empty build, gave the same partitions
+as run rel-1.1 (every partition and partition ECO at `SIGNOFF PASS`, and
+again under `--release`) and a top that met every sign-off item and goal
+but its record, which still held run rel-1.1's figures: chip 54.52 mW,
+top's own cells 7.54 mW, setup +14.9 ps at SS and hold +4.2 ps at FF,
+flat timing +16.9 ps and +6.7 ps. Its ECO revision stopped in the design
+round (DPL-0033: a resized base cell kept over another's base footprint),
+which commit ee008ad mends. On rel-1.1b's build (run rel-1.1c), with the
+top's record renewed (commit d8c2845) and the ECO's frozen list naming
+the new base's cells (commit f40a9bd), `signoff run --release` gives
+`SIGNOFF PASS` for psr_top (32 passed) and `SIGNOFF PASS` for its ECO
+revision (runs/make_signoff.rst, Release 1.1, next cut). A release is
+one `make signoff` from an empty build, and that run of commit f40a9bd
+has not been made: until it has, release 1.1 stays the design of commit
+5deee87, with the top `SIGNOFF OPEN` on its cell goal.
+
 Every figure below comes from run rel-1.1 unless a row names another run.
 Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
 every level of both revisions with one own target listed (see Release
@@ -209,12 +229,17 @@ RTL (`make eco-xcheck`) passes in both reset orders.
 
 ## Open
 
-- **Top cell target** (signoff/pending, psr_top:goals:placed_cells and
-  psr_top_eco:goals:placed_cells): 14,637 placed cells in run rel-1.1
-  (14,684 in the ECO revision) against at most 14,000 (15,641 in release
-  1.0). It is the one item that keeps psr_top and its ECO revision from
-  `SIGNOFF PASS` in release 1.1: both are `SIGNOFF OPEN` on it, and their
-  `signoff run --release` fails on it. Three attempts missed it: the delay
+- **Top cell target**: 14,637 placed cells in run rel-1.1 (14,684 in the
+  ECO revision) against at most 14,000 (15,641 in release 1.0). It is the
+  one item that keeps psr_top and its ECO revision of release 1.1
+  (commit 5deee87) from `SIGNOFF PASS`: both are `SIGNOFF OPEN` on it,
+  and their `signoff run --release` fails on it. The fourth attempt, ABC's
+  area script for the top's synthesis (commit ca74869,
+  runs/top_cells.rst), meets it: 13,543 placed cells in run rel-1.1b, and
+  13,622 in the ECO revision (run rel-1.1c). Its rows in
+  signoff/pending are removed, since nothing fails under them; the item
+  closes with the release run of the next cut (see Release 1.1). The
+  three attempts before it missed: the delay
   cells alone (top-s15-2, 14,688 cells), with the hold repair at placement
   dropped and the chains ordered by leaf (top-s16-c, 14,146), and
   top-s16-d, which reached 13,895 with chains by distance and port buffers
@@ -233,7 +258,10 @@ RTL (`make eco-xcheck`) passes in both reset orders.
   is the released one. It put the top's registers 15.9 ps later at SS than
   run s18's resistance-aware route, and the partition pins within 60.6 ps
   of due in the own clock check (below). A route that does not stop keeps
-  resistance-aware assignment.
+  resistance-aware assignment, as the area-mapped top's did in run
+  rel-1.1b (no GRT-0183; registers at 613.5 ps at SS against 636.9 ps).
+  The fallback stays in the flow, since the router's stop is not
+  understood.
 - **Port skew of the 1.1 top** was 51.3 ps at SS against 47.15 ps in trial
   run s18, from a buffer stage below a split clock leaf that holds port
   registers; with the far part on a copy of the leaf's driver it passes at
@@ -281,7 +309,10 @@ RTL (`make eco-xcheck`) passes in both reset orders.
   runs/top_routing.rst gives the figures. Release 1.1 is further off
   because its route without resistance-aware layers (see GRT-0183 above)
   put the top's registers 15.9 ps later at SS while the partition pins
-  stayed. `make test-check-targets` therefore fails its good-input case
+  stayed. The area-mapped top of the next cut, routed with
+  resistance-aware layers, brings them within 46.9 ps (u_lane2, early at
+  SS; 46.7 ps in the ECO revision) at a register skew of 63.1 ps (run
+  rel-1.1b). `make test-check-targets` therefore fails its good-input case
   for the top's clock, and one for the hash partition's utilization,
   while every bad input fails as it should (18 of 20;
   test_check_targets_good in signoff/pending).
