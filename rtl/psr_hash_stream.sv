@@ -105,9 +105,37 @@ module psr_hash_stream #(
         .row        (row)
     );
 
+    // Trust in the stored hashes since the core reset
+    // A core reset can fall between a tile's hash update and its lane's
+    // commit of the tile's codes, which the reset drops, so after a reset no
+    // stored hash is trusted. The stream keeps the highest word up to which
+    // its tiles, in order from its start tile, have been rewritten since the
+    // reset. A tile above it is reported changed whatever its CRC, and a
+    // rewritten tile one word above it raises it. A frame after the first
+    // starts at the start tile and steps by one word, so its tiles raise the
+    // mark in turn, and after a frame that ends at the final tile every hash
+    // is trusted again.
+    logic       trusted_any;
+    logic [8:0] trusted_word;
+    logic       untrusted;
+    logic       raises;
+
+    assign untrusted = ~trusted_any | (done_word > trusted_word);
+    assign raises = trusted_any ? (done_word == trusted_word + 9'd1) : (done_word == 9'd0);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            trusted_any <= 1'b0;
+            trusted_word <= 9'd0;
+        end else if (update_valid & raises) begin
+            trusted_any <= 1'b1;
+            trusted_word <= done_word;
+        end
+    end
+
     // Compare with the stored slot. A slot that has not arrived counts as changed.
     assign crc = ~crc_state;
-    assign changed = frame_forced | ~compare_valid | (crc != compare_slot);
+    assign changed = frame_forced | untrusted | ~compare_valid | (crc != compare_slot);
 
     // Queue the update of a changed, well-formed tile
     assign update_valid = decision_valid & changed & well_formed;
