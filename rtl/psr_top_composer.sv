@@ -1,7 +1,13 @@
 // Scanout composer
 
 module psr_top_composer #(
-    parameter int ANSWER_ENTRIES = 4
+    // Answer beats queued for each lane. The lane of band_base mod 4 serves
+    // column 44 of one line and columns 0 and 4 of the next, five columns
+    // apart, so it must hold three columns' reads at once for each read to
+    // be issued at least 16 cycles before its beats are due, twice the read
+    // latency. With room for two, a read issued at the last moment came a
+    // cycle late when it met a commit on its bank.
+    parameter int ANSWER_ENTRIES = 6
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -170,8 +176,9 @@ module psr_top_composer #(
     end
 
     // Take the first lane of a line from the walk
-    // The walk runs at most 16 columns ahead, so when the first answer of a
-    // line is queued the walk is still in that line and its band gives the lane.
+    // The walk runs at most 12 columns ahead (three a lane), so when the
+    // first answer of a line is queued the walk is still in that line and its
+    // band gives the lane.
     assign current_lane = emit_first ? band_base[1:0] : emit_lane;
     assign emit = answer_valid[current_lane];
     assign spend = emit && emit_first;

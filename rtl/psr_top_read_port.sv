@@ -1,7 +1,7 @@
 // Scanout read port of one lane
 
 module psr_top_read_port #(
-    parameter int ENTRIES = 8
+    parameter int ENTRIES = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -30,6 +30,15 @@ module psr_top_read_port #(
     logic        ready_seen;
     logic        request_free;
     localparam int INDEX = $clog2(ENTRIES);
+
+    // A pointer is an entry number and a wrap bit, so ENTRIES need not be a
+    // power of two.
+    function automatic logic [INDEX:0] next_pointer(input logic [INDEX:0] pointer);
+        if (pointer[INDEX-1:0] == INDEX'(ENTRIES - 1)) begin
+            return {~pointer[INDEX], INDEX'(0)};
+        end
+        return {pointer[INDEX], pointer[INDEX-1:0] + INDEX'(1)};
+    endfunction
 
     logic [INDEX:0]     reserved;
     logic [INDEX:0]     write_pointer;
@@ -91,10 +100,10 @@ module psr_top_read_port #(
             read_pointer <= '0;
         end else begin
             if (rd_data_valid) begin
-                write_pointer <= write_pointer + (INDEX + 1)'(1);
+                write_pointer <= next_pointer(write_pointer);
             end
             if (answer_pop) begin
-                read_pointer <= read_pointer + (INDEX + 1)'(1);
+                read_pointer <= next_pointer(read_pointer);
             end
         end
     end
