@@ -56,6 +56,7 @@ module psr_top (
 );
 
     logic              core_rst_n;
+    logic              ready_rst_n;
     logic              ring_sync_rst_n;
 
     logic [3:0]        render_valid;
@@ -121,6 +122,16 @@ module psr_top (
         .sync_rst_n  (core_rst_n)
     );
 
+    // Synchronize the core reset again for the render ready outputs
+    // The copy stands by the render pins, away from the core reset's
+    // synchronizer in the middle of the die, and drives nothing else.
+    psr_reset_sync u_ready_reset (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (ready_rst_n)
+    );
+
     psr_reset_sync u_ring_reset (
         .clk         (ring_clk),
         .async_rst_n (ring_rst_n),
@@ -144,6 +155,7 @@ module psr_top (
         psr_top_pin_stage u_pin (
             .clk          (clk),
             .rst_n        (core_rst_n),
+            .ready_rst_n  (ready_rst_n),
             .render_valid (render_valid[stream]),
             .render_ready (render_ready[stream]),
             .render_data  (render_data[stream]),

@@ -3,6 +3,7 @@
 module psr_top_pin_stage (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        ready_rst_n,
 
     input  logic        render_valid,
     output logic        render_ready,
@@ -22,6 +23,7 @@ module psr_top_pin_stage (
     output logic        hash_last
 );
 
+    logic        ready_register;
     logic        accept;
     logic        main_free;
     logic        skid_valid;
@@ -36,6 +38,11 @@ module psr_top_pin_stage (
     logic        hash_pending;
     logic        beat_next;
 
+    // Drop ready as soon as the reset starts
+    // A reset may start between two clk edges, and the ready register clears
+    // only at the next edge, where a beat would be taken. ready_rst_n comes
+    // from a synchronizer of its own, which clears at once.
+    assign render_ready = ready_register && ready_rst_n;
     assign accept = render_valid && render_ready;
 
     // Free the main entry once both branches hold the beat
@@ -51,7 +58,7 @@ module psr_top_pin_stage (
             lane_pending <= 1'b0;
             hash_pending <= 1'b0;
             skid_valid <= 1'b0;
-            render_ready <= 1'b0;
+            ready_register <= 1'b0;
         end else begin
             if (main_free) begin
                 lane_pending <= beat_next;
@@ -61,7 +68,7 @@ module psr_top_pin_stage (
                 hash_pending <= hash_pending && !hash_ready;
             end
             skid_valid <= skid_valid_next;
-            render_ready <= !skid_valid_next;
+            ready_register <= !skid_valid_next;
         end
     end
 

@@ -117,7 +117,7 @@ reason = "two-stage synchronizers (psr_sync) of the status copy handshake, of th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_ready_reset.stage1", "u_ready_reset.stage2"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through its two-stage synchronizer"
 
