@@ -160,9 +160,9 @@ at the ports and registers changes as given in Interface, ECO revision:
 
 * ECO a: when a commit and a scanout read meet on one lane bank, the read
   wins while the composer's credit count of two cycles earlier is below two.
-* ECO b: a write of CTRL with bit 15 (force_changed) set forces the next
-  frame, so that every well-formed tile of it reports changed and rewrites
-  its hash and block codes.
+* ECO b: a write of CTRL with bit 15 (force_changed) set requests a forced
+  frame, in which every well-formed tile reports changed and rewrites its
+  hash and block codes.
 
 Each ECO uses spare input 0 of its partitions. The other spare inputs stay
 tied low.

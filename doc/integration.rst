@@ -58,7 +58,10 @@ example after an ESD reset of the panel. Write CTRL with bit 15
 (force_changed) set and bit 0 at the display_on value that you want, such
 as 0x8001 with the display on. The next frame that the compositor renders is
 forced, status_forced and ERRORS.forced show it when it closes, and scanout
-shows the whole picture once the frame has been committed. A ring reset can
+shows the whole picture once the frame has been committed. A second write
+made while bit 15 still reads 1 joins the first request, so the frame that
+serves both can be one that began before the second write. That frame still
+closes after the write with every tile rewritten. A ring reset can
 drop a request that has not reached the core, for example while clk is
 stopped, so write it again after a ring reset. Around a ring reset, a core
 reset or a stop of clk, a request can force one frame more than the one you

@@ -123,9 +123,11 @@ A stream's frame ends with the tile of its highest index (2,024, 2,021,
 when the stream has already sent a tile in the frame. The first tile of the
 next frame on each stream waits at the hash partition's input (renderK_ready
 falls once the pin stage is full) until all four streams have ended the
-current frame and every decision of it is made. The frame then closes:
-status_done pulses for one cycle, and the status ports change to the closed
-frame's values in the same cycle.
+current frame and every decision of it is made. The frame then closes.
+status_done comes within 10 cycles of the last of these beats at the pins:
+the last beat of each tile of the frame, and the first beat of each tile
+that ends a stream's frame. status_done pulses for one cycle, and the status
+ports change to the closed frame's values in the same cycle.
 
 A frame is forced when the force request is pending at the frame's first
 tile decision. Taking the request clears it. The request is set by rst_n,
@@ -154,7 +156,8 @@ Scanout stream
      - High on the first beat of every line.
    * - dsi_sof
      - out
-     - High on the first beat of line 0.
+     - High on the first beat of line 0. Both dsi_sol and dsi_sof are low
+       whenever dsi_valid is low.
    * - dsi_credit
      - in
      - High for one cycle for each line that the transmitter has drained.
@@ -240,7 +243,8 @@ is in ring cycle c, ring_tx_valid is high in cycle c + 2 for one cycle with
 the register's value (for a write, the value after the write). A command packet
 whose bits 14 to 8 are not zero is ignored and gets no response, and the
 packet after it is taken as a command. While ring_rst_n is low, packets are
-ignored and ring_tx_valid is low.
+ignored, and ring_tx_valid is low from the first ring_clk edge after
+ring_rst_n falls.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -309,9 +313,11 @@ ignored. Read-only registers ignore writes and answer with their value.
 The status registers (0x03 to 0x07) are copied from the core through a
 four-phase request and acknowledge handshake that the ring node runs
 continuously. While clk runs, a change of the core's status shows in these
-registers within 20 ring cycles, and all five change in the same ring cycle. While clk is stopped or the
-core is in reset, the registers keep their last copy. After ring_rst_n alone
-they read zero until the first copy, which shows the core's current values.
+registers within 20 ring cycles of the change, or of the rise of rst_n, the
+rise of ring_rst_n or the restart of clk when that comes later. All five
+change in the same ring cycle. While clk is stopped or the core is in reset,
+the registers keep their last copy. After ring_rst_n alone they read zero
+until the first copy, which shows the core's current values.
 
 CTRL.display_on and DSI_DEPTH reach the core through two-stage
 synchronizers as levels. A core reset alone leaves them unchanged.
@@ -328,8 +334,10 @@ Order of events that can meet
      - The commit wins. A scanout read that has lost two grants in a row
        wins the next one. A read of a word in the cycle of its commit
        returns the old word, a later read the new one. Whether a line shows
-       a tile before or after its commit is free. In the ECO revision the
-       winner follows the credit count instead (see ECO revision).
+       a tile before or after its commit is free, but from 100 cycles after
+       a changed tile's last beat at the pins, every scanout beat of that
+       tile shows its new codes. In the ECO revision the winner follows the
+       credit count instead (see ECO revision).
    * - Several updates of one hash word within a few cycles
      - Every update lands. The merge takes each word from the latest write
        of that word, so no update is lost, in any order or spacing.
@@ -350,7 +358,8 @@ Order of events that can meet
        forced, never both.
    * - A second write of force_changed while it still reads 1 (ECO
        revision)
-     - It joins the waiting request, and one frame is forced.
+     - It joins the first request, and one frame is forced, which can be a
+       frame that began before the second write.
    * - A ring or core reset, or a stop of clk, during a force request (ECO
        revision)
      - As given under Clock stopped and Resets in ECO revision.
@@ -427,7 +436,9 @@ psr_lane
      - Render beat and its last flag.
    * - dec_valid
      - in
-     - Decision for the oldest undecided tile, one cycle.
+     - Decision for the oldest undecided tile, one cycle. Decisions come in
+       tile order, at most one a cycle, and up to eight can wait for their
+       tiles' codes.
    * - dec_changed, dec_ok
      - in
      - Commit the tile when both are high.
@@ -436,7 +447,8 @@ psr_lane
      - Lane tile number t = index / 4.
    * - rd_valid, rd_ready
      - in, out
-     - Scanout read request handshake.
+     - Scanout read request, a valid and ready handshake. rd_ready may be
+       low in any cycle.
    * - rd_tile[8:0], rd_half, rd_row[1:0]
      - in
      - Lane tile t, half h and block row.
@@ -534,7 +546,8 @@ commit of the same word returns the old word when the read wins and the new
 word when the commit wins. When a line has waited for its credit, the line's
 first read lies on the path to its first beat, so dsi_sol comes one cycle
 later when that read loses. In every other case, whether a line shows a tile
-before or after its commit is still free.
+before or after its commit is still free, within the bound given under Order
+of events that can meet.
 
 Forced refresh (ECO b)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -559,8 +572,8 @@ frame closes, and reports it on status_forced.
      - 0
      - read, write 1
      - Writing 1 requests a forced frame, and writing 0 has no effect. The
-       bit reads 1 until the core has taken the request, and then clears
-       itself.
+       bit reads 1 up to ring cycle c + 4 of its write while clk runs (see
+       One request and Clock stopped), and then clears itself.
 
 A write to CTRL also sets display_on from bit 0, so write bit 0 as you want
 display_on to be.
@@ -588,7 +601,8 @@ cycle. While clk runs and the core is out of reset:
      - The first cycle in which a later request can be raised.
 
 A write answered while force_changed still reads 1 (in cycle c + 4 at the
-earliest) joins the waiting request, and no second frame is forced. A write answered
+earliest) joins the first request, even when a frame that began before this
+write has already taken it, and no second frame is forced. A write answered
 in cycle c + 5, c + 6 or c + 7 makes a new request, which is raised in cycle
 c + 8.
 
@@ -623,12 +637,12 @@ frame's first tile decision, with well-formed tiles, this gives:
      - The next frame
 
 A write made while the display is idle therefore forces the next frame, and
-a write made during a frame forces the frame after it. A write made between
-frames forces the next frame unless that frame's first tile ends within
-three clk edges of the request. The core's force request is set at most two
-ring cycles and six clk cycles after the write's last packet (about 46 ns),
-or up to six ring cycles later when an earlier request's handshake is still
-ending.
+a write made during a frame forces the frame after it, unless it joins an
+earlier request. A write made between frames forces the next frame unless
+that frame's first tile ends within three clk edges of the request. The
+core's force request is set at most two ring cycles and six clk cycles after
+the write's last packet (about 46 ns), or up to six ring cycles later when
+an earlier request's handshake is still ending.
 
 **Clock stopped.** While clk is stopped, a request that the core has not
 taken waits in the ring domain and force_changed reads 1. When clk runs
@@ -648,9 +662,10 @@ third clk edge after the restart. It is raised at the third ring_clk edge
 after the restart, or at the fourth when the first of them comes within
 three clk cycles of the restart, and goes to a frame as under Which frame is
 forced, counted from that edge. Its force_changed clears within seven ring
-cycles of the restart. When the renderers send from the restart, the first
-frame after it takes the first request and the second frame takes the
-second, so both frames are forced.
+cycles of the restart. The first frame after the restart takes the first
+request, and the second request goes to a frame as under Which frame is
+forced, which is the second frame when that frame's first tile decision
+comes 100 or more clk cycles after the restart.
 
 **Resets.**
 

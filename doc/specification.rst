@@ -130,7 +130,11 @@ Each bank serves the merge write first, then an update read, then a compare
 read. Compare reads are taken in turn among the streams, and one read
 serves every stream that waits on the same word. A tile whose stored slot
 has not been read by its decision is reported changed, which is safe
-because it only rewrites the same hash and codes.
+because it only rewrites the same hash and codes. When every stream sends
+tiles of 16 beats, every compare read arrives before its decision, so a
+well-formed tile is reported changed exactly when the frame is forced, the
+tile is above its stream's trust mark after a core reset (see Reset and
+force), or its CRC differs from the stored one.
 
 Every decision goes to the tile's lane with the lane tile number t and a
 well-formed flag. The frame's accumulators count every changed well-formed
@@ -159,8 +163,9 @@ returns two beats, the row of block 2h and then the row of block 2h + 1.
 Decision latency
 ----------------
 
-A tile's decision reaches its lane within eight cycles of the tile's last
-beat at the pins. Five registers lie on the path:
+A well-formed tile's decision reaches its lane within eight cycles of its
+last beat at the pins unless it waits at the frame barrier. Five registers
+lie on the path:
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +184,9 @@ beat at the pins. Five registers lie on the path:
      - lane input register
 
 The three spare cycles cover the fork at the pin stage and the partition
-boundaries. An assertion in psr_top checks the bound on every tile.
+boundaries. An assertion in psr_top checks the bound on every tile. It can
+also fire on a malformed tile of fewer than 16 beats, which the bound does
+not cover.
 
 Reset and force
 ---------------

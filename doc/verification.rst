@@ -489,7 +489,8 @@ no test of the ports can catch them.
        registers, where the base RTL shows the snapshot from before the
        reset. Both are allowed: the core's status is zero after the reset,
        and the copy registers may show either status until the change
-       reaches them within 20 ring cycles (Register ring in the Interface).
+       reaches them, within 20 ring cycles of the rise of rst_n (Register
+       ring in the Interface).
        Run resets sweeps a core reset over the handshake and accepts both.
    * - The reset load of the CRC register stuck off (psr_hash_crc, psr_top)
      - The engine takes all ones in place of its state at every tile's
