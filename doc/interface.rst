@@ -30,7 +30,7 @@ Clocks and resets
      - Ring reset, active low, synchronized to ring_clk in the same way.
    * - test_mode
      - in
-     - High in every test mode. It bypasses both reset synchronizers and
+     - High in every test mode. It bypasses the reset synchronizers and
        holds the test input of every clock gate high.
    * - scan_en
      - in
@@ -40,8 +40,8 @@ Clocks and resets
      - One pair for each scan chain (see Scan chains).
 
 Every control register has a synchronous reset from its domain's
-synchronized reset. The two reset synchronizers are the only registers with
-an asynchronous reset. Data registers that are always written before they
+synchronized reset. The reset synchronizers are the only registers with an
+asynchronous reset. Data registers that are always written before they
 are read (skid buffer entries, pixel and code stores, FIFO entries) have no
 reset.
 
@@ -83,8 +83,10 @@ index is k mod 4.
      - Beat valid.
    * - renderK_ready
      - out
-     - Beat accepted when valid and ready are both high. Ready is
-       registered and low while the core is in reset.
+     - Beat accepted when valid and ready are both high. Ready comes from a
+       register, gated by a synchronized copy of rst_n that is asserted
+       asynchronously. It is low from the fall of rst_n and while the core
+       is in reset, so no beat is taken at the edge after rst_n falls.
    * - renderK_data[95:0]
      - in
      - Four pixels. Pixel p is data[24p+23:24p] with red in the top byte,
@@ -170,8 +172,8 @@ Lines run from 0 to 359 and then start again at 0.
 
 One credit stands for one free line of 90 beats in the transmitter's line
 buffer. The composer starts a line only while it holds a credit, and spends
-the credit at the line's first beat. Within a line dsi_valid may fall for a
-few cycles when a lane is slow to answer. The credit count is loaded from
+the credit at the line's first beat. Once a line has started, dsi_valid is
+high for its 90 beats in 90 consecutive cycles. The credit count is loaded from
 DSI_DEPTH during core reset and when CTRL.display_on rises, and never
 exceeds 15.
 
@@ -545,9 +547,11 @@ At the top's ports the winner shows in two cases only. A read that meets the
 commit of the same word returns the old word when the read wins and the new
 word when the commit wins. When a line has waited for its credit, the line's
 first read lies on the path to its first beat, so dsi_sol comes one cycle
-later when that read loses. In every other case, whether a line shows a tile
-before or after its commit is still free, within the bound given under Order
-of events that can meet.
+later when that read loses. Every other read of a line is issued at least
+16 cycles before its beats are due, so a lost grant never delays a beat
+inside a line. In every other case, whether a line shows a tile before or
+after its commit is still free, within the bound given under Order of
+events that can meet.
 
 Forced refresh (ECO b)
 ~~~~~~~~~~~~~~~~~~~~~~

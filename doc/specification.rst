@@ -194,14 +194,31 @@ Reset and force
 Control registers have a synchronous reset, because no ASAP7 scan flop
 has an asynchronous one, and data registers that are written before they
 are read have none. Each partition registers the synchronized reset once at
-its pin.
+its pin. The pin stage gates each render ready register with a second
+synchronized copy of rst_n (u_ready_reset), which is asserted at once,
+because a reset may start between two clk edges and the ready register
+would clear only at the next edge, where a beat would be taken. The copy
+stands by the render pins and drives nothing else.
 
 A core reset alone empties every pipeline and queue, drops the tile in
 flight on every stream, returns every stream to its first tile and sets the
 force request. The hash store and the banks keep their contents, but
-neither can be trusted (a reset can fall between a tile's hash update and
-the commit of its second word), so the first frame after a core reset is
-forced. The credit count is loaded from DSI_DEPTH and the composer restarts
+neither can be trusted. The hash store takes a tile's new CRC a few cycles
+after its decision, while the lane commits the tile's codes up to 23 cycles
+after its last beat, so a reset in between leaves a new CRC beside old
+codes. The first frame after a core reset is therefore forced, and beyond
+that every stream of the hash partition keeps a trust mark, cleared by the
+reset: the highest tile up to which the stream's tiles, in order k, k + 4,
+k + 8 and so on, have all been rewritten since the reset. A well-formed
+tile above its stream's mark, or any well-formed tile while the mark is
+clear, is reported changed whatever its CRC, and is rewritten. A
+well-formed tile that is reported changed raises the mark to its own index
+when that index is k with the mark clear, or the mark plus 4. Every frame
+after the first starts at tile k, so the first frame that runs to a
+stream's highest tile makes all of its hashes trusted again, whatever the
+first frame after the reset held. A tile that the reset caught between its
+hash update and its commit is thus rewritten the next time it is sent.
+The credit count is loaded from DSI_DEPTH and the composer restarts
 at line 0 with dsi_sof once display_on is set. The ring domain is not
 touched.
 
