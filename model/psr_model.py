@@ -299,7 +299,7 @@ class Frame:
         self.errors = 0
         self.columns = []
         self.rows = []
-        self.tiles = []
+        self.rewritten = []
         self.waiting = []
 
     def status(self):
@@ -318,6 +318,10 @@ class Core:
 
     The hash store and the banks hold None where their content is not known,
     as at power-up and for tiles that a reset may have caught in flight.
+    Each stream keeps a trust mark, the highest index up to which its tiles,
+    in order from tile k, have been rewritten since the core reset. A tile
+    above the mark is changed whatever its CRC, so no decision reads a hash
+    from before the reset.
     """
 
     def __init__(self, candidates=2):
@@ -333,20 +337,23 @@ class Core:
     def reset(self, keep_open=False, keep_last=True):
         """Core reset.
 
-        Tiles of frames still open are taken as unknown unless keep_open
-        says that they were decided and committed long before the reset,
-        and the last closed frame's tiles unless keep_last says the same.
+        A rewritten tile whose commit the reset may cut keeps neither a
+        known hash nor known codes. These are the rewritten tiles of frames
+        still open, unless keep_open says that they were committed long
+        before the reset, and those of the last closed frame unless
+        keep_last says the same.
         """
         uncertain = []
         if not keep_open:
-            uncertain += [index for frame in self.frames.values() for index in frame.tiles]
+            uncertain += [index for frame in self.frames.values() for index in frame.rewritten]
         if not keep_last and self.last_frame is not None:
-            uncertain += self.last_frame.tiles
+            uncertain += self.last_frame.rewritten
         for index in uncertain:
             if 0 <= index < TILES:
                 self.store[index] = None
                 self.shown[index] = None
         self.force = True
+        self.trusted = [None] * LANES
         self.partial = [[] for _ in range(LANES)]
         self.previous = [None] * LANES
         self.first = [True] * LANES
@@ -357,6 +364,10 @@ class Core:
         self.frame_count = 0
         self.last_frame = None
         self.status = Status()
+
+    def untrusted(self, index):
+        mark = self.trusted[lane_of(index)]
+        return mark is None or index > mark
 
     def force_request(self):
         self.force = True
@@ -396,7 +407,6 @@ class Core:
 
         # Decide now, or hold at the barrier until the frame starts
         frame = self.frames.setdefault(number, Frame())
-        frame.tiles.append(index)
         if number == self.next_close:
             self._start(frame)
             self._decide(frame, tile, ok, picture)
@@ -415,14 +425,18 @@ class Core:
             frame.errors = min(frame.errors + 1, ERRORS_MAX)
             return
         crc = tile_crc(tile.data())
-        if frame.forced:
+        if frame.forced or self.untrusted(index):
             changed = True
         elif self.store[index] is None:
             raise Unpredictable(f"tile {index} decided against an unknown hash")
         else:
             changed = self.store[index] != crc
         if changed:
+            mark = self.trusted[tile.stream]
+            if index == (tile.stream if mark is None else mark + 4):
+                self.trusted[tile.stream] = index
             self.store[index] = crc
+            frame.rewritten.append(index)
             self.shown[index] = picture if picture is not None else tuple(tile.data())
             tx, ty = tile_position(index)
             frame.changed += 1

@@ -178,6 +178,57 @@ def test_core(rng):
     check("errors saturate at 255", closed[0].errors, 255)
 
 
+def test_trust(rng):
+    library = [random_beats(rng) for _ in range(4)]
+    core = m.Core()
+
+    def frame(stream_one, short=()):
+        closed = []
+        for index in stream_one:
+            beats = whole_tile(library[index % 3], index)
+            if index in short:
+                beats = beats[:3] + [(0, index, True)]
+            closed += core.send(1, beats)
+        for k in (0, 2, 3):
+            closed += core.send(k, whole_tile(library[k % 3], k))
+        for k in range(4):
+            closed += core.send(k, whole_tile(library[0], m.HIGHEST[k]))
+        return [(s.forced, s.changed) for s in closed]
+
+    # Rewrite tiles 1 to 13 of stream 1, then repeat them unchanged
+    check("forced frame after power-up", frame([1, 5, 9, 13]), [(1, 7)])
+    check("trust marks after a frame in order", core.trusted, [0, 13, 2, 3])
+    check("repeated frame is unchanged", frame([1, 5, 9, 13]), [(0, 0)])
+
+    # After a reset, a frame of highest tiles raises no mark
+    core.reset(keep_open=True)
+    closed = []
+    for k in range(4):
+        closed += core.send(k, whole_tile(library[0], m.HIGHEST[k]))
+    check("highest tiles after a reset", [(s.forced, s.changed) for s in closed], [(1, 4)])
+    check("marks stay empty", core.trusted, [None] * 4)
+
+    # Tiles above the mark are changed whatever their CRC
+    check("same pictures above the mark are changed", frame([1, 5, 9, 13]), [(0, 7)])
+    check("marks rise again in order", core.trusted, [0, 13, 2, 3])
+    check("then they are unchanged", frame([1, 5, 9, 13]), [(0, 0)])
+
+    # A malformed tile leaves the mark, even in a forced frame
+    core.reset(keep_open=True)
+    closed = frame([1, 5, 9, 13], short=(5,))
+    check("forced frame with a short tile", (closed, core.trusted[1]), ([(1, 6)], 1))
+    closed = frame([1, 5, 9, 13])
+    check("the mark passes it once it is whole", (closed, core.trusted[1]), ([(0, 3)], 13))
+
+    # Only rewritten tiles of an open frame lose their codes at a reset
+    core.send(1, whole_tile(library[1], 1))
+    core.send(1, whole_tile(library[3], 5))
+    core.send(1, whole_tile(library[0], 9))
+    core.reset()
+    check("rewritten tile in flight is unknown", (core.shown[5], core.store[5]), (None, None))
+    check("unchanged tile in flight keeps its codes", core.shown[9], tuple(library[0]))
+
+
 def test_ring():
     ring = m.Ring()
     responses = [ring.cycle(packet) for packet in (0x0000, None, None, None)]
@@ -515,6 +566,7 @@ def main():
     test_mapping()
     test_scanout(rng)
     test_core(rng)
+    test_trust(rng)
     test_ring()
     test_credits()
     test_arbiter(rng)
