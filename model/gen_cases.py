@@ -46,6 +46,7 @@ WAIT_LINES = 0x15
 RING_IDLE = 0x16
 COPY_RESET = 0x17
 STATUS_POLL = 0x18
+RESET_INSIDE = 0x19
 ARBITER_HOLD = 0x20
 ARBITER_TRIAL = 0x21
 ARBITER_CHECK = 0x22
@@ -358,6 +359,11 @@ class Run:
     def reset_at(self, k, ops_done, offset, length=16):
         self.emit(RESET_AT, k, (ops_done, 8), (offset, 24), (length, 32))
         self.after_core_reset(False)
+
+    def reset_inside(self, k, beats, fall_ps, length=16):
+        """Core reset fall_ps after a clk edge, once stream k has handed over beats and offers one more."""
+        self.emit(RESET_INSIDE, length, (k, 16), (fall_ps, 24), (beats, 40))
+        self.after_core_reset()
 
     def ring_reset(self, length=4, delay=0, spread=0):
         self.emit(RING_RESET, length, (delay, 16), (spread, 32))
@@ -732,6 +738,7 @@ def run_resets(run, rng):
         run.read(0x06, READ_POLL)
         run.read_status()
     restart_checks(run, rng)
+    inside_resets(run, rng)
     run.end()
 
 
@@ -989,6 +996,31 @@ def restart_checks(run, rng):
             run.copy_reset(ring_edges, clk_edges)
             run.read(0x03, READ_POLL)
             run.read_status()
+
+
+def inside_resets(run, rng):
+    """Core resets that fall between two clk edges while every stream sends."""
+    limit = 90
+    pictures = random_pictures(rng, limit)
+    whole(run, limit, pictures)
+    opener(run, pictures)
+    run.phase()
+    run.settle()
+
+    # Cut a frame with the fall early, near the middle and late in a cycle
+    for number, fall_ps in enumerate((90, 430, 520, 880)):
+        changed = random_pictures(rng, limit, avoid=pictures)
+        rest(run, limit, changed)
+        run.phase(aborted=True)
+        run.reset_inside(number, rng.randrange(40), fall_ps)
+
+        # Rewrite the frame and show it
+        whole(run, limit, changed)
+        opener(run, changed)
+        run.phase()
+        run.settle()
+        run.scan(0, 15)
+        pictures = changed
 
 
 def pause_checks(run, rng):
