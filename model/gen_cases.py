@@ -955,7 +955,34 @@ def run_credits(run, rng):
     run.display(False)
     run.scan_idle(600)
     meeting_checks(run, rng)
+    busy_scanout(run, rng)
     run.end()
+
+
+def busy_scanout(run, rng):
+    """Two full frames with every tile changed while scanout runs at full depth.
+
+    The transmitter returns each line's credit a few cycles after its last
+    beat, so the credit count stays high and every bank meets commits and
+    scanout reads at once.
+    """
+    shown = dict(enumerate(run.core.shown))
+    first = random_pictures(rng, avoid=shown)
+    second = random_pictures(rng, avoid=first)
+
+    # Stream both frames with scanout running
+    run.write(0x02, 15)
+    run.dsi(1, 2)
+    run.display(True)
+    whole(run, m.TILES, first)
+    whole(run, m.TILES, second)
+    run.phase()
+    run.settle()
+    run.display(False)
+    run.scan_idle(300)
+    run.dsi(90)
+    run.write(0x02, 4)
+    run.scan(0, 15)
 
 
 def restart_checks(run, rng):
