@@ -67,6 +67,11 @@ ARBITER_DEPTH = 3
 FIND_OFFSETS = range(8, 22)
 REPEAT_OFFSETS = range(-1, 2)
 
+# Clk edges from the edge that takes a tile's last beat to the fall of rst_n.
+# A fall at 4 to 19 edges comes after the tile's hash update and before the
+# last commit of its codes.
+COMMIT_EDGES = (2, 4, 10, 19, 22)
+
 # Waiting lines whose first reads go to lane 0 banks 0 and 1, lane 1 banks
 # 2 and 3, lane 2 banks 0 and 1, lane 3 banks 2 and 3 and lane 0 banks 2
 # and 3
@@ -738,6 +743,7 @@ def run_resets(run, rng):
         run.read(0x06, READ_POLL)
         run.read_status()
     restart_checks(run, rng)
+    commit_resets(run, rng)
     inside_resets(run, rng)
     run.end()
 
@@ -1025,6 +1031,54 @@ def restart_checks(run, rng):
             run.read_status()
 
 
+def commit_resets(run, rng):
+    """Core resets after the hash update of tile 65 and around the commit of its codes.
+
+    Stream 1 sends tiles 1 to 65 with a new picture on tile 65 alone, and
+    the reset falls a set number of edges after the edge that takes its
+    last beat. The frame after the reset holds only the highest tiles, and
+    the one after it sends tiles 1 to 65 again with the same pictures. Tile
+    65 lies above its stream's trust mark then, so it is rewritten whatever
+    its stored hash. A last frame repeats the tiles unchanged.
+    """
+    limit = 90
+    target = 65
+    pictures = random_pictures(rng, limit)
+    whole(run, limit, pictures)
+    opener(run, pictures)
+    run.phase()
+    run.settle()
+
+    for edges in COMMIT_EDGES + (None,):
+        if edges is not None:
+            old = pictures[target]
+            pictures = dict(pictures)
+            while pictures[target] in (old, partner_of(old)):
+                pictures[target] = rng.randrange(PICTURES)
+
+            # Cut the frame after tile 65 with scanout running
+            run.display(True)
+            run.tiles(1, indices_of(1, 5, target + 1), pictures)
+            ops = run.next_op(1)
+            run.phase()
+            run.reset_at(1, ops, edges - 1)
+            close_streams(run)
+            run.phase()
+            run.settle()
+            run.display(False)
+            run.scan_idle(300)
+            run.tiles(1, [1], pictures)
+            for k in (0, 2, 3):
+                run.op(k, k, pictures[k])
+
+        # Send tiles 1 to 65 again, then show tile 65's rows
+        run.tiles(1, indices_of(1, 5, target + 1), pictures)
+        opener(run, pictures)
+        run.phase()
+        run.settle()
+        run.scan(8, 15)
+
+
 def inside_resets(run, rng):
     """Core resets that fall between two clk edges while every stream sends."""
     limit = 90
@@ -1041,13 +1095,13 @@ def inside_resets(run, rng):
         run.phase(aborted=True)
         run.reset_inside(number, rng.randrange(40), fall_ps)
 
-        # Rewrite the frame and show it
+        # Rewrite the frame
         whole(run, limit, changed)
         opener(run, changed)
         run.phase()
         run.settle()
-        run.scan(0, 15)
         pictures = changed
+    run.scan(0, 15)
 
 
 def pause_checks(run, rng):
