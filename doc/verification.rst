@@ -18,6 +18,12 @@ compares every status value, every ring response and the scanout beats
 with the model. An assertion in psr_top checks the decision bound on every
 tile of every run.
 
+Two checks of the bench also hold in every run. At every rising clk edge
+with rst_n low, no stream may have valid and ready both high, so no beat is
+taken while the core is in reset, even when rst_n falls between two edges.
+Once a line's first beat (dsi_sol) is out, dsi_valid must stay high until
+its 90th beat, and the first cycle without it fails the run.
+
 Runs
 ----
 
@@ -45,7 +51,14 @@ Runs
        length from a random start, the exact first accepted edge after each
        reset, a core reset in each cycle between a decision and its last
        commit, a core reset with lines outstanding in the transmitter, and
-       resets swept over the status handshake.
+       resets swept over the status handshake. Tile 65 then changes its
+       picture and a core reset falls 2, 4, 10, 19 or 22 clk edges after
+       its last beat, between its hash update and the commit of its codes
+       for 4 to 19. A frame of the highest tiles follows, then tiles 1 to
+       65 again with the same pictures, which must all count as changed,
+       and the scan of tile 65's rows must show its new picture in that
+       frame and a later one. The run ends with four core resets that fall
+       90 to 880 ps after a clk edge while a stream offers a beat.
    * - ring
      - Every register, the response two ring cycles after the last packet,
        ignored commands, accesses with clk stopped and during a core reset,
@@ -60,10 +73,14 @@ Runs
      - Slow transmitters with depths 1 and 2, display_on off and on, the
        placement of dsi_sol and dsi_sof, and a commit meeting the first
        read of a line that waits for its credit on ten lane banks (see
-       Meetings at a lane bank).
+       Meetings at a lane bank). It ends with two full frames of changed
+       tiles from four renderers at one beat per cycle, while scanout runs
+       with DSI_DEPTH 15 and every credit comes back within four cycles of
+       its line's last beat.
 
-The seven runs take 2.6 s together on one thread. The longest is credits
-at 0.76 s, within the 2 s that design.json allows each run.
+The seven runs take 3.6 s together on one thread. The longest are resets
+and credits at about 1.0 s each, within the 2 s that design.json allows
+each run.
 
 The sign-off tool also draws mutants of the RTL at every level and
 measures line and branch coverage over all runs.
