@@ -46,6 +46,7 @@ WAIT_LINES = 0x15
 RING_IDLE = 0x16
 COPY_RESET = 0x17
 STATUS_POLL = 0x18
+RESET_INSIDE = 0x19
 ARBITER_HOLD = 0x20
 ARBITER_TRIAL = 0x21
 ARBITER_CHECK = 0x22
@@ -65,6 +66,11 @@ ARBITER_DEPTH = 3
 # cycles. The first read of line 3 meets the commit of tile 0 at about 16.
 FIND_OFFSETS = range(8, 22)
 REPEAT_OFFSETS = range(-1, 2)
+
+# Clk edges from the edge that takes a tile's last beat to the fall of rst_n.
+# A fall at 4 to 19 edges comes after the tile's hash update and before the
+# last commit of its codes.
+COMMIT_EDGES = (2, 4, 10, 19, 22)
 
 # Waiting lines whose first reads go to lane 0 banks 0 and 1, lane 1 banks
 # 2 and 3, lane 2 banks 0 and 1, lane 3 banks 2 and 3 and lane 0 banks 2
@@ -358,6 +364,11 @@ class Run:
     def reset_at(self, k, ops_done, offset, length=16):
         self.emit(RESET_AT, k, (ops_done, 8), (offset, 24), (length, 32))
         self.after_core_reset(False)
+
+    def reset_inside(self, k, beats, fall_ps, length=16):
+        """Core reset fall_ps after a clk edge, once stream k has handed over beats and offers one more."""
+        self.emit(RESET_INSIDE, length, (k, 16), (fall_ps, 24), (beats, 40))
+        self.after_core_reset()
 
     def ring_reset(self, length=4, delay=0, spread=0):
         self.emit(RING_RESET, length, (delay, 16), (spread, 32))
@@ -732,6 +743,8 @@ def run_resets(run, rng):
         run.read(0x06, READ_POLL)
         run.read_status()
     restart_checks(run, rng)
+    commit_resets(run, rng)
+    inside_resets(run, rng)
     run.end()
 
 
@@ -948,7 +961,34 @@ def run_credits(run, rng):
     run.display(False)
     run.scan_idle(600)
     meeting_checks(run, rng)
+    busy_scanout(run, rng)
     run.end()
+
+
+def busy_scanout(run, rng):
+    """Two full frames with every tile changed while scanout runs at full depth.
+
+    The transmitter returns each line's credit a few cycles after its last
+    beat, so the credit count stays high and every bank meets commits and
+    scanout reads at once.
+    """
+    shown = dict(enumerate(run.core.shown))
+    first = random_pictures(rng, avoid=shown)
+    second = random_pictures(rng, avoid=first)
+
+    # Stream both frames with scanout running
+    run.write(0x02, 15)
+    run.dsi(1, 2)
+    run.display(True)
+    whole(run, m.TILES, first)
+    whole(run, m.TILES, second)
+    run.phase()
+    run.settle()
+    run.display(False)
+    run.scan_idle(300)
+    run.dsi(90)
+    run.write(0x02, 4)
+    run.scan(0, 15)
 
 
 def restart_checks(run, rng):
@@ -989,6 +1029,79 @@ def restart_checks(run, rng):
             run.copy_reset(ring_edges, clk_edges)
             run.read(0x03, READ_POLL)
             run.read_status()
+
+
+def commit_resets(run, rng):
+    """Core resets after the hash update of tile 65 and around the commit of its codes.
+
+    Stream 1 sends tiles 1 to 65 with a new picture on tile 65 alone, and
+    the reset falls a set number of edges after the edge that takes its
+    last beat. The frame after the reset holds only the highest tiles, and
+    the one after it sends tiles 1 to 65 again with the same pictures. Tile
+    65 lies above its stream's trust mark then, so it is rewritten whatever
+    its stored hash. A last frame repeats the tiles unchanged.
+    """
+    limit = 90
+    target = 65
+    pictures = random_pictures(rng, limit)
+    whole(run, limit, pictures)
+    opener(run, pictures)
+    run.phase()
+    run.settle()
+
+    for edges in COMMIT_EDGES + (None,):
+        if edges is not None:
+            old = pictures[target]
+            pictures = dict(pictures)
+            while pictures[target] in (old, partner_of(old)):
+                pictures[target] = rng.randrange(PICTURES)
+
+            # Cut the frame after tile 65 with scanout running
+            run.display(True)
+            run.tiles(1, indices_of(1, 5, target + 1), pictures)
+            ops = run.next_op(1)
+            run.phase()
+            run.reset_at(1, ops, edges - 1)
+            close_streams(run)
+            run.phase()
+            run.settle()
+            run.display(False)
+            run.scan_idle(300)
+            run.tiles(1, [1], pictures)
+            for k in (0, 2, 3):
+                run.op(k, k, pictures[k])
+
+        # Send tiles 1 to 65 again, then show tile 65's rows
+        run.tiles(1, indices_of(1, 5, target + 1), pictures)
+        opener(run, pictures)
+        run.phase()
+        run.settle()
+        run.scan(8, 15)
+
+
+def inside_resets(run, rng):
+    """Core resets that fall between two clk edges while every stream sends."""
+    limit = 90
+    pictures = random_pictures(rng, limit)
+    whole(run, limit, pictures)
+    opener(run, pictures)
+    run.phase()
+    run.settle()
+
+    # Cut a frame with the fall early, near the middle and late in a cycle
+    for number, fall_ps in enumerate((90, 430, 520, 880)):
+        changed = random_pictures(rng, limit, avoid=pictures)
+        rest(run, limit, changed)
+        run.phase(aborted=True)
+        run.reset_inside(number, rng.randrange(40), fall_ps)
+
+        # Rewrite the frame
+        whole(run, limit, changed)
+        opener(run, changed)
+        run.phase()
+        run.settle()
+        pictures = changed
+    run.scan(0, 15)
 
 
 def pause_checks(run, rng):
