@@ -39,8 +39,14 @@ First review
      - high
      - rst_n sets the force request, so the first frame after a core reset
        reports every well-formed tile changed and rewrites hashes and codes.
+       That frame need not hold the tile, so each stream also keeps a trust
+       mark that the reset clears, and a well-formed tile above it reports
+       changed until the stream's tiles up to it have been rewritten in
+       order (Specification, Reset and force).
      - Bench run resets (a reset in each cycle between a decision and its
-       last commit, then a frame and a scanout check).
+       last commit, then a frame and a scanout check), and its steps with a
+       reset 2 to 22 edges after the last beat of a changed tile that the
+       first frame after the reset leaves out.
    * - R3
      - With clk stopped or the core in reset, a ring access that needs the
        core is never answered, and the next packet is lost.
