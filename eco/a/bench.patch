@@ -58,15 +58,15 @@
 +NEAR_OFFSETS = range(-2, 3)
 +RISE_GAPS = range(1, 9)
 +
-+# The walk reads tile column k about k cycles after column 0 up to column 7.
-+# From column 8 on it waits for the first answers to drain and reads a
++# The walk reads tile column k about k cycles after column 0 up to column 14.
++# From column 15 on it waits for the first answers to drain and reads a
 +# column every other cycle.
 +DROP_COLUMNS = range(4, 12)
 +DROP_WINDOW = range(-3, 4)
 +
 +
 +def read_delay(column):
-+    return column if column < 8 else 2 * column - 6
++    return column if column < 15 else 2 * column - 14
 +
 +
 +def count_advance():
