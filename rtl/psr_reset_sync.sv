@@ -11,6 +11,9 @@ module psr_reset_sync (
     logic stage2;
 
     // Assert at once, release after two edges
+    // The stages are kept, because synthesis would otherwise merge two
+    // synchronizers of the same reset pin into one.
+    (* keep *)
     always_ff @(posedge clk or negedge async_rst_n) begin
         if (!async_rst_n) begin
             stage1 <= 1'b0;
