@@ -1,17 +1,17 @@
 name,figure,value
 psr_hash,bench_frame_cycles,8120
-psr_hash,cell_area_um2,2225.33
+psr_hash,cell_area_um2,2290.11
 psr_hash,core_area_um2,7962.31
 psr_hash,die_area_um2,8441.47
 psr_hash,excepted_endpoints,0
 psr_hash,exceptions,4
-psr_hash,hold_slack_ns,0.010791
+psr_hash,hold_slack_ns,0.011275
 psr_hash,period_ns,0.943
-psr_hash,power_mw,5.89074
-psr_hash,setup_slack_ns,0.041139
-psr_hash,synth_cells,12443
-psr_hash,timed_endpoints,9868
-psr_hash,wire_length_um,130356
+psr_hash,power_mw,5.96525
+psr_hash,setup_slack_ns,0.040083
+psr_hash,synth_cells,12913
+psr_hash,timed_endpoints,10028
+psr_hash,wire_length_um,131532
 psr_hash_eco,bench_frame_cycles,8120
 psr_hash_eco,cell_area_um2,2225.7
 psr_hash_eco,core_area_um2,7962.31
