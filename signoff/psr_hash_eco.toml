@@ -23,15 +23,19 @@ reason = "ECO b adds the refresh register, which joins an existing clock leaf, a
 except = [
     # refresh is a new sink of an existing clock leaf
     "refresh$_SDFF_PP0_",
-    # Nets that the change never touched, whose M6 wires and V5 vias near
-    # (8.3, 173.1) um the detailed router reworked while it routed the
-    # change's nets: two branches of the stream 1 skid entry's gated clock
-    # below the tree's buffers, whose cells, places and sinks stay as they
-    # were, and one signal net. The grid's M6 straps and their vias keep
-    # their shapes.
-    "clknet_0_gen_stream[1].u_stream.u_input.skid_clk",
-    "clknet_0_gen_stream[1].u_stream.u_input.skid_clk_clone2",
-    "net217",
+    # Nets that the change never touched, whose M6 wires and V5 vias
+    # between (22, 135) and (45, 160) um the detailed router reworked while
+    # it routed the change's nets: branches of the streams' input and slot
+    # clocks behind their clock gates, below the tree's buffers, whose
+    # cells, places and sinks stay as they were. The grid's M6 straps and
+    # their vias keep their shapes.
+    "clknet_0_gen_stream[0].u_stream.u_input.main_clk_clone1",
+    "clknet_0_gen_stream[2].u_stream.u_input.main_clk",
+    "clknet_0_gen_stream[2].u_stream.u_input.main_clk_clone1",
+    "clknet_0_gen_stream[2].u_stream.u_input.main_clk_clone2",
+    "clknet_0_gen_stream[3].u_stream.u_input.skid_clk_clone2",
+    "clknet_0_u_store.gen_stream[3].pending_clk",
+    "u_store.gen_stream[3].slot_clk",
 ]
 
 [[mode]]

@@ -45,7 +45,7 @@ except = [
     # force_changed for CTRL: the cells that ECO b removes from the routed
     # base (FLW-0949), whose names follow the base's synthesis and
     # placement
-    "_16825_", "_16826_", "_16827_", "_16828_", "place3971",
+    "_20445_", "_20446_", "_20447_", "_20448_", "place3795",
 ]
 
 [[mode]]

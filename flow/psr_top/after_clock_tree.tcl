@@ -265,6 +265,47 @@ foreach net $long_nets {
 }
 utl::info FLW 959 "Split $split_count clock nets whose loads spanned more than 50 um with a gap of 40 um or more"
 
+# Bring far leaf buffers to their loads
+# A leaf buffer of the built tree can stand far from the registers that it
+# clocks: in run rel-1.2 two leaf buffers of the channel east of u_lane2
+# stood 98 um from their loads, which gave those registers 93 ps of clock
+# slew at TT and the latest arrival of the die. A leaf buffer whose loads'
+# centre lies more than 40 um from it moves to that centre, so that it
+# drives a short leaf and its input net carries the long wire from the
+# stronger stage above. The number of stages stays the same, and the
+# legalization below places it. The taps are balanced after this.
+set moved_count 0
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set points [load_points $net]
+    set registers [llength [lsearch -all -inline -not [lmap point $points {[[[lindex $point 0] getInst] getMaster] isSequential}] 0]]
+    set output [$net getFirstOutput]
+    if {![llength $points] || $registers == 0 || $output eq "NULL"} {
+        continue
+    }
+    set driver [$output getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [centre [$driver getBBox]] driver_x driver_y
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance <= 40.0} {
+        continue
+    }
+    set master [$driver getMaster]
+    $driver setLocation [expr {round($centre_x * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($centre_y * $dbu - [$master getHeight] / 2.0)}]
+    $driver setPlacementStatus PLACED
+    incr moved_count
+    utl::info FLW 997 [format "Moved leaf buffer %s (%d loads) by %.1f um to its loads' centre (%.1f, %.1f)" \
+        [$driver getName] [llength $points] $distance $centre_x $centre_y]
+}
+utl::info FLW 998 "Moved $moved_count leaf buffers that stood more than 40 um from their loads"
+
 # Balance the clock taps
 # Taps far along the channels come later, so the others get pad buffers
 # ahead of their tap buffer. The targets are the latest tap's arrivals at

@@ -45,8 +45,14 @@ utl::info FLW 952 "Took [llength $::partition_clock_pins] partition clock pins o
 # partitions, where the top has only vertical M7. At global route those nets
 # went round through the channels, and the far leaves arrived up to 500 ps
 # late. The registers are therefore split into regions along the channels:
-# five along the north channel, five along the south one and one in each
-# vertical channel. Each region gets a tap buffer, fed from the clock port by
+# five along the north channel, five along the south one and two in each
+# vertical channel, its upper and its lower half. With one region a
+# vertical channel, the channel east of u_lane2 held 76 registers in its
+# upper part and 11 output registers of the scanout stream 120 um below
+# them (run rel-1.2): the tree builder put their two leaf buffers among the
+# upper registers, 98 um from their loads, and sign-off read 93 ps of clock
+# slew at TT on six of them (limit 60 ps) and the targets 104 ps of register
+# skew at SS (limit 80 ps). Each region gets a tap buffer, fed from the clock port by
 # repeaters that keep to the channels, and the tree builder grows a local
 # tree below every tap. The hook after the tree balances the taps. Clock
 # gates get taps of their own, because the tree builder does not balance a
@@ -68,6 +74,7 @@ foreach inst [$block getInsts] {
     }
 }
 set edges [lsort -real -index 0 $edges]
+set middle_y [expr {($top + $bottom) / 2.0}]
 set north_y [expr {($top + [lindex $core_box 3]) / 2.0}]
 set south_y [expr {([lindex $core_box 1] + $bottom) / 2.0}]
 set vertical_x {}
@@ -80,7 +87,7 @@ lappend vertical_x [expr {($left + [lindex $core_box 2]) / 2.0}]
 set span [expr {([lindex $core_box 2] - [lindex $core_box 0]) / 5.0}]
 
 proc region_of {x y} {
-    upvar bottom bottom top top edges edges core_box core_box span span
+    upvar bottom bottom top top middle_y middle_y edges edges core_box core_box span span
     if {$y > $top} {
         return north_[expr {min(4, int(($x - [lindex $core_box 0]) / $span))}]
     }
@@ -94,7 +101,7 @@ proc region_of {x y} {
         }
         incr index
     }
-    return vertical_$index
+    return [expr {$y >= $middle_y ? "upper" : "lower"}]_$index
 }
 
 # Build the taps of both clocks
@@ -137,12 +144,12 @@ foreach {clock_net prefix} [list [$block findNet [lindex $::partition_clock_pins
         switch $side {
             north { set waypoints [list [list $trunk_x $north_y] [list $mean_x $north_y]] }
             south { set waypoints [list [list $trunk_x $south_y] [list $mean_x $south_y]] }
-            vertical {
+            upper - lower {
                 set channel_x [lindex $vertical_x $index]
                 if {$index == 0} {
                     set waypoints [list [list $channel_x $mean_y]]
                 } else {
-                    set via [expr {$mean_y > ($top + $bottom) / 2.0 ? $north_y : $south_y}]
+                    set via [expr {$side eq "upper" ? $north_y : $south_y}]
                     set waypoints [list [list $trunk_x $via] [list $channel_x $via] [list $channel_x $mean_y]]
                 }
             }

@@ -1,7 +1,13 @@
 # Top routed ECO, repair
 # The ECO runs in two rounds, each on parasitics extracted from the routed
 # layout before it. ECO_ROUND design repairs slew and strengthens far
-# drivers; ECO_ROUND timing then repairs hold and setup. In one round, the
+# drivers; ECO_ROUND timing then repairs hold and setup. ECO_ROUND hold
+# runs after the threshold-voltage swap, on the layout that the timing round
+# rerouted, and only mends the endpoints still short of hold there: in run
+# rel-1.2 the timing round left no endpoint short of 5 ps before its
+# reroute, and the extracted layout after it read -5.1 ps of hold at SS
+# from u_lane0/rd_data[61] into the composer's answer queue. Where no
+# endpoint is short, the round writes its input unchanged. In one round, the
 # slew repair of run 18 put a wire buffer behind u_composer.dsi_data[48]:
 # the register's output net kept its extracted load of 15 fF in the timing
 # engine, though it now drove only the buffer, so hold repair saw the scan
@@ -16,8 +22,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(ECO_ROUND)
-if {$round ni {design timing}} {
-    utl::error FLW 987 "ECO_ROUND is $round, not design or timing"
+if {$round ni {design timing hold}} {
+    utl::error FLW 987 "ECO_ROUND is $round, not design, timing or hold"
 }
 
 # Read the extracted parasitics and the constraints on them
@@ -124,6 +130,7 @@ proc mend_hold {margin limit} {
         utl::info FLW 991 [format "%s: hold %.1f ps (fast) and %.1f ps (slow), setup %.1f ps, after %d buffers" $end \
             [endpoint_slack $end min fast] [endpoint_slack $end min slow] [endpoint_slack $end max slow] $count]
     }
+    return $added
 }
 
 # Split the wires whose loads still see too much slew
@@ -267,6 +274,21 @@ proc centre {box} {
 # +0.6 ps at global route. Hold gets 5 ps of margin and slew 25%, because
 # sign-off extracts again (at 10%, 11 pin stage outputs stayed up to 4% over
 # the slew limit).
+# The hold round writes its input unchanged where no endpoint is short
+if {$round eq "hold"} {
+    set short 0
+    foreach corner {fast slow} {
+        incr short [llength [find_timing_paths -path_delay min -corner $corner -slack_max 5.0 \
+            -group_path_count 10000 -endpoint_path_count 1]]
+    }
+    if {$short == 0} {
+        utl::info FLW 989 "0 endpoints short of 5.0 ps of hold, so the layout stays as it is"
+        orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+        orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+        exit
+    }
+}
+
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 remove_fillers
 global_route -start_incremental
@@ -340,6 +362,8 @@ if {$round eq "design"} {
     }
     utl::info FLW 996 "Split [split_slow_wires 320] wires for slew"
     mend_hold 5.0 4
+} else {
+    utl::info FLW 992 "Added [mend_hold 5.0 4] hold buffers"
 }
 
 # Keep the base's resized cells in place
@@ -439,7 +463,7 @@ foreach inst $changed {
 }
 
 # Reroute the nets that the router left with a marker as well
-set markers [open $::env(REPORTS_DIR)/[expr {$round eq "design" ? "5_route_drc.rpt" : "5_4_eco_design_drc.rpt"}]]
+set markers [open $::env(REPORTS_DIR)/[dict get {design 5_route_drc.rpt timing 5_4_eco_design_drc.rpt hold 5_4_eco_timing_drc.rpt} $round]]
 foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
     if {[string match net:* $name]} {
         continue

@@ -149,7 +149,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
 # repairs on those parasitics, legalizes the changed cells only and reroutes
 # their nets: slew first, then hold and setup on the layout that the slew
 # repair left. A last extraction and a threshold-voltage swap for setup
-# follow, which move no cell and change no wire.
+# follow, which move no cell and change no wire, and then a round that mends
+# the endpoints still short of hold on that extraction and reroutes only
+# their nets, or leaves the layout as it is where none is short.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef
@@ -162,7 +164,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract \
 		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_swap \
-		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_route.odb $(TOP_SWAP_SETTINGS)
+		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_9_eco_swap.odb $(TOP_SWAP_SETTINGS)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco_hold \
+		ECO_ROUND=hold ECO_INPUT=5_9_eco_swap.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_route.odb
 	touch $@
 
 # Final database, extraction, GDS and picture
