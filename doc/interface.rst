@@ -178,8 +178,11 @@ DSI_DEPTH during core reset and when CTRL.display_on rises, and never
 exceeds 15.
 
 The composer starts lines only while CTRL.display_on is 1. When display_on
-falls, the line in flight is completed and the composer waits at line 0.
-When it rises, scanout starts at line 0 with dsi_sof.
+falls, the composer completes the line at the ports, and also the next line
+when it has already begun to read it. That line starts within 32 clk cycles
+of the fall reaching the core, and no other line starts until display_on
+rises. The composer then waits at line 0. When display_on rises, scanout
+starts at line 0 with dsi_sof.
 
 The transmitter's line buffer must be reset by rst_n as well (see the
 integration notes). Software must let the transmitter drain for at least

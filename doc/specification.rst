@@ -223,8 +223,10 @@ at line 0 with dsi_sof once display_on is set. The ring domain is not
 touched.
 
 A ring reset alone returns CTRL and DSI_DEPTH to their reset values, which
-stops scanout after the line in flight, and clears the status copies until
-the next copy. The core is not touched.
+stops scanout as a fall of display_on does (Interface, Scanout stream: the
+line at the ports, and the next line when its reads have begun, still go
+out), and clears the status copies until the next copy. The core is not
+touched.
 
 In the ECO revision CTRL.force_changed sets the same force request as a
 core reset, through a handshake between the two domains (see ECO revision).
