@@ -338,7 +338,7 @@ if {$round eq "design"} {
             utl::info FLW 988 [format "%s: load %.0f um away, now BUFx6f" [$inst getName] $distance]
         }
     }
-} else {
+} elseif {$round eq "timing"} {
     # Setup keeps 10 ps: in run top-s15-3 this round's repair read +7.1 ps
     # on its estimates, and the rerouted layout -31.0 ps.
     # Hold repair may use the delay cell, as after the tree
