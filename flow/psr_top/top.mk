@@ -51,7 +51,8 @@ TOP_ROUTE_INPUTS = $(TOP_MK_DIR)/after_global_route.tcl $(TOP_MK_DIR)/fastroute.
 # its repair at -184.4 ps of setup over 618 endpoints, against -10.0 ps
 # over 6 with it, from the same clocked database.
 TOP_ROUTE_SETTINGS = HOLD_SLACK_MARGIN=0 ENABLE_RESISTANCE_AWARE=1
-TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl $(TOP_MK_DIR)/eco_swap.tcl
+TOP_ECO_INPUTS = $(TOP_MK_DIR)/eco_extract.tcl $(TOP_MK_DIR)/eco_repair.tcl $(TOP_MK_DIR)/eco_swap.tcl \
+	$(TOP_MK_DIR)/top.mk
 # The swap after the rounds brings the paths still short of 8 ps of setup
 # on the extracted layout to LVT cells, where each keeps 15 ps of hold.
 TOP_SWAP_SETTINGS = ECO_SWAP_MARGIN=8 ECO_SWAP_HOLD=15
@@ -149,9 +150,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sum
 # repairs on those parasitics, legalizes the changed cells only and reroutes
 # their nets: slew first, then hold and setup on the layout that the slew
 # repair left. A last extraction and a threshold-voltage swap for setup
-# follow, which move no cell and change no wire, and then a round that mends
-# the endpoints still short of hold on that extraction and reroutes only
-# their nets, or leaves the layout as it is where none is short.
+# follow, which move no cell and change no wire, and then two rounds that
+# each mend the endpoints still short of hold on the extraction before them
+# and reroute only their nets, or leave the layout as it is where none is
+# short. In run rel-1.2b one such round added 31 buffers, and sign-off then
+# read -7.2 ps of hold at SS on u_lane0/rd_data[44] into five answer
+# entries, a net that the round had not rerouted.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco.spef
@@ -166,7 +170,11 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_eco_swap \
 		ECO_INPUT=5_7_eco_timing.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_9_eco_swap.odb $(TOP_SWAP_SETTINGS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_10_eco_hold \
-		ECO_ROUND=hold ECO_INPUT=5_9_eco_swap.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_route.odb
+		ECO_ROUND=hold ECO_INPUT=5_9_eco_swap.odb ECO_SPEF=5_8_eco.spef ECO_OUTPUT=5_10_eco_hold.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_eco_extract \
+		ECO_INPUT=5_10_eco_hold.odb ECO_SPEF=5_11_eco.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_MK_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_12_eco_hold \
+		ECO_ROUND=hold ECO_INPUT=5_10_eco_hold.odb ECO_SPEF=5_11_eco.spef ECO_OUTPUT=5_route.odb
 	touch $@
 
 # Final database, extraction, GDS and picture
