@@ -44,7 +44,7 @@ eco-synth-psr_top: $(ECO_SOURCES_STAGE)
 	    -- $(SHELL) -c "$(ECO_TOP_ORFS) clean_synth && $(ECO_TOP_ORFS) synth"
 
 # Functional change of ECO a, then of ECO b, each with its own reroute,
-# then the base's two repair rounds, its swap and its hold round on the extracted layout, finishing, GDS
+# then the base's two repair rounds, its swap and its two hold rounds on the extracted layout, finishing, GDS
 # and a report of the new paths at both corners. The design round reads the
 # markers of the route before it from 5_route_drc.rpt, so ECO b's markers
 # are copied there.
@@ -81,7 +81,10 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	        $(call eco_top_run,eco_swap,5_12_eco_swap) ECO_INPUT=5_10_eco_timing.odb ECO_SPEF=5_11_eco.spef \
 	            ECO_OUTPUT=5_12_eco_swap.odb $(TOP_SWAP_SETTINGS) && \
 	        $(call eco_top_run,eco_repair,5_13_eco_hold) ECO_ROUND=hold ECO_INPUT=5_12_eco_swap.odb \
-	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_11_eco.spef ECO_OUTPUT=5_route.odb && \
+	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_11_eco.spef ECO_OUTPUT=5_13_eco_hold.odb && \
+	        $(call eco_top_run,eco_extract,5_14_eco_extract) ECO_INPUT=5_13_eco_hold.odb ECO_SPEF=5_14_eco.spef && \
+	        $(call eco_top_run,eco_repair,5_15_eco_hold) ECO_ROUND=hold ECO_INPUT=5_13_eco_hold.odb \
+	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_14_eco.spef ECO_OUTPUT=5_route.odb && \
 	        $(ECO_TOP_ORFS) do-finish && $(ECO_TOP_ORFS) do-gds && \
 	        $(call eco_top_run,eco_paths,6_eco_paths)"
 
