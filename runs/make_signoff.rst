@@ -1,6 +1,130 @@
 make signoff from an empty build
 ================================
 
+Release 1.2 (runs rel-1.2 and rel-1.2b)
+---------------------------------------
+
+Run rel-1.2 is one ``make signoff`` on a clean clone, with build/ a link
+to an empty folder, beside the locked limits, at the thread counts of run
+rel-1.1. It started at 03:27:25 UTC on commit 4de0689. The checkout was
+then moved forward twice while the partitions were being built: to
+c2f8459, which keeps the two reset synchronizers of psr_top apart in
+synthesis (read by the top alone, which had not started), and to 8fa93ef,
+which renews the hash partition's record in runs/signoff.csv. The
+partitions' inputs are the same at all three commits. The run ended at
+07:59 UTC, in the ECO revision's checks, when the session that ran it
+stopped::
+
+   pass  psr_hash to GDS                                3576 s
+   pass  psr_lane to GDS                                4780 s
+   pass  ECO sources                                       3 s
+   pass  psr_hash sign-off       psr_hash: PASS         1287 s
+   pass  psr_lane sign-off       psr_lane: PASS         1504 s
+   pass  psr_hash ECO to GDS                            3104 s
+   pass  psr_lane ECO to GDS                            3334 s
+   pass  psr_top to GDS                                 5788 s
+   FAIL  psr_hash ECO sign-off   psr_hash_eco: FAIL      947 s
+   pass  psr_lane ECO sign-off   psr_lane_eco: PASS     1063 s
+   FAIL  psr_top sign-off        psr_top: FAIL          1768 s
+   pass  psr_top ECO to GDS                             2907 s
+   pass  flat timing                                     452 s
+   pass  psr_lane targets                                 58 s
+   pass  psr_lane scan flush                              58 s
+   FAIL  psr_hash targets                                 41 s
+   pass  psr_hash scan flush                              39 s
+   FAIL  psr_top targets                                 128 s
+   pass  psr_top scan flush                              204 s
+   pass  four-state simulation                             9 s
+   FAIL  targets check fails on bad inputs               372 s
+   FAIL  psr_top ECO sign-off    psr_top_eco: FAIL      1472 s
+   pass  scan flush fails on a broken chain              131 s
+   pass  four-state check fails on a fault                59 s
+   pass  flat timing fails on a slow chain               382 s
+   pass  ECO sites                                         7 s
+   pass  ECO sites check fails on a missing spare         16 s
+   pass  ECO flat timing                                 524 s
+   pass  psr_lane ECO targets                             68 s
+   pass  psr_lane ECO scan flush                          73 s
+   FAIL  psr_hash ECO targets                             44 s
+   pass  psr_hash ECO scan flush                          42 s
+   FAIL  psr_top ECO targets                             137 s
+         psr_top ECO scan flush, ECO four-state simulation,
+         ECO runs fail on the base: not run (stopped)
+
+What failed, and why:
+
+- psr_top sign-off: slack, clocks, record, goals open. Hold at SS missed
+  by 5.1 ps on one endpoint, u_lane0/rd_data[61] into
+  u_composer.g_lane[0].u_port.g_entry[3].stored[61]: the routed ECO's
+  timing round had left no endpoint short of 5 ps before its reroute, and
+  the rerouted layout read -5.1 ps. Clock slew was 93.0 ps at TT on six
+  scanout output registers (u_composer.dsi_data[89] to [95], limit 60 ps):
+  the vertical channel east of u_lane2 was one clock tap region, whose 11
+  scanout output registers stand 120 um below its other 76 registers, and
+  the tree builder put their two leaf buffers among the upper registers,
+  98 um from their loads. The record failed on the figures that the six
+  answer entries change (12,656 synthesized cells against 10,425), and
+  goals is open on the listed cell target (15,758 placed cells).
+- psr_top targets: register skew 104.3 ps at SS (limit 80 ps), from the
+  same far leaves (latest register u_composer.dsi_data[14]), and the
+  partition pins within 38.0 ps of due (listed, psr_top_clock_pins).
+- psr_hash targets and psr_hash ECO targets: utilization 42.2% at
+  placement (listed, psr_hash_utilization).
+- targets check fails on bad inputs: its good-input cases on the built
+  results, for the two target misses above (listed,
+  test_check_targets_good); every bad input failed as it should.
+- psr_hash ECO sign-off: frozen and record. The frozen list named the M6
+  and V5 nets that release 1.1's ECO route had reworked; this layout's
+  route reworked seven other clock branches. The record failed on the
+  trust mark's figures (12,924 synthesized cells against 12,454).
+- psr_top ECO sign-off: frozen, clocks, levels, record, goals open. The
+  frozen list named the cells that ECO b removes by their release 1.1
+  names; the clock slew is the base's; levels failed on the hash
+  partition's ECO report.
+
+Commits 77f5134 and 83828e7 mend the flow for these (runs/top_routing.rst,
+Release 1.2): each vertical channel gets an upper and a lower clock tap
+region, a leaf buffer more than 40 um from its loads' centre moves to it,
+a hold round follows the routed ECO's swap, and the ECO revisions' frozen
+lists name the new base's cells and nets. Commit bfd0df2 changes the
+Interface only.
+
+Run rel-1.2b continues run rel-1.2 in a checkout of commit 83828e7 at the
+same path, with the same build. It is not a release run. ``make signoff``
+started at 18:21 UTC; its stages rerun where their inputs' content
+changed, so the partitions, their ECO revisions and the top's synthesis,
+floorplan and placement are run rel-1.2's, and the top ran again from its
+clock tree. (A first continuation from commit 77f5134 stopped in the
+top's routed ECO on a Tcl error of the new hold round, which 83828e7
+mends.)
+
+In that continuation the top's stages from the clock tree on ran (top to
+GDS in 3,579 s), and its sign-off failed only on hold: -7.2 ps at SS on
+six endpoints behind u_lane0/rd_data[44], which the single hold round
+had left. That run was then stopped. Commit c5cca5f adds the second hold
+round to the stage; the checkout moved to it, the two new steps
+(5_11_eco_extract, 5_12_eco_hold) ran with the stage's commands on the
+first round's output (copied to 5_10_eco_hold.odb, the name the stage now
+gives it), the stage's checksum was written for the new recipe, and
+``make final-psr_top`` finished the top. Commit 4e4326d gives the ECO
+revision's top the same second round. From there the steps of
+scripts/signoff_all.sh ran one by one, at the same cores:
+
+   SIGNOFF OPEN  signoff run psr_top (--record)   30 passed, goals open
+   pass  make flat-timing                          func +16.9 / +6.5 ps
+   FAIL  make check-targets-psr_top                clock: 43.9 ps of due (listed)
+   pass  make scan-flush-psr_top                   22 chains, 24,516 flops
+   FAIL  make test-check-targets                   18 of 20 (listed)
+   pass  make eco-revision-psr_top                 3970 s
+
+and the ECO sign-offs of the partitions in the stopped continuation:
+psr_lane_eco `SIGNOFF PASS` (30 passed), psr_hash_eco `SIGNOFF PASS` (30
+passed, after its record was renewed by ``signoff run --record``, 29
+passed). The ECO top's sign-off started at 21:28 UTC and had not ended
+when this record was written; the ECO revision's own checks and the ECO
+bench runs on the base did not run. The figures are in the README,
+Release 1.2.
+
 Release 1.1, next cut (runs rel-1.1b and rel-1.1c)
 --------------------------------------------------
 

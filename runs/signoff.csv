@@ -13,18 +13,18 @@ psr_hash,synth_cells,12913
 psr_hash,timed_endpoints,10028
 psr_hash,wire_length_um,131532
 psr_hash_eco,bench_frame_cycles,8120
-psr_hash_eco,cell_area_um2,2225.7
+psr_hash_eco,cell_area_um2,2290.47
 psr_hash_eco,core_area_um2,7962.31
 psr_hash_eco,die_area_um2,8441.47
 psr_hash_eco,excepted_endpoints,0
 psr_hash_eco,exceptions,4
-psr_hash_eco,hold_slack_ns,0.010134
+psr_hash_eco,hold_slack_ns,0.011269
 psr_hash_eco,period_ns,0.943
-psr_hash_eco,power_mw,5.89277
-psr_hash_eco,setup_slack_ns,0.040386
-psr_hash_eco,synth_cells,12454
-psr_hash_eco,timed_endpoints,9872
-psr_hash_eco,wire_length_um,130582
+psr_hash_eco,power_mw,5.96757
+psr_hash_eco,setup_slack_ns,0.04089
+psr_hash_eco,synth_cells,12924
+psr_hash_eco,timed_endpoints,10032
+psr_hash_eco,wire_length_um,131713
 psr_lane,bench_frame_cycles,8120
 psr_lane,cell_area_um2,3388.46
 psr_lane,core_area_um2,12093.7
@@ -52,20 +52,20 @@ psr_lane_eco,synth_cells,19167
 psr_lane_eco,timed_endpoints,19922
 psr_lane_eco,wire_length_um,173903
 psr_top,bench_frame_cycles,8120
-psr_top,cell_area_um2,2141.51
+psr_top,cell_area_um2,2617.17
 psr_top,core_area_um2,78550
 psr_top,die_area_um2,79840.1
-psr_top,excepted_endpoints,2530
+psr_top,excepted_endpoints,2546
 psr_top,exceptions,18
-psr_top,hold_slack_ns,0.004206
+psr_top,hold_slack_ns,0.005252
 psr_top,max_delays_ns,24.943
 psr_top,period_ns,0.943
-psr_top,power_mw,54.5155
-psr_top,setup_slack_ns,0.014865
-psr_top,synth_cells,10425
-psr_top,timed_endpoints,14360
-psr_top,top_own_power_mw,7.54331
-psr_top,wire_length_um,257955
+psr_top,power_mw,55.2394
+psr_top,setup_slack_ns,0.01316
+psr_top,synth_cells,12656
+psr_top,timed_endpoints,17502
+psr_top,top_own_power_mw,8.39413
+psr_top,wire_length_um,276857
 psr_top_eco,bench_frame_cycles,8120
 psr_top_eco,cell_area_um2,2151.56
 psr_top_eco,core_area_um2,78550

@@ -12,68 +12,104 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Release 1.1** is the design of commit 5deee87. One `make signoff` on a
-clean clone of that commit, from an empty build and not restarted (run
-rel-1.1, 3 h 33 min, runs/make_signoff.rst, Release 1.1), built psr_lane,
-psr_hash and psr_top of both revisions to GDS, the base and the ECO
-revision with ECO a (lane arbiter) and ECO b (forced refresh). Release 1.1
-recovers power and the top's area with the function, ports, pin files,
-outlines, SRAMs, clocks, modes and port budgets of release 1.0
-(runs/power_recovery.rst):
+**Release 1.2** is the design of commit 4e4326d, whose RTL is that of
+commit c2f8459; the later commits change the top's clock tree and routed
+ECO, the ECO revisions' frozen lists, records and documents. It mends three defects of
+release 1.1's RTL that were seen at psr_top's ports, each covered by a
+bench check that fails on release 1.1's RTL and passes on this one
+(runs/rtl_mends.rst):
 
-- **Power.** In the workload the chip draws 54.66 mW against 113.2 mW
-  in release 1.0 (target 70 mW), psr_lane 10.27 mW against 22.55 mW
-  (12 mW), psr_hash 5.89 mW against 14.59 mW (9 mW), and the top's own
-  cells 7.68 mW against 8.41 mW (no higher than in 1.0).
-- **Partitions.** psr_lane, psr_hash and their ECO revisions are at
-  `SIGNOFF PASS`, and again under `signoff run --release`.
-- **Top.** psr_top and its ECO revision pass every sign-off item but one,
-  the goal of at most 14,000 placed cells: 14,637 and 14,684 placed
-  cells, against 15,641 and 15,698 in release 1.0. Three attempts missed
-  that goal (see Open) and it stands in signoff/pending, so both verdicts
-  are `SIGNOFF OPEN`, which is not signed off, and `signoff run
-  --release`, under which nothing may be open, fails on that goal alone.
-- **Chip.** Flat timing (func setup +17.1 ps at SS, hold +4.9 ps at FF),
-  the four-state simulation and the scan flush of every chain pass on both
-  revisions. The chip holds 113,260 placed cells and 18 SRAMs.
-- **Own targets missed and listed** (signoff/pending): the top's clock
-  reaches the partition pins within 60.6 ps of due against 25 ps, and
-  the hash partition fills 41.0% of its free core against 46% within 2
-  points; the targets check's test fails its good-input cases for the two.
-  The run ends with 7 of its 36 steps failed, all on these listed items
-  and the top's cell goal.
+- **A tile lost after a core reset.** A core reset between a tile's hash
+  update and its lane's commit of the codes left the new CRC beside the old
+  codes, and when the first frame after the reset did not hold the tile, it
+  reported unchanged and kept its old picture for good. Each stream of the
+  hash partition now keeps a trust mark that the reset clears, and a tile
+  above it reports changed until the stream's tiles up to it have been
+  rewritten (Specification, Reset and force).
+- **A pause inside a scanout line.** With four answer entries a lane, the
+  composer issued some reads with no time to spare, and a read that lost
+  its bank to a commit paused dsi_valid for a cycle inside the line. Six
+  entries a lane issue every read of a line at least 16 cycles before its
+  beats are due, and the bench now fails at any cycle without dsi_valid
+  inside a line (Interface, Scanout stream).
+- **A render beat taken in reset.** A reset that started between two clk
+  edges left renderK_ready high at the next edge, where the beat was taken
+  and dropped. Ready is now gated by u_ready_reset, a second synchronizer
+  of rst_n by the render pins that is asserted at once (Interface, Render
+  streams).
 
-**Next cut of release 1.1 (commit f40a9bd; its release run not yet
-made).** The top is now mapped by ABC's area script (flow/psr_top/config.mk,
-runs/top_cells.rst), which places 13,543 of the top's cells (13,622 in
-the ECO revision) against the goal of 14,000. Run rel-1.1b, one `make
-signoff` of commit ca74869 from an empty build, gave the same partitions
-as run rel-1.1 (every partition and partition ECO at `SIGNOFF PASS`, and
-again under `--release`) and a top that met every sign-off item and goal
-but its record, which still held run rel-1.1's figures: chip 54.52 mW,
-top's own cells 7.54 mW, setup +14.9 ps at SS and hold +4.2 ps at FF,
-flat timing +16.9 ps and +6.7 ps. Its ECO revision stopped in the design
-round (DPL-0033: a resized base cell kept over another's base footprint),
-which commit ee008ad mends. On rel-1.1b's build (run rel-1.1c), with the
-top's record renewed (commit d8c2845) and the ECO's frozen list naming
-the new base's cells (commit f40a9bd), `signoff run --release` gives
-`SIGNOFF PASS` for psr_top (32 passed) and `SIGNOFF PASS` for its ECO
-revision (runs/make_signoff.rst, Release 1.1, next cut). A release is
-one `make signoff` from an empty build, and that run of commit f40a9bd
-has not been made: until it has, release 1.1 stays the design of commit
-5deee87, with the top `SIGNOFF OPEN` on its cell goal.
+The Interface and the Specification also give bounds and rules that a
+user had to guess: when status_done comes after a frame's last beat, when
+scanout shows a committed tile, the ECO revision's second force request,
+the ring's answers in and after a reset, and the lane's decision and read
+ports.
 
-Every figure below comes from run rel-1.1 unless a row names another run.
+Release 1.2 has no release run of its own yet. Run rel-1.2, one `make
+signoff` on a clean clone from an empty build (runs/make_signoff.rst,
+Release 1.2), built psr_lane, psr_hash and psr_top of both revisions, the
+base and the ECO revision with ECO a (lane arbiter) and ECO b (forced
+refresh), to GDS. The partitions and the lane's ECO revision signed off,
+and the top missed hold by 5.1 ps and the clock slew limit on six
+registers, both mended in the flow since (runs/top_routing.rst, Release
+1.2). Run rel-1.2b continued it on the same build at commit 83828e7 and
+took the top through layout again from its clock tree. In it psr_lane,
+psr_hash and their ECO revisions are at `SIGNOFF PASS`, and psr_top is at
+`SIGNOFF OPEN` on the listed cell goal alone (30 passed); the top's ECO
+revision was rebuilt on the new base, and its sign-off had not ended when
+this record was written (see Release 1.2).
+
+**Release 1.1** is the design of commit 5deee87 (run rel-1.1, see Release
+1.1): every partition and partition ECO at `SIGNOFF PASS`, and the top and
+its ECO revision `SIGNOFF OPEN` on the listed goal of at most 14,000
+placed cells (14,637 and 14,684). Its next cut, commit f40a9bd, maps the
+top with ABC's area script (runs/top_cells.rst) and placed 13,543 of the
+top's cells (13,622 in the ECO revision); runs rel-1.1b and rel-1.1c
+signed it off level by level at `SIGNOFF PASS`, also under `--release`,
+but it had no release run of its own (runs/make_signoff.rst, Release 1.1,
+next cut). Release 1.2 carries that cut.
+
 Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
 every level of both revisions with one own target listed (see Release
 1.0). Each released design stays buildable from its commit: check out
-ded4829 or 5deee87 in a clean clone, link build/ to an empty folder and
-run `make signoff`.
+ded4829, 5deee87 or 4e4326d in a clean clone, link build/ to an empty
+folder and run `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. Release 1.2 changes the RTL for the three
+failing bench checks above.
+
+## Release 1.2
+
+Figures of run rel-1.2b (commit 4e4326d; runs/make_signoff.rst, Release
+1.2). The partitions and their ECO revisions are run rel-1.2's layouts,
+signed off again in rel-1.2b; the top was laid out again from its clock
+tree.
+
+| Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
+|---|---|---|---|---|---|---|
+| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 30 passed, goals open | see below |
+| Power in the workload | 10.22 mW | 10.21 mW | 5.97 mW | 5.97 mW | 55.24 mW, own cells 8.39 mW | see below |
+| Setup at SS / hold at FF | +31.7 / +9.5 ps (worst hold +9.5) | +32.0 / +9.6 ps (worst hold +9.6) | +40.1 / +11.3 ps (worst hold +11.3) | +40.9 / +11.3 ps (worst hold +11.3) | +13.2 / +5.3 ps (worst hold +5.3) | see below |
+| Static IR drop | 0.61% | 0.61% | 0.32% | 0.32% | 1.89% | see below |
+| Placed cells | 21,187 | 21,145 | 14,378 | 14,379 | 15,914 | see below |
+| Clock latency, skew, port skew at SS | 216.0, 37.0, 22.6 ps | 216.4, 37.3, 22.8 ps | 208.0, 33.7, 16.7 ps | 208.3, 34.8, 17.3 ps | 605.8, 52.6, 28.0 ps | see below |
+| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | see below |
+| Mutants caught (all, control) | 100.0%, 95% | 100.0%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | see below |
+| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100.0%, 100.0% | 100.0%, 100.0% | 99.4%, 99.0% | see below |
+
+The top's ECO revision was rebuilt on this base in 3,970 s; its
+`signoff run` started at 21:28 UTC and its result is not in this record,
+so its column is open, and so are its own checks (targets, scan flush,
+flat timing, four-state simulation) and the ECO bench runs on the base.
+The base's own checks in run rel-1.2b: flat timing passes (func setup
++16.9 ps at SS, hold +6.5 ps at FF; shift hold +6.5 ps at FF); the top's
+targets pass but the clock, whose register skew is 52.6 ps at SS (limit
+80 ps) and whose partition pins come within 43.9 ps of due (listed,
+psr_top_clock_pins); `make test-check-targets` passes 18 of 20 cases
+(listed, test_check_targets_good); the top's scan flush passes (22 chains, 24,516 flops). `signoff run
+--release` was not run on release 1.2.
 
 ## Release 1.1
 
@@ -185,7 +221,7 @@ each level's folder complete with its SHA-256 sums (see Hand-off).
 
 ## Targets and results
 
-Figures of release 1.1 (run rel-1.1); release 1.0's are in the tables
+Figures of release 1.1 (run rel-1.1); release 1.2's sign-off figures are under Release 1.2, and release 1.0's are in the tables
 above and in runs/make_signoff.rst.
 
 | Target | Required | Measured | Run |
@@ -229,6 +265,14 @@ RTL (`make eco-xcheck`) passes in both reset orders.
 
 ## Open
 
+- **Top cell target, release 1.2** (listed in signoff/pending as
+  psr_top:goals:placed_cells and psr_top_eco:goals:placed_cells). The six
+  answer entries a lane that the scanout mend needs add 768 flops, eight
+  clock gates and wider read multiplexers to the top: 12,656 synthesized
+  cells against 10,425, and 15,914 placed cells against at most 14,000
+  and 13,543 in run rel-1.1b. It keeps psr_top and its ECO revision at
+  `SIGNOFF OPEN` at best, and their `--release` runs fail on it. One
+  attempt on this RTL; the history of the target before it follows.
 - **Top cell target**: 14,637 placed cells in run rel-1.1 (14,684 in the
   ECO revision) against at most 14,000 (15,641 in release 1.0). It is the
   one item that keeps psr_top and its ECO revision of release 1.1
@@ -362,9 +406,12 @@ RTL (`make eco-xcheck`) passes in both reset orders.
   compare read for a tile whose index fails its check, the commit queue's
   word_done bit, the status hold registers' reset term and the CRC
   engine's reset load, and in the lane's control draw the decoder's busy
-  term held by rd_data_valid. The bench is locked from release 1.1 on, so
-  a better test for these would change the locked files; they stay listed
-  here.
+  term held by rd_data_valid. In run rel-1.2 the top's draw leaves four
+  of them: the commit queue's word_done bit, the status hold registers'
+  reset term, the CRC engine's reset load and, in control, a hash bank's
+  read_compare condition. The bench was locked in release 1.1, and release
+  1.2 changes it only for its three mends, so these stay listed here for
+  a better test in a later release.
 - **Compare reads under a flood of short tiles.** A cycle model of one hash
   bank's arbitration shows that two streams sending 2-beat malformed tiles
   a cycle apart can hold off a third stream's compare read for as long as
