@@ -67,17 +67,17 @@ psr_top,timed_endpoints,17502
 psr_top,top_own_power_mw,8.39413
 psr_top,wire_length_um,276857
 psr_top_eco,bench_frame_cycles,8120
-psr_top_eco,cell_area_um2,2151.56
+psr_top_eco,cell_area_um2,2633.51
 psr_top_eco,core_area_um2,78550
 psr_top_eco,die_area_um2,79840.1
-psr_top_eco,excepted_endpoints,2546
+psr_top_eco,excepted_endpoints,2562
 psr_top_eco,exceptions,18
-psr_top_eco,hold_slack_ns,0.005657
+psr_top_eco,hold_slack_ns,0.005105
 psr_top_eco,max_delays_ns,24.943
 psr_top_eco,period_ns,0.943
-psr_top_eco,power_mw,54.4817
-psr_top_eco,setup_slack_ns,0.015107
-psr_top_eco,synth_cells,10459
-psr_top_eco,timed_endpoints,14406
-psr_top_eco,top_own_power_mw,7.55747
-psr_top_eco,wire_length_um,261371
+psr_top_eco,power_mw,55.2138
+psr_top_eco,setup_slack_ns,0.012121
+psr_top_eco,synth_cells,12684
+psr_top_eco,timed_endpoints,17548
+psr_top_eco,top_own_power_mw,8.41636
+psr_top_eco,wire_length_um,280636

@@ -21,7 +21,7 @@ ECO_TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(ECO_TOP_LANE_VIEWS)/ps
         $(ECO_TOP_HASH_VIEWS)/psr_hash_$(corner).lib) \
     $(ECO_TOP_LANE_VIEWS)/psr_lane.lef $(ECO_TOP_HASH_VIEWS)/psr_hash.lef
 ECO_TOP_FLOW = $(addprefix flow/psr_top/,eco_credits.tcl eco_refresh.tcl eco_cone.tcl eco_extract.tcl \
-    eco_repair.tcl eco_swap.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
+    eco_repair.tcl eco_shorts.tcl eco_swap.tcl eco_paths.tcl fastroute.tcl flow.sdc config.mk before_final_report.tcl final_report.tcl) \
     flow/psr_lane/eco_route.tcl constraints/psr_top_func.sdc
 ECO_TOP_BASE = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc scan_chains_clock.txt power_sources.toml)
 
@@ -44,8 +44,10 @@ eco-synth-psr_top: $(ECO_SOURCES_STAGE)
 	    -- $(SHELL) -c "$(ECO_TOP_ORFS) clean_synth && $(ECO_TOP_ORFS) synth"
 
 # Functional change of ECO a, then of ECO b, each with its own reroute,
-# then the base's two repair rounds, its swap and its two hold rounds on the extracted layout, finishing, GDS
-# and a report of the new paths at both corners. The design round reads the
+# then the base's two repair rounds, its swap and its two hold rounds on the extracted layout, a
+# reroute of the nets that the last route left shorted against a partition
+# (flow/psr_top/eco_shorts.tcl), finishing, GDS and a report of the new
+# paths at both corners. The design round reads the
 # markers of the route before it from 5_route_drc.rpt, so ECO b's markers
 # are copied there.
 eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITION_STAGES)
@@ -84,7 +86,9 @@ eco-revision-psr_top: eco-synth-psr_top $(ECO_TOP_BASE_STAGE) $(ECO_TOP_PARTITIO
 	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_11_eco.spef ECO_OUTPUT=5_13_eco_hold.odb && \
 	        $(call eco_top_run,eco_extract,5_14_eco_extract) ECO_INPUT=5_13_eco_hold.odb ECO_SPEF=5_14_eco.spef && \
 	        $(call eco_top_run,eco_repair,5_15_eco_hold) ECO_ROUND=hold ECO_INPUT=5_13_eco_hold.odb \
-	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_14_eco.spef ECO_OUTPUT=5_route.odb && \
+	            ECO_BASE_ODB=5_4_eco_base.odb ECO_SPEF=5_14_eco.spef ECO_OUTPUT=5_15_eco_hold.odb && \
+	        $(call eco_top_run,eco_shorts,5_16_eco_shorts) ECO_INPUT=5_15_eco_hold.odb \
+	            ECO_MARKERS='5_4_eco_timing_drc.rpt 5_4_eco_hold_drc.rpt' ECO_OUTPUT=5_route.odb && \
 	        $(ECO_TOP_ORFS) do-finish && $(ECO_TOP_ORFS) do-gds && \
 	        $(call eco_top_run,eco_paths,6_eco_paths)"
 
