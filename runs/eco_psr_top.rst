@@ -8,8 +8,10 @@ settings, which gives the reference of the equivalence check, and runs on a
 copy of the base's 6_final.odb: ECO a (flow/psr_top/eco_credits.tcl) and
 ECO b (flow/psr_top/eco_refresh.tcl), each a session with its own reroute,
 then the base's two repair rounds (slew, then hold and setup) on the
-extracted layout, finishing, GDS and a report of the new paths
-(flow/psr_top/eco_paths.tcl). ``make eco-scan-flush-psr_top`` shifts every
+extracted layout, the base's threshold-voltage swap and two hold rounds, a
+reroute of the nets that the last route left shorted against a partition
+(flow/psr_top/eco_shorts.tcl, see Shorts against a partition), finishing,
+GDS and a report of the new paths (flow/psr_top/eco_paths.tcl). ``make eco-scan-flush-psr_top`` shifts every
 chain of the ECO netlist.
 
 The first full run (top-eco-ab-3) read the base partitions' views and
@@ -409,6 +411,43 @@ free. On the same base (run rel-1.1c) the design round then reported
 9 kept and 13 restored, against 10 and 12 before: wire6683 and wire6708
 now go back to BUFx2, and wire6710, whose base footprint wire6708 no
 longer covers, keeps its BUFx6f.
+
+Shorts against a partition (release 1.2)
+----------------------------------------
+
+On release 1.2's base (run rel-1.2b), the ECO revision's design round put
+66 buffers on 38 nets for slew, and its route ended with two shorts on
+M6 that the router's twenty iterations kept: net6772 (wire6775, a BUFx6f
+east of u_lane2, to an OR4x1 west of it, routed round the lane's south
+side) against u_lane2 at (305.0, 33.1) um, and net6773 (wire6776 to
+u_hash/s3_tile[2] on the hash partition's east side) against u_hash at
+(223.7, 174.0) um. In both, the net's M7 wire ran on a track just inside
+the partition's M6 obstruction (x = 305.040 um, where the lane's
+obstruction ends at 305.232 um; x = 223.696 um, where the hash
+partition's ends at 223.776 um), so the M6 end of the via from M7 stood
+on the obstruction. The timing round rerouted both nets, since they kept
+a marker, to the same wires; the two hold rounds found no endpoint to
+mend and routed nothing. Sign-off of that ECO revision failed on routing
+alone among its checks (rules/Short/M6: 2), with the listed cell goal
+open.
+
+The stage 5_16_eco_shorts (commit c33f2d5) reads the markers of the last
+route, and for each short between a net and a partition bars the layer
+above the marker's layer with a temporary obstruction along the nearest
+side of the partition's obstruction, from 0.3 um inside it to 0.05 um
+outside, over the side's length. It destroys the nets' wires, routes them
+again and removes the obstructions before it writes the database. In the
+routed layouts of runs rel-1.2b and rel-1.2c, no wire of another net lies
+in either band: the nearest M7 wires stand at 305.360 um (net6453) and
+223.888 um (net4760), whose edges keep 0.062 and 0.046 um from the bands.
+On rel-1.2b's routed ECO database, one attempt left 0 violations (82 after
+the router's first pass, 0 after its sixth). The stage stops with an error
+if a short remains after three attempts, and writes its input unchanged
+where the last route left none.
+
+The base top's routed ECO (flow/psr_top/top.mk) has no such stage: its
+route in runs rel-1.2b and rel-1.2c left no marker, and sign-off's routing
+check passes on it.
 
 Open
 ----
