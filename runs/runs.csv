@@ -139,3 +139,7 @@ rel-1.1c,ee008ad,psr_top,ECO flat timing (make eco-flat-timing: pass in both mod
 rel-1.1c,f40a9bd,psr_top,ECO a and b sign-off under --release on rel-1.1b's build (SIGNOFF PASS; 13622 cells),15.1,0,5.7,0,0,2151.6,,make_signoff.rst
 rel-1.2,8fa93ef,psr_top,sign-off (SIGNOFF FAIL: slack -5.1 ps hold at SS; clock slew 93.0 ps at TT; 15758 cells),13.9,0,-5.1,0,0,2596.7,,make_signoff.rst
 rel-1.2b,4e4326d,psr_top,sign-off (SIGNOFF OPEN on the listed cell goal; 15914 cells),13.2,0,5.3,0,0,,,make_signoff.rst
+rel-1.2c,6410880,psr_lane,release run sign-off (SIGNOFF PASS; also under --release; 21187 cells),31.7,0,9.5,0,0,3388.5,47.8,make_signoff.rst
+rel-1.2c,6410880,psr_hash,release run sign-off (SIGNOFF PASS; also under --release; 14378 cells),40.1,0,11.3,0,0,2290.1,42.2,make_signoff.rst
+rel-1.2c,6410880,psr_top,release run sign-off (SIGNOFF OPEN on the listed cell goal; 15914 cells),13.2,0,5.3,0,0,2617.2,,make_signoff.rst
+rel-1.2c,6410880,psr_top,release run flat timing (make flat-timing: pass in both modes),16.9,0,6.5,,,,,make_signoff.rst
