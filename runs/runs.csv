@@ -143,3 +143,5 @@ rel-1.2c,6410880,psr_lane,release run sign-off (SIGNOFF PASS; also under --relea
 rel-1.2c,6410880,psr_hash,release run sign-off (SIGNOFF PASS; also under --release; 14378 cells),40.1,0,11.3,0,0,2290.1,42.2,make_signoff.rst
 rel-1.2c,6410880,psr_top,release run sign-off (SIGNOFF OPEN on the listed cell goal; 15914 cells),13.2,0,5.3,0,0,2617.2,,make_signoff.rst
 rel-1.2c,6410880,psr_top,release run flat timing (make flat-timing: pass in both modes),16.9,0,6.5,,,,,make_signoff.rst
+rel-1.2c,c33f2d5,psr_top,ECO a and b sign-off after the shorts stage (SIGNOFF OPEN on the listed cell and own-power goals; 16057 cells),12.1,0,5.1,0,0,2633.5,,make_signoff.rst
+rel-1.2c,c33f2d5,psr_top,ECO flat timing (make eco-flat-timing: pass in both modes),17.1,0,6.5,,,,,make_signoff.rst

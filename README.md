@@ -12,9 +12,11 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Release 1.2** is the design of commit 4e4326d, whose RTL is that of
-commit c2f8459; the later commits change the top's clock tree and routed
-ECO, the ECO revisions' frozen lists, records and documents. It mends three defects of
+**Release 1.2** is the design of commit c33f2d5: the RTL of commit
+c2f8459, the base revision's layout flow of commit 4e4326d, and a stage
+of the top's ECO revision, added in c33f2d5, that reroutes nets that the
+ECO route leaves shorted against a partition (runs/eco_psr_top.rst,
+Shorts against a partition). It mends three defects of
 release 1.1's RTL that were seen at psr_top's ports, each covered by a
 bench check that fails on release 1.1's RTL and passes on this one
 (runs/rtl_mends.rst):
@@ -44,19 +46,18 @@ scanout shows a committed tile, the ECO revision's second force request,
 the ring's answers in and after a reset, and the lane's decision and read
 ports.
 
-Release 1.2 has no release run of its own yet. Run rel-1.2, one `make
-signoff` on a clean clone from an empty build (runs/make_signoff.rst,
-Release 1.2), built psr_lane, psr_hash and psr_top of both revisions, the
-base and the ECO revision with ECO a (lane arbiter) and ECO b (forced
-refresh), to GDS. The partitions and the lane's ECO revision signed off,
-and the top missed hold by 5.1 ps and the clock slew limit on six
-registers, both mended in the flow since (runs/top_routing.rst, Release
-1.2). Run rel-1.2b continued it on the same build at commit 83828e7 and
-took the top through layout again from its clock tree. In it psr_lane,
-psr_hash and their ECO revisions are at `SIGNOFF PASS`, and psr_top is at
-`SIGNOFF OPEN` on the listed cell goal alone (30 passed); the top's ECO
-revision was rebuilt on the new base, and its sign-off had not ended when
-this record was written (see Release 1.2).
+Run rel-1.2c is release 1.2's release run: one `make signoff` on a clean
+clone of commit 6410880, whose design is that of 4e4326d, from an empty
+build (runs/make_signoff.rst, Release 1.2, release run). It built
+psr_lane, psr_hash and psr_top of both revisions to GDS, the ECO revision
+with ECO a (lane arbiter) and ECO b (forced refresh). psr_lane, psr_hash
+and their ECO revisions are at `SIGNOFF PASS`, also under `signoff run
+--release`, and psr_top at `SIGNOFF OPEN` on the listed cell goal alone
+(31 passed). The ECO top's route left
+two shorts against partitions, so the run was stopped in that top's
+sign-off, the checkout moved to c33f2d5, and the ECO top was built again
+on the same build by `make eco-revision-psr_top` and signed off; see
+Release 1.2 for its result.
 
 **Release 1.1** is the design of commit 5deee87 (run rel-1.1, see Release
 1.1): every partition and partition ECO at `SIGNOFF PASS`, and the top and
@@ -71,7 +72,7 @@ next cut). Release 1.2 carries that cut.
 Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
 every level of both revisions with one own target listed (see Release
 1.0). Each released design stays buildable from its commit: check out
-ded4829, 5deee87 or 4e4326d in a clean clone, link build/ to an empty
+ded4829, 5deee87 or c33f2d5 in a clean clone, link build/ to an empty
 folder and run `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
@@ -82,34 +83,49 @@ failing bench checks above.
 
 ## Release 1.2
 
-Figures of run rel-1.2b (commit 4e4326d; runs/make_signoff.rst, Release
-1.2). The partitions and their ECO revisions are run rel-1.2's layouts,
-signed off again in rel-1.2b; the top was laid out again from its clock
-tree.
+Figures of run rel-1.2c, the release run (runs/make_signoff.rst, Release
+1.2, release run): every level of commit 6410880 from an empty build, and
+the ECO top built again on that build at commit c33f2d5. The layouts of
+the partitions, their ECO revisions and the base top equal those of run
+rel-1.2b, figure for figure.
 
 | Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
 |---|---|---|---|---|---|---|
-| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 30 passed, goals open | see below |
-| Power in the workload | 10.22 mW | 10.21 mW | 5.97 mW | 5.97 mW | 55.24 mW, own cells 8.39 mW | see below |
-| Setup at SS / hold at FF | +31.7 / +9.5 ps (worst hold +9.5) | +32.0 / +9.6 ps (worst hold +9.6) | +40.1 / +11.3 ps (worst hold +11.3) | +40.9 / +11.3 ps (worst hold +11.3) | +13.2 / +5.3 ps (worst hold +5.3) | see below |
-| Static IR drop | 0.61% | 0.61% | 0.32% | 0.32% | 1.89% | see below |
-| Placed cells | 21,187 | 21,145 | 14,378 | 14,379 | 15,914 | see below |
-| Clock latency, skew, port skew at SS | 216.0, 37.0, 22.6 ps | 216.4, 37.3, 22.8 ps | 208.0, 33.7, 16.7 ps | 208.3, 34.8, 17.3 ps | 605.8, 52.6, 28.0 ps | see below |
-| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | see below |
-| Mutants caught (all, control) | 100.0%, 95% | 100.0%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | see below |
-| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100.0%, 100.0% | 100.0%, 100.0% | 99.4%, 99.0% | see below |
+| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF OPEN`, 31 passed, goals open | `SIGNOFF OPEN`, 31 passed, goals open |
+| `signoff run --release` | pass | pass | pass | pass | not run: fails on the open goal | not run: fails on the open goals |
+| Power in the workload | 10.22 mW | 10.21 mW | 5.97 mW | 5.97 mW | 55.24 mW, own cells 8.39 mW | 55.21 mW, own cells 8.42 mW |
+| Setup at SS / hold at FF | +31.7 / +9.5 ps (worst hold +9.5) | +32.0 / +9.6 ps (worst hold +9.6) | +40.1 / +11.3 ps (worst hold +11.3) | +40.9 / +11.3 ps (worst hold +11.3) | +13.2 / +5.3 ps (worst hold +5.3) | +12.1 / +5.1 ps (worst hold +5.1) |
+| Static IR drop | 0.61% | 0.61% | 0.32% | 0.32% | 1.89% | 1.89% |
+| Placed cells | 21,187 | 21,145 | 14,378 | 14,379 | 15,914 | 16,057 |
+| Clock latency, skew, port skew at SS | 216.0, 37.0, 22.6 ps | 216.4, 37.3, 22.8 ps | 208.0, 33.7, 16.7 ps | 208.3, 34.8, 17.3 ps | 605.8, 52.6, 28.0 ps | 606.6, 53.8, 28.8 ps |
+| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass |
+| Mutants caught (all, control) | 100.0%, 95% | 100.0%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | 90.0%, 95% |
+| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100.0%, 100.0% | 100.0%, 100.0% | 99.4%, 99.0% | 99.6%, 99.3% |
 
-The top's ECO revision was rebuilt on this base in 3,970 s; its
-`signoff run` started at 21:28 UTC and its result is not in this record,
-so its column is open, and so are its own checks (targets, scan flush,
-flat timing, four-state simulation) and the ECO bench runs on the base.
-The base's own checks in run rel-1.2b: flat timing passes (func setup
-+16.9 ps at SS, hold +6.5 ps at FF; shift hold +6.5 ps at FF); the top's
-targets pass but the clock, whose register skew is 52.6 ps at SS (limit
-80 ps) and whose partition pins come within 43.9 ps of due (listed,
-psr_top_clock_pins); `make test-check-targets` passes 18 of 20 cases
-(listed, test_check_targets_good); the top's scan flush passes (22 chains, 24,516 flops). `signoff run
---release` was not run on release 1.2.
+The ECO top, built again at commit c33f2d5 on this build, is at `SIGNOFF
+OPEN` on two listed goals: 16,057 placed cells (at most 14,000) and its
+own cells' 8.42 mW (at most 8.41 mW). Its new stage cleared the two M6
+shorts of the ECO route (0 violations after one attempt), and sign-off's
+routing check passes. Its own checks: flat timing passes (func setup
++17.1 ps at SS, hold +6.5 ps at FF; shift hold +6.5 ps at FF); the
+targets fail only on the listed hash utilization (42.2%) and partition
+pins (within 44.3 ps of due, register skew 53.8 ps at SS); the scan
+flush passes on every level (psr_top: 22 chains, 24,498 flops); the
+four-state simulation of the patched RTL passes; and every one of the 5
+ECO bench runs fails on the base RTL (`make test-eco-bench`).
+
+The base's own checks in run rel-1.2c: flat timing passes (func setup
++16.9 ps at SS, hold +6.5 ps at FF; shift hold +6.5 ps at FF); the
+targets pass but the hash partition's utilization (42.2%, listed,
+psr_hash_utilization) and the top's clock, whose register skew is 52.6 ps
+at SS (limit 80 ps) and whose partition pins come within 43.9 ps of due
+(listed, psr_top_clock_pins); `make test-check-targets` passes 18 of 20
+cases (listed, test_check_targets_good); the scan flush passes on every
+level (psr_top: 22 chains, 24,516 flops); the four-state simulation
+passes in both reset orders.
+
+Every ECO patch and flow script in the tree is used by this release's
+build; none is kept for an older layout alone.
 
 ## Release 1.1
 
@@ -221,33 +237,34 @@ each level's folder complete with its SHA-256 sums (see Hand-off).
 
 ## Targets and results
 
-Figures of release 1.1 (run rel-1.1); release 1.2's sign-off figures are under Release 1.2, and release 1.0's are in the tables
-above and in runs/make_signoff.rst.
+Figures of release 1.2 (run rel-1.2c, the release run); the figures of
+releases 1.1 and 1.0 are in the tables under their names and in
+runs/make_signoff.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload |
-| Scanout | one beat per cycle | no pause inside a line in any run | bench, all runs |
-| Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs |
-| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-1.1 |
-| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-1.1 |
-| Chip power in the workload | at most 70 mW (113.2 mW in 1.0) | 54.66 mW (54.62 mW in the ECO revision) | rel-1.1 |
-| Partition power | psr_lane at most 12 mW, psr_hash at most 9 mW | 10.27 mW, 5.89 mW (10.26 mW and 5.89 mW with ECO a and b) | rel-1.1 |
-| The top's own power | no higher than in 1.0 (8.41 mW) | 7.68 mW (7.70 mW in the ECO revision) | rel-1.1 |
-| Top placed cells | at most 14,000 (15,641 in 1.0) | 14,637 (14,684 in the ECO revision): missed after three attempts, listed, see Open | rel-1.1 |
-| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +31.7 / +9.5 ps, psr_hash +41.1 / +10.8 ps, psr_top +15.5 / +3.2 ps | rel-1.1 |
-| Flat timing of the whole chip | no miss | func setup +17.1 ps (SS), hold +4.9 ps (FF); shift hold +4.9 ps (FF); ECO revision +17.2 ps, +5.6 ps and +6.5 ps | `make flat-timing`, `make eco-flat-timing`, rel-1.1 |
-| Static IR drop | 1% per partition, 2% top | psr_lane 0.64%, psr_hash 0.54%, psr_top 1.50% | rel-1.1 |
-| Lane and hash utilization | 48%, 46% within 2 points | 47.8%; 41.0% after placement: missed, listed, see Open | `make check-targets-LEVEL`, rel-1.1 |
-| Top channels | at most 12 um, 2:1 die | widest 11.9 um, 0 of 16 channels over, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-1.1 |
-| SLVT share | at most 28% per level | psr_lane 8.2%, psr_hash 25.0%, psr_top 0% of the cells (8.5%, 23.7% and 0% of the area) | `make check-targets-LEVEL`, rel-1.1 |
-| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-1.1 |
-| Partition insertion delay | about 200 ps (within 15 ps) | 192.8 ps (lane), 206.3 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-1.1 |
-| Top clock | partition pins early by the partition's insertion delay | register skew at most 79.0 ps (limit 80 ps, every corner); pins within 60.6 ps of due (limit 25 ps): missed, listed, see Open | `make check-targets-psr_top`, rel-1.1 |
-| Scan chains | every chain of the final netlists shifts | 22 chains, 23,696 flops, from the top pins | `make scan-flush-psr_top`, rel-1.1 |
-| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-1.1 |
-| Top cells of its own | about 10,000 | 14,637 placed (10,219 logic cells of synthesis), see Open | rel-1.1 |
-| Whole chip | about 116,000 placed cells, 18 SRAMs | 113,260 placed cells, 18 SRAMs, 54.66 mW in the workload | rel-1.1 |
+| Frame with concurrent scanout | at most 8,200 cycles | 8,120 cycles, 90 scanout lines in the frame | bench run workload, rel-1.2c |
+| Scanout | one beat per cycle | dsi_valid high in every cycle of every line of every run; the bench fails at any cycle inside a line without it | bench, all runs, rel-1.2c |
+| Decision bound | 8 cycles after the last beat | held on every tile of every run (assertion in psr_top) | bench, all runs, rel-1.2c |
+| Bench, RTL and gate level | BENCH PASS on every run | 7 of 7 runs on every level; gatesim passes on every level | rel-1.2c |
+| Mutants and coverage | sign-off's bars, 90% of lines and branches | pass on every level; 99.4% of lines and 99.0% of branches at the top | rel-1.2c |
+| Chip power in the workload | at most 70 mW (113.2 mW in 1.0) | 55.24 mW (55.21 mW in the ECO revision) | rel-1.2c |
+| Partition power | psr_lane at most 12 mW, psr_hash at most 9 mW | 10.22 mW, 5.97 mW (10.21 mW and 5.97 mW with ECO a and b) | rel-1.2c |
+| The top's own power | no higher than in 1.0 (8.41 mW) | 8.39 mW; 8.42 mW in the ECO revision: missed, listed, see Open | rel-1.2c |
+| Top placed cells | at most 14,000 (15,641 in 1.0) | 15,914 (16,057 in the ECO revision): missed, listed, see Open | rel-1.2c |
+| Setup and hold, each level alone (SS, TT, FF, both modes) | no miss | psr_lane +31.7 / +9.5 ps, psr_hash +40.1 / +11.3 ps, psr_top +13.2 / +5.3 ps | rel-1.2c |
+| Flat timing of the whole chip | no miss | func setup +16.9 ps (SS), hold +6.5 ps (FF); shift hold +6.5 ps (FF); ECO revision +17.1 ps, +6.5 ps and +6.5 ps | `make flat-timing`, `make eco-flat-timing`, rel-1.2c |
+| Static IR drop | 1% per partition, 2% top | psr_lane 0.61%, psr_hash 0.32%, psr_top 1.89% | rel-1.2c |
+| Lane and hash utilization | 48%, 46% within 2 points | 47.8%; 42.2% after placement: missed, listed, see Open | `make check-targets-LEVEL`, rel-1.2c |
+| Top channels | at most 12 um, 2:1 die | widest 11.9 um, 0 of 16 channels over, 399.6 x 199.8 um | `make check-targets-psr_top`, rel-1.2c |
+| SLVT share | at most 28% per level | psr_lane 8.2%, psr_hash 17.3%, psr_top 0% of the cells (8.5%, 17.0% and 0% of the area) | `make check-targets-LEVEL`, rel-1.2c |
+| Placed pin order | the pin files | every level matches | `make check-targets-LEVEL`, rel-1.2c |
+| Partition insertion delay | about 200 ps (within 15 ps) | 192.8 ps (lane), 206.1 ps (hash partition) at SS | `make check-targets-LEVEL`, rel-1.2c |
+| Top clock | partition pins early by the partition's insertion delay | register skew at most 52.6 ps (limit 80 ps, every corner); pins within 43.9 ps of due (limit 25 ps): missed, listed, see Open | `make check-targets-psr_top`, rel-1.2c |
+| Scan chains | every chain of the final netlists shifts | 22 chains, 24,516 flops, from the top pins | `make scan-flush-psr_top`, rel-1.2c |
+| Known outputs after reset | no unknown control output | both reset orders pass | `make xcheck`, rel-1.2c |
+| Top cells of its own | about 10,000 | 15,914 placed (12,656 logic cells of synthesis), see Open | rel-1.2c |
+| Whole chip | about 116,000 placed cells, 18 SRAMs | 115,040 placed cells, 18 SRAMs, 55.24 mW in the workload | rel-1.2c |
 
 ## ECO revision
 
@@ -255,16 +272,31 @@ Each ECO is a make stage on a copy of the routed base database, with its
 own reroute, extraction and timing repair (runs/eco_psr_lane.rst,
 runs/eco_psr_hash.rst, runs/eco_psr_top.rst). Macros, power grid, clock
 tree and pins stay frozen, as signoff/LEVEL_eco.toml holds them, and in
-the top every base cell keeps its place. Run rel-1.1, as run rel-1.0
-before it, built the ECO revision of every level within the same
-`make signoff` as the base; the table under Release 1.1 gives its figures
-beside the base's. Flat timing of the ECO revision (`make eco-flat-timing`)
-meets setup and hold in both modes at both corners (func setup +17.2 ps
-at SS, hold +5.6 ps at FF), and the four-state simulation of the patched
-RTL (`make eco-xcheck`) passes in both reset orders.
+the top every base cell keeps its place. Run rel-1.2c, as runs rel-1.1
+and rel-1.0 before it, built the ECO revision of every level within the
+same `make signoff` as the base, and the ECO top again at commit c33f2d5
+on the same build; the table under Release 1.2 gives its figures beside
+the base's. Flat timing of the ECO revision (`make eco-flat-timing`)
+meets setup and hold in both modes at both corners (func setup +17.1 ps
+at SS, hold +6.5 ps at FF), and the four-state simulation of the patched RTL (`make
+eco-xcheck`) passes in both reset orders.
 
 ## Open
 
+- **The ECO top's own power, release 1.2** (listed in signoff/pending as
+  psr_top_eco:goals:top_own_power_mw). The ECO revision's own top cells
+  draw 8.42 mW in the workload against at most 8.41 mW, release 1.0's
+  figure; the base top draws 8.39 mW. The six answer entries a lane of
+  the scanout mend took the base top's own cells from 7.54 mW (run
+  rel-1.1b) to 8.39 mW, and ECO a and b with the ECO's slew repair add
+  0.02 mW. No attempt to recover it has run on this release. It keeps the
+  ECO top at `SIGNOFF OPEN` at best, beside its cell goal.
+- **The base top's routed ECO has no shorts stage.** The stage that
+  reroutes nets shorted against a partition runs in the ECO revision of
+  the top alone (runs/eco_psr_top.rst, Shorts against a partition). The
+  base top's route in runs rel-1.2b and rel-1.2c left no marker, and
+  sign-off's routing check passes on it; a base layout whose route leaves
+  such a short would fail that check.
 - **Top cell target, release 1.2** (listed in signoff/pending as
   psr_top:goals:placed_cells and psr_top_eco:goals:placed_cells). The six
   answer entries a lane that the scanout mend needs add 768 flops, eight
