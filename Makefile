@@ -268,6 +268,7 @@ pictures:
 	cp $(PICTURES) runs/
 -include scripts/scan.mk
 -include scripts/xcheck.mk
+-include scripts/read_lead.mk
 -include scripts/targets.mk
 -include scripts/eco.mk
 -include scripts/eco_hash.mk

@@ -286,11 +286,13 @@ ECO review
        cycles within a line and the ECO revision leaves that unchanged, so
        a design that meets Interface could fail the run.
      - medium
-     - The run no longer checks for gaps within a line. It keeps the frame
-       time, the transmitter's check that a complete line is buffered at
-       every drain, and the winners at the SRAMs. No gap-free line is
-       promised, because the buffer check covers what the ECO is for.
-     - Run eco_workload.
+     - eco_workload no longer checks for gaps of its own. It keeps the
+       frame time, the transmitter's check that a complete line is
+       buffered at every drain, and the winners at the SRAMs. Interface
+       now promises every line's 90 beats in consecutive cycles in both
+       revisions, and the bench's scanout monitor fails at any cycle
+       without dsi_valid inside a line in every run.
+     - Run eco_workload, and the scanout monitor in every bench run.
    * - T6
      - ECO b was to take about 14 gates from the top's north spare group,
        which holds 11 (two each of NAND2, NOR2 and INV, and one each of

@@ -460,6 +460,8 @@ psr_lane
    * - rd_data_valid, rd_data[95:0]
      - out
      - Two beats for each request, in consecutive cycles, in request order.
+       The first comes at least six cycles after the cycle in which the
+       request is taken.
 
 psr_hash
 ~~~~~~~~
@@ -551,8 +553,9 @@ commit of the same word returns the old word when the read wins and the new
 word when the commit wins. When a line has waited for its credit, the line's
 first read lies on the path to its first beat, so dsi_sol comes one cycle
 later when that read loses. Every other read of a line is issued at least
-16 cycles before its beats are due, so a lost grant never delays a beat
-inside a line. In every other case, whether a line shows a tile before or
+nine cycles before its first beat is due, one more than the shortest read
+takes, so a lost grant never delays a beat inside a line (Specification,
+Scanout composer). In every other case, whether a line shows a tile before or
 after its commit is still free, within the bound given under Order of
 events that can meet.
 

@@ -160,6 +160,32 @@ whenever the credit count is below two (see ECO revision).
 A scanout read names t, h and a block row. The lane reads word 2t + h and
 returns two beats, the row of block 2h and then the row of block 2h + 1.
 
+Scanout composer
+----------------
+
+The composer walks each line in column order and issues one read for each
+column to the lane of the column's tile, so that a lane serves every fourth
+column. Each lane's answers land in a queue of four beats (two columns) in
+the top's read port, and the composer takes the beats from the four queues
+in column order into dsi_data.
+
+A read takes its two beats of room in the queue when it is issued. Its first
+beat lands at least seven cycles after the issue and can leave eight cycles
+after it, and a read that loses its bank to a commit takes one cycle more. Inside a line one beat leaves every
+cycle, so the next column of each lane leaves within the next nine beats
+unless the line ends first. Such a column's two entries count as free for
+the lane's next read (column_leaving), since both beats leave no later than
+a new beat could land in their entries. Each lane can then hold three
+columns' reads at once with room for two.
+
+The lane of column 44 of a line also serves columns 0 and 4 of the next
+line in the same band. With room for only two columns' reads, column 4 would
+be issued only once column 44 had left, eight cycles before its beats are
+due, and a lost grant would then stop dsi_valid inside the line. With
+column_leaving, every read of a line but the first of a line that waited
+for its credit is issued at least nine cycles before its first beat is due
+(``make read-lead`` measures this on every bench run).
+
 Decision latency
 ----------------
 

@@ -174,6 +174,17 @@ it to fail.
        source lacks, and its muxes turn an unknown select into an unknown
        output, which is stricter than the source's if statements.
      - A bench that never drives ring_rst_n (``make test-xcheck``)
+   * - Scanout read lead
+     - ``make read-lead``, ``make eco-read-lead``
+     - In every run of the bench that has scanout, each read but the first
+       of a line that waited for its credit is issued at least nine cycles
+       before its first beat leaves, no answer queue holds more beats than
+       its four entries, and no answer lands sooner than seven cycles after
+       its read (Specification, Scanout composer). Monitors bound into the
+       composer and its read ports (scripts/read_lead.sv) time every read.
+     - column_leaving tied low, which issues the read of column 4 after
+       column 44 only eight cycles ahead, and a read port that reserves two
+       beats beyond its entries (``make test-read-lead``)
    * - Scan flush
      - ``make scan-flush-LEVEL``
      - Every chain of the level's final netlist, and at psr_top every chain

@@ -1,13 +1,8 @@
 // Scanout composer
 
 module psr_top_composer #(
-    // Answer beats queued for each lane. The lane of band_base mod 4 serves
-    // column 44 of one line and columns 0 and 4 of the next, five columns
-    // apart, so it must hold three columns' reads at once for each read to
-    // be issued at least 16 cycles before its beats are due, twice the read
-    // latency. With room for two, a read issued at the last moment came a
-    // cycle late when it met a commit on its bank.
-    parameter int ANSWER_ENTRIES = 6
+    // Answer beats queued for each lane, two for each column read
+    parameter int ANSWER_ENTRIES = 4
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -48,6 +43,8 @@ module psr_top_composer #(
     logic              last_column;
     logic [3:0]        issue;
     logic [3:0]        issue_ready;
+    logic [3:0]        column_leaving;
+    logic              line_moving;
 
     logic [3:0]        answer_valid;
     logic [3:0][95:0]  answer_data;
@@ -149,6 +146,23 @@ module psr_top_composer #(
         end
     end
 
+    // Mark the lanes whose next column leaves within a read latency
+    // From a line's first beat on, one beat leaves every cycle, so the next
+    // whole column of each lane leaves within the next nine beats unless the
+    // line ends first. Its two entries can then take the lane's next read.
+    // Without that, the lane of column 44 could issue column 4 of the next
+    // line only after column 44 had left, too late for a read that loses a
+    // grant.
+    assign line_moving = !emit_first || emit;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_leaving
+        logic [1:0] ahead;
+
+        assign ahead = 2'(lane) - current_lane - 2'(emit_second);
+        assign column_leaving[lane] = line_moving &&
+                                      ((7'(emit_column) + 7'(emit_second) + 7'(ahead)) <= 7'd44);
+    end
+
     // Serve each lane
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         psr_top_read_port #(
@@ -161,6 +175,7 @@ module psr_top_composer #(
             .issue_tile    (tile[10:2]),
             .issue_half    (band_line[2]),
             .issue_row     (band_line[1:0]),
+            .column_leaving (column_leaving[lane]),
             .issue_ready   (issue_ready[lane]),
             .rd_valid      (rd_valid[lane]),
             .rd_ready      (rd_ready[lane]),

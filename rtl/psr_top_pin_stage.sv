@@ -73,12 +73,10 @@ module psr_top_pin_stage (
     end
 
     // Load the main entry from the skid entry first
+    // Both entries are read only while their beat is pending, so they need
+    // no reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            main_data <= '0;
-            main_tile <= '0;
-            main_last <= 1'b0;
-        end else if (main_free) begin
+        if (main_free) begin
             if (skid_valid) begin
                 main_data <= skid_data;
                 main_tile <= skid_tile;
@@ -93,11 +91,7 @@ module psr_top_pin_stage (
 
     // Follow the pins while the skid entry is empty
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            skid_data <= '0;
-            skid_tile <= '0;
-            skid_last <= 1'b0;
-        end else if (!skid_valid) begin
+        if (!skid_valid) begin
             skid_data <= render_data;
             skid_tile <= render_tile;
             skid_last <= render_last;

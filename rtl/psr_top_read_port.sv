@@ -1,7 +1,7 @@
 // Scanout read port of one lane
 
 module psr_top_read_port #(
-    parameter int ENTRIES = 6
+    parameter int ENTRIES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -11,6 +11,7 @@ module psr_top_read_port #(
     input  logic [8:0]  issue_tile,
     input  logic        issue_half,
     input  logic [1:0]  issue_row,
+    input  logic        column_leaving,
     output logic        issue_ready,
 
     output logic        rd_valid,
@@ -53,7 +54,12 @@ module psr_top_read_port #(
     assign request_free = !rd_valid && (!offered || ready_seen);
 
     // Reserve both answer beats before asking
-    assign issue_ready = request_free && (reserved <= (INDEX + 1)'(ENTRIES - 2));
+    // The two beats of the lane's next column also count as free while it
+    // leaves. A beat lands at least seven cycles after its read is issued,
+    // and column_leaving holds only while each of those beats leaves no later
+    // than a new beat could land in its entry.
+    assign issue_ready = request_free && ((reserved <= (INDEX + 1)'(ENTRIES - 2)) ||
+                                          (column_leaving && (reserved <= (INDEX + 1)'(ENTRIES))));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -76,6 +76,7 @@ done
 # Coverage holds since the RTL freeze
 step "psr_top coverage" verdict run signoff/psr_top.toml --only coverage --out build/ci/psr_top-coverage
 step "four-state check, and its failure on a fault" make test-xcheck
+step "scanout read lead, and its failure on two faults" make test-read-lead
 
 step "psr_lane flow through global placement" make place-psr_lane-ci
 step "psr_lane floorplan and scan targets" make check-floorplan-psr_lane

@@ -117,7 +117,7 @@ test-eco-bench:
 # judged on the base's placed database, where the specification defines it.
 ECO_RESULTS = $(BUILD)/eco/$(1)/results/asap7/$(1)/base
 
-.PHONY: eco-check-targets-psr_lane eco-check-targets-psr_hash eco-check-targets-psr_top eco-flat-timing eco-xcheck
+.PHONY: eco-check-targets-psr_lane eco-check-targets-psr_hash eco-check-targets-psr_top eco-flat-timing eco-xcheck eco-read-lead
 
 eco-check-targets-psr_lane eco-check-targets-psr_hash: eco-check-targets-%:
 	$(CHECK_TARGETS) $* --threads $(TARGETS_THREADS) --db $(call ECO_RESULTS,$*)/6_final.odb \
@@ -135,3 +135,7 @@ eco-flat-timing:
 # The four-state simulation reads the patched RTL of the revision tree
 eco-xcheck:
 	$(ECO_SOURCES)/ab/scripts/xcheck.sh --work $(BUILD)/eco/xcheck
+
+# The read lead check runs the revision's bench on its patched RTL
+eco-read-lead:
+	$(ECO_SOURCES)/ab/scripts/read_lead.sh --work $(BUILD)/eco/read_lead

@@ -92,11 +92,13 @@ base_checks() {
         step "${level} scan flush" make "scan-flush-${level}"
     done
     step "four-state simulation" make xcheck
+    step "scanout read lead" make read-lead
 
     # Show that each own check fails on a bad input
     step "targets check fails on bad inputs" make test-check-targets
     step "scan flush fails on a broken chain" make test-scan-flush
     step "four-state check fails on a fault" make test-xcheck
+    step "read lead check fails on two faults" make test-read-lead
     step "flat timing fails on a slow chain" make test-flat-timing
 
     # List where the ECO design-in sits, and show that a missing spare fails
@@ -115,6 +117,7 @@ for level in psr_lane psr_hash psr_top; do
     step "${level} ECO scan flush" ${eco_make} "eco-scan-flush-${level}"
 done
 step "ECO four-state simulation" ${eco_make} eco-xcheck
+step "ECO scanout read lead" ${eco_make} eco-read-lead
 
 # Show that each ECO bench run fails on the base RTL
 step "ECO runs fail on the base" make test-eco-bench
