@@ -42,9 +42,14 @@ most two were reserved. The lane of band_base mod 4 serves column 44 of
 one line and columns 0 and 4 of the next, so column 4's read waited for
 column 44's beats to leave and was issued eight cycles before its beats
 were due, the whole read latency. When it met a commit on its bank and
-lost, its beats came a cycle late. The composer now keeps six entries a
-lane (ANSWER_ENTRIES), which issues every read of a line at least 16
-cycles before its beats are due. The bench now fails at the first cycle
+lost, its beats came a cycle late. Release 1.2 mended it with six entries
+a lane (ANSWER_ENTRIES). Release 1.3 keeps four, and lets a lane's next
+column count as free while it leaves (column_leaving, runs/top_cells.rst,
+Release 1.3). With either, every read of a line but the first of a line
+that waited for its credit is issued at least nine cycles before its
+first beat is due (``make read-lead``); the reads that come only nine
+cycles ahead are those of a waiting line's first columns, whose beats
+follow the first read's. The bench now fails at the first cycle
 without dsi_valid inside a line in every run, and the credits run ends
 with two full frames of changed tiles at DSI_DEPTH 15 with each credit back
 within four cycles. On release 1.1's RTL::
