@@ -12,9 +12,12 @@ ECO_TOP_HASH_VIEWS ?= $(BUILD)/eco/psr_hash/views
 ECO_TOP_LANE_GDS ?= $(BUILD)/eco/psr_lane/results/asap7/psr_lane/base/6_final.gds
 ECO_TOP_HASH_GDS ?= $(BUILD)/eco/psr_hash/results/asap7/psr_hash/base/6_final.gds
 ECO_TOP_RTL = $(patsubst $(ROOT)/rtl/%,$(ECO_SOURCES)/ab/rtl/%,$(filter %.sv,$(TOP_SYNTH_INPUTS)))
+# The routed ECO of the top reroutes and repairs the whole top, and takes
+# the top's threads (see TOP_THREADS)
+ECO_TOP_THREADS := $(TOP_THREADS)
 ECO_TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(TOP_FLOW_HOME) \
     -f $(TOP_FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/psr_top/config.mk \
-    WORK_HOME=$(ECO_TOP_DIR) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+    WORK_HOME=$(ECO_TOP_DIR) NUM_CORES=$(ECO_TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
     LANE_VIEWS=$(ECO_TOP_LANE_VIEWS) HASH_VIEWS=$(ECO_TOP_HASH_VIEWS) VERILOG_FILES='$(ECO_TOP_RTL)' \
     ADDITIONAL_GDS='$(ECO_TOP_LANE_GDS) $(ECO_TOP_HASH_GDS)' GDS_ALLOW_EMPTY='fakeram.*'
 ECO_TOP_VIEW_FILES = $(foreach corner,slow typical fast,$(ECO_TOP_LANE_VIEWS)/psr_lane_$(corner).lib \

@@ -43,6 +43,14 @@ configuration() {
     [ "$verdict" = "PASS" ]
 }
 
+# Run a step that is off the longest path at a lower priority, so that the
+# flows on it keep their cores; it lowers the step's own shell, whose
+# children inherit it
+low() {
+    renice -n 10 -p "$BASHPID" > /dev/null
+    "$@"
+}
+
 level() {
     configuration "$1" "$2" . "$out/$1"
 }
@@ -69,17 +77,20 @@ eco_make="make ECO_SOURCES_STAGE="
 
 # Sign off the partitions and build the top, with both partitions' ECO
 # revisions beside them
-step "psr_lane sign-off" level psr_lane 3 &
-step "psr_hash sign-off" level psr_hash 3 &
+# The top (eight threads) and the lane's ECO (eight), which the ECO top
+# waits for, keep their priority; the rest runs at a lower one.
+step "psr_lane sign-off" low level psr_lane 3 &
+step "psr_hash sign-off" low level psr_hash 3 &
 step "psr_lane ECO to GDS" sh -c "${eco_make} eco-revision-psr_lane && ${eco_make} eco-views-psr_lane" &
-step "psr_hash ECO to GDS" sh -c "${eco_make} eco-revision-psr_hash && ${eco_make} eco-views-psr_hash" &
+step "psr_hash ECO to GDS" low sh -c "${eco_make} eco-revision-psr_hash && ${eco_make} eco-views-psr_hash" &
 step "psr_top to GDS" make final-psr_top
 wait
 
 # Sign off the top and the ECO partitions, and build the top's ECO revision
-step "psr_top sign-off" level psr_top 6 &
-step "psr_lane ECO sign-off" eco_level psr_lane 3 &
-step "psr_hash ECO sign-off" eco_level psr_hash 3 &
+# (eight threads), which is on the longest path
+step "psr_top sign-off" low level psr_top 6 &
+step "psr_lane ECO sign-off" low eco_level psr_lane 3 &
+step "psr_hash ECO sign-off" low eco_level psr_hash 3 &
 step "psr_top ECO to GDS" ${eco_make} eco-revision-psr_top
 wait
 

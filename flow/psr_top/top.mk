@@ -3,7 +3,10 @@
 TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_MK_ROOT := $(abspath $(TOP_MK_DIR)/../..)
 TOP_WORK ?= $(TOP_MK_ROOT)/build/psr_top
-TOP_THREADS ?= 4
+# The top's flow runs at eight threads, like the lane's: most of its time is
+# detailed routing, which the threads share. The count is fixed, since the
+# flow repeats exactly only at a fixed thread count.
+TOP_THREADS ?= 8
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/psr_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/psr_top/base
