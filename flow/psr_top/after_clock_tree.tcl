@@ -309,8 +309,19 @@ utl::info FLW 998 "Moved $moved_count leaf buffers that stood more than 40 um fr
 # Balance the clock taps
 # Taps far along the channels come later, so the others get pad buffers
 # ahead of their tap buffer. The targets are the latest tap's arrivals at
-# each corner, and a tap takes pads while one more brings the worse corner
-# closer. The first pad measures a pad's delay at both corners.
+# each corner. A BUFx4 pad of the taps' own threshold voltage (RVT) adds
+# 17.1 ps at the fast corner and 34.1 ps at the slow one, twice as much,
+# while the taps' latest registers arrive only 1.65 times later at the slow
+# corner. With such pads alone, clk_tap_upper_0, whose two registers
+# (u_ready_reset) stand beside the clock port and need twelve pads, came
+# 34.2 ps early at the fast corner while already 18.6 ps late at the slow
+# one, and sign-off's port skew failed at the fast corner (51.35 ps against
+# 47.15 ps, run rel-1.3a). An LVT BUFx4 pad adds about 14.6 and 25.4 ps (a
+# chain of them, from the library's tables), 1.74 times. So each tap takes
+# the counts of the two kinds that bring the worse corner closest to its
+# target, chosen again after each pad with the delays measured so far; a
+# kind's delay is measured at its first pad, and until then the estimate
+# stands in.
 estimate_parasitics -placement
 set tap_targets [dict create clk {0.0 0.0} ring {0.0 0.0}]
 foreach entry $::clock_taps {
@@ -322,25 +333,58 @@ foreach entry $::clock_taps {
 dict for {clock targets} $tap_targets {
     utl::info FLW 956 [format "%s taps: latest registers at %.1f ps (fast) and %.1f ps (slow)" $clock {*}$targets]
 }
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]]
-set pad_delay {}
+set tap_vt [lindex [split [[[$block findInst [lindex $::clock_taps 0 0]] getMaster] getName] _] end]
+set pad_kinds [dict create \
+    regular [dict create master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tap_vt] delay {17.0 33.0} measured 0] \
+    low [dict create master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] delay {14.6 25.4} measured 0]]
+if {$tap_vt eq "L"} {
+    dict unset pad_kinds low
+}
+
+# The counts of each kind, at most 30 pads in all, whose arrivals come
+# closest to the targets at the worse corner; among counts within 0.5 ps of
+# the best, the fewest pads
+proc pad_plan {arrivals targets kinds limit} {
+    set names [dict keys $kinds]
+    set regular [dict get $kinds regular delay]
+    set low [expr {[dict exists $kinds low] ? [dict get $kinds low delay] : {0.0 0.0}}]
+    set low_limit [expr {[dict exists $kinds low] ? $limit : 0}]
+    set plans {}
+    for {set a 0} {$a <= $limit} {incr a} {
+        for {set b 0} {$a + $b <= $limit && $b <= $low_limit} {incr b} {
+            set next [list [expr {[lindex $arrivals 0] + $a * [lindex $regular 0] + $b * [lindex $low 0]}] \
+                           [expr {[lindex $arrivals 1] + $a * [lindex $regular 1] + $b * [lindex $low 1]}]]
+            lappend plans [list [balance_error $next $targets] $a $b]
+        }
+    }
+    set best [lindex [lsort -real -index 0 $plans] 0 0]
+    set chosen {}
+    foreach plan $plans {
+        if {[lindex $plan 0] <= $best + 0.5 && ($chosen eq "" ||
+                [lindex $plan 1] + [lindex $plan 2] < [lindex $chosen 1] + [lindex $chosen 2])} {
+            set chosen $plan
+        }
+    }
+    return $chosen
+}
+
 foreach entry $::clock_taps {
     lassign $entry tap sinks clock
     set targets [dict get $tap_targets $clock]
     set local $tap
     set pads 0
+    set counts [dict create regular 0 low 0]
     set arrivals [tap_arrival $tap]
     while {$pads < 30} {
-        if {[llength $pad_delay]} {
-            if {![pad_helps $arrivals $targets $pad_delay]} {
-                break
-            }
-        } elseif {[lindex $arrivals 0] >= [lindex $targets 0] - 8.0 || [lindex $arrivals 1] >= [lindex $targets 1] - 8.0} {
+        lassign [pad_plan $arrivals $targets $pad_kinds [expr {30 - $pads}]] error regular low
+        if {$regular + $low == 0 || $error >= [balance_error $arrivals $targets] - 0.5} {
             break
         }
+        set kind [expr {$low > 0 ? "low" : "regular"}]
+        set master [dict get $pad_kinds $kind master]
         set pad_input [[$block findInst $local] findITerm A]
         lassign [centre [$pad_input getBBox]] x y
-        insert_buffer -buffer_cell [$pad_master getName] -net [$pad_input getNet] \
+        insert_buffer -buffer_cell [$master getName] -net [$pad_input getNet] \
             -load_pins [get_pins $local/A] -location [list $x $y] \
             -buffer_name ${tap}_pad_$pads -net_name ${tap}_pad_$pads
         set local [[[$pad_input getNet] getFirstOutput] getInst]
@@ -348,15 +392,20 @@ foreach entry $::clock_taps {
         estimate_parasitics -placement
         set before $arrivals
         set arrivals [tap_arrival $tap]
-        if {![llength $pad_delay]} {
-            set pad_delay [list [expr {[lindex $arrivals 0] - [lindex $before 0]}] [expr {[lindex $arrivals 1] - [lindex $before 1]}]]
-            utl::info FLW 957 [format "A pad buffer adds %.1f ps (fast) and %.1f ps (slow)" {*}$pad_delay]
+        if {![dict get $pad_kinds $kind measured]} {
+            set delay [list [expr {[lindex $arrivals 0] - [lindex $before 0]}] [expr {[lindex $arrivals 1] - [lindex $before 1]}]]
+            dict set pad_kinds $kind delay $delay
+            dict set pad_kinds $kind measured 1
+            utl::info FLW 957 [format "A pad buffer (%s) adds %.1f ps (fast) and %.1f ps (slow)" [$master getName] {*}$delay]
         }
+        dict incr counts $kind
         incr pads
     }
-    utl::info FLW 955 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow) after %d pad buffers, %d sinks" \
-        $tap {*}$arrivals $pads [lindex $entry 1]]
+    utl::info FLW 955 [format "%s: registers at %.1f ps (fast) and %.1f ps (slow) after %d pad buffers (%d %s, %d LVT), %d sinks" \
+        $tap {*}$arrivals $pads [dict get $counts regular] $tap_vt [dict get $counts low] [lindex $entry 1]]
 }
+# The register tree's pads below are of the regular kind
+set pad_delay [expr {[dict get $pad_kinds regular measured] ? [dict get $pad_kinds regular delay] : {}}]
 
 # Find the clock port and the tree's root buffers
 set port_net [$block findNet [lindex $::partition_clock_pins 0 1]]
