@@ -283,6 +283,30 @@ mode and port budget of release 1.0. What changes for chip integration:
   time in release 1.1 (33.8 ps in release 1.0); sign-off's port skew
   (39.1 ps against 47.15 ps) and flat timing across every boundary pass.
 
+Changes in releases 1.2 and 1.3
+-------------------------------
+
+Releases 1.2 and 1.3 keep every port, pin file, outline, SRAM placement,
+clock, mode and port budget of release 1.1. What changes for chip
+integration:
+
+* renderK_ready is low from the clk edge after rst_n falls, also when
+  rst_n falls between two edges, so no render beat is taken in a reset
+  (Interface, Render streams).
+* After a core reset, a tile reports changed until its stream's tiles up
+  to it have been rewritten, so the first frames after a reset may report
+  more changed tiles than the picture holds (Specification, Reset and
+  force).
+* dsi_valid is high for the 90 beats of every line in 90 consecutive
+  cycles, in both revisions (Interface, Scanout stream). In release 1.3
+  the composer keeps four answer entries a lane and issues every scanout
+  read of a line, but the first read of a line that waited for its credit,
+  at least nine cycles before its first beat is due (Specification,
+  Scanout composer); release 1.2 kept six entries a lane.
+* The ring's answers during and after a reset, the time from a frame's
+  last beat to status_done and the time from a commit to scanout are
+  bounded in the Interface.
+
 Estimates
 ---------
 
@@ -302,6 +326,16 @@ Estimates
 Open items
 ----------
 
+* Release 1.3 (design of commit d1690ff) is not signed off: in run
+  rel-1.3a the top placed 13,781 cells with its own cells at 7.92 mW,
+  within both goals, but missed sign-off's port skew at FF (51.35 ps
+  against 47.15 ps), and no release run of it has run. The README gives
+  its state.
+* Release 1.2 (commit c33f2d5, run rel-1.2c): psr_lane, psr_hash and
+  their ECO revisions are at ``SIGNOFF PASS``. psr_top is at ``SIGNOFF
+  OPEN`` on the goal of at most 14,000 placed cells (15,914), and its ECO
+  revision on that goal (16,057) and on its own cells' power (8.42 mW
+  against at most 8.41 mW), so release 1.2 is not signed off.
 * Release 1.1 (commit 5deee87, run rel-1.1): psr_lane, psr_hash and
   their ECO revisions are at ``SIGNOFF PASS``, also under the release
   bars. psr_top and its ECO revision pass every sign-off item but the goal

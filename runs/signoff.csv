@@ -52,32 +52,32 @@ psr_lane_eco,synth_cells,19167
 psr_lane_eco,timed_endpoints,19922
 psr_lane_eco,wire_length_um,173903
 psr_top,bench_frame_cycles,8120
-psr_top,cell_area_um2,2617.17
+psr_top,cell_area_um2,2157.11
 psr_top,core_area_um2,78550
 psr_top,die_area_um2,79840.1
-psr_top,excepted_endpoints,2546
+psr_top,excepted_endpoints,818
 psr_top,exceptions,18
-psr_top,hold_slack_ns,0.005252
+psr_top,hold_slack_ns,0.005164
 psr_top,max_delays_ns,24.943
 psr_top,period_ns,0.943
-psr_top,power_mw,55.2394
-psr_top,setup_slack_ns,0.01316
-psr_top,synth_cells,12656
-psr_top,timed_endpoints,17502
-psr_top,top_own_power_mw,8.39413
-psr_top,wire_length_um,276857
+psr_top,power_mw,54.7501
+psr_top,setup_slack_ns,0.0109
+psr_top,synth_cells,10081
+psr_top,timed_endpoints,14366
+psr_top,top_own_power_mw,7.92173
+psr_top,wire_length_um,260220
 psr_top_eco,bench_frame_cycles,8120
-psr_top_eco,cell_area_um2,2633.51
+psr_top_eco,cell_area_um2,2166.94
 psr_top_eco,core_area_um2,78550
 psr_top_eco,die_area_um2,79840.1
-psr_top_eco,excepted_endpoints,2562
+psr_top_eco,excepted_endpoints,834
 psr_top_eco,exceptions,18
-psr_top_eco,hold_slack_ns,0.005105
+psr_top_eco,hold_slack_ns,0.00516
 psr_top_eco,max_delays_ns,24.943
 psr_top_eco,period_ns,0.943
-psr_top_eco,power_mw,55.2138
-psr_top_eco,setup_slack_ns,0.012121
-psr_top_eco,synth_cells,12684
-psr_top_eco,timed_endpoints,17548
-psr_top_eco,top_own_power_mw,8.41636
-psr_top_eco,wire_length_um,280636
+psr_top_eco,power_mw,54.7164
+psr_top_eco,setup_slack_ns,0.013028
+psr_top_eco,synth_cells,10069
+psr_top_eco,timed_endpoints,14412
+psr_top_eco,top_own_power_mw,7.93584
+psr_top_eco,wire_length_um,263096

@@ -182,3 +182,117 @@ assignment (no GRT-0183, unlike run rel-1.1), and its top registers sit
 by 8%; whether the other placement or the layer assignment made that was
 not separated.
 
+
+Release 1.3: four answer entries a lane (run rel-1.3a)
+------------------------------------------------------
+
+Release 1.2's scanout mend kept six answer entries a lane in the composer,
+which took the top to 15,914 placed cells and its ECO revision's own
+cells to 8.416 mW (run rel-1.2c), over both goals. Commit d1690ff keeps
+four entries and counts a lane's next column as free while it leaves
+(Specification, Scanout composer). Run rel-1.3a built commit ae8a67b
+(that design) from an empty build on a host that took about 1.9 times as
+long as run rel-1.2c's: ``make signoff`` took the partitions to GDS
+(psr_hash 5,497 s, psr_lane 7,904 s), and since the whole run would not
+have ended in the time there was, the rest ran by its own make targets on
+the same build, with the top's flow at eight threads (commit 00a91a8;
+the stages up to global route gave the same figures as a trial at four
+threads): ``make final-psr_top`` 5,862 s, both partitions' ECO revisions
+beside it, then ``make eco-revision-psr_top`` (3,292 s). psr_lane,
+psr_hash and both their ECO revisions are at ``SIGNOFF PASS`` on this
+build (30 passed each), and their record items pass against run
+rel-1.2c's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of psr_top
+     - Run rel-1.2c (six entries)
+     - Run rel-1.3a (four entries)
+   * - Synthesized cells (sign-off's size figure)
+     - 12,656
+     - 10,081
+   * - Placed cells (goal at most 14,000)
+     - 15,914
+     - 13,781
+   * - Cell area
+     - 2,617.2 um2
+     - 2,157.1 um2
+   * - Own cells' power in the workload (goal at most 8.41 mW)
+     - 8.39 mW
+     - 7.92 mW
+   * - Setup at SS, hold at FF
+     - +13.2 ps, +5.3 ps
+     - +10.9 ps, +5.2 ps
+   * - Wire length
+     - 276,857 um
+     - 260,220 um
+   * - Port skew of clk at SS, TT, FF (at most 47.15 ps)
+     - 28.0 ps at SS
+     - 27.4, 39.6, 51.35 ps (fail at FF)
+
+At the flow's stages the top had 11,705 cells after detailed placement,
+13,435 after the tree (1,239 hold buffers), 13,571 at global route (setup
++0.4 ps at SS, hold -3.2 ps at FF), and the routed ECO's rounds changed
+176 and 87 cells. ``signoff run signoff/psr_top.toml --record`` on this
+build passed 29 items; goals passed (13,781 placed cells, 7.92 mW of own
+cells); clocks failed on the port skew at FF alone; levels failed because
+the partitions' sign-off runs had not yet run on the build. The record of
+psr_top in runs/signoff.csv comes from this run, its power_mw from the
+rerun of the power, bench and goals checks with ``--record`` once the
+partitions' runs were in: 54.75 mW of chip power in the workload
+(55.24 mW in run rel-1.2c), the top's own cells 7.92 mW.
+
+The ECO revision of the top, built on this base, placed 13,864 cells
+(setup +13.0 ps at SS, hold +5.2 ps at FF, cell area 2,166.9 um2, wire
+263,096 um); its route left no short against a partition, so the shorts
+stage wrote its input unchanged. Its sign-off ran only the checks that
+give the record's figures (size, placement, routing, parasitics, power,
+slack, clocks, constrained, exceptions and goals, then power, bench and
+goals again once the ECO partitions' runs were in), with ``--record``:
+all passed but clocks, which failed on the same port skew at FF (51.44 ps
+on u_ready_reset.stage2; the ECO keeps the base's tree). Its own cells draw
+7.94 mW in the workload (at most 8.41 mW; 8.416 mW in run rel-1.2c), and
+the chip 54.72 mW.
+
+Port skew at FF
+~~~~~~~~~~~~~~~
+
+The late register was u_ready_reset.stage2 (0.3218 ns at FF against a
+mean of 0.3732 ns over 1,028 port registers). Its tap, clk_tap_upper_0,
+holds only u_ready_reset's two registers at (6.1, 106.4) um, beside the
+clock port, so its trunk has almost no delay and the tap balance gave it
+twelve RVT BUFx4 pads, each 17.1 ps at the fast corner and 34.1 ps at the
+slow one. The taps' latest registers arrive at 325.2 and 537.6 ps, 1.65
+times later at the slow corner, so no count of such pads reaches both:
+twelve left the tap at 291.0 ps (34.2 early) and 556.2 ps (18.6 late).
+A chain of LVT BUFx4 adds about 14.6 and 25.4 ps by the library's tables
+(1.74 times; 14.4 and 25.7 ps measured). The balance now takes, for each
+tap, the counts of both kinds that bring the worse corner closest to its
+target, chosen again after each pad (flow/psr_top/after_clock_tree.tcl,
+commit 816f682). At the tree stage of this run's placement, rerun with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RVT pads (run rel-1.3a)
+     - RVT and LVT pads
+   * - clk_tap_upper_0 against its targets, fast and slow
+     - -34.2, +18.6 ps (12 pads)
+     - -16.8, +9.6 ps (1 RVT, 14 LVT)
+   * - Worst other tap, worse corner
+     - 25.0 ps (clk_tap_north_0)
+     - 11.7 ps (clk_tap_north_0)
+   * - Pad buffers on the taps
+     - 88
+     - 106 (29 RVT, 77 LVT)
+   * - Hold buffers of the tree stage
+     - 1,239
+     - 1,010
+   * - Cells after the tree
+     - 13,435
+     - 13,226
+
+The route, the finishing and sign-off of this balance have not run, so
+whether the port skew passes at FF is not known yet.

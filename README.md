@@ -12,14 +12,12 @@ psr_top.
 
 ![routed psr_top](runs/psr_top_route.png)
 
-**Release 1.2** is the design of commit c33f2d5: the RTL of commit
-c2f8459, the base revision's layout flow of commit 4e4326d, and a stage
-of the top's ECO revision, added in c33f2d5, that reroutes nets that the
-ECO route leaves shorted against a partition (runs/eco_psr_top.rst,
-Shorts against a partition). It mends three defects of
-release 1.1's RTL that were seen at psr_top's ports, each covered by a
-bench check that fails on release 1.1's RTL and passes on this one
-(runs/rtl_mends.rst):
+**Release 1.3**, the design on main, has the RTL of commit d1690ff:
+release 1.2's RTL with the scanout composer brought back to four answer
+entries a lane (Specification, Scanout composer), and the top's flow of
+commit 816f682. It mends three defects of release
+1.1's RTL that were seen at psr_top's ports, each covered by a bench check
+that fails on release 1.1's RTL and passes on this one (runs/rtl_mends.rst):
 
 - **A tile lost after a core reset.** A core reset between a tile's hash
   update and its lane's commit of the codes left the new CRC beside the old
@@ -28,12 +26,16 @@ bench check that fails on release 1.1's RTL and passes on this one
   hash partition now keeps a trust mark that the reset clears, and a tile
   above it reports changed until the stream's tiles up to it have been
   rewritten (Specification, Reset and force).
-- **A pause inside a scanout line.** With four answer entries a lane, the
-  composer issued some reads with no time to spare, and a read that lost
-  its bank to a commit paused dsi_valid for a cycle inside the line. Six
-  entries a lane issue every read of a line at least 16 cycles before its
-  beats are due, and the bench now fails at any cycle without dsi_valid
-  inside a line (Interface, Scanout stream).
+- **A pause inside a scanout line.** Release 1.1's composer counted a
+  lane's next column as taken until its beats had left, so it issued some
+  reads with no time to spare, and a read that lost its bank to a commit
+  paused dsi_valid for a cycle inside the line. The composer keeps four
+  answer entries a lane and counts a lane's next column as free while it
+  leaves (column_leaving), so every read of a line but the first read of a
+  line that waited for its credit is issued at least nine cycles before
+  its first beat is due, one more than the shortest read takes (`make
+  read-lead`). The bench fails at any cycle without dsi_valid inside a
+  line (Interface, Scanout stream).
 - **A render beat taken in reset.** A reset that started between two clk
   edges left renderK_ready high at the next edge, where the beat was taken
   and dropped. Ready is now gated by u_ready_reset, a second synchronizer
@@ -43,21 +45,39 @@ bench check that fails on release 1.1's RTL and passes on this one
 The Interface and the Specification also give bounds and rules that a
 user had to guess: when status_done comes after a frame's last beat, when
 scanout shows a committed tile, the ECO revision's second force request,
-the ring's answers in and after a reset, and the lane's decision and read
-ports.
+the ring's answers in and after a reset, the scanout reads' lead, and the
+lane's decision and read ports.
 
-Run rel-1.2c is release 1.2's release run: one `make signoff` on a clean
-clone of commit 6410880, whose design is that of 4e4326d, from an empty
-build (runs/make_signoff.rst, Release 1.2, release run). It built
-psr_lane, psr_hash and psr_top of both revisions to GDS, the ECO revision
-with ECO a (lane arbiter) and ECO b (forced refresh). psr_lane, psr_hash
-and their ECO revisions are at `SIGNOFF PASS`, also under `signoff run
---release`, and psr_top at `SIGNOFF OPEN` on the listed cell goal alone
-(31 passed). The ECO top's route left
-two shorts against partitions, so the run was stopped in that top's
-sign-off, the checkout moved to c33f2d5, and the ECO top was built again
-on the same build by `make eco-revision-psr_top` and signed off; see
-Release 1.2 for its result.
+Release 1.3 is not signed off yet. Run rel-1.3a built commit ae8a67b (the
+design of d1690ff, with the flow settings of 00a91a8) from an empty
+build: `make signoff` took both partitions to GDS, and the ECO sources,
+both partitions' ECO revisions, both tops and the sign-off runs below were
+run by their own make targets and `signoff run` commands on the same
+build, since the host took about 1.9 times as long as run rel-1.2c's,
+and the steps were scheduled by hand to fit the time there was. The base top
+placed 13,781 cells (at most 14,000; 15,914 in run rel-1.2c) with its own
+cells at 7.92 mW in the workload (at most 8.41 mW; 8.39 mW), and its
+sign-off passed every item but two: the port skew at FF, 51.35 ps against
+at most 47.15 ps on u_ready_reset.stage2 (see Open, Port skew of the 1.3
+top), and levels, since the partitions' sign-off runs had not yet run on
+that build when it was judged. The ECO top, built on that base,
+placed 13,864 cells with its own cells at 7.94 mW, and its sign-off
+of the checks that give the record's figures (size, placement, routing,
+parasitics, power, slack, clocks, constrained, exceptions, goals) failed
+on the same port skew alone (51.44 ps at FF); its other checks did not
+run. Commit 816f682 balances the
+clock taps with pads of two threshold voltages, which at the tree stage
+of the same placement brings the early tap within 16.8 ps of its target
+(34.2 ps before); no routed layout of it exists yet, and release 1.3's
+release run, one `make signoff` of its final commit from an empty build,
+has not run. The figures are in runs/top_cells.rst (Release 1.3).
+
+**Release 1.2** is the design of commit c33f2d5 (run rel-1.2c), with six
+answer entries a lane in the composer. Its partitions and their ECO
+revisions are at `SIGNOFF PASS`; its top is at `SIGNOFF OPEN` on the
+listed goal of at most 14,000 placed cells (15,914), and its ECO top on
+that goal (16,057) and on its own cells' power (8.42 mW against at most
+8.41 mW), so release 1.2 is not signed off (see Release 1.2).
 
 **Release 1.1** is the design of commit 5deee87 (run rel-1.1, see Release
 1.1): every partition and partition ECO at `SIGNOFF PASS`, and the top and
@@ -72,14 +92,15 @@ next cut). Release 1.2 carries that cut.
 Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
 every level of both revisions with one own target listed (see Release
 1.0). Each released design stays buildable from its commit: check out
-ded4829, 5deee87 or c33f2d5 in a clean clone, link build/ to an empty
+ded4829, 5deee87, c33f2d5 or release 1.3's commit in a clean clone, link build/ to an empty
 folder and run `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
 level are fixed in the specification (Floorplan). From that commit on, CI
 also runs coverage, and an RTL change needs a reason from a report, a
-review or a failing test. Release 1.2 changes the RTL for the three
-failing bench checks above.
+review or a failing test. Releases 1.2 and 1.3 change the RTL for the
+three failing bench checks above, release 1.3 also for the cost of the
+scanout mend.
 
 ## Release 1.2
 
@@ -266,6 +287,13 @@ runs/make_signoff.rst.
 | Top cells of its own | about 10,000 | 15,914 placed (12,656 logic cells of synthesis), see Open | rel-1.2c |
 | Whole chip | about 116,000 placed cells, 18 SRAMs | 115,040 placed cells, 18 SRAMs, 55.24 mW in the workload | rel-1.2c |
 
+The top of release 1.3 in run rel-1.3a: 13,781 placed cells (13,864 in
+the ECO revision) and its own cells at 7.92 mW (7.94 mW), both within
+their goals, with the chip at 54.75 mW (54.72 mW), 10,081 cells of synthesis, setup +10.9 ps at SS and hold
++5.2 ps at FF (ECO revision +13.0 and +5.2 ps), and the port skew at FF
+missed (51.35 ps against 47.15 ps; see Open). Its own checks did not run
+on that build.
+
 ## ECO revision
 
 Each ECO is a make stage on a copy of the routed base database, with its
@@ -279,32 +307,54 @@ on the same build; the table under Release 1.2 gives its figures beside
 the base's. Flat timing of the ECO revision (`make eco-flat-timing`)
 meets setup and hold in both modes at both corners (func setup +17.1 ps
 at SS, hold +6.5 ps at FF), and the four-state simulation of the patched RTL (`make
-eco-xcheck`) passes in both reset orders.
+eco-xcheck`) passes in both reset orders. In run rel-1.3a the ECO top's
+route left no short against a partition, so its shorts stage (commit
+c33f2d5) wrote its input unchanged; it stays in the flow for a route
+that leaves one, and every ECO patch and flow script in the tree is
+still used by the build.
 
 ## Open
 
-- **The ECO top's own power, release 1.2** (listed in signoff/pending as
-  psr_top_eco:goals:top_own_power_mw). The ECO revision's own top cells
-  draw 8.42 mW in the workload against at most 8.41 mW, release 1.0's
-  figure; the base top draws 8.39 mW. The six answer entries a lane of
-  the scanout mend took the base top's own cells from 7.54 mW (run
-  rel-1.1b) to 8.39 mW, and ECO a and b with the ECO's slew repair add
-  0.02 mW. No attempt to recover it has run on this release. It keeps the
-  ECO top at `SIGNOFF OPEN` at best, beside its cell goal.
+- **Release 1.3 is not signed off.** No `make signoff` of its final
+  commit has run, and the layout of run rel-1.3a (commit ae8a67b) misses
+  sign-off's port skew at FF, which the tap pads of commit 816f682 are to
+  mend (next item). Until a release run passes, the last finished layout
+  is run rel-1.2c's (commit 6410880, ECO top at c33f2d5), whose composer
+  keeps six answer entries a lane where main's keeps four, and which is
+  not signed off either (see Release 1.2).
+- **Port skew of the 1.3 top.** In run rel-1.3a the top's clock reached
+  u_ready_reset.stage2 51.35 ps before the mean of the port registers at
+  FF, against at most 47.15 ps (39.6 ps at TT and within 27.4 ps at SS).
+  Its tap, clk_tap_upper_0, holds only the two registers of u_ready_reset
+  beside the clock port, so twelve of the tap's RVT pad buffers made up
+  nearly all its delay, and such a pad adds twice as much at the slow
+  corner as at the fast one, while the latest taps' registers arrive only
+  1.65 times later: the balance stopped 34.2 ps early at the fast corner
+  with the slow corner already 18.6 ps late. Commit 816f682 lets each tap
+  take LVT BUFx4 pads too (1.78 times), in the counts that bring the worse
+  corner closest to its target. At the tree stage of run rel-1.3a's
+  placement it put that tap 16.8 ps early at FF and 9.6 ps late at SS, every
+  other tap within 11.7 ps of its targets, and the tree's hold buffers
+  from 1,239 to 1,010 (13,226 cells after the tree against 13,435); its
+  routed layout and sign-off have not run.
+- **The bench's resets run fails at seeds 8 and 10.** design.json runs the
+  bench's resets test at seed 1, which passes. At `+seed=8` and
+  `+seed=10` it fails on the RTL of releases 1.2 and 1.3 alike, each time
+  with "line started with display_on cleared" and "line N after a restart
+  without dsi_sof", 14 and 18 cycles after a ring reset; at seed 10 also
+  "ring response 0001, expected 0000" after a later core reset. The bench
+  lets a line start until 8 cycles after the ring reset or ring write
+  that clears display_on, while the Interface (Scanout stream) lets the
+  line that the composer has begun to read start within 32 cycles of the
+  fall reaching the core, so the first two messages may be the bench's
+  stricter bound; neither failure has been analysed further, and the
+  bench is locked. Seeds 2 to 7, 9 and 11 to 13 pass.
 - **The base top's routed ECO has no shorts stage.** The stage that
   reroutes nets shorted against a partition runs in the ECO revision of
   the top alone (runs/eco_psr_top.rst, Shorts against a partition). The
   base top's route in runs rel-1.2b and rel-1.2c left no marker, and
   sign-off's routing check passes on it; a base layout whose route leaves
   such a short would fail that check.
-- **Top cell target, release 1.2** (listed in signoff/pending as
-  psr_top:goals:placed_cells and psr_top_eco:goals:placed_cells). The six
-  answer entries a lane that the scanout mend needs add 768 flops, eight
-  clock gates and wider read multiplexers to the top: 12,656 synthesized
-  cells against 10,425, and 15,914 placed cells against at most 14,000
-  and 13,543 in run rel-1.1b. It keeps psr_top and its ECO revision at
-  `SIGNOFF OPEN` at best, and their `--release` runs fail on it. One
-  attempt on this RTL; the history of the target before it follows.
 - **Top cell target**: 14,637 placed cells in run rel-1.1 (14,684 in the
   ECO revision) against at most 14,000 (15,641 in release 1.0). It is the
   one item that keeps psr_top and its ECO revision of release 1.1
@@ -503,7 +553,8 @@ The test command, which CI runs, is:
 
 It checks the model, rebuilds the bench's vectors, runs
 `signoff run --only lock,design,bench` and the mutants on every level and
-coverage on psr_top, runs the four-state check and its fault, takes psr_lane
+coverage on psr_top, runs the four-state check and the scanout read lead
+check with their faults, takes psr_lane
 through global placement with the flow's own checks, holds the placed
 partitions to their floorplan and scan targets, and runs `signoff run
 --early` on every level.
@@ -518,12 +569,16 @@ build/signoff/LEVEL, ECO from the tree of `make eco-sources` into
 build/eco/signoff/LEVEL), then the project's own checks on both revisions
 and their tests on bad inputs, and prints a summary. It fails unless both
 revisions are at `SIGNOFF PASS` at every level and every own check passes.
-The partitions' ECO stages run beside the base top. The lane's flow and
-its ECO run at eight threads (psr_lane_THREADS in the Makefile), the other
-flows at four. From an empty build it took 3 h 33 min (run rel-1.1), with
-the release runs of the finished levels beside it, most of it in the
-lane's and the top's detailed routing and the two tops' sign-off; release
-1.0, with every flow at four threads, took 4 h 46 min (run rel-1.0).
+The partitions' ECO stages run beside the base top. The lane's and the
+top's flows and their ECOs run at eight threads (psr_lane_THREADS in the
+Makefile, TOP_THREADS in flow/psr_top/top.mk), the hash partition's at
+four, and the steps off the longest path (lane to top to ECO top) at a
+lower priority. From an empty build it took 3 h 33 min in run rel-1.2c,
+whose tops ran at four threads, most of it in the lane's and the top's
+detailed routing and the two tops' sign-off; release 1.0, with every flow
+at four threads, took 4 h 46 min (run rel-1.0). On the slower host of run
+rel-1.3a the partitions alone took 2 h 12 min, and the top at eight
+threads 1 h 38 min.
 `make handoff` then writes the tops' views (about 20 minutes).
 
 Other targets:
@@ -537,6 +592,8 @@ Other targets:
 | make check-targets-LEVEL | Utilization, channels, SLVT share, pin order and clock of a level |
 | make scan-flush-LEVEL | Shift simulation of every chain of a level's final netlist |
 | make xcheck | Four-state simulation after reset |
+| make read-lead, make eco-read-lead | Every scanout read's lead on its first beat, the answer queues' depth and the answers' landing time over the bench runs, on the RTL of each revision (Specification, Scanout composer) |
+| make test-read-lead | The read lead check on two faults of the composer, each of which it must fail |
 | make flat-timing | Flat timing of the chip in every mode at SS and FF |
 | make eco-sites | Where the ECO design-in sits in the routed databases |
 | make eco-sources | The tree with the ECO patches applied, in build/eco/sources/a, b and ab, from which the ECO configurations run |
