@@ -45,7 +45,7 @@ except = [
     # force_changed for CTRL: the cells that ECO b removes from the routed
     # base (FLW-0949), whose names follow the base's synthesis and
     # placement
-    "_20445_", "_20446_", "_20447_", "_20448_", "place3795",
+    "_16215_", "_16216_", "_16217_", "place3851", "wire6678",
 ]
 
 [[mode]]
