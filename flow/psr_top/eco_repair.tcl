@@ -201,19 +201,13 @@ proc channel_point {x0 y0 x1 y1 blocks} {
     return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-proc split_slow_wires {limit_ps} {
+# The loads over a slew limit, by net. With a dictionary of the routed
+# base's cells, only the nets that the ECO changed count: those with a
+# driver or load that the base does not have. The base signed off the
+# slew of the others.
+proc slow_loads {limit_ps {base_cells {}}} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
     set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
-    set blocks {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-        }
-    }
     set loads [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
@@ -222,6 +216,18 @@ proc split_slow_wires {limit_ps} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             continue
+        }
+        if {[dict size $base_cells]} {
+            set changed 0
+            foreach iterm [$net getITerms] {
+                if {![dict exists $base_cells [[$iterm getInst] getName]]} {
+                    set changed 1
+                    break
+                }
+            }
+            if {!$changed} {
+                continue
+            }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
@@ -234,6 +240,22 @@ proc split_slow_wires {limit_ps} {
             }
         }
     }
+    return $loads
+}
+
+proc split_slow_wires {limit_ps {base_cells {}} {prefix eco_slew_}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    set loads [slow_loads $limit_ps $base_cells]
     set count 0
     dict for {name entries} $loads {
         set net [$block findNet $name]
@@ -253,10 +275,11 @@ proc split_slow_wires {limit_ps} {
         lassign [channel_point $x0 $y0 $x1 $y1 $blocks] x y
         set pins [lmap entry $entries {lindex $entry 1}]
         insert_buffer -buffer_cell [$master getName] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
-            -buffer_name eco_slew_$count -net_name eco_slew_$count
+            -buffer_name $prefix$count -net_name $prefix$count
         foreach entry $entries {
-            utl::info FLW 995 [format "%s/%s: %.0f ps of slew, behind eco_slew_%d at (%.1f, %.1f)" \
-                [[[lindex $entry 0] getInst] getName] [[[lindex $entry 0] getMTerm] getName] [lindex $entry 2] $count $x $y]
+            utl::info FLW 995 [format "%s/%s: %.0f ps of slew, behind %s%d at (%.1f, %.1f)" \
+                [[[lindex $entry 0] getInst] getName] [[[lindex $entry 0] getMTerm] getName] [lindex $entry 2] \
+                $prefix $count $x $y]
         }
         incr count
     }
@@ -274,14 +297,28 @@ proc centre {box} {
 # +0.6 ps at global route. Hold gets 5 ps of margin and slew 25%, because
 # sign-off extracts again (at 10%, 11 pin stage outputs stayed up to 4% over
 # the slew limit).
-# The hold round writes its input unchanged where no endpoint is short
+# In the ECO revision (with ECO_BASE_ODB), the hold rounds also split
+# again the wires of the nets that the ECO changed whose loads the
+# extracted layout puts over 256 ps of slew, the limit of 320 ps with the
+# design round's 25% margin. The timing round splits on the extraction
+# before its own buffers are routed, so the wire from a net's driver to its
+# new buffer is first seen here. The base top's own routed repair, which
+# has no base to compare with, splits nothing in its hold rounds.
+# The hold round writes its input unchanged where no endpoint is short and
+# no changed net's load is over that slew
+set mend_slew_ps 256.0
+set slow_nets 0
 if {$round eq "hold"} {
     set short 0
     foreach corner {fast slow} {
         incr short [llength [find_timing_paths -path_delay min -corner $corner -slack_max 5.0 \
             -group_path_count 10000 -endpoint_path_count 1]]
     }
-    if {$short == 0} {
+    if {[dict size $base_cells]} {
+        set slow_nets [dict size [slow_loads $mend_slew_ps $base_cells]]
+        utl::info FLW 939 "$slow_nets changed nets with loads over $mend_slew_ps ps of slew"
+    }
+    if {$short == 0 && $slow_nets == 0} {
         utl::info FLW 989 "0 endpoints short of 5.0 ps of hold, so the layout stays as it is"
         orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
         orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
@@ -363,6 +400,9 @@ if {$round eq "design"} {
     utl::info FLW 996 "Split [split_slow_wires 320] wires for slew"
     mend_hold 5.0 4
 } else {
+    if {$slow_nets} {
+        utl::info FLW 938 "Split [split_slow_wires $mend_slew_ps $base_cells slew_mend_] changed nets' wires for slew"
+    }
     utl::info FLW 992 "Added [mend_hold 5.0 4] hold buffers"
 }
 
