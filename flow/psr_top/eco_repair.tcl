@@ -194,17 +194,24 @@ proc channel_point {x0 y0 x1 y1 blocks} {
                 set left [expr {$left - $leg}]
             }
             if {[clear_of_blocks $x $y $blocks]} {
-                return [list $x $y]
+                return [list $x $y 1]
             }
         }
     }
-    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    # No clear point on any way: the wire crosses a partition from a driver
+    # that stands within 2 um of its edge. The buffer then goes beside the
+    # driver, on the driver's side of the crossing, and is a BUFx12f (see
+    # split_slow_wires). The middle, which lies over the partition, was
+    # legalized into either channel: in run rel-1.3b it went to the load's
+    # side, so that wire6778, a BUFx2, still drove the 74 um across u_lane2
+    # (0.378 ns at SS against 0.32 ns).
+    return [list $x0 $y0 0]
 }
 
 # The loads over a slew limit, by net. With a dictionary of the routed
 # base's cells, only the nets that the ECO changed count: those with a
 # driver or load that the base does not have. The base signed off the
-# slew of the others.
+# slew of the others. A net that a BUFx12f drives does not count then.
 proc slow_loads {limit_ps {base_cells {}}} {
     set block [ord::get_db_block]
     set to_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
@@ -218,6 +225,11 @@ proc slow_loads {limit_ps {base_cells {}}} {
             continue
         }
         if {[dict size $base_cells]} {
+            # A BUFx12f already drives its net across a partition (see
+            # channel_point): a buffer beside it would drive the same wire
+            if {[string match BUFx12f_* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
             set changed 0
             foreach iterm [$net getITerms] {
                 if {![dict exists $base_cells [[$iterm getInst] getName]]} {
@@ -246,7 +258,11 @@ proc slow_loads {limit_ps {base_cells {}}} {
 proc split_slow_wires {limit_ps {base_cells {}} {prefix eco_slew_}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    # A buffer beside the driver of a wire across a partition drives the
+    # whole crossing: on run rel-1.3b's extracted layout a BUFx6f there left
+    # 314 ps at the far end of the 74 um across u_lane2, against 320 ps.
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    set crossing_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
     set blocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -272,9 +288,13 @@ proc split_slow_wires {limit_ps {base_cells {}} {prefix eco_slew_}} {
         }
         set x1 [expr {$xs / [llength $entries] / $dbu}]
         set y1 [expr {$ys / [llength $entries] / $dbu}]
-        lassign [channel_point $x0 $y0 $x1 $y1 $blocks] x y
+        lassign [channel_point $x0 $y0 $x1 $y1 $blocks] x y clear
         set pins [lmap entry $entries {lindex $entry 1}]
-        insert_buffer -buffer_cell [$master getName] -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
+        set cell [$master getName]
+        if {!$clear} {
+            set cell [$crossing_master getName]
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location [list $x $y] \
             -buffer_name $prefix$count -net_name $prefix$count
         foreach entry $entries {
             utl::info FLW 995 [format "%s/%s: %.0f ps of slew, behind %s%d at (%.1f, %.1f)" \
