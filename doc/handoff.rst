@@ -326,10 +326,14 @@ Estimates
 Open items
 ----------
 
-* Release 1.3 (design of commit d1690ff) is not signed off: in run
-  rel-1.3a the top placed 13,781 cells with its own cells at 7.92 mW,
-  within both goals, but missed sign-off's port skew at FF (51.35 ps
-  against 47.15 ps), and no release run of it has run. The README gives
+* Release 1.3 (design of commit d1690ff) is not signed off. In run
+  rel-1.3b (a make signoff of commit 185f863, the top's ECO stages on the
+  repair script of commit 3ab188d) psr_lane, psr_hash, their ECO
+  revisions and the base top are at ``SIGNOFF PASS`` (13,452 placed
+  cells, own cells 8.00 mW, port skew 26.2 ps), and the ECO top fails
+  sign-off's slew on one wire across u_lane2 (0.4188 ns at SS against
+  0.32 ns). The split that mends it (commit fc02d78) has been tried on
+  that run's database only, and no release run has run. The README gives
   its state.
 * Release 1.2 (commit c33f2d5, run rel-1.2c): psr_lane, psr_hash and
   their ECO revisions are at ``SIGNOFF PASS``. psr_top is at ``SIGNOFF

@@ -8,7 +8,9 @@ settings, which gives the reference of the equivalence check, and runs on a
 copy of the base's 6_final.odb: ECO a (flow/psr_top/eco_credits.tcl) and
 ECO b (flow/psr_top/eco_refresh.tcl), each a session with its own reroute,
 then the base's two repair rounds (slew, then hold and setup) on the
-extracted layout, the base's threshold-voltage swap and two hold rounds, a
+extracted layout, the base's threshold-voltage swap and two hold rounds
+(which also split the changed nets' wires that are still slow, see
+Release 1.3: frozen list and slew), a
 reroute of the nets that the last route left shorted against a partition
 (flow/psr_top/eco_shorts.tcl, see Shorts against a partition), finishing,
 GDS and a report of the new paths (flow/psr_top/eco_paths.tcl). ``make eco-scan-flush-psr_top`` shifts every
@@ -449,9 +451,90 @@ The base top's routed ECO (flow/psr_top/top.mk) has no such stage: its
 route in runs rel-1.2b and rel-1.2c left no marker, and sign-off's routing
 check passes on it.
 
+Release 1.3: frozen list and slew (run rel-1.3b)
+-------------------------------------------------
+
+Run rel-1.3b is a ``make signoff`` of commit 185f863 from an empty build,
+in which the top's ECO stages read the repair script of commit 3ab188d
+and the ECO top's sign-off the frozen list of commit c52008f; under that
+script the base top's own hold rounds run as before. psr_lane, psr_hash,
+their ECO revisions and the base top are at ``SIGNOFF PASS`` there (base top: 13,452 placed cells,
+own cells 8.00 mW, setup +10.9 ps at SS, hold +5.3 ps at FF, port skew
+26.2 ps).
+
+The four-entry composer changed the base top's synthesis and placement,
+so ECO b now removes other cells of the old read cone of
+ring_tx_data[15]. The frozen list names those that the stage reports::
+
+   [INFO FLW-0949] ECO eco_refresh_ added 44 cells, took 1 spares (spare_south_5) and removed 6 (u_hash_3, _16217_, _16216_, wire6678, place3851, _16215_)
+
+The timing round split four wires for slew. The fourth, the net from the
+base wire buffer wire6778 (BUFx2, x = 233.2 um, in the channel between
+u_hash and u_lane2) to wire6777 (x = 307.4 um, in the channel between
+u_lane2 and u_lane3), crosses u_lane2, and no point of its ways stands
+2 um clear of a partition, since the driver stands 1.4 um from the
+lane's edge. The search then took the middle, over u_lane2, and the
+legalizer put the BUFx6f (eco_slew_36837) in the load's channel, so that
+wire6778 still drove the 74 um across the lane: 378 ps of slew at its
+input on the extraction after the round, against 0.32 ns. The hold
+rounds now read the loads of the nets that the ECO changed on the
+extraction before them, and split those over 256 ps::
+
+   [INFO FLW-0939] 2 changed nets with loads over 256.0 ps of slew
+   [INFO FLW-0995] eco_slew_36837/A: 378 ps of slew, behind slew_mend_0 at (270.4, 80.7)
+   [INFO FLW-0995] wire6802/A: 294 ps of slew, behind slew_mend_1 at (270.4, 61.2)
+
+Both new buffers again went to x = 307.4 um. For wire6802, whose driver
+stands in that channel, the BUFx6f then drove the crossing and the next
+round read its load under 256 ps. For eco_slew_36837, the new buffer
+stood beside it, and the second hold round read 401 ps at its input and
+split once more at the middle, which again went to x = 307.4 um. The
+routed ECO top so ended with three BUFx6f in a row in the load's channel
+and wire6778 still driving the crossing. Sign-off of the frozen and
+electrical checks on it (``signoff run signoff/psr_top_eco.toml --only
+frozen,electrical`` from revision ab's tree)::
+
+   PASS  frozen       9 of 9 items passed, 108 s
+   FAIL  electrical   7 of 13 items passed, 173 s
+           fail slew/func/SS: 1 pins over; worst slew_mend_06840/A 0.4188 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst slew_mend_06840/A 0.3645 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst slew_mend_06840/A 0.3385 ns (at most 0.32)
+
+(and the same three in shift mode). The full sign-off of that ECO top,
+which the make signoff ran, failed on that item alone::
+
+   SIGNOFF FAIL psr_top_eco (not signed off): 31 passed; failed: electrical; not applicable: lock, antenna
+
+When no point is clear, the split
+now puts its buffer beside the driver, as a BUFx12f
+(flow/psr_top/eco_repair.tcl, channel_point and split_slow_wires), so
+that it drives the crossing. Two trials ran the second hold round again
+on the run's 5_13_eco_hold.odb and 5_14_eco.spef, in a build folder of
+their own, then extracted the result. These figures are from the
+project's extraction, which read 378 ps on eco_slew_36837/A, as sign-off
+did (0.3781 ns) in a make signoff of commit 185f863:
+
+- trial rel-1.3b-t1, a BUFx6f beside wire6778: 314 ps at the crossing's
+  far end (slew_mend_06838/A), no other load over 256 ps, none over
+  320 ps;
+- trial rel-1.3b-t2, the BUFx12f of the final flow: 264 ps there, none
+  over 320 ps.
+
+The hold rounds leave a net that a BUFx12f drives alone, since another
+buffer beside it would drive the same wire; on trial rel-1.3b-t2's
+extraction they then find no load to split. Neither trial was signed
+off. In a build of the final commit the timing round's own split of
+that net should put the BUFx12f beside wire6778 in the first place; that
+ECO top has not been built.
+
 Open
 ----
 
+- Release 1.3's ECO top fails sign-off's slew in run rel-1.3b (0.4188 ns
+  at SS on slew_mend_06840/A against 0.32 ns, see Release 1.3: frozen
+  list and slew). The split beside the driver that mends it has been
+  tried on that run's database only; the ECO top of the final commit has
+  not been built or signed off.
 - The clock target of the partition pins is missed as in the base
   revision (34.0 ps against 25 ps).
 - Runs top-eco-ab-3 and top-eco-ab-4 rest on partition views, as the base

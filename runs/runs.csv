@@ -145,9 +145,13 @@ rel-1.2c,6410880,psr_top,release run sign-off (SIGNOFF OPEN on the listed cell g
 rel-1.2c,6410880,psr_top,release run flat timing (make flat-timing: pass in both modes),16.9,0,6.5,,,,,make_signoff.rst
 rel-1.2c,c33f2d5,psr_top,ECO a and b sign-off after the shorts stage (SIGNOFF OPEN on the listed cell and own-power goals; 16057 cells),12.1,0,5.1,0,0,2633.5,,make_signoff.rst
 rel-1.2c,c33f2d5,psr_top,ECO flat timing (make eco-flat-timing: pass in both modes),17.1,0,6.5,,,,,make_signoff.rst
-rel-1.3a,ae8a67b,psr_hash,make signoff from an empty build: to GDS (5497 s; then signoff run: SIGNOFF PASS, 30 passed, record as run rel-1.2c; ECO b: SIGNOFF PASS),,,,,,,,top_cells.rst
-rel-1.3a,ae8a67b,psr_lane,make signoff from an empty build: to GDS (7904 s; then signoff run: SIGNOFF PASS, 30 passed, record as run rel-1.2c; ECO a: SIGNOFF PASS),,,,,,,,top_cells.rst
+rel-1.3a,ae8a67b,psr_hash,make signoff from an empty build: to GDS (5497 s; then signoff run: SIGNOFF PASS; 30 passed; record as run rel-1.2c; ECO b: SIGNOFF PASS),,,,,,,,top_cells.rst
+rel-1.3a,ae8a67b,psr_lane,make signoff from an empty build: to GDS (7904 s; then signoff run: SIGNOFF PASS; 30 passed; record as run rel-1.2c; ECO a: SIGNOFF PASS),,,,,,,,top_cells.rst
 rel-1.3a,ae8a67b,psr_top,global route (four answer entries a lane; 13571 cells),0.4,,-3.2,,,,,top_cells.rst
 rel-1.3a,ae8a67b,psr_top,sign-off with --record (SIGNOFF FAIL: port skew 51.35 ps at FF; levels before the partitions' runs; 13781 cells; goals pass),10.9,0,5.2,0,0,2157.1,,top_cells.rst
 rel-1.3a,ae8a67b,psr_top,ECO a and b revision: sign-off of the record's checks with --record (port skew 51.44 ps at FF; 13864 cells),13.0,0,5.2,0,,2166.9,,top_cells.rst
 rel-1.3a,816f682,psr_top,tree stage again on rel-1.3a's placement with RVT and LVT tap pads (13226 cells; 1010 hold buffers; no route),,,,,,,,top_cells.rst
+rel-1.3b,185f863,psr_hash,make signoff from an empty build: to GDS (6279 s; signoff run: SIGNOFF PASS; 30 passed; ECO b: SIGNOFF PASS),,,,,,,,eco_psr_top.rst
+rel-1.3b,185f863,psr_lane,make signoff from an empty build: to GDS (9002 s; signoff run: SIGNOFF PASS; 30 passed; ECO a: SIGNOFF PASS),,,,,,,,eco_psr_top.rst
+rel-1.3b,3ab188d,psr_top,make signoff from an empty build (base top's ECO stages on the repair script of 3ab188d): SIGNOFF PASS; 32 passed; 13452 cells; port skew 26.2 ps at SS,10.9,0,5.3,0,0,2125.0,,eco_psr_top.rst
+rel-1.3b,3ab188d,psr_top,ECO a and b revision (frozen list of c52008f): signoff run --only frozen and electrical: frozen 9 of 9; slew 0.4188 ns at SS on slew_mend_06840/A,,,,,,,,eco_psr_top.rst

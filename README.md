@@ -68,9 +68,15 @@ on the same port skew alone (51.44 ps at FF); its other checks did not
 run. Commit 816f682 balances the
 clock taps with pads of two threshold voltages, which at the tree stage
 of the same placement brings the early tap within 16.8 ps of its target
-(34.2 ps before); no routed layout of it exists yet, and release 1.3's
-release run, one `make signoff` of its final commit from an empty build,
-has not run. The figures are in runs/top_cells.rst (Release 1.3).
+(34.2 ps before). Run rel-1.3b, a `make signoff` of commit 185f863
+from an empty build with the top's ECO stages on the scripts of commit
+3ab188d, put both partitions, their ECO revisions and the base top at
+`SIGNOFF PASS` (port skew 26.2 ps at SS, 18.1 ps at FF), and its ECO top
+failed on the slew of one wire across u_lane2 (see Open, Release 1.3 is
+not signed off). Release 1.3's release run, one `make signoff` of its
+final commit from an empty build, has not run. The figures are in
+runs/top_cells.rst (Release 1.3) and runs/eco_psr_top.rst (Release 1.3:
+frozen list and slew).
 
 **Release 1.2** is the design of commit c33f2d5 (run rel-1.2c), with six
 answer entries a lane in the composer. Its partitions and their ECO
@@ -207,7 +213,12 @@ run record:
   margin after the tree, routes with resistance-aware layer assignment
   (and routes again without it where the router stops with GRT-0183, as in
   run rel-1.1), and its routed ECO's timing round splits wires whose loads
-  exceed the slew limit (runs/top_routing.rst, Release 1.1).
+  exceed the slew limit (runs/top_routing.rst, Release 1.1); its hold
+  rounds split again, on the extracted layout, the wires of the nets that
+  the ECO changed whose loads are over 256 ps, the limit with 25% margin,
+  and a wire across a partition with no clear point on its way gets a
+  BUFx12f beside its driver (runs/eco_psr_top.rst, Release 1.3: frozen
+  list and slew).
 * The top's ECO revision keeps every base cell in its place: a repair
   round may resize a base cell only where the new size fits in place, so
   the frozen item lists only the two changes' cells
@@ -315,28 +326,36 @@ still used by the build.
 
 ## Open
 
-- **Release 1.3 is not signed off.** No `make signoff` of its final
-  commit has run, and the layout of run rel-1.3a (commit ae8a67b) misses
-  sign-off's port skew at FF, which the tap pads of commit 816f682 are to
-  mend (next item). Until a release run passes, the last finished layout
-  is run rel-1.2c's (commit 6410880, ECO top at c33f2d5), whose composer
-  keeps six answer entries a lane where main's keeps four, and which is
-  not signed off either (see Release 1.2).
-- **Port skew of the 1.3 top.** In run rel-1.3a the top's clock reached
-  u_ready_reset.stage2 51.35 ps before the mean of the port registers at
-  FF, against at most 47.15 ps (39.6 ps at TT and within 27.4 ps at SS).
-  Its tap, clk_tap_upper_0, holds only the two registers of u_ready_reset
-  beside the clock port, so twelve of the tap's RVT pad buffers made up
-  nearly all its delay, and such a pad adds twice as much at the slow
-  corner as at the fast one, while the latest taps' registers arrive only
-  1.65 times later: the balance stopped 34.2 ps early at the fast corner
-  with the slow corner already 18.6 ps late. Commit 816f682 lets each tap
-  take LVT BUFx4 pads too (1.78 times), in the counts that bring the worse
-  corner closest to its target. At the tree stage of run rel-1.3a's
-  placement it put that tap 16.8 ps early at FF and 9.6 ps late at SS, every
-  other tap within 11.7 ps of its targets, and the tree's hold buffers
-  from 1,239 to 1,010 (13,226 cells after the tree against 13,435); its
-  routed layout and sign-off have not run.
+- **Release 1.3 is not signed off.** Run rel-1.3b is a `make signoff`
+  of commit 185f863 from an empty build, whose top ECO stages read the
+  repair script of commit 3ab188d and the frozen list of commit c52008f
+  (the base top's hold rounds run as before under that script). It put
+  psr_lane, psr_hash, their ECO revisions and the base top at `SIGNOFF
+  PASS` (base top: 13,452 placed cells, own cells 8.00 mW, chip
+  54.83 mW, setup +10.9 ps at SS, hold +5.3 ps at FF), and the ECO top's
+  frozen item passes (9 of 9). The ECO top fails electrical alone (31
+  checks pass, among them frozen, equiv, slack, drc, lvs, goals and
+  record): 0.4188 ns of
+  slew at SS on slew_mend_06840/A (0.3645 ns at TT, 0.3385 ns at FF)
+  against 0.32 ns, at the far end of a 74 um wire across u_lane2 that the
+  base wire buffer wire6778 (BUFx2) drives (runs/eco_psr_top.rst,
+  Release 1.3: frozen list and slew). The split of commit fc02d78 puts
+  the buffer of such a crossing beside the
+  driver, as a BUFx12f; a trial of the last hold round with it on run
+  rel-1.3b's database read 264 ps there on the project's extraction. The
+  ECO top of the final commit
+  has not been built or signed off, and the run's own checks did not
+  finish. Until a release run passes, the last finished layout is run
+  rel-1.2c's (commit 6410880, ECO top at c33f2d5), whose composer keeps
+  six answer entries a lane where main's keeps four, and which is not
+  signed off either (see Release 1.2).
+- **Port skew of the 1.3 top** passes in run rel-1.3b: 26.2 ps at SS,
+  15.0 ps at TT and 18.1 ps at FF against 47.15 ps. In run rel-1.3a it
+  was 51.35 ps at FF on u_ready_reset.stage2, whose tap beside the clock
+  port could only be balanced with RVT pad buffers, whose delay doubles
+  from FF to SS while the tree's grows 1.65 times; commit 816f682 lets
+  each tap take LVT BUFx4 pads too, in the counts that bring the worse
+  corner closest to its target.
 - **The bench's resets run fails at seeds 8 and 10.** design.json runs the
   bench's resets test at seed 1, which passes. At `+seed=8` and
   `+seed=10` it fails on the RTL of releases 1.2 and 1.3 alike, each time
