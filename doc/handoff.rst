@@ -330,11 +330,12 @@ Open items
   rel-1.3b (a make signoff of commit 185f863, the top's ECO stages on the
   repair script of commit 3ab188d) psr_lane, psr_hash, their ECO
   revisions and the base top are at ``SIGNOFF PASS`` (13,452 placed
-  cells, own cells 8.00 mW, port skew 26.2 ps), and the ECO top fails
+  cells, own cells 8.00 mW, port skew 26.2 ps), and the ECO top failed
   sign-off's slew on one wire across u_lane2 (0.4188 ns at SS against
-  0.32 ns). The split that mends it (commit fc02d78) has been tried on
-  that run's database only, and no release run has run. The README gives
-  its state.
+  0.32 ns). The ECO top of commit 3cfaada, whose split puts a BUFx12f
+  beside the driver of such a wire, passes sign-off under the release
+  bars on that run's base (run rel-1.3b-t3). The release run of commit
+  3cfaada has not finished. The README gives its state.
 * Release 1.2 (commit c33f2d5, run rel-1.2c): psr_lane, psr_hash and
   their ECO revisions are at ``SIGNOFF PASS``. psr_top is at ``SIGNOFF
   OPEN`` on the goal of at most 14,000 placed cells (15,914), and its ECO

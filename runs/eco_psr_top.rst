@@ -505,14 +505,15 @@ which the make signoff ran, failed on that item alone::
 
    SIGNOFF FAIL psr_top_eco (not signed off): 31 passed; failed: electrical; not applicable: lock, antenna
 
-When no point is clear, the split
-now puts its buffer beside the driver, as a BUFx12f
-(flow/psr_top/eco_repair.tcl, channel_point and split_slow_wires), so
-that it drives the crossing. Two trials ran the second hold round again
-on the run's 5_13_eco_hold.odb and 5_14_eco.spef, in a build folder of
-their own, then extracted the result. These figures are from the
-project's extraction, which read 378 ps on eco_slew_36837/A, as sign-off
-did (0.3781 ns) in a make signoff of commit 185f863:
+When no point is clear, the split puts its buffer beside the driver, as a
+BUFx12f (flow/psr_top/eco_repair.tcl, channel_point and
+split_slow_wires), so that it drives the crossing, and the hold rounds
+leave a net that a BUFx12f drives alone, since another buffer beside it
+would drive the same wire (commit fc02d78). Two trials ran the second hold
+round again on the run's 5_13_eco_hold.odb and 5_14_eco.spef, in a build
+folder of their own, then extracted the result. These figures are from
+the project's extraction, which read 378 ps on eco_slew_36837/A, as
+sign-off did (0.3781 ns) in a make signoff of commit 185f863:
 
 - trial rel-1.3b-t1, a BUFx6f beside wire6778: 314 ps at the crossing's
   far end (slew_mend_06838/A), no other load over 256 ps, none over
@@ -520,21 +521,40 @@ did (0.3781 ns) in a make signoff of commit 185f863:
 - trial rel-1.3b-t2, the BUFx12f of the final flow: 264 ps there, none
   over 320 ps.
 
-The hold rounds leave a net that a BUFx12f drives alone, since another
-buffer beside it would drive the same wire; on trial rel-1.3b-t2's
-extraction they then find no load to split. Neither trial was signed
-off. In a build of the final commit the timing round's own split of
-that net should put the BUFx12f beside wire6778 in the first place; that
-ECO top has not been built.
+Run rel-1.3b-t3 built the ECO top of commit 3cfaada on the build of run
+rel-1.3b (``make eco-revision-psr_top`` with that build's base top, ECO
+partitions and views, eight threads, 6,918 s beside other runs). The
+timing round's split put the BUFx12f beside wire6778 at once, and of the
+hold rounds only the first found a changed net's load to split::
+
+   [INFO FLW-0995] wire6777/A: 443 ps of slew, behind eco_slew_3 at (233.4, 77.9)
+   [INFO FLW-0996] Split 4 wires for slew
+   [INFO FLW-0939] 1 changed nets with loads over 256.0 ps of slew
+   [INFO FLW-0995] wire6802/A: 294 ps of slew, behind slew_mend_0 at (307.6, 69.0)
+   [INFO FLW-0939] 0 changed nets with loads over 256.0 ps of slew
+
+Its sign-off under the release bars (``signoff run
+signoff/psr_top_eco.toml --release`` from revision ab's tree)::
+
+   PASS  frozen       9 of 9 items passed, 94 s
+   PASS  electrical   13 of 13 items passed, 136 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS psr_top_eco: 32 passed; not applicable: lock, antenna
+
+The crossing's far end, wire6777/A, reads 0.2332 ns at TT and 0.2291 ns
+at FF, and the worst pin at SS is output654/Y at 0.2492 ns. The ECO top
+placed 13,560 cells (118 added, 10 removed, 11 resized, none moved, 420
+nets rerouted); setup +12.5 ps at SS, hold +5.4 ps at FF, the chip
+54.80 mW and the top's own cells 8.02 mW.
 
 Open
 ----
 
-- Release 1.3's ECO top fails sign-off's slew in run rel-1.3b (0.4188 ns
-  at SS on slew_mend_06840/A against 0.32 ns, see Release 1.3: frozen
-  list and slew). The split beside the driver that mends it has been
-  tried on that run's database only; the ECO top of the final commit has
-  not been built or signed off.
+- Release 1.3's ECO top failed sign-off's slew in run rel-1.3b (0.4188 ns
+  at SS on slew_mend_06840/A against 0.32 ns). The ECO top of commit
+  3cfaada passes it on the same base (run rel-1.3b-t3, see Release 1.3:
+  frozen list and slew); the release run of that commit has not
+  finished.
 - The clock target of the partition pins is missed as in the base
   revision (34.0 ps against 25 ps).
 - Runs top-eco-ab-3 and top-eco-ab-4 rest on partition views, as the base

@@ -155,3 +155,6 @@ rel-1.3b,185f863,psr_hash,make signoff from an empty build: to GDS (6279 s; sign
 rel-1.3b,185f863,psr_lane,make signoff from an empty build: to GDS (9002 s; signoff run: SIGNOFF PASS; 30 passed; ECO a: SIGNOFF PASS),,,,,,,,eco_psr_top.rst
 rel-1.3b,3ab188d,psr_top,make signoff from an empty build (base top's ECO stages on the repair script of 3ab188d): SIGNOFF PASS; 32 passed; 13452 cells; port skew 26.2 ps at SS,10.9,0,5.3,0,0,2125.0,,eco_psr_top.rst
 rel-1.3b,3ab188d,psr_top,ECO a and b revision (frozen list of c52008f): signoff run --only frozen and electrical: frozen 9 of 9; slew 0.4188 ns at SS on slew_mend_06840/A,,,,,,,,eco_psr_top.rst
+rel-1.3b-t3,3cfaada,psr_top,ECO a and b revision on rel-1.3b's base top and ECO partitions: signoff run --release: SIGNOFF PASS; 32 passed; 13560 cells; worst slew 0.2492 ns at SS,12.5,0,5.4,0,0,2137.7,,eco_psr_top.rst
+rel-1.3c,3cfaada,psr_lane,make signoff from an empty build: to GDS (8824 s; signoff run: SIGNOFF PASS; 30 passed; also under --release; 21187 cells),31.7,0,9.5,0,0,3388.5,,make_signoff.rst
+rel-1.3c,3cfaada,psr_hash,make signoff from an empty build: to GDS (6147 s; signoff run: SIGNOFF PASS; 30 passed; also under --release; 14378 cells),40.1,0,11.3,0,0,2290.1,,make_signoff.rst

@@ -72,9 +72,11 @@ of the same placement brings the early tap within 16.8 ps of its target
 from an empty build with the top's ECO stages on the scripts of commit
 3ab188d, put both partitions, their ECO revisions and the base top at
 `SIGNOFF PASS` (port skew 26.2 ps at SS, 18.1 ps at FF), and its ECO top
-failed on the slew of one wire across u_lane2 (see Open, Release 1.3 is
-not signed off). Release 1.3's release run, one `make signoff` of its
-final commit from an empty build, has not run. The figures are in
+failed on the slew of one wire across u_lane2. The ECO top of commit
+3cfaada, built on that run's build with the split beside the driver of
+commit fc02d78 (run rel-1.3b-t3), is at `SIGNOFF PASS` under
+`--release`. Release 1.3's release run has not finished (see Open,
+Release 1.3 is not signed off). The figures are in
 runs/top_cells.rst (Release 1.3) and runs/eco_psr_top.rst (Release 1.3:
 frozen list and slew).
 
@@ -326,29 +328,29 @@ still used by the build.
 
 ## Open
 
-- **Release 1.3 is not signed off.** Run rel-1.3b is a `make signoff`
-  of commit 185f863 from an empty build, whose top ECO stages read the
-  repair script of commit 3ab188d and the frozen list of commit c52008f
-  (the base top's hold rounds run as before under that script). It put
-  psr_lane, psr_hash, their ECO revisions and the base top at `SIGNOFF
-  PASS` (base top: 13,452 placed cells, own cells 8.00 mW, chip
-  54.83 mW, setup +10.9 ps at SS, hold +5.3 ps at FF), and the ECO top's
-  frozen item passes (9 of 9). The ECO top fails electrical alone (31
-  checks pass, among them frozen, equiv, slack, drc, lvs, goals and
-  record): 0.4188 ns of
-  slew at SS on slew_mend_06840/A (0.3645 ns at TT, 0.3385 ns at FF)
-  against 0.32 ns, at the far end of a 74 um wire across u_lane2 that the
-  base wire buffer wire6778 (BUFx2) drives (runs/eco_psr_top.rst,
-  Release 1.3: frozen list and slew). The split of commit fc02d78 puts
-  the buffer of such a crossing beside the
-  driver, as a BUFx12f; a trial of the last hold round with it on run
-  rel-1.3b's database read 264 ps there on the project's extraction. The
-  ECO top of the final commit
-  has not been built or signed off, and the run's own checks did not
-  finish. Until a release run passes, the last finished layout is run
-  rel-1.2c's (commit 6410880, ECO top at c33f2d5), whose composer keeps
-  six answer entries a lane where main's keeps four, and which is not
-  signed off either (see Release 1.2).
+- **Release 1.3 is not signed off.** Its release run, one `make
+  signoff` of commit 3cfaada from an empty build (run rel-1.3c), has not
+  finished: it put psr_lane and psr_hash at `SIGNOFF PASS`, also under
+  `--release`, and built the base top, which is byte for byte the
+  database of run rel-1.3b. Run rel-1.3b, a `make signoff` of commit
+  185f863 with the top's ECO stages on the repair script of commit
+  3ab188d, put psr_lane, psr_hash, their ECO revisions and the base top
+  at `SIGNOFF PASS` (base top: 13,452 placed cells, own cells 8.00 mW,
+  chip 54.83 mW, setup +10.9 ps at SS, hold +5.3 ps at FF), and its ECO
+  top failed electrical alone: 0.4188 ns of slew at SS on
+  slew_mend_06840/A against 0.32 ns, at the far end of a 74 um wire
+  across u_lane2 that the base wire buffer wire6778 (BUFx2) drove. The
+  split of commit fc02d78 puts the buffer of a wire that crosses a
+  partition with no clear point on its way beside the driver, as a
+  BUFx12f. Run rel-1.3b-t3 built the ECO top of commit 3cfaada on run
+  rel-1.3b's build: `SIGNOFF PASS` under `--release` (32 passed; 13,560
+  placed cells, own cells 8.02 mW, setup +12.5 ps at SS, hold +5.4 ps at
+  FF, worst slew 0.2492 ns at SS), see runs/eco_psr_top.rst (Release 1.3:
+  frozen list and slew). Neither run's own checks of the ECO revision
+  have run on that ECO top. Until the release run passes, the last
+  finished layout is run rel-1.2c's (commit 6410880, ECO top at c33f2d5),
+  whose composer keeps six answer entries a lane where main's keeps
+  four, and which is not signed off either (see Release 1.2).
 - **Port skew of the 1.3 top** passes in run rel-1.3b: 26.2 ps at SS,
   15.0 ps at TT and 18.1 ps at FF against 47.15 ps. In run rel-1.3a it
   was 51.35 ps at FF on u_ready_reset.stage2, whose tap beside the clock
