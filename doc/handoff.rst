@@ -326,16 +326,12 @@ Estimates
 Open items
 ----------
 
-* Release 1.3 (design of commit d1690ff) is not signed off. In run
-  rel-1.3b (a make signoff of commit 185f863, the top's ECO stages on the
-  repair script of commit 3ab188d) psr_lane, psr_hash, their ECO
-  revisions and the base top are at ``SIGNOFF PASS`` (13,452 placed
-  cells, own cells 8.00 mW, port skew 26.2 ps), and the ECO top failed
-  sign-off's slew on one wire across u_lane2 (0.4188 ns at SS against
-  0.32 ns). The ECO top of commit 3cfaada, whose split puts a BUFx12f
-  beside the driver of such a wire, passes sign-off under the release
-  bars on that run's base (run rel-1.3b-t3). The release run of commit
-  3cfaada has not finished. The README gives its state.
+* Release 1.3 (commit 3cfaada, run rel-1.3c) is signed off: every level
+  of both revisions is at ``SIGNOFF PASS``, also under the release bars.
+  The project's own checks miss the items listed since release 1.2: the
+  hash partition's utilization, both tops' partition clock pins and two
+  cases of the targets check's own test. The README gives the
+  figures.
 * Release 1.2 (commit c33f2d5, run rel-1.2c): psr_lane, psr_hash and
   their ECO revisions are at ``SIGNOFF PASS``. psr_top is at ``SIGNOFF
   OPEN`` on the goal of at most 14,000 placed cells (15,914), and its ECO

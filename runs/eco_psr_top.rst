@@ -547,16 +547,15 @@ placed 13,560 cells (118 added, 10 removed, 11 resized, none moved, 420
 nets rerouted); setup +12.5 ps at SS, hold +5.4 ps at FF, the chip
 54.80 mW and the top's own cells 8.02 mW.
 
+The release run rel-1.3c built the same ECO top, byte for byte, and its
+sign-off passes, also under the release bars (make_signoff.rst, Release
+1.3, release run).
+
 Open
 ----
 
-- Release 1.3's ECO top failed sign-off's slew in run rel-1.3b (0.4188 ns
-  at SS on slew_mend_06840/A against 0.32 ns). The ECO top of commit
-  3cfaada passes it on the same base (run rel-1.3b-t3, see Release 1.3:
-  frozen list and slew); the release run of that commit has not
-  finished.
 - The clock target of the partition pins is missed as in the base
-  revision (34.0 ps against 25 ps).
+  revision (42.3 ps against 25 ps in run rel-1.3c).
 - Runs top-eco-ab-3 and top-eco-ab-4 rest on partition views, as the base
   does. Flat timing of the ECO revision covers the paths inside the
   partitions.

@@ -156,5 +156,9 @@ rel-1.3b,185f863,psr_lane,make signoff from an empty build: to GDS (9002 s; sign
 rel-1.3b,3ab188d,psr_top,make signoff from an empty build (base top's ECO stages on the repair script of 3ab188d): SIGNOFF PASS; 32 passed; 13452 cells; port skew 26.2 ps at SS,10.9,0,5.3,0,0,2125.0,,eco_psr_top.rst
 rel-1.3b,3ab188d,psr_top,ECO a and b revision (frozen list of c52008f): signoff run --only frozen and electrical: frozen 9 of 9; slew 0.4188 ns at SS on slew_mend_06840/A,,,,,,,,eco_psr_top.rst
 rel-1.3b-t3,3cfaada,psr_top,ECO a and b revision on rel-1.3b's base top and ECO partitions: signoff run --release: SIGNOFF PASS; 32 passed; 13560 cells; worst slew 0.2492 ns at SS,12.5,0,5.4,0,0,2137.7,,eco_psr_top.rst
-rel-1.3c,3cfaada,psr_lane,make signoff from an empty build: to GDS (8824 s; signoff run: SIGNOFF PASS; 30 passed; also under --release; 21187 cells),31.7,0,9.5,0,0,3388.5,,make_signoff.rst
-rel-1.3c,3cfaada,psr_hash,make signoff from an empty build: to GDS (6147 s; signoff run: SIGNOFF PASS; 30 passed; also under --release; 14378 cells),40.1,0,11.3,0,0,2290.1,,make_signoff.rst
+rel-1.3c,3cfaada,psr_lane,release run: make signoff from an empty build: to GDS (8824 s; SIGNOFF PASS; 30 passed; also under --release; 21187 cells),31.7,0,9.5,0,0,3388.5,47.8,make_signoff.rst
+rel-1.3c,3cfaada,psr_hash,release run: make signoff from an empty build: to GDS (6147 s; SIGNOFF PASS; 30 passed; also under --release; 14378 cells),40.1,0,11.3,0,0,2290.1,42.2,make_signoff.rst
+rel-1.3c,3cfaada,psr_lane,release run: ECO a (5348 s; SIGNOFF PASS; 30 passed; also under --release; 21145 cells),32.0,0,9.6,0,0,3382.7,,make_signoff.rst
+rel-1.3c,3cfaada,psr_hash,release run: ECO b (8153 s; SIGNOFF PASS; 30 passed; also under --release; 14379 cells),40.9,0,11.3,0,0,2290.5,,make_signoff.rst
+rel-1.3c,3cfaada,psr_top,release run: to GDS (7868 s; SIGNOFF PASS; 32 passed; also under --release; 13452 cells; own cells 8.00 mW; port skew 26.2 ps at SS),10.9,0,5.3,0,0,2125.0,,make_signoff.rst
+rel-1.3c,3cfaada,psr_top,release run: ECO a and b (4817 s; SIGNOFF PASS; 32 passed; also under --release; 13560 cells; own cells 8.02 mW; worst slew 0.2492 ns at SS),12.5,0,5.4,0,0,2137.7,,make_signoff.rst

@@ -15,7 +15,7 @@ psr_top.
 **Release 1.3**, the design on main, has the RTL of commit d1690ff:
 release 1.2's RTL with the scanout composer brought back to four answer
 entries a lane (Specification, Scanout composer), and the top's flow of
-commit 816f682. It mends three defects of release
+commit 816f682 with the ECO repair of commit fc02d78. It mends three defects of release
 1.1's RTL that were seen at psr_top's ports, each covered by a bench check
 that fails on release 1.1's RTL and passes on this one (runs/rtl_mends.rst):
 
@@ -48,37 +48,15 @@ scanout shows a committed tile, the ECO revision's second force request,
 the ring's answers in and after a reset, the scanout reads' lead, and the
 lane's decision and read ports.
 
-Release 1.3 is not signed off yet. Run rel-1.3a built commit ae8a67b (the
-design of d1690ff, with the flow settings of 00a91a8) from an empty
-build: `make signoff` took both partitions to GDS, and the ECO sources,
-both partitions' ECO revisions, both tops and the sign-off runs below were
-run by their own make targets and `signoff run` commands on the same
-build, since the host took about 1.9 times as long as run rel-1.2c's,
-and the steps were scheduled by hand to fit the time there was. The base top
-placed 13,781 cells (at most 14,000; 15,914 in run rel-1.2c) with its own
-cells at 7.92 mW in the workload (at most 8.41 mW; 8.39 mW), and its
-sign-off passed every item but two: the port skew at FF, 51.35 ps against
-at most 47.15 ps on u_ready_reset.stage2 (see Open, Port skew of the 1.3
-top), and levels, since the partitions' sign-off runs had not yet run on
-that build when it was judged. The ECO top, built on that base,
-placed 13,864 cells with its own cells at 7.94 mW, and its sign-off
-of the checks that give the record's figures (size, placement, routing,
-parasitics, power, slack, clocks, constrained, exceptions, goals) failed
-on the same port skew alone (51.44 ps at FF); its other checks did not
-run. Commit 816f682 balances the
-clock taps with pads of two threshold voltages, which at the tree stage
-of the same placement brings the early tap within 16.8 ps of its target
-(34.2 ps before). Run rel-1.3b, a `make signoff` of commit 185f863
-from an empty build with the top's ECO stages on the scripts of commit
-3ab188d, put both partitions, their ECO revisions and the base top at
-`SIGNOFF PASS` (port skew 26.2 ps at SS, 18.1 ps at FF), and its ECO top
-failed on the slew of one wire across u_lane2. The ECO top of commit
-3cfaada, built on that run's build with the split beside the driver of
-commit fc02d78 (run rel-1.3b-t3), is at `SIGNOFF PASS` under
-`--release`. Release 1.3's release run has not finished (see Open,
-Release 1.3 is not signed off). The figures are in
-runs/top_cells.rst (Release 1.3) and runs/eco_psr_top.rst (Release 1.3:
-frozen list and slew).
+Release 1.3 is signed off. Its release run, run rel-1.3c, one `make
+signoff` of commit 3cfaada from an empty build, put every level of both
+revisions at `SIGNOFF PASS`, and `signoff run --release` passed on every
+level (see Release 1.3). The top placed 13,452 cells (at most 14,000)
+with its own cells at 8.00 mW (at most 8.41 mW), and its ECO revision
+13,560 cells at 8.02 mW. The project's own checks miss only the items
+listed in signoff/pending since release 1.2. The runs before it are in
+runs/top_cells.rst (Release 1.3, run rel-1.3a) and runs/eco_psr_top.rst
+(Release 1.3: frozen list and slew, runs rel-1.3b and rel-1.3b-t3).
 
 **Release 1.2** is the design of commit c33f2d5 (run rel-1.2c), with six
 answer entries a lane in the composer. Its partitions and their ECO
@@ -100,7 +78,7 @@ next cut). Release 1.2 carries that cut.
 Release 1.0 is the design of commit ded4829 (run rel-1.0), signed off at
 every level of both revisions with one own target listed (see Release
 1.0). Each released design stays buildable from its commit: check out
-ded4829, 5deee87, c33f2d5 or release 1.3's commit in a clean clone, link build/ to an empty
+ded4829, 5deee87, c33f2d5 or 3cfaada in a clean clone, link build/ to an empty
 folder and run `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 2ae3af2. The outlines of every
@@ -109,6 +87,62 @@ also runs coverage, and an RTL change needs a reason from a report, a
 review or a failing test. Releases 1.2 and 1.3 change the RTL for the
 three failing bench checks above, release 1.3 also for the cost of the
 scanout mend.
+
+## Release 1.3
+
+Figures of run rel-1.3c, the release run (runs/make_signoff.rst, Release
+1.3, release run): one `make signoff` of commit 3cfaada from an empty
+build, not restarted, and `signoff run --release` on every level of the
+same build. The partitions and their ECO revisions have the layouts and
+figures of release 1.2.
+
+| Figure | psr_lane | psr_lane, ECO a | psr_hash | psr_hash, ECO b | psr_top | psr_top, ECO a and b |
+|---|---|---|---|---|---|---|
+| `signoff run` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 32 passed | `SIGNOFF PASS`, 32 passed |
+| `signoff run --release` | pass | pass | pass | pass | pass | pass |
+| Power in the workload | 10.22 mW | 10.20 mW | 5.97 mW | 5.97 mW | 54.83 mW, own cells 8.00 mW | 54.80 mW, own cells 8.02 mW |
+| Setup at SS / hold at FF | +31.7 / +9.5 ps | +32.0 / +9.6 ps | +40.1 / +11.3 ps | +40.9 / +11.3 ps | +10.9 / +5.3 ps | +12.5 / +5.4 ps |
+| Static IR drop | 0.61% | 0.60% | 0.32% | 0.32% | 1.85% | 1.85% |
+| Placed cells | 21,187 | 21,145 | 14,378 | 14,379 | 13,452 | 13,560 |
+| Clock latency, skew, port skew at SS | 216.0, 37.0, 22.6 ps | 216.4, 37.3, 22.8 ps | 208.0, 33.7, 16.7 ps | 208.3, 34.8, 17.3 ps | 617.7, 46.6, 26.2 ps | 618.3, 47.5, 25.2 ps |
+| DRC, LVS | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass | 0 violations, pass |
+| Mutants caught (all, control) | 100.0%, 95% | 100.0%, 95% | 93.3%, 95% | 93.3%, 95% | 90.0%, 95% | 90.0%, 95% |
+| Lines, branches covered | 99.0%, 98.7% | 99.5%, 99.3% | 100.0%, 100.0% | 100.0%, 100.0% | 99.4%, 99.0% | 99.6%, 99.3% |
+| Cells added, removed, resized, moved | no ECO | 1, 43, 0, 0 | no ECO | 1, 0, 0, 0 | no ECO | 118, 10, 11, 0 |
+| Nets rerouted | no ECO | 536 | no ECO | 221 | no ECO | 420 |
+
+The ECO top's timing round put a BUFx12f beside wire6778, which drives
+a 74 um wire across u_lane2, and its sign-off's electrical item passes
+at every corner in both modes, the worst pin at 249.2 ps of slew at SS
+against 320 ps (runs/eco_psr_top.rst, Release 1.3:
+frozen list and slew). Its shorts stage found no short against a
+partition and wrote its input unchanged. The ECO configurations run from
+the patched tree that `make eco-sources` writes into the build folder,
+where the locked limits are not found, so their lock item reads "not
+applicable".
+
+The base's own checks: flat timing passes (func setup +10.9 ps at SS,
+hold +9.3 ps at FF; shift hold +11.3 ps at FF); the targets pass but the
+hash partition's utilization (42.2%, listed, psr_hash_utilization) and
+the top's clock, whose register skew is 46.6 ps at SS (limit 80 ps) and
+whose partition pins come within 42.9 ps of due (listed,
+psr_top_clock_pins); `make test-check-targets` passes 18 of 20 cases
+(listed, test_check_targets_good); the scan flush passes on every level
+(psr_top: 22 chains, 23,736 flops); the four-state simulation passes in
+both reset orders; and every scanout read of the 7 runs is issued at
+least 9 cycles ahead (`make read-lead`).
+
+The ECO revision's own checks: flat timing passes (func setup +13.4 ps
+at SS, hold +9.4 ps at FF; shift hold +11.3 ps at FF); the targets fail
+only on the listed hash utilization (42.2%) and partition pins (within
+42.3 ps of due, register skew 47.5 ps at SS, listed,
+psr_top_eco_clock_pins); the scan flush passes on every level (psr_top:
+22 chains, 23,718 flops); the four-state simulation of the patched RTL
+passes in both reset orders; and every scanout read of the 10 ECO bench
+runs is issued at least 9 cycles ahead.
+
+Every ECO patch and flow script in the tree is used by this release's
+build; none is kept for an older layout alone.
 
 ## Release 1.2
 
@@ -271,7 +305,8 @@ each level's folder complete with its SHA-256 sums (see Hand-off).
 
 ## Targets and results
 
-Figures of release 1.2 (run rel-1.2c, the release run); the figures of
+Figures of release 1.2 (run rel-1.2c, the release run); release 1.3's
+are in the table and checks under Release 1.3, and the figures of
 releases 1.1 and 1.0 are in the tables under their names and in
 runs/make_signoff.rst.
 
@@ -320,38 +355,15 @@ on the same build; the table under Release 1.2 gives its figures beside
 the base's. Flat timing of the ECO revision (`make eco-flat-timing`)
 meets setup and hold in both modes at both corners (func setup +17.1 ps
 at SS, hold +6.5 ps at FF), and the four-state simulation of the patched RTL (`make
-eco-xcheck`) passes in both reset orders. In run rel-1.3a the ECO top's
-route left no short against a partition, so its shorts stage (commit
-c33f2d5) wrote its input unchanged; it stays in the flow for a route
-that leaves one, and every ECO patch and flow script in the tree is
-still used by the build.
+eco-xcheck`) passes in both reset orders. In runs rel-1.3a and rel-1.3c the ECO
+top's route left no short against a partition, so its shorts stage
+(commit c33f2d5) wrote its input unchanged; it stays in the flow for a
+route that leaves one, and every ECO patch and flow script in the tree
+is still used by the build.
 
 ## Open
 
-- **Release 1.3 is not signed off.** Its release run, one `make
-  signoff` of commit 3cfaada from an empty build (run rel-1.3c), has not
-  finished: it put psr_lane and psr_hash at `SIGNOFF PASS`, also under
-  `--release`, and built the base top, which is byte for byte the
-  database of run rel-1.3b. Run rel-1.3b, a `make signoff` of commit
-  185f863 with the top's ECO stages on the repair script of commit
-  3ab188d, put psr_lane, psr_hash, their ECO revisions and the base top
-  at `SIGNOFF PASS` (base top: 13,452 placed cells, own cells 8.00 mW,
-  chip 54.83 mW, setup +10.9 ps at SS, hold +5.3 ps at FF), and its ECO
-  top failed electrical alone: 0.4188 ns of slew at SS on
-  slew_mend_06840/A against 0.32 ns, at the far end of a 74 um wire
-  across u_lane2 that the base wire buffer wire6778 (BUFx2) drove. The
-  split of commit fc02d78 puts the buffer of a wire that crosses a
-  partition with no clear point on its way beside the driver, as a
-  BUFx12f. Run rel-1.3b-t3 built the ECO top of commit 3cfaada on run
-  rel-1.3b's build: `SIGNOFF PASS` under `--release` (32 passed; 13,560
-  placed cells, own cells 8.02 mW, setup +12.5 ps at SS, hold +5.4 ps at
-  FF, worst slew 0.2492 ns at SS), see runs/eco_psr_top.rst (Release 1.3:
-  frozen list and slew). Neither run's own checks of the ECO revision
-  have run on that ECO top. Until the release run passes, the last
-  finished layout is run rel-1.2c's (commit 6410880, ECO top at c33f2d5),
-  whose composer keeps six answer entries a lane where main's keeps
-  four, and which is not signed off either (see Release 1.2).
-- **Port skew of the 1.3 top** passes in run rel-1.3b: 26.2 ps at SS,
+- **Port skew of the 1.3 top** passes in runs rel-1.3b and rel-1.3c: 26.2 ps at SS,
   15.0 ps at TT and 18.1 ps at FF against 47.15 ps. In run rel-1.3a it
   was 51.35 ps at FF on u_ready_reset.stage2, whose tap beside the clock
   port could only be balanced with RVT pad buffers, whose delay doubles
